@@ -1,0 +1,252 @@
+Wragby-GSC interface
+====================
+
+Wragby-GSC takes steered subarray snapshots on its west edge, cancels the
+sidelobe interference in each range gate and emits one cancelled sample per
+gate on its east edge. Software sets the look direction and a few options
+through a request/acknowledge register port on the south edge. This document
+gives what is seen at the ports and registers of the top level
+(``wragby_gsc``) and of the lane partition (``gsc_lane``), fully enough to
+build a testbench from. The arithmetic that produces each sample is given in
+the plan, under Numeric formats and Gate processing.
+
+Clocks and resets
+-----------------
+
+=============  ==========  ==================================================
+Clock          Period      Use
+=============  ==========  ==================================================
+``clk``        8.333 ns    core clock, the receiver's ADC clock (120 MHz)
+``reg_clk``    25 ns       register port (40 MHz), asynchronous to ``clk``
+both, shift    40 ns       scan shift (25 MHz), mode ``shift``
+=============  ==========  ==================================================
+
+``rst_n`` resets the core (``clk`` domain) and ``reg_rst_n`` the register
+port's own logic (``reg_clk`` domain). Both are active low, asserted
+asynchronously and released through a two-flop synchronizer on their clock,
+so the logic leaves reset two clock edges after the pin rises. A reset of
+one domain alone does the following.
+
+* ``rst_n`` alone: every core register returns to its reset value (table
+  below), the lanes lose their snapshots, gates in flight and stored weights,
+  and ``in_ready`` is low. Samples not yet emitted are lost. After the reset
+  the ingress discards every beat until the first ``pulse_strobe``. A
+  register request waiting or arriving during the reset is served after the
+  reset ends. An acknowledge that was already crossing to ``reg_clk`` when
+  the reset started still completes, for a transfer that was served before
+  the reset; its effect may have been cleared by the reset.
+* ``reg_rst_n`` alone: ``reg_ack`` is low and requests are ignored while the
+  reset lasts. A request that the core has already served is dropped
+  without an acknowledge. Core registers and traffic are not affected.
+
+``reg_ack`` changes only on a ``reg_clk`` edge, apart from the asynchronous
+clear by ``reg_rst_n``. ``test_mode`` bypasses both reset synchronizers,
+so the reset pins act directly during scan test.
+
+Top-level ports
+---------------
+
+===============  ====  =======  ====  ===============================================
+Port             Dir   Width    Edge  Function
+===============  ====  =======  ====  ===============================================
+``clk``          in    1        W     core clock
+``rst_n``        in    1        W     core reset, active low
+``in_valid``     in    1        W     beat valid
+``in_data``      in    128      W     beat data
+``in_ready``     out   1        W     beat ready, from a register
+``pulse_strobe`` in    1        W     start of a new pulse, one cycle
+``out_valid``    out   1        E     cancelled sample valid, one cycle per sample
+``out_data``     out   64       E     cancelled sample, I in [63:32], Q in [31:0]
+``out_gate``     out   9        E     range gate of the sample
+``reg_clk``      in    1        S     register port clock
+``reg_rst_n``    in    1        S     register port reset, active low
+``reg_req``      in    1        S     request
+``reg_we``       in    1        S     1 for a write, 0 for a read
+``reg_addr``     in    12       S     byte address; bits [1:0] are ignored
+``reg_wdata``    in    32       S     write data
+``reg_ack``      out   1        S     acknowledge
+``reg_rdata``    out   32       S     read data, valid while ``reg_ack`` is high
+``test_mode``    in    1        W     scan test; bypasses the reset synchronizers
+``scan_en``      in    1        W     scan shift enable
+``scan_in``      in    50       W     scan chain inputs
+``scan_out``     out   50       E     scan chain outputs
+===============  ====  =======  ====  ===============================================
+
+All outputs come straight from registers. Input and output delays are given
+in the plan under Timing budgets.
+
+Scan chains 0 to 8 hold the top's ``clk`` registers, chain 9 its ``reg_clk``
+registers, and chains 10 + 10n to 19 + 10n the registers of lane n. In
+functional mode ``test_mode`` and ``scan_en`` are 0.
+
+Snapshot ingress
+----------------
+
+A snapshot is eight complex channels of 16-bit I and 16-bit Q, sent as two
+beats. Beat 0 carries channels 0 to 3 and beat 1 channels 4 to 7. Channel c
+sits at bits 32(c mod 4)+31 down to 32(c mod 4) of its beat, I in the upper
+16 bits and Q in the lower 16 bits, both two's complement.
+
+A beat is transferred in every cycle in which ``in_valid`` and ``in_ready``
+are both high. ``in_valid`` may be high in any cycle and ``in_data`` may
+change freely while it is low. ``in_ready`` is low while the core is in
+reset. Otherwise it lets the source send one snapshot per 120 cycles on
+average, with bursts of up to two snapshots, and it drops when 32 snapshots
+have been accepted whose samples have not been emitted yet. Once beat 0 of a
+snapshot has been transferred, ``in_ready`` stays high until beat 1 has been
+transferred.
+
+``pulse_strobe`` is high for one cycle and marks the start of a pulse. A beat
+transferred in the strobe cycle is beat 0 of gate 0 of the new pulse. The
+previous snapshot must be complete before that cycle: a snapshot of which
+only beat 0 has been transferred when the strobe comes is discarded, and
+STATUS.BEAT_DROPPED is set. Gates are numbered from 0 in arrival order. A
+pulse holds at most 512 gates: a snapshot arriving after gate 511 and before
+the next strobe is discarded, and STATUS.GATE_OVERFLOW is set. A pulse ends
+at the next strobe, or after gate 511, whichever comes first. A strobe with
+no snapshot before the next strobe starts an empty pulse, which produces no
+sample.
+
+Beats transferred after a core reset and before the first strobe are
+discarded without a status flag.
+
+Cancelled output
+----------------
+
+``out_valid`` is high for one cycle for each sample, with the sample on
+``out_data`` and its gate on ``out_gate``. Samples leave in gate order,
+0 up to the last gate of each pulse, and pulses in order. Every accepted
+snapshot of a pulse produces exactly one sample. There is no back-pressure on
+the east port. A sample can leave only when the pulse's later snapshots that
+its training set needs have arrived, or when the pulse has ended, so the
+last samples of a pulse shorter than 512 gates leave after the first
+snapshot of the next pulse has arrived.
+
+The sample is the 32-bit I and 32-bit Q of the cancelled output y, in two's
+complement, as defined in the plan under Gate processing. It carries 8
+fraction bits relative to the 16-bit beam.
+
+Register port
+-------------
+
+The port is a four-phase request/acknowledge handshake on ``reg_clk``. The
+requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+``reg_req`` in the same cycle, and holds all four until ``reg_ack`` is high.
+It then lowers ``reg_req`` and may start the next request once ``reg_ack`` is
+low again. ``reg_rdata`` is valid while ``reg_ack`` is high after a read. The
+port serves one request at a time, so two requests never meet. A request is
+served in the ``clk`` domain, so its order against snapshots is the order of
+the cycles in which each is seen there. An access takes about 8 ``reg_clk``
+cycles from the rise of ``reg_req`` to the fall of ``reg_ack``.
+
+A request that is held across a core reset is served once the reset ends.
+If the reset falls between the service and the acknowledge, the request may
+be served twice. No register has a side effect on read, and a second write
+of the same value has no further effect, so this is harmless.
+
+Registers
+---------
+
+All registers are 32 bits wide at word-aligned byte addresses. Reads of
+unused addresses return 0 and writes to them are ignored. Bits not listed
+read 0.
+
+=======  ============  ====  ===========  ===========================================
+Address  Name          Type  Reset        Content
+=======  ============  ====  ===========  ===========================================
+0x000    ID            RO    0x57475343   block identifier
+0x004    CONTROL       RW    0x00000003   [0] ADAPT_EN, [1] WARM_EN, [7:4] DIAG_LOAD
+0x008    COMMIT        RW    0x00000000   write: commit the shadow coefficients;
+                                          read: [0] COMMIT_PENDING
+0x00C    STATUS        W1C   0x00000000   [0] BEAT_DROPPED, [1] GATE_OVERFLOW,
+                                          [2] SATURATED
+0x010    PULSE_COUNT   RO    0x00000000   [15:0] pulses started since reset
+0x014    LAST_GATE     RO    0x000001FF   [8:0] last gate of the previous pulse
+0x040+4c COEF_SHADOW   RW    0x40000000   channel c (0 to 7): [31:16] I, [15:0] Q
+0x080+4c COEF_ACTIVE   RO    0x40000000   coefficient in use for channel c
+=======  ============  ====  ===========  ===========================================
+
+CONTROL.ADAPT_EN enables adaptation. With it cleared every gate emits its
+quiescent beam and marks its stored weights invalid. CONTROL.WARM_EN lets a
+gate start from the weights of the same gate in the previous pulse; with it
+cleared every gate starts from zero weights. CONTROL.DIAG_LOAD (0 to 15)
+sets the diagonal loading, 0 being none (see the plan). CONTROL is read by
+each gate when it starts, so a change applies to gates started after it.
+
+The steering coefficients are Q1.14 (0x4000 is 1.0). A write to COMMIT,
+with any data, copies all eight COEF_SHADOW registers into a pending bank in
+the cycle of the write and sets COMMIT_PENDING. At the next pulse start (the
+first accepted snapshot after a strobe) the pending bank becomes the active
+one, COMMIT_PENDING clears and the pulse carries the new-direction flag to
+the lanes. Shadow writes after the commit therefore never reach the pending
+pulse. A commit in the same cycle as a pulse start applies at the following
+pulse start. A second commit before the pulse start replaces the pending
+bank.
+
+STATUS bits are set by hardware and cleared by writing 1 to them. When a set
+and a clear meet in one cycle the bit stays set. SATURATED is set when any
+lane saturates a step of its arithmetic (see the plan).
+
+PULSE_COUNT counts pulse starts and wraps at 65,535. LAST_GATE holds the
+last gate of the pulse that ended most recently, and 511 after reset.
+
+Lane partition ports
+--------------------
+
+All lane ports are on the lane's spine edge. Inputs are registered at the
+pin inside the lane and outputs come from registers, except ``clk``,
+``rst_n``, ``lane_id``, ``test_mode``, ``scan_en`` and the scan chains.
+
+==================  ====  =====  ===================================================
+Port                Dir   Width  Function
+==================  ====  =====  ===================================================
+``clk``             in    1      core clock
+``rst_n``           in    1      reset, active low, synchronous release (a registered copy)
+``lane_id``         in    2      lane number n; the lane owns gates with gate mod 4 = n
+``snap_valid``      in    1      blocked snapshot word valid
+``snap_word``       in    2      word index 0 to 3
+``snap_gate``       in    9      gate of the snapshot
+``snap_start``      in    1      gate 0 of a new pulse (on all four words)
+``snap_new_dir``    in    1      with ``snap_start``: the pulse uses a new look direction
+``snap_end``        in    1      with ``snap_start``: a previous pulse exists and ended
+``snap_last``       in    9      with ``snap_end``: last gate of that pulse
+``snap_data``       in    64     two complex values, first in [63:32]
+``sreq_valid``      out   1      scalar request, one cycle
+``sreq_kind``       out   1      0 alpha, 1 beta
+``sreq_slot``       out   2      gate slot that asks
+``sreq_num``        out   32     numerator, 0 to 2^31 - 1
+``sreq_den``        out   32     denominator, 0 to 2^31 - 1
+``srsp_valid``      in    1      scalar response, one cycle
+``srsp_kind``       in    1      kind of the request answered
+``srsp_slot``       in    2      slot of the request answered
+``srsp_mant``       in    12     step mantissa, unsigned
+``srsp_exp``        in    6      step exponent, two's complement
+``res_valid``       out   1      cancelled sample, one cycle
+``res_gate``        out   9      gate of the sample
+``res_last``        out   1      the gate is the last of its pulse
+``res_data``        out   64     sample, I in [63:32], Q in [31:0]
+``res_credit``      in    1      one result buffer at the top was freed
+``cfg_adapt_en``    in    1      CONTROL.ADAPT_EN
+``cfg_warm_en``     in    1      CONTROL.WARM_EN
+``cfg_diag_load``   in    4      CONTROL.DIAG_LOAD
+``stat_sat``        out   1      one-cycle pulse: a step saturated
+``test_mode``       in    1      scan test, not registered
+``scan_en``         in    1      scan shift enable, not registered
+``scan_in``         in    10     scan chain inputs
+``scan_out``        out   10     scan chain outputs
+==================  ====  =====  ===================================================
+
+A snapshot reaches the lanes as four words on consecutive cycles, word 0
+first, each carrying the same gate and flags. Word 0 holds d and u0, word 1
+u1 and u2, word 2 u3 and u4, and word 3 u5 and u6. Each complex value is 32
+bits, I in the upper 16. Every lane receives every snapshot and stores it.
+
+A lane has at most one scalar request outstanding. It sends the next request
+only after the response to the previous one, so the top's request slot for
+the lane is always free when a request arrives, and no ready signal is
+needed. Responses return the slot and kind of the request.
+
+A lane emits its results in gate order. It starts with four result credits
+after reset, spends one for each ``res_valid`` and regains one for each
+``res_credit`` pulse. The top returns a credit when it takes a result out of
+that lane's four-entry buffer.

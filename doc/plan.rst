@@ -1,0 +1,183 @@
+Wragby-GSC design plan
+======================
+
+Wragby-GSC is the adaptive generalized sidelobe canceller of one polarization
+of a weather-radar receive beamformer. Eight subarray channels arrive as
+16-bit I/Q snapshots, one per 150 m range gate, 512 gates per pulse. The top
+steers each snapshot to the look direction, forms the quiescent beam d and
+seven blocked auxiliary channels u0 to u6, and broadcasts the blocked
+snapshot to four lane partitions. Lane n owns the gates with gate mod 4 = n.
+For each of its gates a lane solves the weights w that minimize the residual
+power over 16 neighbouring training gates, by three conjugate-gradient (CG)
+iterations warm-started from the same gate of the previous pulse, and emits
+the cancelled sample y = d - w^H u. The block runs at 120 MHz in IHP SG13G2,
+on the approved cell list.
+
+This document is the specification. Ports, transfers and registers are in
+the interface document. A bit-accurate reference model in ``model/`` follows
+this text and generates the test cases.
+
+Data flow
+---------
+
+A snapshot arrives every 120 core cycles (1 MS/s at the 120 MHz ADC clock)
+as two 128-bit beats. The ingress captures the beats at the pins, assembles
+the snapshot and numbers it within its pulse. The steering unit multiplies
+each channel by its complex coefficient with one shared pipelined multiplier,
+eight channels in eight cycles. The blocking unit forms d and u0 to u6, and
+the broadcast unit sends the four 64-bit words of the blocked snapshot to all
+four lanes, which store it in their snapshot ring.
+
+Each lane keeps a ring of the 64 most recent blocked snapshots in its 256x64
+SRAM. When the training set of one of its gates is complete, the lane runs a
+warm-start pass and three CG iterations on its MAC array, asks the scalar
+unit at the top for each step size, forms the cancelled sample and sends it
+to the top. The egress emits the samples of the four lanes in gate order.
+
+Numeric formats
+---------------
+
+All values are two's complement integers. ``X >>> n`` is an arithmetic shift
+right (rounding toward minus infinity), ``sat16`` clamps to
+[-32768, 32767], ``sat12`` to [-2048, 2047], and ``X12`` of a 16-bit value X
+is ``X >>> 4``, the top 12 bits, taken on I and Q alike. A complex value has
+16-bit I and Q unless said otherwise.
+
+================  ==========================================================
+Quantity          Format
+================  ==========================================================
+channel x_c       16-bit I and Q from the port
+coefficient a_c   16-bit I and Q, Q1.14 (16384 is 1.0)
+steered z_c       16-bit I and Q
+d, u0..u6         16-bit I and Q, four per 64-bit word
+MAC operands      12-bit I and Q (``X12``)
+w, r, p, q        16-bit I and Q per element, seven elements each
+inner products    32-bit, non-negative
+step              12-bit unsigned mantissa m, 6-bit exponent e:
+                  step = m * 2^(e - 11)
+sample y          32-bit I and Q, 8 fraction bits over d
+================  ==========================================================
+
+Steering and blocking
+~~~~~~~~~~~~~~~~~~~~~
+
+For each channel c, with x = x_c and a = a_c::
+
+    zI = sat16((xI*aI - xQ*aQ + 2^13) >>> 14)
+    zQ = sat16((xI*aQ + xQ*aI + 2^13) >>> 14)
+
+The blocked snapshot is::
+
+    d  = sat16((z0 + z1 + ... + z7 + 4) >>> 3)        on I and Q
+    ui = sat16((zi - z(i+1) + 1) >>> 1)   for i = 0..6, on I and Q
+
+The reset coefficient 1.0 passes every channel unchanged.
+
+Training set
+~~~~~~~~~~~~
+
+Gate g of a pulse whose last gate is L trains on the 16 gates nearest to g
+that lie inside the pulse and outside g-1..g+1. With ``lower = max(0, g-1)``
+and ``upper = max(0, L-g-1)`` candidates on either side:
+
+* If ``lower + upper < 16`` the gate has no training set. It emits its
+  quiescent beam (w = 0) and its stored weights are marked invalid. Every
+  gate of a pulse shorter than 19 gates is such a gate, and so is every gate
+  when CONTROL.ADAPT_EN is 0.
+* Otherwise ``nlo = min(lower, max(8, 16 - upper))`` and ``nhi = 16 - nlo``,
+  and the training gates are g-1-nlo .. g-2 and g+2 .. g+1+nhi. In the
+  middle of a pulse that is g-9..g-2 and g+2..g+9; gate 0 takes 2..17 and
+  gate 511 of a full pulse 494..509.
+
+A lane starts gate g once the pulse has ended (L is known) or once the
+snapshot of gate g+1+nhi, computed with L = 511, has arrived. The latest
+snapshot that any gate waits for is g+9, or gate 18 for gates 0 to 9.
+
+Gate processing
+~~~~~~~~~~~~~~~
+
+The numbers below are exact, so the order in which a lane accumulates does
+not change the result. U_k,i is element i of the blocked snapshot of training
+gate k (u0..u6), D_k its beam, and sums over k run over the 16 training
+gates. ``Ld`` is CONTROL.DIAG_LOAD as read when the gate starts.
+
+1. Start weights. If CONTROL.WARM_EN is 1 and the gate's stored weights are
+   valid with the direction epoch of the gate's pulse, W is the stored
+   vector. Otherwise W = 0.
+
+2. Warm-start pass. For each training gate k::
+
+       s      = (conj(D12_k) << 9) - sum_i conj(U12_k,i) * W12_i
+       s12    = sat12(s >>> 9)                    on I and Q
+       acc_i += U12_k,i * s12                     (complex, exact)
+
+   then ``R_i = sat16((acc_i >>> 10) - diag(W_i, Ld))`` and P = R, where
+   ``diag(X, Ld)`` is 0 for Ld = 0 and ``X >>> Ld`` otherwise.
+   ``num = sum_i (R12_i.I^2 + R12_i.Q^2)``.
+
+3. Three iterations (two at MACS_PER_LANE = 2). CG pass::
+
+       s      = sum_i conj(U12_k,i) * P12_i
+       s12    = sat12(s >>> 12)
+       acc_i += U12_k,i * s12
+
+   then ``Q_i = sat16((acc_i >>> 10) + diag(P_i, Ld + 3))`` and
+   ``den = max(0, sum_i (P12_i.I * Q12_i.I + P12_i.Q * Q12_i.Q))``.
+   The scalar unit returns alpha = step(num, den). Then, on I and Q::
+
+       W_i = sat16(W_i + apply(alpha, P_i, 12))
+       R_i = sat16(R_i - apply(alpha, Q_i, 9))
+
+   Except after the last iteration, ``num' = sum_i |R12_i|^2`` as above,
+   beta = step(num', num), ``P_i = sat16(R_i + apply(beta, P_i, 11))`` and
+   num = num'.
+
+   ``apply((m, e), X, c)`` multiplies m by X (a 29-bit product) and shifts
+   by ``sh = c - e``. For sh > 0 it is ``(m*X + 2^(sh-1)) >>> sh``; for
+   sh <= 0 it is ``m*X << -sh``. Either way the result is clamped to
+   [-2^17, 2^17 - 1] before it is added.
+
+4. Sample. With the gate's own beam D and channels U at full 16 bits::
+
+       t = (D << 13) - sum_i conj(W_i) * U_i
+       y = (t + 16) >>> 5                         on I and Q, 32 bits
+
+   t needs 35 bits; y always fits in 32.
+
+5. The final W is written to the weight store as the gate's weights, valid,
+   with the direction epoch of the gate's pulse.
+
+Saturation of s12, of any sat16 above or of an apply clamp sets
+STATUS.SATURATED. The diagonal loading adds lambda*I to the training Gram
+matrix, with lambda = 2^(23 - Ld) in the units above. The warm-start
+pass is b - (R + lambda I) w in the same units, hence the ``diag`` term.
+
+Step sizes
+~~~~~~~~~~
+
+``step(num, den)`` for 32-bit non-negative num and den:
+
+* If num = 0 or den = 0, m = 0 and e = 0, so the step is zero. A zero
+  denominator comes from normal data (a training set with very small
+  auxiliary channels), and the zero step then leaves w unchanged.
+* Otherwise, with ``ln`` and ``ld`` the positions of the leading ones of
+  num and den, ``N = (num << (31-ln)) >> 20`` and
+  ``D = (den << (31-ld)) >> 20`` (12 bits each, top bit set), and
+  ``Qt = floor(N * 4096 / D)``, which lies in 2048..8189. If Qt >= 4096,
+  m = Qt >> 1 and e = ln - ld, else m = Qt and e = ln - ld - 1.
+
+Directions and stored weights
+-----------------------------
+
+Each lane keeps a one-bit direction epoch, which toggles at every pulse start
+that carries the new-direction flag, and a valid flag and epoch bit for each
+of its 128 gates. A gate warm-starts only from valid weights whose epoch
+equals that of its own pulse, and gates of an old pulse that finish after
+the next pulse has started write the old epoch, so they can never revalidate
+weights for the new direction.
+
+At every pulse start that reports the end of a previous pulse with last gate
+L, the lane clears the valid flags of its gates above L. Every valid entry
+then comes from the pulse just before, and the one-bit epoch cannot alias
+after a short pulse and two direction changes. A core reset clears all
+valid flags and sets the epoch to 0.

@@ -1,0 +1,24 @@
+# Wragby-GSC lane partition: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000                      # ceiling: twice the lane's estimate of 17,000
+
+[limits]
+ir_drop_pct = 1.5                  # 3% per rail in all, half of it inside a lane
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.333                  # 120 MHz ADC clock
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0                   # 25 MHz scan shift
+uncertainty_ns = [0.05, 0.25]
