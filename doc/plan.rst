@@ -82,8 +82,9 @@ and ``upper = max(0, L-g-1)`` candidates on either side:
 
 * If ``lower + upper < 16`` the gate has no training set. It emits its
   quiescent beam (w = 0) and its stored weights are marked invalid. Every
-  gate of a pulse shorter than 19 gates is such a gate, and so is every gate
-  when CONTROL.ADAPT_EN is 0.
+  gate of a pulse shorter than 18 gates is such a gate, and so is every gate
+  when CONTROL.ADAPT_EN is 0. In an 18-gate pulse only gates 0 and 17 have
+  a training set, and from 19 gates on every gate has one.
 * Otherwise ``nlo = min(lower, max(8, 16 - upper))`` and ``nhi = 16 - nlo``,
   and the training gates are g-1-nlo .. g-2 and g+2 .. g+1+nhi. In the
   middle of a pulse that is g-9..g-2 and g+2..g+9; gate 0 takes 2..17 and
@@ -112,7 +113,8 @@ gates. ``Ld`` is CONTROL.DIAG_LOAD as read when the gate starts.
        acc_i += U12_k,i * s12                     (complex, exact)
 
    then ``R_i = sat16((acc_i >>> 10) - diag(W_i, Ld))`` and P = R, where
-   ``diag(X, Ld)`` is 0 for Ld = 0 and ``X >>> Ld`` otherwise.
+   ``diag(X, Ld)`` is 0 for Ld = 0 and ``X >>> Ld`` otherwise, and
+   ``diag3(X, Ld)`` is 0 for Ld = 0 and ``X >>> (Ld + 3)`` otherwise.
    ``num = sum_i (R12_i.I^2 + R12_i.Q^2)``.
 
 3. Three iterations (two at MACS_PER_LANE = 2). CG pass::
@@ -121,12 +123,12 @@ gates. ``Ld`` is CONTROL.DIAG_LOAD as read when the gate starts.
        s12    = sat12(s >>> 12)
        acc_i += U12_k,i * s12
 
-   then ``Q_i = sat16((acc_i >>> 10) + diag(P_i, Ld + 3))`` and
+   then ``Q_i = sat16((acc_i >>> 10) + diag3(P_i, Ld))`` and
    ``den = max(0, sum_i (P12_i.I * Q12_i.I + P12_i.Q * Q12_i.Q))``.
    The scalar unit returns alpha = step(num, den). Then, on I and Q::
 
-       W_i = sat16(W_i + apply(alpha, P_i, 12))
-       R_i = sat16(R_i - apply(alpha, Q_i, 9))
+       W_i = sat16(W_i + apply(alpha, P_i, 14))
+       R_i = sat16(R_i - apply(alpha, Q_i, 11))
 
    Except after the last iteration, ``num' = sum_i |R12_i|^2`` as above,
    beta = step(num', num), ``P_i = sat16(R_i + apply(beta, P_i, 11))`` and
@@ -163,7 +165,7 @@ Step sizes
 * Otherwise, with ``ln`` and ``ld`` the positions of the leading ones of
   num and den, ``N = (num << (31-ln)) >> 20`` and
   ``D = (den << (31-ld)) >> 20`` (12 bits each, top bit set), and
-  ``Qt = floor(N * 4096 / D)``, which lies in 2048..8189. If Qt >= 4096,
+  ``Qt = floor(N * 4096 / D)``, which lies in 2048..8190. If Qt >= 4096,
   m = Qt >> 1 and e = ln - ld, else m = Qt and e = ln - ld - 1.
 
 Directions and stored weights
@@ -181,3 +183,174 @@ L, the lane clears the valid flags of its gates above L. Every valid entry
 then comes from the pulse just before, and the one-bit epoch cannot alias
 after a short pulse and two direction changes. A core reset clears all
 valid flags and sets the epoch to 0.
+
+A gate of an old pulse can still be in flight when the clear happens (a
+full pulse followed by a one-gate pulse, say). Each gate in flight therefore
+counts the pulse starts after its own, saturating at 2, and writes its
+weights as valid only if the count is at most 1. Otherwise it writes them
+invalid, so a late write can never revalidate a cleared entry.
+
+Units
+-----
+
+Top units lie along the spine from west to east.
+
+==============  ============================================================
+Unit            Function
+==============  ============================================================
+``ingress``     pin capture registers, ``in_ready`` pacing, beat assembly,
+                gate counter, strobe and reset rules
+``steering``    one pipelined complex multiplier for the eight channels;
+                active coefficients loaded at a pulse start
+``blocking``    d and u0..u6 with rounding to 16 bits
+``broadcast``   a register copy of the ``snap_`` bus at each lane's pins,
+                with a repeater stage at mid-spine for the east lanes
+``scalar_unit`` request slot per lane, round-robin arbiter, normalizer,
+                radix-2 divider, step formatter
+``egress``      four-entry result buffer per lane, gate-ordered merge,
+                ``out_*`` registers at the east pins
+``reg_port``    ``reg_clk`` handshake and the crossing into ``clk``
+``reg_file``    the register map, in the ``clk`` domain
+==============  ============================================================
+
+Lane units.
+
+==================  ========================================================
+Unit                Function
+==================  ========================================================
+``snap_store``      ring of 64 blocked snapshots in the 256x64 SRAM; writes
+                    take priority and reads resume
+``lane_sequencer``  up to four gates in flight, pass order, scalar requests,
+                    updates, results in gate order
+``mac_array``       MACS_PER_LANE complex MACs on 12-bit I/Q with exact
+                    accumulators, and the inner-product reduction
+``vector_unit``     w, r, p and q of each gate in flight in the 64x64 SRAM,
+                    and the step updates
+``weight_store``    weights of the lane's 128 gates in the 512x64 SRAM, with
+                    a valid flag and a direction epoch per gate
+``output_unit``     the cancelled sample y at 32-bit I and Q
+==================  ========================================================
+
+The sizing parameter is ``MACS_PER_LANE`` (M). A pass takes
+16 x max(4, ceil(14/M)) cycles, because the snapshot memory gives one word
+a cycle: 112 cycles at M = 2, 80 at M = 3 and 64 at M = 4. Iterations per
+gate are 2 at M = 2 and 3 at M = 3 and 4. M = 5 would shorten nothing unless
+the fifth MAC took the updates and a fourth iteration, and it is not built.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+At M = 4 a gate keeps the MAC array busy for four passes of 64 cycles and
+some 30 cycles of reductions. Five scalar round trips of about 22 cycles
+come on top, with the updates and the state memory traffic, so one gate
+takes about 530 cycles from start to sample. A lane starts a gate every 480
+cycles, so two gates are normally in flight, one running its pass while the
+other waits for a step or the state memory. At the tail of a pulse, where
+several gates wait for its end, up to four are in flight.
+
+Scalar round trip
+~~~~~~~~~~~~~~~~~
+
+The round trip runs from the cycle in which a lane's MAC array produces the
+last product of an inner product to the cycle in which the returned step is
+registered in that lane. With the scalar unit idle it is 22 cycles, and the
+limit is 24.
+
+======================================  ======
+Stage                                   Cycles
+======================================  ======
+lane reduction and request register     3
+lane to spine register                  1
+arbitrate and normalize                 3
+divide (13-bit quotient, radix 2)       13
+format and response register            1
+spine to lane register                  1
+total                                   22
+======================================  ======
+
+The divider serves the four lanes one at a time. Each lane asks five times
+per 480-cycle gate interval, so the unit is busy about 340 of every 480
+cycles and a request waits at most three divisions.
+
+Clocks and resets
+-----------------
+
+``clk`` enters on the west edge beside the ingress. The top's tree runs a
+trunk along the spine to the four lane clock pins and the top registers,
+and is balanced against the lanes' internal latency from their timing
+views. Inside a lane the SRAMs are clocked about 0.5 ns ahead of the
+registers, from the trunk of the lane tree. That adds read time to the
+SRAM paths and removes most of the hold padding that their 0.85 to 1.05 ns
+hold time (slow corner) would need.
+
+``reg_clk`` serves only the register port's capture and acknowledge
+registers at the south edge. The request level crosses into ``clk`` through
+a two-flop synchronizer, and the done level back through another. The
+address, write data and read data are held stable while the synchronized
+level that qualifies them crosses.
+
+Clock gates serve the MAC array, the vector registers, the steering
+multiplier, the divider and the beat assembly. Each is a ``clock_gate``
+instance on ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+
+Scan
+~~~~
+
+Every flop is a scan flop, swapped after the floorplan and stitched by
+placement after the first global placement. Chains hold at most 500 flops,
+never mix clock domains and never end on a synchronizer's first stage.
+The top has nine ``clk`` chains and one ``reg_clk`` chain, and each lane ten
+chains, which go straight to top ports. In mode ``shift`` both clocks run at
+40 ns, ``scan_en`` and ``test_mode`` are 1, the clock gates are held open by
+their test enable and the SRAMs' ``A_MEN`` is held low. The reset
+synchronizers and the registered reset copies sent to the lanes are the only
+flops left out of the chains, and ``test_mode`` bypasses each of them with
+its reset pin, which the tester holds inactive during shift. A chain bit
+reaching a reset register would otherwise clear a whole lane in mid-shift.
+
+Timing budgets
+--------------
+
+Timing is closed at the slow corner (1.08 V, 125 C) with 5% OCV derates on
+cells and nets, 0.25 ns setup and 50 ps hold uncertainty, and hold is also
+closed at the fast corner. That leaves about 7 ns of logic in the 8.333 ns
+cycle after clock-to-output, setup, uncertainty and derate. A 12x12 multiply
+is split over two stages and the accumulate has its own. The SRAM read is
+the longest fixed delay (6.4 to 6.7 ns from the clock for the 512x64 and
+5.2 ns for the others), so nothing but a wire lies between ``A_DOUT`` and
+its register.
+
+Port delays count from the mean clock arrival at the registers.
+
+================================  ===========  ==========================
+Ports                             Mode         Outside delay
+================================  ===========  ==========================
+``in_valid``, ``in_data``         func         input 5.4 ns (65%)
+``in_ready``                      func         output 5.4 ns (65%), 50 fF
+``pulse_strobe``                  func         input 3.3 ns
+``out_*``                         func         output 3.8 ns
+``reg_*`` inputs                  func         input 12.5 ns of 25 ns
+``reg_ack``, ``reg_rdata``        func         output 12.5 ns of 25 ns
+every port                        shift        50% of 40 ns each way
+================================  ===========  ==========================
+
+The ingress therefore has under 3 ns after its input delay, so its capture
+registers sit within 100 um of the west pins and have no logic in front.
+Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF unless the
+table says otherwise.
+
+Lane ports are registered on both sides, with only wire and buffers
+between the lane pin and the top register. The lane is therefore given 40%
+of the cycle inside for each port and the top the other 60%, which is
+3.3 ns inside the lane for a clock-to-output or a path to a capture
+register, far more than either needs.
+
+Cell list
+---------
+
+A build-time script derives the approved list from the installed kit's
+Liberty. It drops the weakest drive of each combinational function offered
+in several drives, every combinational cell with four or more inputs, and
+the delay cells. Synthesis, repair, the clock tree and fill use only the
+list, and a census of each level's final netlist and layout finds no other
+cell.
