@@ -1,0 +1,39 @@
+// 512 x 64 single-port SRAM, read data registered in the wrapper
+module sram_512x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        read_enable,
+  input  logic        write_enable,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] array_data;
+
+  // The array is kept idle while scan shifts, whatever the logic drives.
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_array (
+    .A_CLK       (clk),
+    .A_MEN       ((read_enable | write_enable) & ~test_mode),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (array_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+  always_ff @(posedge clk) begin
+    read_data <= array_data;
+  end
+
+endmodule

@@ -1,0 +1,580 @@
+// The sequencer walks the lane's gates in arrival order and starts each one in
+// a free slot once its training set is complete, or once its pulse is known to
+// have ended. Up to four gates are in flight. Each moves through load, passes,
+// scalar requests and updates, and the oldest waiting gate gets the MAC array,
+// the vector unit and the scalar request port first, so samples leave in gate
+// order. Pulse boundaries are read from the pulse-start flags of the ring.
+module lane_sequencer #(
+  parameter int ITERATIONS = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  lane_id,
+
+  input  logic        cfg_adapt_en,
+  input  logic        cfg_warm_en,
+  input  logic [3:0]  cfg_diag_load,
+
+  // arrivals
+  input  logic        pulse_start,
+  input  logic [6:0]  arrival_count,
+  input  logic [63:0] first_flags,
+  input  logic [63:0] new_dir_flags,
+
+  // MAC array
+  output logic        mac_start,
+  output logic [1:0]  mac_slot,
+  output logic        mac_warm,
+  output logic [5:0]  mac_ring,
+  output logic [4:0]  mac_below,
+  output logic [3:0]  mac_diag_load,
+  input  logic        mac_busy,
+  input  logic        mac_finished,
+  input  logic [26:0] mac_inner_product,
+  input  logic        mac_state_request,
+  output logic        mac_state_grant,
+
+  // vector unit
+  output logic        vec_start,
+  output logic [1:0]  vec_op,
+  output logic [1:0]  vec_slot,
+  output logic [6:0]  vec_gate_index,
+  output logic [5:0]  vec_ring,
+  output logic [11:0] vec_mantissa,
+  output logic [5:0]  vec_exponent,
+  output logic        vec_epoch,
+  output logic        vec_keep,
+  input  logic        vec_busy,
+  input  logic        vec_done,
+  input  logic [26:0] vec_energy,
+
+  // output unit
+  output logic        out_start,
+  output logic [8:0]  out_gate,
+  output logic        out_last,
+  input  logic        out_ready,
+
+  // scalar unit
+  output logic        sreq_valid,
+  output logic        sreq_kind,
+  output logic [1:0]  sreq_slot,
+  output logic [31:0] sreq_num,
+  output logic [31:0] sreq_den,
+  input  logic        srsp_valid,
+  input  logic        srsp_kind,
+  input  logic [1:0]  srsp_slot,
+  input  logic [11:0] srsp_mant,
+  input  logic [5:0]  srsp_exp
+);
+
+  localparam logic [1:0] OP_LOAD = 2'd0;
+  localparam logic [1:0] OP_UPDATE = 2'd1;
+  localparam logic [1:0] OP_DIRECTION = 2'd2;
+  localparam logic [1:0] OP_SAMPLE = 2'd3;
+
+  typedef enum logic [3:0] {
+    FREE,
+    LOAD,
+    PASS,
+    MAC,
+    ALPHA,
+    UPDATE,
+    BETA,
+    DIRECTION,
+    SAMPLE,
+    VECTOR
+  } phase_t;
+
+  // Slots
+  phase_t      phase [4];
+  logic [8:0]  gate [4];
+  logic [5:0]  ring [4];
+  logic [4:0]  below [4];
+  logic        quiet [4];
+  logic        warm_en [4];
+  logic [3:0]  diag_load [4];
+  logic        epoch [4];
+  logic [5:0]  pulse [4];
+  logic        last [4];
+  logic [1:0]  iteration [4];
+  logic [26:0] num [4];
+  logic [26:0] request_value [4];
+  logic        request_kind [4];
+  logic        request_pending [4];
+  logic [11:0] mantissa [4];
+  logic [5:0]  exponent [4];
+
+  logic [1:0]  head;
+  logic [2:0]  count;
+  logic        outstanding;
+  logic [1:0]  vec_op_q;
+  logic [1:0]  vec_slot_q;
+  logic [1:0]  mac_slot_q;
+  logic [5:0]  arrival_pulse;
+
+  logic        mac_engaged;
+  logic        vec_engaged;
+
+  assign mac_engaged = mac_start | mac_busy;
+  assign vec_engaged = vec_start | vec_busy;
+  assign mac_state_grant = mac_state_request & ~vec_engaged;
+
+  function automatic logic [1:0] age(input logic [1:0] slot, input logic [1:0] oldest);
+    return slot - oldest;
+  endfunction
+
+  // Oldest slot whose bit is set, by age from the head
+  function automatic logic [2:0] pick_oldest(input logic [3:0] candidates, input logic [1:0] oldest);
+    logic [2:0] choice;
+    choice = 3'b000;
+    for (int i = 3; i >= 0; i--) begin
+      if (candidates[2'(oldest + 2'(i))]) begin
+        choice = {1'b1, 2'(oldest + 2'(i))};
+      end
+    end
+    return choice;
+  endfunction
+
+  // Start pointer
+
+  typedef enum logic [1:0] {
+    CAPTURE,
+    FIND,
+    DECIDE
+  } walk_t;
+
+  walk_t       walk;
+  logic [6:0]  base;
+  logic [8:0]  next_gate;
+  logic        pulse_known;
+  logic        walk_epoch;
+  logic [5:0]  walk_pulse;
+  logic [20:0] window;
+  logic [6:0]  available;
+  logic        found;
+  logic [9:0]  found_last;
+  logic        target_arrived;
+
+  logic [6:0]   position;
+  logic [127:0] doubled_flags;
+  logic [127:0] rotated_flags;
+  logic [20:0]  ends;
+  logic [4:0]   end_index;
+  logic [9:0]   end_last;
+  logic [4:0]   lookahead;
+  logic signed [7:0] available_wide;
+  logic [6:0]   base_distance;
+  logic         available_base_negative;
+
+  assign base_distance = arrival_count - base;
+  assign available_base_negative = base_distance[6];
+
+  assign position = base + 7'(next_gate);
+  assign doubled_flags = {first_flags, first_flags};
+  assign rotated_flags = doubled_flags >> (6'(position[5:0] - 6'd3));
+  assign available_wide = {available[6], available};
+
+  // Window positions p = i - 3 around the gate: a pulse start flag at p, or gate
+  // 511 at p - 1, means the gate's pulse ended with last gate g + p - 1.
+  always_comb begin
+    for (int i = 0; i < 21; i++) begin
+      logic signed [7:0] offset;
+      logic inside_pulse;
+      logic past_last;
+      offset = 8'(i) - 8'sd3;
+      if (i < 4) begin
+        inside_pulse = next_gate >= 9'(4 - i);
+        past_last = 1'b0;
+      end else begin
+        inside_pulse = next_gate < 9'(515 - i);
+        past_last = next_gate == 9'(515 - i);
+      end
+      ends[i] = (inside_pulse && offset < available_wide && window[i])
+                || (past_last && offset - 8'sd1 < available_wide);
+    end
+    end_index = '0;
+    for (int i = 20; i >= 0; i--) begin
+      if (ends[i]) begin
+        end_index = 5'(i);
+      end
+    end
+    end_last = 10'(next_gate) + 10'(end_index) - 10'd4;
+    if (next_gate <= 9'd1) begin
+      lookahead = 5'd17;
+    end else if (next_gate <= 9'd8) begin
+      lookahead = 5'(9'd18 - next_gate);
+    end else begin
+      lookahead = 5'd9;
+    end
+  end
+
+  // Training set of the gate at the start pointer
+  logic [9:0] effective_last;
+  logic [9:0] lower;
+  logic [9:0] upper;
+  logic [9:0] cap;
+  logic       no_training;
+  logic [4:0] start_below;
+  logic       start_quiet;
+  logic       start_gate;
+  logic       start_last;
+  logic [1:0] tail;
+
+  always_comb begin
+    effective_last = found ? found_last : 10'd511;
+    lower = (next_gate == 9'd0) ? 10'd0 : 10'(next_gate) - 10'd1;
+    upper = (effective_last > 10'(next_gate)) ? effective_last - 10'(next_gate) - 10'd1 : 10'd0;
+    no_training = (lower + upper) < 10'd16;
+    cap = (upper >= 10'd8) ? 10'd8 : 10'd16 - upper;
+    start_below = 5'((lower < cap) ? lower : cap);
+    start_quiet = no_training | ~cfg_adapt_en;
+    start_last = found && found_last == 10'(next_gate);
+    tail = 2'(head + 2'(count));
+    start_gate = (walk == DECIDE) && !(found && found_last < 10'(next_gate))
+                 && (found || target_arrived) && count != 3'd4;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk <= CAPTURE;
+      base <= '0;
+      next_gate <= '0;
+      pulse_known <= 1'b0;
+      walk_epoch <= 1'b0;
+      walk_pulse <= 6'd1;
+      window <= '0;
+      available <= '0;
+      found <= 1'b0;
+      found_last <= '0;
+      target_arrived <= 1'b0;
+    end else begin
+      case (walk)
+        CAPTURE: begin
+          if (!pulse_known) begin
+            next_gate <= 9'(lane_id);
+            if (!available_base_negative && arrival_count != base) begin
+              walk_epoch <= walk_epoch ^ new_dir_flags[base[5:0]];
+              pulse_known <= 1'b1;
+            end
+          end else begin
+            window <= rotated_flags[20:0];
+            available <= arrival_count - position;
+            walk <= FIND;
+          end
+        end
+
+        FIND: begin
+          found <= |ends;
+          found_last <= end_last;
+          target_arrived <= $signed({3'b000, lookahead}) < available_wide;
+          walk <= DECIDE;
+        end
+
+        default: begin
+          walk <= CAPTURE;
+          if (found && found_last < 10'(next_gate)) begin
+            base <= base + 7'(found_last) + 7'd1;
+            pulse_known <= 1'b0;
+            walk_pulse <= walk_pulse + 6'd1;
+          end else if (start_gate) begin
+            if (found && 10'(next_gate) + 10'd4 > found_last) begin
+              base <= base + 7'(found_last) + 7'd1;
+              pulse_known <= 1'b0;
+              walk_pulse <= walk_pulse + 6'd1;
+            end else begin
+              next_gate <= next_gate + 9'd4;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Arbitration
+
+  logic [3:0] load_ready;
+  logic [3:0] update_ready;
+  logic [3:0] direction_ready;
+  logic [3:0] sample_ready;
+  logic [3:0] vector_ready;
+  logic [3:0] pass_ready;
+  logic [3:0] request_ready;
+  logic [2:0] vector_choice;
+  logic [2:0] pass_choice;
+  logic [2:0] request_choice;
+  logic       vector_dispatch;
+  logic       pass_dispatch;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic blocked;
+      blocked = 1'b0;
+      // A gate loads its stored weights only after the same gate of an older pulse has written them.
+      for (int t = 0; t < 4; t++) begin
+        if (t != s && phase[t] != FREE && gate[t][8:2] == gate[s][8:2]
+            && age(2'(t), head) < age(2'(s), head)) begin
+          blocked = 1'b1;
+        end
+      end
+      load_ready[s] = (phase[s] == LOAD) && !blocked;
+      update_ready[s] = (phase[s] == UPDATE);
+      direction_ready[s] = (phase[s] == DIRECTION);
+      sample_ready[s] = (phase[s] == SAMPLE) && 2'(s) == head && out_ready;
+      pass_ready[s] = (phase[s] == PASS);
+      request_ready[s] = request_pending[s];
+    end
+    vector_ready = load_ready | update_ready | direction_ready | sample_ready;
+    vector_choice = pick_oldest(vector_ready, head);
+    pass_choice = pick_oldest(pass_ready, head);
+    request_choice = pick_oldest(request_ready, head);
+    pass_dispatch = !mac_engaged && pass_choice[2];
+    vector_dispatch = !vec_engaged && !mac_state_request && !mac_start && !pass_dispatch
+                      && vector_choice[2];
+  end
+
+  // Scalar requests: a result that arrives while the port is free leaves at once.
+  logic       fresh_alpha;
+  logic       fresh_beta;
+  logic       request_port_free;
+  logic       issue_pending;
+  logic       issue_alpha;
+  logic       issue_beta;
+
+  assign fresh_alpha = mac_finished && iteration[mac_slot_q] != 2'd0;
+  assign fresh_beta = vec_done && vec_op_q == OP_UPDATE && iteration[vec_slot_q] != 2'(ITERATIONS);
+  assign request_port_free = !outstanding || srsp_valid;
+  assign issue_pending = request_port_free && request_choice[2];
+  assign issue_alpha = request_port_free && !request_choice[2] && fresh_alpha;
+  assign issue_beta = request_port_free && !request_choice[2] && !fresh_alpha && fresh_beta;
+
+  // Slot and command registers
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        phase[s] <= FREE;
+        gate[s] <= '0;
+        ring[s] <= '0;
+        below[s] <= '0;
+        quiet[s] <= 1'b1;
+        warm_en[s] <= 1'b0;
+        diag_load[s] <= '0;
+        epoch[s] <= 1'b0;
+        pulse[s] <= '0;
+        last[s] <= 1'b0;
+        iteration[s] <= '0;
+        num[s] <= '0;
+        request_value[s] <= '0;
+        request_kind[s] <= 1'b0;
+        request_pending[s] <= 1'b0;
+        mantissa[s] <= '0;
+        exponent[s] <= '0;
+      end
+      head <= '0;
+      count <= '0;
+      outstanding <= 1'b0;
+      arrival_pulse <= '0;
+      vec_op_q <= OP_LOAD;
+      vec_slot_q <= '0;
+      mac_slot_q <= '0;
+      mac_start <= 1'b0;
+      mac_slot <= '0;
+      mac_warm <= 1'b0;
+      mac_ring <= '0;
+      mac_below <= '0;
+      mac_diag_load <= '0;
+      vec_start <= 1'b0;
+      vec_op <= OP_LOAD;
+      vec_slot <= '0;
+      vec_gate_index <= '0;
+      vec_ring <= '0;
+      vec_mantissa <= '0;
+      vec_exponent <= '0;
+      vec_epoch <= 1'b0;
+      vec_keep <= 1'b0;
+      out_start <= 1'b0;
+      out_gate <= '0;
+      out_last <= 1'b0;
+      sreq_valid <= 1'b0;
+      sreq_kind <= 1'b0;
+      sreq_slot <= '0;
+      sreq_num <= '0;
+      sreq_den <= '0;
+    end else begin
+      mac_start <= 1'b0;
+      vec_start <= 1'b0;
+      out_start <= 1'b0;
+      sreq_valid <= 1'b0;
+
+      if (pulse_start) begin
+        arrival_pulse <= arrival_pulse + 6'd1;
+      end
+
+      // gate start
+      if (start_gate) begin
+        phase[tail] <= LOAD;
+        gate[tail] <= next_gate;
+        ring[tail] <= position[5:0];
+        below[tail] <= start_below;
+        quiet[tail] <= start_quiet;
+        warm_en[tail] <= cfg_warm_en;
+        diag_load[tail] <= cfg_diag_load;
+        epoch[tail] <= walk_epoch;
+        pulse[tail] <= walk_pulse;
+        last[tail] <= start_last;
+        iteration[tail] <= '0;
+      end
+
+      // MAC pass
+      if (pass_dispatch) begin
+        phase[pass_choice[1:0]] <= MAC;
+        mac_slot_q <= pass_choice[1:0];
+        mac_start <= 1'b1;
+        mac_slot <= pass_choice[1:0];
+        mac_warm <= iteration[pass_choice[1:0]] == 2'd0;
+        mac_ring <= ring[pass_choice[1:0]];
+        mac_below <= below[pass_choice[1:0]];
+        mac_diag_load <= diag_load[pass_choice[1:0]];
+      end
+
+      if (mac_finished) begin
+        if (iteration[mac_slot_q] == 2'd0) begin
+          num[mac_slot_q] <= mac_inner_product;
+          iteration[mac_slot_q] <= 2'd1;
+          phase[mac_slot_q] <= PASS;
+        end else begin
+          phase[mac_slot_q] <= ALPHA;
+          request_value[mac_slot_q] <= mac_inner_product;
+          request_kind[mac_slot_q] <= 1'b0;
+          request_pending[mac_slot_q] <= !issue_alpha;
+        end
+      end
+
+      // vector unit
+      if (vector_dispatch) begin
+        logic [1:0] chosen;
+        chosen = vector_choice[1:0];
+        phase[chosen] <= VECTOR;
+        vec_slot_q <= chosen;
+        vec_start <= 1'b1;
+        vec_slot <= chosen;
+        vec_gate_index <= gate[chosen][8:2];
+        vec_ring <= ring[chosen];
+        vec_mantissa <= mantissa[chosen];
+        vec_exponent <= exponent[chosen];
+        vec_epoch <= epoch[chosen];
+        case (phase[chosen])
+          LOAD: begin
+            vec_op <= OP_LOAD;
+            vec_op_q <= OP_LOAD;
+            vec_keep <= warm_en[chosen] && !quiet[chosen];
+          end
+          UPDATE: begin
+            vec_op <= OP_UPDATE;
+            vec_op_q <= OP_UPDATE;
+            vec_keep <= 1'b0;
+          end
+          DIRECTION: begin
+            vec_op <= OP_DIRECTION;
+            vec_op_q <= OP_DIRECTION;
+            vec_keep <= 1'b0;
+          end
+          default: begin
+            vec_op <= OP_SAMPLE;
+            vec_op_q <= OP_SAMPLE;
+            // Weights of a gate whose pulse is two or more starts old are not
+            // validated, because the clear at the start between has passed them.
+            vec_keep <= !quiet[chosen] && 6'(arrival_pulse - pulse[chosen]) <= 6'd1;
+            out_start <= 1'b1;
+            out_gate <= gate[chosen];
+            out_last <= last[chosen];
+          end
+        endcase
+      end
+
+      if (vec_done) begin
+        case (vec_op_q)
+          OP_LOAD: begin
+            phase[vec_slot_q] <= quiet[vec_slot_q] ? SAMPLE : PASS;
+          end
+          OP_UPDATE: begin
+            if (iteration[vec_slot_q] == 2'(ITERATIONS)) begin
+              phase[vec_slot_q] <= SAMPLE;
+            end else begin
+              phase[vec_slot_q] <= BETA;
+              request_value[vec_slot_q] <= vec_energy;
+              request_kind[vec_slot_q] <= 1'b1;
+              request_pending[vec_slot_q] <= !issue_beta;
+              if (issue_beta) begin
+                num[vec_slot_q] <= vec_energy;
+              end
+            end
+          end
+          OP_DIRECTION: begin
+            phase[vec_slot_q] <= PASS;
+            iteration[vec_slot_q] <= iteration[vec_slot_q] + 2'd1;
+          end
+          default: begin
+            phase[vec_slot_q] <= FREE;
+          end
+        endcase
+      end
+
+      // head and count
+      if (vec_done && vec_op_q == OP_SAMPLE) begin
+        head <= head + 2'd1;
+        count <= count - 3'd1 + 3'(start_gate);
+      end else begin
+        count <= count + 3'(start_gate);
+      end
+
+      // scalar request
+      if (issue_pending) begin
+        logic [1:0] chosen;
+        chosen = request_choice[1:0];
+        request_pending[chosen] <= 1'b0;
+        sreq_valid <= 1'b1;
+        sreq_kind <= request_kind[chosen];
+        sreq_slot <= chosen;
+        if (request_kind[chosen]) begin
+          sreq_num <= 32'(request_value[chosen]);
+          sreq_den <= 32'(num[chosen]);
+          num[chosen] <= request_value[chosen];
+        end else begin
+          sreq_num <= 32'(num[chosen]);
+          sreq_den <= 32'(request_value[chosen]);
+        end
+      end else if (issue_alpha) begin
+        sreq_valid <= 1'b1;
+        sreq_kind <= 1'b0;
+        sreq_slot <= mac_slot_q;
+        sreq_num <= 32'(num[mac_slot_q]);
+        sreq_den <= 32'(mac_inner_product);
+      end else if (issue_beta) begin
+        sreq_valid <= 1'b1;
+        sreq_kind <= 1'b1;
+        sreq_slot <= vec_slot_q;
+        sreq_num <= 32'(vec_energy);
+        sreq_den <= 32'(num[vec_slot_q]);
+      end
+
+      if (issue_pending || issue_alpha || issue_beta) begin
+        outstanding <= 1'b1;
+      end else if (srsp_valid) begin
+        outstanding <= 1'b0;
+      end
+
+      // scalar response
+      if (srsp_valid) begin
+        mantissa[srsp_slot] <= srsp_mant;
+        exponent[srsp_slot] <= srsp_exp;
+        if (phase[srsp_slot] == ALPHA && !srsp_kind) begin
+          phase[srsp_slot] <= UPDATE;
+        end else if (phase[srsp_slot] == BETA && srsp_kind) begin
+          phase[srsp_slot] <= DIRECTION;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,210 @@
+// The output unit forms y = ((D << 13) - w^H u + 16) >>> 5 from the gate's own
+// snapshot at full width and its final weights, one word pair at a time with
+// one 16 x 16 multiplier, and sends the sample on res_ while it holds a credit.
+module output_unit (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        start,
+  input  logic [8:0]  start_gate,
+  input  logic        start_last,
+  output logic        ready,
+
+  input  logic        word_valid,
+  input  logic [1:0]  word_index,
+  input  logic [63:0] snapshot_word,
+  input  logic [63:0] weight_word,
+
+  input  logic        credit_return,
+  output logic        res_valid,
+  output logic [8:0]  res_gate,
+  output logic        res_last,
+  output logic [63:0] res_data
+);
+
+  logic        active;
+  logic        pending;
+  logic [8:0]  gate;
+  logic        last;
+  logic [2:0]  credits;
+  logic        issue_active;
+  logic [2:0]  issue_step;
+  logic        issue_final;
+  logic        captured_final;
+
+  // issue tags: {valid, imaginary, add, final}
+  logic [3:0]  issue_tag;
+  logic [3:0]  tag1;
+  logic [3:0]  tag2;
+  logic        finish;
+  logic [31:0] sample_real;
+  logic [31:0] sample_imag;
+
+  assign ready = !active && !pending;
+
+  // Control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      pending <= 1'b0;
+      gate <= '0;
+      last <= 1'b0;
+      credits <= 3'd4;
+      issue_active <= 1'b0;
+      issue_step <= '0;
+      captured_final <= 1'b0;
+      res_valid <= 1'b0;
+      res_gate <= '0;
+      res_last <= 1'b0;
+      res_data <= '0;
+    end else begin
+      if (start) begin
+        active <= 1'b1;
+        gate <= start_gate;
+        last <= start_last;
+      end
+
+      if (word_valid) begin
+        issue_active <= 1'b1;
+        issue_step <= '0;
+        captured_final <= (word_index == 2'd3);
+      end else if (issue_active) begin
+        issue_step <= issue_step + 3'd1;
+        if (issue_step == 3'd7) begin
+          issue_active <= 1'b0;
+        end
+      end
+
+      if (finish) begin
+        active <= 1'b0;
+        pending <= 1'b1;
+      end
+
+      res_valid <= 1'b0;
+      if (pending && credits != 3'd0) begin
+        pending <= 1'b0;
+        res_valid <= 1'b1;
+        res_gate <= gate;
+        res_last <= last;
+        res_data <= {sample_real, sample_imag};
+      end
+
+      case ({pending && credits != 3'd0, credit_return})
+        2'b10:   credits <= credits - 3'd1;
+        2'b01:   credits <= credits + 3'd1;
+        default: credits <= credits;
+      endcase
+    end
+  end
+
+  // Datapath
+  logic datapath_clk;
+
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (active || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  logic [63:0] snapshot_hold;
+  logic [63:0] weight_hold;
+  logic        beam_word;
+
+  gated_register #(.WIDTH(64)) u_snapshot_hold (.clk(clk), .enable(word_valid), .test_enable(scan_en), .data(snapshot_word), .value(snapshot_hold));
+  gated_register #(.WIDTH(64)) u_weight_hold (.clk(clk), .enable(word_valid), .test_enable(scan_en), .data(weight_word), .value(weight_hold));
+
+  always_ff @(posedge datapath_clk) begin
+    if (word_valid) begin
+      beam_word <= (word_index == 2'd0);
+    end
+  end
+
+  // Four products per element: wI uI and wQ uQ go to I, wI uQ and wQ uI to Q.
+  logic [31:0] element_u;
+  logic [31:0] element_w;
+  logic signed [15:0] weight_part;
+  logic signed [15:0] snapshot_part;
+
+  assign issue_final = captured_final && issue_step == 3'd7;
+  assign issue_tag = {issue_active, issue_step[1], issue_step[1:0] == 2'd3, issue_final};
+  assign element_u = issue_step[2] ? snapshot_hold[31:0] : snapshot_hold[63:32];
+  // The upper element of word 0 is the beam, which has no weight.
+  assign element_w = issue_step[2] ? weight_hold[31:0] : (beam_word ? 32'd0 : weight_hold[63:32]);
+
+  always_comb begin
+    case (issue_step[1:0])
+      2'd0: begin
+        weight_part = $signed(element_w[31:16]);
+        snapshot_part = $signed(element_u[31:16]);
+      end
+      2'd1: begin
+        weight_part = $signed(element_w[15:0]);
+        snapshot_part = $signed(element_u[15:0]);
+      end
+      2'd2: begin
+        weight_part = $signed(element_w[31:16]);
+        snapshot_part = $signed(element_u[15:0]);
+      end
+      default: begin
+        weight_part = $signed(element_w[15:0]);
+        snapshot_part = $signed(element_u[31:16]);
+      end
+    endcase
+  end
+
+  logic signed [31:0] product;
+
+  split_multiply #(.A_WIDTH(16), .B_WIDTH(16)) u_multiply (
+    .clk     (datapath_clk),
+    .a       (weight_part),
+    .b       (snapshot_part),
+    .product (product)
+  );
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag1 <= '0;
+      tag2 <= '0;
+    end else begin
+      tag1 <= issue_tag;
+      tag2 <= tag1;
+    end
+  end
+
+  // t accumulation, starting from the beam
+  logic signed [35:0] total_real;
+  logic signed [35:0] total_imag;
+  logic signed [35:0] rounded_real;
+  logic signed [35:0] rounded_imag;
+
+  always_ff @(posedge datapath_clk) begin
+    if (word_valid && word_index == 2'd0) begin
+      total_real <= 36'($signed(snapshot_word[63:48])) <<< 13;
+      total_imag <= 36'($signed(snapshot_word[47:32])) <<< 13;
+    end else if (tag2[3]) begin
+      if (!tag2[2]) begin
+        total_real <= total_real - 36'(product);
+      end else if (tag2[1]) begin
+        total_imag <= total_imag + 36'(product);
+      end else begin
+        total_imag <= total_imag - 36'(product);
+      end
+    end
+  end
+
+  assign rounded_real = (total_real + 36'sd16) >>> 5;
+  assign rounded_imag = (total_imag + 36'sd16) >>> 5;
+  assign sample_real = rounded_real[31:0];
+  assign sample_imag = rounded_imag[31:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish <= 1'b0;
+    end else begin
+      finish <= tag2[3] && tag2[0];
+    end
+  end
+
+endmodule
