@@ -1,0 +1,86 @@
+// Blocked snapshot words to the four lanes
+module broadcast (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            word_valid,
+  input  logic [1:0]      word_index,
+  input  logic [63:0]     word_data,
+  input  logic [8:0]      word_gate,
+  input  logic            word_start,
+  input  logic            word_new_dir,
+  input  logic            word_end,
+  input  logic [8:0]      word_last,
+  output logic [3:0]      snap_valid,
+  output logic [3:0][1:0] snap_word,
+  output logic [3:0][8:0] snap_gate,
+  output logic [3:0]      snap_start,
+  output logic [3:0]      snap_new_dir,
+  output logic [3:0]      snap_end,
+  output logic [3:0][8:0] snap_last,
+  output logic [3:0][63:0] snap_data
+);
+
+  logic        repeat_valid;
+  logic [1:0]  repeat_word;
+  logic [8:0]  repeat_gate;
+  logic        repeat_start;
+  logic        repeat_new_dir;
+  logic        repeat_end;
+  logic [8:0]  repeat_last;
+  logic [63:0] repeat_data;
+
+  // Mid-spine repeater for the east lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_valid <= 1'b0;
+    end else begin
+      repeat_valid <= word_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    repeat_word <= word_index;
+    repeat_gate <= word_gate;
+    repeat_start <= word_start;
+    repeat_new_dir <= word_new_dir;
+    repeat_end <= word_end;
+    repeat_last <= word_last;
+    repeat_data <= word_data;
+  end
+
+  // Lane copies
+  // Each lane has its own copy at its pins. The east lanes (2 and 3) take
+  // theirs from the repeater and see every word one cycle after the west
+  // lanes, which is harmless since a lane needs only the word order. The
+  // data copies load every cycle without an enable, because the word
+  // register in front of them changes only with a valid word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_valid <= 4'b0000;
+    end else begin
+      snap_valid <= {repeat_valid, repeat_valid, word_valid, word_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      snap_word[lane] <= word_index;
+      snap_gate[lane] <= word_gate;
+      snap_start[lane] <= word_start;
+      snap_new_dir[lane] <= word_new_dir;
+      snap_end[lane] <= word_end;
+      snap_last[lane] <= word_last;
+      snap_data[lane] <= word_data;
+    end
+    for (int lane = 2; lane < 4; lane++) begin
+      snap_word[lane] <= repeat_word;
+      snap_gate[lane] <= repeat_gate;
+      snap_start[lane] <= repeat_start;
+      snap_new_dir[lane] <= repeat_new_dir;
+      snap_end[lane] <= repeat_end;
+      snap_last[lane] <= repeat_last;
+      snap_data[lane] <= repeat_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,96 @@
+// Gate-ordered merge of the lane results at the east pins.
+// Each lane writes its results into its own four-entry buffer, and a
+// credit goes back to the lane whenever an entry leaves. We expect gate e
+// next, which can only come from lane e mod 4, and return to gate 0 after
+// a result marked last.
+module egress (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0]       res_valid,
+  input  logic [3:0][8:0]  res_gate,
+  input  logic [3:0]       res_last,
+  input  logic [3:0][63:0] res_data,
+  output logic [3:0]       res_credit,
+  output logic             out_valid,
+  output logic [63:0]      out_data,
+  output logic [8:0]       out_gate
+);
+
+  logic [8:0]  entry_gate [4][4];
+  logic        entry_last [4][4];
+  logic [63:0] entry_data [4][4];
+  logic [1:0]  write_pointer [4];
+  logic [1:0]  read_pointer [4];
+  logic [2:0]  fill [4];
+
+  logic [8:0]  expected;
+  logic [1:0]  lane;
+  logic [1:0]  head;
+  logic        take;
+
+  // Result buffers
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 4; source++) begin
+      if (res_valid[source]) begin
+        entry_gate[source][write_pointer[source]] <= res_gate[source];
+        entry_last[source][write_pointer[source]] <= res_last[source];
+        entry_data[source][write_pointer[source]] <= res_data[source];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int source = 0; source < 4; source++) begin
+        write_pointer[source] <= 2'd0;
+        read_pointer[source] <= 2'd0;
+        fill[source] <= 3'd0;
+      end
+    end else begin
+      for (int source = 0; source < 4; source++) begin
+        if (res_valid[source]) begin
+          write_pointer[source] <= write_pointer[source] + 2'd1;
+        end
+        if (take && lane == 2'(source)) begin
+          read_pointer[source] <= read_pointer[source] + 2'd1;
+        end
+        fill[source] <= fill[source] + 3'(res_valid[source]) - 3'(take && lane == 2'(source));
+      end
+    end
+  end
+
+  // Merge
+  assign lane = expected[1:0];
+  assign head = read_pointer[lane];
+  assign take = (fill[lane] != 3'd0) && (entry_gate[lane][head] == expected);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected <= 9'd0;
+      out_valid <= 1'b0;
+      res_credit <= 4'b0000;
+    end else begin
+      if (take) begin
+        expected <= entry_last[lane][head] ? 9'd0 : expected + 9'd1;
+      end
+      out_valid <= take;
+      for (int source = 0; source < 4; source++) begin
+        res_credit[source] <= take && lane == 2'(source);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      out_data <= entry_data[lane][head];
+      out_gate <= entry_gate[lane][head];
+    end
+  end
+
+  // A lane never sends more than its credits
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid[0] |-> fill[0] != 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid[1] |-> fill[1] != 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid[2] |-> fill[2] != 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid[3] |-> fill[3] != 3'd4);
+
+endmodule

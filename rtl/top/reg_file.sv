@@ -1,0 +1,164 @@
+// Control and status registers in the clk domain.
+// An access from the register port is served in one cycle, and the read
+// value is held for the port to pick up. Shadow coefficients are copied
+// into the pending bank by a COMMIT write, and the pending bank becomes
+// active at the next pulse start.
+module reg_file (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         access,
+  input  logic         access_we,
+  input  logic [9:0]   access_index,
+  input  logic [31:0]  access_wdata,
+  output logic [31:0]  read_data,
+  input  logic         pulse_start,
+  output logic         commit_pending,
+  output logic [255:0] coef_active,
+  input  logic         beat_dropped,
+  input  logic         gate_overflow,
+  input  logic         pulse_end,
+  input  logic [8:0]   pulse_last_gate,
+  input  logic [3:0]   stat_sat,
+  output logic         cfg_adapt_en,
+  output logic         cfg_warm_en,
+  output logic [3:0]   cfg_diag_load
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h5747_5343;
+  localparam logic [31:0] UNITY = 32'h4000_0000;
+
+  localparam logic [9:0] INDEX_ID = 10'h000;
+  localparam logic [9:0] INDEX_CONTROL = 10'h001;
+  localparam logic [9:0] INDEX_COMMIT = 10'h002;
+  localparam logic [9:0] INDEX_STATUS = 10'h003;
+  localparam logic [9:0] INDEX_PULSE_COUNT = 10'h004;
+  localparam logic [9:0] INDEX_LAST_GATE = 10'h005;
+  localparam logic [9:0] INDEX_SHADOW = 10'h010;
+  localparam logic [9:0] INDEX_ACTIVE = 10'h020;
+
+  logic [31:0] shadow [8];
+  logic [31:0] pending [8];
+  logic [31:0] active [8];
+  logic        beat_dropped_flag;
+  logic        gate_overflow_flag;
+  logic        saturated_flag;
+  logic [3:0]  saturation_seen;
+  logic [15:0] pulse_count;
+  logic [8:0]  last_gate;
+
+  logic        write;
+  logic        commit_write;
+  logic [2:0]  coef_index;
+  logic [31:0] read_value;
+  logic [2:0]  status_clear;
+
+  assign write = access & access_we;
+  assign commit_write = write && access_index == INDEX_COMMIT;
+  assign coef_index = access_index[2:0];
+  assign status_clear = (write && access_index == INDEX_STATUS) ? access_wdata[2:0] : 3'b000;
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_adapt_en <= 1'b1;
+      cfg_warm_en <= 1'b1;
+      cfg_diag_load <= 4'd0;
+    end else if (write && access_index == INDEX_CONTROL) begin
+      cfg_adapt_en <= access_wdata[0];
+      cfg_warm_en <= access_wdata[1];
+      cfg_diag_load <= access_wdata[7:4];
+    end
+  end
+
+  // Coefficient banks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int channel = 0; channel < 8; channel++) begin
+        shadow[channel] <= UNITY;
+        pending[channel] <= UNITY;
+        active[channel] <= UNITY;
+      end
+      commit_pending <= 1'b0;
+    end else begin
+      if (write && access_index[9:3] == INDEX_SHADOW[9:3]) begin
+        shadow[coef_index] <= access_wdata;
+      end
+      if (commit_write) begin
+        for (int channel = 0; channel < 8; channel++) begin
+          pending[channel] <= shadow[channel];
+        end
+      end
+      if (pulse_start && commit_pending) begin
+        for (int channel = 0; channel < 8; channel++) begin
+          active[channel] <= pending[channel];
+        end
+      end
+      if (commit_write) begin
+        commit_pending <= 1'b1;
+      end else if (pulse_start) begin
+        commit_pending <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_active
+    assign coef_active[32 * channel +: 32] = active[channel];
+  end
+
+  // STATUS, set wins over clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturation_seen <= 4'b0000;
+      beat_dropped_flag <= 1'b0;
+      gate_overflow_flag <= 1'b0;
+      saturated_flag <= 1'b0;
+    end else begin
+      saturation_seen <= stat_sat;
+      beat_dropped_flag <= beat_dropped | (beat_dropped_flag & ~status_clear[0]);
+      gate_overflow_flag <= gate_overflow | (gate_overflow_flag & ~status_clear[1]);
+      saturated_flag <= (|saturation_seen) | (saturated_flag & ~status_clear[2]);
+    end
+  end
+
+  // Pulse counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_count <= 16'd0;
+      last_gate <= 9'd511;
+    end else begin
+      if (pulse_start) begin
+        pulse_count <= pulse_count + 16'd1;
+      end
+      if (pulse_end) begin
+        last_gate <= pulse_last_gate;
+      end
+    end
+  end
+
+  // Read
+  always_comb begin
+    read_value = 32'd0;
+    case (access_index)
+      INDEX_ID: read_value = BLOCK_ID;
+      INDEX_CONTROL: read_value = {24'd0, cfg_diag_load, 2'b00, cfg_warm_en, cfg_adapt_en};
+      INDEX_COMMIT: read_value = {31'd0, commit_pending};
+      INDEX_STATUS: read_value = {29'd0, saturated_flag, gate_overflow_flag, beat_dropped_flag};
+      INDEX_PULSE_COUNT: read_value = {16'd0, pulse_count};
+      INDEX_LAST_GATE: read_value = {23'd0, last_gate};
+      default: read_value = 32'd0;
+    endcase
+    if (access_index[9:3] == INDEX_SHADOW[9:3]) begin
+      read_value = shadow[coef_index];
+    end
+    if (access_index[9:3] == INDEX_ACTIVE[9:3]) begin
+      read_value = active[coef_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data <= read_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,179 @@
+// Steering multiplier for the eight channels of a snapshot.
+// One complex multiplier is shared by the channels, one channel a cycle.
+// The 16x16 products are split into 16x8 halves in one stage and summed in
+// the next, then the complex terms are combined, rounded and saturated.
+// The active coefficients switch at a pulse start, in the cycle before
+// the first channel reads them.
+module steering (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         snapshot_valid,
+  input  logic [255:0] snapshot_data,
+  input  logic [8:0]   snapshot_gate,
+  input  logic         snapshot_start,
+  input  logic         snapshot_end,
+  input  logic [8:0]   snapshot_last,
+  output logic         snapshot_release,
+  input  logic [255:0] coef_active,
+  input  logic         commit_pending,
+  output logic         pulse_start,
+  input  logic         snapshot_done,
+  output logic         z_valid,
+  output logic [2:0]   z_channel,
+  output logic [31:0]  z_data,
+  output logic [8:0]   tag_gate,
+  output logic         tag_start,
+  output logic         tag_new_dir,
+  output logic         tag_end,
+  output logic [8:0]   tag_last
+);
+
+  logic       busy;
+  logic [3:0] issue_step;
+  logic       take;
+  logic       issue;
+  logic [2:0] issue_channel;
+
+  logic        valid1;
+  logic        valid2;
+  logic        valid3;
+  logic [2:0]  channel1;
+  logic [2:0]  channel2;
+  logic [2:0]  channel3;
+  logic        multiplier_enable;
+  logic        multiplier_clk;
+
+  logic signed [15:0] x_i;
+  logic signed [15:0] x_q;
+  logic signed [15:0] a_i;
+  logic signed [15:0] a_q;
+
+  logic signed [23:0] ii_low;
+  logic signed [23:0] ii_high;
+  logic signed [23:0] qq_low;
+  logic signed [23:0] qq_high;
+  logic signed [23:0] iq_low;
+  logic signed [23:0] iq_high;
+  logic signed [23:0] qi_low;
+  logic signed [23:0] qi_high;
+
+  logic signed [31:0] product_ii;
+  logic signed [31:0] product_qq;
+  logic signed [31:0] product_iq;
+  logic signed [31:0] product_qi;
+
+  logic signed [32:0] sum_i;
+  logic signed [32:0] sum_q;
+
+  function automatic logic signed [15:0] sat16(input logic signed [32:0] value);
+    if (value > 33'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -33'sd32768) begin
+      return 16'sh8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  // Issue sequence
+  // Step 1 carries pulse_start to the register file, which swaps the
+  // coefficient banks at its end. Steps 2 to 9 issue channels 0 to 7. The
+  // unit stays busy until the blocking unit has taken channel 7.
+  assign take = snapshot_valid & ~busy;
+  assign issue = (issue_step >= 4'd2);
+  assign issue_channel = 3'(issue_step - 4'd2);
+  assign snapshot_release = (issue_step == 4'd9);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      issue_step <= 4'd0;
+      pulse_start <= 1'b0;
+    end else begin
+      if (take) begin
+        busy <= 1'b1;
+      end else if (snapshot_done) begin
+        busy <= 1'b0;
+      end
+      if (take) begin
+        issue_step <= 4'd1;
+      end else if (issue_step == 4'd9) begin
+        issue_step <= 4'd0;
+      end else if (issue_step != 4'd0) begin
+        issue_step <= issue_step + 4'd1;
+      end
+      pulse_start <= take & snapshot_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      tag_gate <= snapshot_gate;
+      tag_start <= snapshot_start;
+      tag_end <= snapshot_end;
+      tag_last <= snapshot_last;
+    end
+    if (pulse_start) begin
+      tag_new_dir <= commit_pending;
+    end else if (take) begin
+      tag_new_dir <= 1'b0;
+    end
+  end
+
+  // Stage valids
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+      z_valid <= 1'b0;
+    end else begin
+      valid1 <= issue;
+      valid2 <= valid1;
+      valid3 <= valid2;
+      z_valid <= valid3;
+    end
+  end
+
+  // Multiplier datapath
+  assign multiplier_enable = issue | valid1 | valid2 | valid3;
+
+  clock_gate u_multiplier_gate (
+    .clk         (clk),
+    .enable      (multiplier_enable),
+    .test_enable (scan_en),
+    .gated_clk   (multiplier_clk)
+  );
+
+  always_ff @(posedge multiplier_clk) begin
+    x_i <= snapshot_data[32 * issue_channel + 16 +: 16];
+    x_q <= snapshot_data[32 * issue_channel +: 16];
+    a_i <= coef_active[32 * issue_channel + 16 +: 16];
+    a_q <= coef_active[32 * issue_channel +: 16];
+    channel1 <= issue_channel;
+
+    ii_low <= x_i * $signed({1'b0, a_i[7:0]});
+    ii_high <= x_i * $signed(a_i[15:8]);
+    qq_low <= x_q * $signed({1'b0, a_q[7:0]});
+    qq_high <= x_q * $signed(a_q[15:8]);
+    iq_low <= x_i * $signed({1'b0, a_q[7:0]});
+    iq_high <= x_i * $signed(a_q[15:8]);
+    qi_low <= x_q * $signed({1'b0, a_i[7:0]});
+    qi_high <= x_q * $signed(a_i[15:8]);
+    channel2 <= channel1;
+
+    product_ii <= (32'(ii_high) <<< 8) + 32'(ii_low);
+    product_qq <= (32'(qq_high) <<< 8) + 32'(qq_low);
+    product_iq <= (32'(iq_high) <<< 8) + 32'(iq_low);
+    product_qi <= (32'(qi_high) <<< 8) + 32'(qi_low);
+    channel3 <= channel2;
+
+    z_data <= {sat16(sum_i >>> 14), sat16(sum_q >>> 14)};
+    z_channel <= channel3;
+  end
+
+  assign sum_i = 33'(product_ii) - 33'(product_qq) + 33'sd8192;
+  assign sum_q = 33'(product_iq) + 33'(product_qi) + 33'sd8192;
+
+endmodule
