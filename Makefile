@@ -1,0 +1,137 @@
+# Wragby-GSC build, from RTL to the hand-off views
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build
+LANE := gsc_lane
+TOP := wragby_gsc
+THREADS ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_HOME ?= /opt/signoff
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+# Kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_SLOW_LIBS := $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
+SRAM_LEFS := $(SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef)
+
+# Approved cells
+CELLS_DIR := $(BUILD)/cells
+APPROVED := $(CELLS_DIR)/approved.txt
+DONT_USE := $(CELLS_DIR)/dont_use.txt
+CELL_TABLE := $(CELLS_DIR)/cells.txt
+
+# Sources, as the design descriptions list them
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL := $(call design_files,designs/$(LANE).json)
+TOP_RTL := $(call design_files,designs/$(TOP).json)
+LANE_PARAMETERS ?=
+
+# Netlists and layouts
+LANE_SYNTH := $(BUILD)/$(LANE)/synth/$(LANE).v
+TOP_SYNTH := $(BUILD)/$(TOP)/synth/$(TOP).v
+LANE_PLACED_NETLIST := $(BUILD)/$(LANE)/pnr/placed.v
+LANE_PLACED_DEF := $(BUILD)/$(LANE)/pnr/placed.def
+LANE_FINAL_DEF := $(BUILD)/$(LANE)/pnr/final.def
+TOP_FINAL_DEF := $(BUILD)/$(TOP)/pnr/final.def
+
+.PHONY: all cells synth-lane synth-top census-lane-synth census-top-synth census-lane-place \
+	census-lane-final census-top-final eqcheck-lane early-lane early-top bench ci \
+	signoff signoff-lane signoff-top check-tools clean FORCE
+
+all: ci
+
+include tools/tools.mk
+include flow/pnr.mk
+
+# Cell list
+cells: $(APPROVED)
+
+$(CELLS_DIR)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ "" $(STDCELL_LIB) scripts/cell_list.py
+
+$(APPROVED) $(DONT_USE) $(CELL_TABLE) &: $(CELLS_DIR)/inputs.sha
+	$(PYTHON) scripts/cell_list.py $(STDCELL_LIB) --out $(CELLS_DIR)
+
+# Synthesis
+# The lane is synthesized alone. The top takes the lane as a black box, as the layout does.
+synth-lane: $(LANE_SYNTH)
+
+$(BUILD)/$(LANE)/synth/inputs.sha: $(DONT_USE) FORCE
+	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(LANE_PARAMETERS)" $(LANE_RTL) $(DONT_USE) \
+		constraints/$(LANE).sdc tools/synth.tcl
+
+$(LANE_SYNTH): $(BUILD)/$(LANE)/synth/inputs.sha
+	$(call synthesize,$(LANE),$(@D),constraints/$(LANE).sdc,$(LANE_RTL),,$(LANE_PARAMETERS),rst_n)
+
+synth-top: $(TOP_SYNTH)
+
+$(BUILD)/$(TOP)/synth/inputs.sha: $(DONT_USE) FORCE
+	@scripts/stamp.sh $@ "$(TOOL_VERSIONS)" $(TOP_RTL) $(DONT_USE) constraints/$(TOP).sdc tools/synth.tcl
+
+$(TOP_SYNTH): $(BUILD)/$(TOP)/synth/inputs.sha
+	$(call synthesize,$(TOP),$(@D),constraints/$(TOP).sdc,$(TOP_RTL),$(LANE),,rst_n reg_rst_n)
+
+# Census against the approved list
+census = $(PYTHON) scripts/census.py $(1) --cells $(CELL_TABLE) $(SRAMS:%=--macro %) $(2) --out $(3)
+
+census-lane-synth: $(LANE_SYNTH) $(CELL_TABLE)
+	$(call census,$(LANE_SYNTH),,$(BUILD)/$(LANE)/synth/census.txt)
+
+census-top-synth: $(TOP_SYNTH) $(CELL_TABLE)
+	$(call census,$(TOP_SYNTH),--macro $(LANE),$(BUILD)/$(TOP)/synth/census.txt)
+
+census-lane-place: $(LANE_PLACED_DEF) $(CELL_TABLE)
+	$(call census,$(LANE_PLACED_DEF),,$(BUILD)/$(LANE)/pnr/census_placed.txt)
+
+census-lane-final: $(LANE_FINAL_DEF) $(CELL_TABLE)
+	$(call census,$(LANE_FINAL_DEF),,$(BUILD)/$(LANE)/pnr/census_final.txt)
+	$(call census,$(BUILD)/signoff/$(LANE)/layout/final.v,,$(BUILD)/$(LANE)/pnr/census_netlist.txt)
+
+census-top-final: $(TOP_FINAL_DEF) $(CELL_TABLE)
+	$(call census,$(TOP_FINAL_DEF),--macro $(LANE),$(BUILD)/$(TOP)/pnr/census_final.txt)
+	$(call census,$(BUILD)/signoff/$(TOP)/layout/final.v,--macro $(LANE),$(BUILD)/$(TOP)/pnr/census_netlist.txt)
+
+# Equivalence of the lane's placed netlist with the RTL
+eqcheck-lane: $(EQCHECK_LANE_DIR)/pass
+
+# Sign-off
+early-lane: $(LANE_PLACED_DEF)
+	$(SIGNOFF) run signoff/$(LANE).toml --early $(LANE_PLACED_DEF)
+
+early-top: $(TOP_SYNTH)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH)
+
+bench:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
+
+signoff-lane: gds-lane views-lane
+	$(SIGNOFF) run signoff/$(LANE).toml
+
+signoff-top: signoff-lane gds-top
+	$(SIGNOFF) run signoff/$(TOP).toml
+
+signoff: signoff-lane census-lane-final signoff-top census-top-final
+
+# Continuous integration, in the order of its cost
+ci: check-tools cells
+	$(MAKE) synth-lane synth-top census-lane-synth census-top-synth
+	$(MAKE) bench
+	$(MAKE) place-lane check-floorplan-lane census-lane-place
+	$(MAKE) early-lane early-top
+	$(MAKE) eqcheck-lane
+
+clean:
+	rm -rf $(BUILD)/cells $(BUILD)/$(LANE) $(BUILD)/$(TOP) $(BUILD)/signoff
+
+FORCE:

@@ -1,0 +1,83 @@
+# Wragby-GSC top level, with four hardened lanes
+include = "signoff/wragby_gsc.limits.toml"
+design = "designs/wragby_gsc.json"
+
+[vars]
+lane_views = "build/gsc_lane/views"
+
+[files]
+synth = "build/wragby_gsc/synth/wragby_gsc.v"
+def = "build/wragby_gsc/pnr/final.def"
+gds = "build/wragby_gsc/pnr/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/wragby_gsc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wragby_gsc_shift.sdc"]
+
+# Lanes and their memories
+[[macro]]
+name = "gsc_lane"
+lef = "$lane_views/gsc_lane.lef"
+gds = "build/gsc_lane/pnr/final.gds"
+lib = { slow = "$lane_views/gsc_lane_slow.lib", typical = "$lane_views/gsc_lane_typ.lib", fast = "$lane_views/gsc_lane_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan ports in functional mode, half a cycle each way like the shift budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through a two-flop synchronizer on their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode routes the reset pins past their synchronizers, and the tester holds them inactive through the shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level"]
+reason = "register request level from reg_clk into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_we", "u_reg_port.access_index", "u_reg_port.access_wdata"]
+reason = "request fields, held on reg_clk while the request level is high and read in clk only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.done"]
+reason = "register done level from clk into reg_clk, which raises reg_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+reason = "read data, written in clk in the service cycle and loaded on reg_clk only once the synchronized done has risen"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by placement; the RTL ties the top's own scan_out bits low"
