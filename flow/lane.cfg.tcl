@@ -1,0 +1,85 @@
+# gsc_lane layout settings
+
+# Design and libraries
+set design gsc_lane
+set srams {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set corner_tags {
+  slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}
+  typ  {stdcell typ_1p20V_25C   sram typ_1p20V_25C}
+  fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
+}
+set block_abstracts {}
+set block_views {}
+
+# Floorplan
+set target_utilization 0.52
+set aspect_ratio 2.5
+set core_margin {bottom 3.78 top 3.78 left 4.80 right 4.80}
+set macro_halo {x 10.0 y 10.0}
+
+# The spine edge is north. SRAM pin edges face the logic band between them.
+# The 512x64 sits right beside the 256x64, so that the result ports just
+# east of the clock still lie over it.
+set macro_places {
+  RM_IHPSG13_1P_256x64_c2_bm_bist {corner south_west orient MX}
+  RM_IHPSG13_1P_512x64_c2_bm_bist {beside RM_IHPSG13_1P_256x64_c2_bm_bist orient MX}
+  RM_IHPSG13_1P_64x64_c2_bm_bist  {corner north_east orient R0}
+}
+
+# Spine edge ports, west to east. The clock sits at the middle, the snapshot
+# bus over the 256x64 and the results just east of the clock, over the 512x64.
+set clock_port clk
+set spine_groups_west {
+  {snap_*}
+  {lane_id* rst_n cfg_* stat_* test_mode scan_en scan_in* scan_out*}
+  {sreq_* srsp_*}
+}
+set spine_groups_east {
+  {res_*}
+}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_min_distance 0.48
+set pin_gap 3.0
+
+# Tracks and routing
+set track_pitch {x 0.48 y 0.42}
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set route_layers {Metal2 Metal5}
+
+# Power grid
+set supply_nets {VDD VSS}
+set rail_width 0.44
+set top_straps {layer TopMetal1 width 2.2 pitch 75.6 offset 13.6}
+set macro_straps {layer Metal5 width 2.0 pitch 22.68 offset 5.0}
+
+# Scan
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer {cell sg13g2_buf_4 input A output X}
+# Chains of each clock, by scan port bit
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9}}
+set scan_max_length 500
+set scan_excluded {*reset_sync* *lane_reset*}
+set sync_first_stage {*_sync.first_stage*}
+set clock_gates {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# Placement
+set place_density 0.62
+set place_timing_driven 1
+
+# Repair
+set setup_margin 0.0
+
+# Picture
+set picture_width 900
