@@ -55,18 +55,18 @@ set_output_delay {*}$reg_clk_edge -max 12.5 $answers
 set_output_delay {*}$reg_clk_edge -min 0.0 $answers
 
 # Test ports, half a cycle each way
-# Chain 9 holds the reg_clk registers, every other chain clk registers.
+# Chain 11 holds the reg_clk registers, every other chain clk registers.
 set clk_test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set clk_test_inputs [delete_from_list $clk_test_inputs [get_ports {scan_in[9]}]]
-set clk_test_outputs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[9]}]]
+set clk_test_inputs [delete_from_list $clk_test_inputs [get_ports {scan_in[11]}]]
+set clk_test_outputs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[11]}]]
 set_input_delay {*}$clk_edge -max [expr {0.5 * $clk_period}] $clk_test_inputs
 set_input_delay {*}$clk_edge -min 0.0 $clk_test_inputs
 set_output_delay {*}$clk_edge -max [expr {0.5 * $clk_period}] $clk_test_outputs
 set_output_delay {*}$clk_edge -min 0.0 $clk_test_outputs
-set_input_delay {*}$reg_clk_edge -max [expr {0.5 * $reg_clk_period}] [get_ports {scan_in[9]}]
-set_input_delay {*}$reg_clk_edge -min 0.0 [get_ports {scan_in[9]}]
-set_output_delay {*}$reg_clk_edge -max [expr {0.5 * $reg_clk_period}] [get_ports {scan_out[9]}]
-set_output_delay {*}$reg_clk_edge -min 0.0 [get_ports {scan_out[9]}]
+set_input_delay {*}$reg_clk_edge -max [expr {0.5 * $reg_clk_period}] [get_ports {scan_in[11]}]
+set_input_delay {*}$reg_clk_edge -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$reg_clk_edge -max [expr {0.5 * $reg_clk_period}] [get_ports {scan_out[11]}]
+set_output_delay {*}$reg_clk_edge -min 0.0 [get_ports {scan_out[11]}]
 
 # Resets
 # rst_n and reg_rst_n are asserted asynchronously and released through synchronizers on their own

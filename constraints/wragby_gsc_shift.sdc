@@ -30,8 +30,8 @@ set clk_edge [at_mean_arrival clk]
 set reg_clk_edge [at_mean_arrival reg_clk]
 
 # Ports on reg_clk
-set reg_clk_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[9]}]
-set reg_clk_outputs [get_ports {reg_ack reg_rdata[*] scan_out[9]}]
+set reg_clk_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[11]}]
+set reg_clk_outputs [get_ports {reg_ack reg_rdata[*] scan_out[11]}]
 set_input_delay {*}$reg_clk_edge -max [expr {0.5 * $shift_period}] $reg_clk_inputs
 set_input_delay {*}$reg_clk_edge -min 0.0 $reg_clk_inputs
 set_output_delay {*}$reg_clk_edge -max [expr {0.5 * $shift_period}] $reg_clk_outputs

@@ -68,15 +68,15 @@ Port             Dir   Width    Edge  Function
 ``reg_rdata``    out   32       S     read data, valid while ``reg_ack`` is high
 ``test_mode``    in    1        W     scan test; bypasses the reset synchronizers
 ``scan_en``      in    1        W     scan shift enable
-``scan_in``      in    50       W     scan chain inputs
-``scan_out``     out   50       E     scan chain outputs
+``scan_in``      in    52       W     scan chain inputs
+``scan_out``     out   52       E     scan chain outputs
 ===============  ====  =======  ====  ===============================================
 
 All outputs come straight from registers. Input and output delays are given
 in the plan under Timing budgets.
 
-Scan chains 0 to 8 hold the top's ``clk`` registers, chain 9 its ``reg_clk``
-registers, and chains 10 + 10n to 19 + 10n the registers of lane n. In
+Scan chains 0 to 10 hold the top's ``clk`` registers, chain 11 its ``reg_clk``
+registers, and chains 12 + 10n to 21 + 10n the registers of lane n. In
 functional mode ``test_mode`` and ``scan_en`` are 0.
 
 Snapshot ingress
@@ -179,7 +179,10 @@ the cycle of the write and sets COMMIT_PENDING. At the next pulse start (the
 first accepted snapshot after a strobe) the pending bank becomes the active
 one, COMMIT_PENDING clears and the pulse carries the new-direction flag to
 the lanes. Shadow writes after the commit therefore never reach the pending
-pulse. A commit in the same cycle as a pulse start applies at the following
+pulse. The pulse start takes effect in the registers when the steering unit
+takes gate 0, up to about 20 cycles after its beat 1 was transferred, so
+software that reads COMMIT_PENDING or PULSE_COUNT after a strobe must allow
+for that. A commit in the same cycle as a pulse start applies at the following
 pulse start. A second commit before the pulse start replaces the pending
 bank.
 
@@ -205,7 +208,6 @@ Port                Dir   Width  Function
 ``lane_id``         in    2      lane number n; the lane owns gates with gate mod 4 = n
 ``snap_valid``      in    1      blocked snapshot word valid
 ``snap_word``       in    2      word index 0 to 3
-``snap_gate``       in    9      gate of the snapshot
 ``snap_start``      in    1      gate 0 of a new pulse (on all four words)
 ``snap_new_dir``    in    1      with ``snap_start``: the pulse uses a new look direction
 ``snap_end``        in    1      with ``snap_start``: a previous pulse exists and ended
@@ -237,7 +239,8 @@ Port                Dir   Width  Function
 ==================  ====  =====  ===================================================
 
 A snapshot reaches the lanes as four words on consecutive cycles, word 0
-first, each carrying the same gate and flags. Word 0 holds d and u0, word 1
+first, each carrying the same flags. Lanes number the gates of a pulse by
+arrival, so the gate itself is not sent. Word 0 holds d and u0, word 1
 u1 and u2, word 2 u3 and u4, and word 3 u5 and u6. Each complex value is 32
 bits, I in the upper 16. Every lane receives every snapshot and stores it.
 

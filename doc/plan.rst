@@ -299,7 +299,7 @@ Scan
 Every flop is a scan flop, swapped after the floorplan and stitched by
 placement after the first global placement. Chains hold at most 500 flops,
 never mix clock domains and never end on a synchronizer's first stage.
-The top has nine ``clk`` chains and one ``reg_clk`` chain, and each lane ten
+The top has eleven ``clk`` chains and one ``reg_clk`` chain, and each lane ten
 chains, which go straight to top ports. In mode ``shift`` both clocks run at
 40 ns, ``scan_en`` and ``test_mode`` are 1, the clock gates are held open by
 their test enable and the SRAMs' ``A_MEN`` is held low. The reset

@@ -8,7 +8,6 @@ module blocking (
   input  logic        z_valid,
   input  logic [2:0]  z_channel,
   input  logic [31:0] z_data,
-  input  logic [8:0]  tag_gate,
   input  logic        tag_start,
   input  logic        tag_new_dir,
   input  logic        tag_end,
@@ -17,7 +16,6 @@ module blocking (
   output logic        word_valid,
   output logic [1:0]  word_index,
   output logic [63:0] word_data,
-  output logic [8:0]  word_gate,
   output logic        word_start,
   output logic        word_new_dir,
   output logic        word_end,
@@ -97,7 +95,6 @@ module blocking (
 
   always_ff @(posedge clk) begin
     if (snapshot_done) begin
-      word_gate <= tag_gate;
       word_start <= tag_start;
       word_new_dir <= tag_new_dir;
       word_end <= tag_end;

@@ -5,14 +5,12 @@ module broadcast (
   input  logic            word_valid,
   input  logic [1:0]      word_index,
   input  logic [63:0]     word_data,
-  input  logic [8:0]      word_gate,
   input  logic            word_start,
   input  logic            word_new_dir,
   input  logic            word_end,
   input  logic [8:0]      word_last,
   output logic [3:0]      snap_valid,
   output logic [3:0][1:0] snap_word,
-  output logic [3:0][8:0] snap_gate,
   output logic [3:0]      snap_start,
   output logic [3:0]      snap_new_dir,
   output logic [3:0]      snap_end,
@@ -22,7 +20,6 @@ module broadcast (
 
   logic        repeat_valid;
   logic [1:0]  repeat_word;
-  logic [8:0]  repeat_gate;
   logic        repeat_start;
   logic        repeat_new_dir;
   logic        repeat_end;
@@ -40,7 +37,6 @@ module broadcast (
 
   always_ff @(posedge clk) begin
     repeat_word <= word_index;
-    repeat_gate <= word_gate;
     repeat_start <= word_start;
     repeat_new_dir <= word_new_dir;
     repeat_end <= word_end;
@@ -65,7 +61,6 @@ module broadcast (
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       snap_word[lane] <= word_index;
-      snap_gate[lane] <= word_gate;
       snap_start[lane] <= word_start;
       snap_new_dir[lane] <= word_new_dir;
       snap_end[lane] <= word_end;
@@ -74,7 +69,6 @@ module broadcast (
     end
     for (int lane = 2; lane < 4; lane++) begin
       snap_word[lane] <= repeat_word;
-      snap_gate[lane] <= repeat_gate;
       snap_start[lane] <= repeat_start;
       snap_new_dir[lane] <= repeat_new_dir;
       snap_end[lane] <= repeat_end;

@@ -14,7 +14,6 @@ module ingress (
   input  logic         sample_emitted,
   output logic         snapshot_valid,
   output logic [255:0] snapshot_data,
-  output logic [8:0]   snapshot_gate,
   output logic         snapshot_start,
   output logic         snapshot_end,
   output logic [8:0]   snapshot_last,
@@ -62,7 +61,6 @@ module ingress (
   logic       write_select;
   logic       read_select;
   logic [1:0] buffer_full;
-  logic [8:0] tag_gate [2];
   logic       tag_start [2];
   logic       tag_end [2];
   logic [8:0] tag_last [2];
@@ -234,7 +232,6 @@ module ingress (
 
   always_ff @(posedge clk) begin
     if (keep) begin
-      tag_gate[write_select] <= gate_count[8:0];
       tag_start[write_select] <= (gate_count == 10'd0);
       tag_end[write_select] <= had_pulse;
       tag_last[write_select] <= newest_gate;
@@ -243,7 +240,6 @@ module ingress (
 
   assign snapshot_valid = buffer_full[read_select];
   assign snapshot_data = read_select ? {beat_store[3], beat_store[2]} : {beat_store[1], beat_store[0]};
-  assign snapshot_gate = tag_gate[read_select];
   assign snapshot_start = tag_start[read_select];
   assign snapshot_end = tag_end[read_select];
   assign snapshot_last = tag_last[read_select];

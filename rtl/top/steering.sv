@@ -10,7 +10,6 @@ module steering (
   input  logic         scan_en,
   input  logic         snapshot_valid,
   input  logic [255:0] snapshot_data,
-  input  logic [8:0]   snapshot_gate,
   input  logic         snapshot_start,
   input  logic         snapshot_end,
   input  logic [8:0]   snapshot_last,
@@ -22,7 +21,6 @@ module steering (
   output logic         z_valid,
   output logic [2:0]   z_channel,
   output logic [31:0]  z_data,
-  output logic [8:0]   tag_gate,
   output logic         tag_start,
   output logic         tag_new_dir,
   output logic         tag_end,
@@ -109,7 +107,6 @@ module steering (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      tag_gate <= snapshot_gate;
       tag_start <= snapshot_start;
       tag_end <= snapshot_end;
       tag_last <= snapshot_last;

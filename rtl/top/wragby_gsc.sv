@@ -23,8 +23,8 @@ module wragby_gsc (
   output logic [31:0]  reg_rdata,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [49:0]  scan_in,
-  output logic [49:0]  scan_out
+  input  logic [51:0]  scan_in,
+  output logic [51:0]  scan_out
 );
 
   logic       core_rst_n;
@@ -33,7 +33,6 @@ module wragby_gsc (
 
   logic         snapshot_valid;
   logic [255:0] snapshot_data;
-  logic [8:0]   snapshot_gate;
   logic         snapshot_start;
   logic         snapshot_end;
   logic [8:0]   snapshot_last;
@@ -50,7 +49,6 @@ module wragby_gsc (
   logic         z_valid;
   logic [2:0]   z_channel;
   logic [31:0]  z_data;
-  logic [8:0]   tag_gate;
   logic         tag_start;
   logic         tag_new_dir;
   logic         tag_end;
@@ -59,7 +57,6 @@ module wragby_gsc (
   logic         word_valid;
   logic [1:0]   word_index;
   logic [63:0]  word_data;
-  logic [8:0]   word_gate;
   logic         word_start;
   logic         word_new_dir;
   logic         word_end;
@@ -67,7 +64,6 @@ module wragby_gsc (
 
   logic [3:0]       snap_valid;
   logic [3:0][1:0]  snap_word;
-  logic [3:0][8:0]  snap_gate;
   logic [3:0]       snap_start;
   logic [3:0]       snap_new_dir;
   logic [3:0]       snap_end;
@@ -125,7 +121,6 @@ module wragby_gsc (
     .sample_emitted   (out_valid),
     .snapshot_valid   (snapshot_valid),
     .snapshot_data    (snapshot_data),
-    .snapshot_gate    (snapshot_gate),
     .snapshot_start   (snapshot_start),
     .snapshot_end     (snapshot_end),
     .snapshot_last    (snapshot_last),
@@ -143,7 +138,6 @@ module wragby_gsc (
     .scan_en          (scan_en),
     .snapshot_valid   (snapshot_valid),
     .snapshot_data    (snapshot_data),
-    .snapshot_gate    (snapshot_gate),
     .snapshot_start   (snapshot_start),
     .snapshot_end     (snapshot_end),
     .snapshot_last    (snapshot_last),
@@ -155,7 +149,6 @@ module wragby_gsc (
     .z_valid          (z_valid),
     .z_channel        (z_channel),
     .z_data           (z_data),
-    .tag_gate         (tag_gate),
     .tag_start        (tag_start),
     .tag_new_dir      (tag_new_dir),
     .tag_end          (tag_end),
@@ -168,7 +161,6 @@ module wragby_gsc (
     .z_valid       (z_valid),
     .z_channel     (z_channel),
     .z_data        (z_data),
-    .tag_gate      (tag_gate),
     .tag_start     (tag_start),
     .tag_new_dir   (tag_new_dir),
     .tag_end       (tag_end),
@@ -177,7 +169,6 @@ module wragby_gsc (
     .word_valid    (word_valid),
     .word_index    (word_index),
     .word_data     (word_data),
-    .word_gate     (word_gate),
     .word_start    (word_start),
     .word_new_dir  (word_new_dir),
     .word_end      (word_end),
@@ -190,14 +181,12 @@ module wragby_gsc (
     .word_valid   (word_valid),
     .word_index   (word_index),
     .word_data    (word_data),
-    .word_gate    (word_gate),
     .word_start   (word_start),
     .word_new_dir (word_new_dir),
     .word_end     (word_end),
     .word_last    (word_last),
     .snap_valid   (snap_valid),
     .snap_word    (snap_word),
-    .snap_gate    (snap_gate),
     .snap_start   (snap_start),
     .snap_new_dir (snap_new_dir),
     .snap_end     (snap_end),
@@ -283,7 +272,6 @@ module wragby_gsc (
     .lane_id       (2'd0),
     .snap_valid    (snap_valid[0]),
     .snap_word     (snap_word[0]),
-    .snap_gate     (snap_gate[0]),
     .snap_start    (snap_start[0]),
     .snap_new_dir  (snap_new_dir[0]),
     .snap_end      (snap_end[0]),
@@ -310,8 +298,8 @@ module wragby_gsc (
     .stat_sat      (stat_sat[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[19:10]),
-    .scan_out      (scan_out[19:10])
+    .scan_in       (scan_in[21:12]),
+    .scan_out      (scan_out[21:12])
   );
 
   gsc_lane u_lane1 (
@@ -320,7 +308,6 @@ module wragby_gsc (
     .lane_id       (2'd1),
     .snap_valid    (snap_valid[1]),
     .snap_word     (snap_word[1]),
-    .snap_gate     (snap_gate[1]),
     .snap_start    (snap_start[1]),
     .snap_new_dir  (snap_new_dir[1]),
     .snap_end      (snap_end[1]),
@@ -347,8 +334,8 @@ module wragby_gsc (
     .stat_sat      (stat_sat[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[29:20]),
-    .scan_out      (scan_out[29:20])
+    .scan_in       (scan_in[31:22]),
+    .scan_out      (scan_out[31:22])
   );
 
   gsc_lane u_lane2 (
@@ -357,7 +344,6 @@ module wragby_gsc (
     .lane_id       (2'd2),
     .snap_valid    (snap_valid[2]),
     .snap_word     (snap_word[2]),
-    .snap_gate     (snap_gate[2]),
     .snap_start    (snap_start[2]),
     .snap_new_dir  (snap_new_dir[2]),
     .snap_end      (snap_end[2]),
@@ -384,8 +370,8 @@ module wragby_gsc (
     .stat_sat      (stat_sat[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[39:30]),
-    .scan_out      (scan_out[39:30])
+    .scan_in       (scan_in[41:32]),
+    .scan_out      (scan_out[41:32])
   );
 
   gsc_lane u_lane3 (
@@ -394,7 +380,6 @@ module wragby_gsc (
     .lane_id       (2'd3),
     .snap_valid    (snap_valid[3]),
     .snap_word     (snap_word[3]),
-    .snap_gate     (snap_gate[3]),
     .snap_start    (snap_start[3]),
     .snap_new_dir  (snap_new_dir[3]),
     .snap_end      (snap_end[3]),
@@ -421,11 +406,11 @@ module wragby_gsc (
     .stat_sat      (stat_sat[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[49:40]),
-    .scan_out      (scan_out[49:40])
+    .scan_in       (scan_in[51:42]),
+    .scan_out      (scan_out[51:42])
   );
 
   // The top's own chains are stitched in layout.
-  assign scan_out[9:0] = 10'd0;
+  assign scan_out[11:0] = 12'd0;
 
 endmodule
