@@ -10,6 +10,7 @@
     "rtl/lane/gated_register.sv",
     "rtl/lane/lane_sequencer.sv",
     "rtl/lane/mac_array.sv",
+    "rtl/lane/mac_serial.sv",
     "rtl/lane/output_unit.sv",
     "rtl/lane/snap_store.sv",
     "rtl/lane/split_multiply.sv",

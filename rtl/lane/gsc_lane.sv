@@ -1,6 +1,6 @@
 // Lane partition of Wragby-GSC: snapshot ring, CG solver for every fourth gate and its samples
 module gsc_lane #(
-  parameter int MACS_PER_LANE = 4
+  parameter int MACS_PER_LANE = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,6 +8,7 @@ module gsc_lane #(
 
   input  logic        snap_valid,
   input  logic [1:0]  snap_word,
+  input  logic [8:0]  snap_gate,
   input  logic        snap_start,
   input  logic        snap_new_dir,
   input  logic        snap_end,
@@ -44,12 +45,15 @@ module gsc_lane #(
   output logic [9:0]  scan_out
 );
 
-  // Only the four-MAC schedule is built. Any other count stops elaboration here.
+  // Two and four MACs are built. Three would need a MAC shared between s and
+  // the accumulation, and a fifth MAC shortens no pass, so both stop elaboration.
   generate
-    if (MACS_PER_LANE != 4) begin : unsupported_macs_per_lane
-      gsc_lane_supports_only_four_macs u_stop ();
+    if (MACS_PER_LANE != 2 && MACS_PER_LANE != 4) begin : unsupported_macs_per_lane
+      gsc_lane_supports_only_two_or_four_macs u_stop ();
     end
   endgenerate
+
+  localparam int ITERATIONS = (MACS_PER_LANE == 2) ? 2 : 3;
 
   // Chains are stitched in layout.
   assign scan_out = '0;
@@ -192,7 +196,9 @@ module gsc_lane #(
   logic        sample_word_valid;
   logic [1:0]  sample_word;
 
-  lane_sequencer u_lane_sequencer (
+  lane_sequencer #(
+    .ITERATIONS (ITERATIONS)
+  ) u_lane_sequencer (
     .clk               (clk),
     .rst_n             (rst_n),
     .lane_id           (lane_id),
@@ -242,32 +248,61 @@ module gsc_lane #(
     .srsp_exp          (srsp_exp_q)
   );
 
-  mac_array u_mac_array (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .start            (mac_start),
-    .start_slot       (mac_slot),
-    .start_warm       (mac_warm),
-    .start_ring       (mac_ring),
-    .start_below      (mac_below),
-    .start_diag_load  (mac_diag_load),
-    .busy             (mac_busy),
-    .finished         (mac_finished),
-    .inner_product    (mac_inner_product),
-    .state_request    (mac_state_request),
-    .state_grant      (mac_state_grant),
-    .state_read       (mac_state_read),
-    .state_write      (mac_state_write),
-    .state_address    (mac_state_address),
-    .state_write_data (mac_state_write_data),
-    .state_read_data  (state_read_data),
-    .snap_request     (pass_request),
-    .snap_address     (pass_address),
-    .snap_grant       (pass_grant),
-    .snap_read_data   (snap_read_data),
-    .saturated        (mac_saturated)
-  );
+  if (MACS_PER_LANE == 2) begin : serial_macs
+    mac_serial u_mac_array (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .start            (mac_start),
+      .start_slot       (mac_slot),
+      .start_warm       (mac_warm),
+      .start_ring       (mac_ring),
+      .start_below      (mac_below),
+      .start_diag_load  (mac_diag_load),
+      .busy             (mac_busy),
+      .finished         (mac_finished),
+      .inner_product    (mac_inner_product),
+      .state_request    (mac_state_request),
+      .state_grant      (mac_state_grant),
+      .state_read       (mac_state_read),
+      .state_write      (mac_state_write),
+      .state_address    (mac_state_address),
+      .state_write_data (mac_state_write_data),
+      .state_read_data  (state_read_data),
+      .snap_request     (pass_request),
+      .snap_address     (pass_address),
+      .snap_grant       (pass_grant),
+      .snap_read_data   (snap_read_data),
+      .saturated        (mac_saturated)
+    );
+  end else begin : word_macs
+    mac_array u_mac_array (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .start            (mac_start),
+      .start_slot       (mac_slot),
+      .start_warm       (mac_warm),
+      .start_ring       (mac_ring),
+      .start_below      (mac_below),
+      .start_diag_load  (mac_diag_load),
+      .busy             (mac_busy),
+      .finished         (mac_finished),
+      .inner_product    (mac_inner_product),
+      .state_request    (mac_state_request),
+      .state_grant      (mac_state_grant),
+      .state_read       (mac_state_read),
+      .state_write      (mac_state_write),
+      .state_address    (mac_state_address),
+      .state_write_data (mac_state_write_data),
+      .state_read_data  (state_read_data),
+      .snap_request     (pass_request),
+      .snap_address     (pass_address),
+      .snap_grant       (pass_grant),
+      .snap_read_data   (snap_read_data),
+      .saturated        (mac_saturated)
+    );
+  end
 
   logic        weight_read;
   logic        weight_write;
