@@ -15,10 +15,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
+# test_mode is static in every mode (0 in func, 1 in shift), so a path that starts at it is never
+# timed against a clock edge. The flow holds it at 0 for that reason.
+set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Functional mode proper: scan and the top's reset bypass are off. The flow leaves both pins
-    # free instead, so that the shift paths get hold repair as well.
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    # Functional mode proper: scan is off. The flow leaves scan_en free instead, so that the shift
+    # paths get hold repair as well.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drivers and loads
