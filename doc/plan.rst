@@ -8,7 +8,7 @@ steers each snapshot to the look direction, forms the quiescent beam d and
 seven blocked auxiliary channels u0 to u6, and broadcasts the blocked
 snapshot to four lane partitions. Lane n owns the gates with gate mod 4 = n.
 For each of its gates a lane solves the weights w that minimize the residual
-power over 16 neighbouring training gates, by three conjugate-gradient (CG)
+power over 16 neighbouring training gates, by conjugate-gradient (CG)
 iterations warm-started from the same gate of the previous pulse, and emits
 the cancelled sample y = d - w^H u. The block runs at 120 MHz in IHP SG13G2,
 on the approved cell list.
@@ -30,7 +30,7 @@ four lanes, which store it in their snapshot ring.
 
 Each lane keeps a ring of the 64 most recent blocked snapshots in its 256x64
 SRAM. When the training set of one of its gates is complete, the lane runs a
-warm-start pass and three CG iterations on its MAC array, asks the scalar
+warm-start pass and two CG iterations on its MAC array, asks the scalar
 unit at the top for each step size, forms the cancelled sample and sends it
 to the top. The egress emits the samples of the four lanes in gate order.
 
@@ -117,7 +117,7 @@ gates. ``Ld`` is CONTROL.DIAG_LOAD as read when the gate starts.
    ``diag3(X, Ld)`` is 0 for Ld = 0 and ``X >>> (Ld + 3)`` otherwise.
    ``num = sum_i (R12_i.I^2 + R12_i.Q^2)``.
 
-3. Three iterations (two at MACS_PER_LANE = 2). CG pass::
+3. Two iterations at MACS_PER_LANE = 2 (three at 3 and 4). CG pass::
 
        s      = sum_i conj(U12_k,i) * P12_i
        s12    = sat12(s >>> 12)
@@ -237,16 +237,36 @@ a cycle: 112 cycles at M = 2, 80 at M = 3 and 64 at M = 4. Iterations per
 gate are 2 at M = 2 and 3 at M = 3 and 4. M = 5 would shorten nothing unless
 the fifth MAC took the updates and a fourth iteration, and it is not built.
 
+M is set at the first synthesis to come nearest the estimate of 17,000
+cells a lane. The lane was built at M = 4 first and then at M = 2, with
+these logic cells (buffers and ties aside, clean build of commit cc787d1):
+
+====  ===========  =========  ====================
+M     Logic cells  Registers  Cycles per gate (sim)
+====  ===========  =========  ====================
+2     27,172       4,172      479.5
+4     33,236       4,527      479.4
+====  ===========  =========  ====================
+
+M = 2 comes nearest, so the lane is built with ``MACS_PER_LANE = 2`` and two
+iterations a gate. At M = 2 one MAC forms s = u^H p, one element a cycle,
+while the other accumulates q for the previous snapshot. M = 3 is not built
+(elaboration stops), because one MAC would have to serve both s and q.
+Even at M = 2 the lane is 60% over its estimate, so the planned size is
+corrected to about 27,000 logic cells a lane and 18,400 at the top, about
+128,000 in all, rather than cutting function to reach 81,000.
+
 Lane schedule
 ~~~~~~~~~~~~~
 
-At M = 4 a gate keeps the MAC array busy for four passes of 64 cycles and
-some 30 cycles of reductions. Five scalar round trips of about 22 cycles
-come on top, with the updates and the state memory traffic, so one gate
-takes about 530 cycles from start to sample. A lane starts a gate every 480
-cycles, so two gates are normally in flight, one running its pass while the
-other waits for a step or the state memory. At the tail of a pulse, where
-several gates wait for its end, up to four are in flight.
+At M = 2 a gate keeps the MAC array busy for three passes of about 130
+cycles (112 reads, the pipeline drain and the reduction). Three scalar round
+trips of about 22 cycles come on top (alpha, beta, alpha), with the updates
+and the state memory traffic, so one gate takes well over 480 cycles from
+start to sample. A lane starts a gate every 480 cycles, so two gates are
+normally in flight, one running its pass while the other waits for a step
+or the state memory. At the tail of a pulse, where several gates wait for
+its end, up to four are in flight.
 
 Scalar round trip
 ~~~~~~~~~~~~~~~~~
@@ -268,8 +288,8 @@ spine to lane register                  1
 total                                   22
 ======================================  ======
 
-The divider serves the four lanes one at a time. Each lane asks five times
-per 480-cycle gate interval, so the unit is busy about 340 of every 480
+The divider serves the four lanes one at a time. Each lane asks three times
+per 480-cycle gate interval, so the unit is busy about 200 of every 480
 cycles and a request waits at most three divisions.
 
 Clocks and resets

@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build at the commit named.
+Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
+uncertainty; before the clock tree the clocks are ideal. Area is the
+standard-cell area of the placed database, buffers from repair included.
+
+==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
+Commit      Level      Stage       WNS ns   TNS ns   Hold ns   Overflow  DRC  Area um2    Record
+==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
+f132256     gsc_lane   placement   +0.640   0.000    n/a       n/a       n/a  672,616     first_placement.rst (M = 4)
+f132256     top        placement   -0.350   -0.618   n/a       n/a       n/a  549,471     first_placement.rst
+cc787d1     gsc_lane   placement   +0.703   0.000    n/a       n/a       n/a  577,097     first_placement.rst (M = 2)
+cc787d1     top        placement   +0.349   0.000    n/a       n/a       n/a  558,772     first_placement.rst
+==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
+
+Hold, overflow and DRC are not measured before the clock tree and routing.
