@@ -59,10 +59,21 @@
       "tb/wragby_gsc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=direction",
+      "+test=regmap",
+      "+test=control",
+      "+test=ingress +seed=1",
+      "+test=short_pulses",
+      "+test=numeric",
+      "+test=gaps +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
