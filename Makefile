@@ -113,7 +113,7 @@ early-top: $(TOP_SYNTH)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH)
 
 bench:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 signoff-lane: gds-lane views-lane
 	$(SIGNOFF) run signoff/$(LANE).toml
