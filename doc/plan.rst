@@ -374,3 +374,82 @@ in several drives, every combinational cell with four or more inputs, and
 the delay cells. Synthesis, repair, the clock tree and fill use only the
 list, and a census of each level's final netlist and layout finds no other
 cell.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. Two lanes sit above and two below an east-west
+spine of top logic: ``u_lane0`` south-west and ``u_lane2`` south-east in R0,
+``u_lane1`` north-west and ``u_lane3`` north-east mirrored (MX), so every
+lane's spine edge faces the spine. The channel between the two lanes of a
+row is 24 um, inside the 25 um limit.
+
+Lane
+~~~~
+
+A lane is drawn with its spine edge to the north. The 256x64 and the
+512x64 sit side by side on the south edge, mirrored so that their pin edges
+face up into the logic, and the 64x64 sits in the north-east corner with its
+pin edge down. Every SRAM has a 10 um halo without rows. The logic band
+between them follows the data flow: the snapshot store and the MACs over
+the 256x64, the weight store and output unit over the 512x64, the vector
+unit under the 64x64. All lane ports are on the north edge, from west to
+east the snapshot bus (over the 256x64), configuration, status and test,
+the scalar request and response, the clock at the middle of the edge, and
+the results (over the 512x64).
+
+Lane utilization is the standard-cell area with every flop counted as its
+scan twin (the netlist after the scan swap, before repair and the clock
+tree), over the rows, which are the core less the SRAMs and their halos.
+The floorplan script sizes the lane from the synthesized netlist: the free
+area is the cell area over 52%, the SRAMs and halos are added, and the
+width follows from a 2.5:1 aspect, but at least 1,589 um for the two south
+SRAMs side by side and 1,647 um for the north edge's pins beside the
+64x64. Rows are then added until utilization is at most 52%.
+
+========================================  ======================
+Figure (clean build, commit cc787d1)      Value
+========================================  ======================
+cell area, flops as scan flops            550,531 um2
+rows (core less SRAMs and halos)          1,060,602 um2
+lane utilization                          51.91%
+lane core                                 1,848.0 x 752.2 um
+lane outline                              1,857.6 x 759.8 um
+========================================  ======================
+
+The architecture estimated 380,000 um2 of lane cells and a lane of about
+1,650 x 655 um. The lane built at two MACs has 1.45 times that area, so the
+outline grows to 1,857.6 x 759.8 um. The outline is fixed from the frozen
+netlist.
+
+Top
+~~~
+
+The die is two lanes and a channel wide and half as high,
+3,748.8 x 1,874.9 um. The spine takes the 347.8 um that the lanes leave.
+Its 431,550 um2 of cells fill 33.9% of its rows. ``clk`` and the ingress
+pins are on the west edge within the spine, with the ingress capture
+registers fenced into a strip 90 um from the west edge so that they lie
+within 100 um of their pins. The egress and scan outputs are on the east
+edge. The register port pins are spread over two stretches of the south
+edge, one each side of the centre line, on TopMetal1, because their nets
+run north over the south lanes. The 25 um channel has about 110 vertical
+tracks on Metal2, Metal4 and TopMetal1 for 81 signals, which would leave
+too little after the router's derating.
+
+Power grid
+~~~~~~~~~~
+
+Lanes have Metal1 rails and TopMetal1 straps (2.2 um wide, 75.6 um pitch),
+which are their supply pins. The SRAM supply pins (``VDD!``, ``VDDARRAY!``
+and ``VSS!``) run upright on Metal4, so Metal5 straps (2 um wide, 22.68 um
+pitch) cross each SRAM in a macro grid and join the TopMetal1 straps above.
+The top has Metal1 rails and TopMetal1 straps in the spine, and TopMetal2
+straps (4 um wide, 100 um pitch) over the whole die, which are the block's
+supply pins and land on the lanes' TopMetal1 pins. One pair of TopMetal1
+straps runs up each channel, so that the TopMetal2 straps over the lanes and
+over the spine form one grid.
+
+The IR-drop budget is 3% per rail in all, 1.5% inside a lane from its
+TopMetal1 pins and 1.5% at the top from its TopMetal2 pins to the cells and
+lane pins, because the drops of the two levels add.
