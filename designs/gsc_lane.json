@@ -61,7 +61,8 @@
       "+test=ingress +seed=1",
       "+test=short_pulses",
       "+test=numeric",
-      "+test=gaps +seed=2"
+      "+test=gaps +seed=2",
+      "+test=weights"
     ],
     "instance": "dut.u_lane0"
   },

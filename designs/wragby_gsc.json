@@ -73,7 +73,8 @@
       "+test=ingress +seed=1",
       "+test=short_pulses",
       "+test=numeric",
-      "+test=gaps +seed=2"
+      "+test=gaps +seed=2",
+      "+test=weights"
     ]
   },
   "spec": "doc/plan.rst",

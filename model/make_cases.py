@@ -735,9 +735,91 @@ def case_permutation():
     return case
 
 
+def case_weight_flags():
+    case = Case("weight_flags", 112)
+    reset_start(case)
+    scene = jammer_scene(case)
+    coef_a = steering(LOOK_A)
+    coef_b = steering(LOOK_B)
+    case.commit(coef_a)
+
+    # The next direction is committed inside each long pulse, so a single
+    # COMMIT write is all that separates a one-gate pulse from the next start.
+    # The tail of the long pulse is then still in the lanes at that start.
+    case.comment("52 gates on A, one gate on B")
+    case.pulse(scene.snapshot, 40)
+    case.commit(coef_b)
+    case.write_coefficients(coef_a)
+    case.pulse(lambda gate: scene.snapshot(40 + gate), 12, strobe=False)
+    case.pulse(scene.snapshot, 1)
+    case.write(ADDR_COMMIT, 1)
+
+    case.comment("full pulse on A, the late writes of the 52 gates stay invalid")
+    case.pulse(scene.snapshot, 400)
+    case.commit(coef_b)
+    case.write_coefficients(coef_a)
+    case.pulse(lambda gate: scene.snapshot(400 + gate), GATES - 400, strobe=False)
+
+    case.comment("full pulse on B over valid weights of A")
+    case.pulse(scene.snapshot, 400)
+    case.write(ADDR_COMMIT, 1)
+    case.write_coefficients(coef_b)
+    case.pulse(lambda gate: scene.snapshot(400 + gate), GATES - 400, strobe=False)
+
+    case.comment("one gate on A, full pulse on B with the tail of B still running")
+    case.pulse(scene.snapshot, 1)
+    case.write(ADDR_COMMIT, 1)
+    case.pulse(scene.snapshot, GATES)
+
+    case.comment("warm starts from the last full pulse")
+    case.pulse(scene.snapshot, 24)
+    case.snap(scene.snapshot(0), strobe=True)
+    case.drain()
+    case.read(ADDR_PULSE_COUNT)
+    case.read(ADDR_LAST_GATE)
+    case.read(ADDR_COMMIT)
+
+    epochs = case.model.pulse_epochs
+    assert epochs[1] == epochs[3] != epochs[4] == epochs[6] == epochs[7]
+    for pulse in (3, 4, 6):
+        assert all(e["window"] and not e["warm"] for e in case.log(pulse))
+    assert all(e["warm"] for e in case.log(7))
+    return case
+
+
+def case_gate_overlap():
+    case = Case("gate_overlap", 113)
+    reset_start(case)
+    scene = jammer_scene(case)
+
+    # Lane 1 takes its four slots in turn, so the three quiet gates here and
+    # the seven of the 26-gate pulse put gate 1 of the next two pulses in
+    # slots 2 and 3. These lengths also start the second gate 1 while the
+    # first waits at the head for the output unit, a window of some tens of
+    # cycles that moves with any change to the lane timing.
+    case.comment("quiet pulse that sets the slot of lane 1")
+    case.pulse(scene.snapshot, 10)
+    case.snap(scene.snapshot(0), strobe=True)
+    case.drain()
+
+    case.comment("26 gates on a new direction, 2 quiet gates, 19 gates")
+    case.commit(steering(LOOK_A))
+    case.pulse(scene.snapshot, 26)
+    case.pulse(scene.snapshot, 2)
+    case.pulse(scene.snapshot, 19)
+    case.snap(scene.snapshot(0), strobe=True)
+
+    gate_one = case.log(3)[1]
+    assert gate_one["window"] and not gate_one["warm"]
+    assert not any(e["window"] for e in case.log(4))
+    assert all(e["window"] and not e["warm"] for e in case.log(5))
+    return case
+
+
 CASES = (case_workload, case_regmap, case_direction, case_short_pulses,
          case_ingress, case_core_reset, case_reg_reset, case_control,
-         case_zero_den, case_saturation, case_permutation)
+         case_zero_den, case_saturation, case_permutation, case_weight_flags,
+         case_gate_overlap)
 
 
 # Generation and checking

@@ -885,6 +885,7 @@ module wragby_gsc_tb;
       "short_pulses": split_names("short_pulses");
       "numeric":      split_names("saturation zero_den");
       "gaps":         split_names("direction short_pulses saturation core_reset");
+      "weights":      split_names("weight_flags gate_overlap");
       default: ;
     endcase
     if (test_name == "ingress" || test_name == "gaps")
