@@ -8,7 +8,6 @@ module gsc_lane #(
 
   input  logic        snap_valid,
   input  logic [1:0]  snap_word,
-  input  logic [8:0]  snap_gate,
   input  logic        snap_start,
   input  logic        snap_new_dir,
   input  logic        snap_end,
