@@ -53,6 +53,7 @@ all: ci
 
 include tools/tools.mk
 include flow/pnr.mk
+include checks.mk
 
 # Cell list
 cells: $(APPROVED)

@@ -1,0 +1,127 @@
+# The project's own checks beside sign-off
+
+include tools/checks_tools.mk
+
+CHECKS := $(BUILD)/checks
+
+# Layouts under check. CHECK_STAGE=placed runs the same checks on the placed
+# levels, where flat timing and the clock report have no parasitics and fail
+# unless ALLOW_NO_PARASITICS=1.
+CHECK_STAGE ?= final
+LANE_CHECK_NETLIST ?= $(BUILD)/$(LANE)/pnr/$(CHECK_STAGE).v
+TOP_CHECK_NETLIST ?= $(BUILD)/$(TOP)/pnr/$(CHECK_STAGE).v
+LANE_CHECK_DEF ?= $(BUILD)/$(LANE)/pnr/$(CHECK_STAGE).def
+TOP_CHECK_DEF ?= $(BUILD)/$(TOP)/pnr/$(CHECK_STAGE).def
+LANE_CHECK_DATABASE ?= $(BUILD)/$(LANE)/pnr/$(CHECK_STAGE).odb
+TOP_CHECK_DATABASE ?= $(BUILD)/$(TOP)/pnr/$(CHECK_STAGE).odb
+LANE_CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(LANE)/pnr/final_@CORNER@.spef)
+TOP_CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(TOP)/pnr/final_@CORNER@.spef)
+LANE_CHECK_VIEW ?= $(BUILD)/$(LANE)/views/$(LANE)_@CORNER@.lib
+LANE_CHECK_FLOORPLAN ?= $(BUILD)/$(LANE)/pnr/2_scan_swap.def
+TOP_CHECK_FLOORPLAN ?= $(BUILD)/$(TOP)/pnr/2_scan_swap.def
+at_corner = $(subst @CORNER@,$(1),$(2))
+ALLOW_NO_PARASITICS ?= 0
+
+# Kit views: Liberty by corner, cell and memory models for simulation
+LIBERTY_slow := $(STDCELL_LIB) $(SRAM_SLOW_LIBS)
+LIBERTY_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
+LIBERTY_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SRAMS:%=$(KIT)/sg13g2_sram/verilog/%.v) $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
+
+.PHONY: checks scan-chains-lane scan-chains-top scan-shift-lane scan-shift-top control-x roundtrip \
+	hold-buffers-lane hold-buffers-top flat-timing clock-report-lane clock-report-top \
+	floorplan-final-lane floorplan-final-top
+
+checks: scan-shift-lane scan-shift-top control-x roundtrip hold-buffers-lane hold-buffers-top \
+	flat-timing clock-report-lane clock-report-top floorplan-final-lane floorplan-final-top
+
+# Scan chains, traced in the netlists and then shifted through
+scan-chains-lane: $(LANE_CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/$(LANE)
+	$(PYTHON) scripts/scan_chains.py --top $(LANE) --netlist $(LANE_CHECK_NETLIST) \
+		$(LIBERTY_typ:%=--liberty %) --out $(CHECKS)/$(LANE)/chains.txt
+
+scan-chains-top: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/$(TOP)
+	$(PYTHON) scripts/scan_chains.py --top $(TOP) --netlist $(TOP_CHECK_NETLIST) --netlist $(LANE_CHECK_NETLIST) \
+		$(LIBERTY_typ:%=--liberty %) --out $(CHECKS)/$(TOP)/chains.txt
+
+scan-shift-lane: scan-chains-lane
+	$(call simulate,scan_shift_tb,tests/scan/scan_shift_tb.sv $(LANE_CHECK_NETLIST) $(CELL_MODELS),\
+		+chains=$(CHECKS)/$(LANE)/chains.txt,$(CHECKS)/$(LANE)/scan_shift.log)
+
+scan-shift-top: scan-chains-top
+	$(call simulate,scan_shift_tb,tests/scan/scan_shift_tb.sv $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST) \
+		$(CELL_MODELS),-DTOP_LEVEL +chains=$(CHECKS)/$(TOP)/chains.txt,$(CHECKS)/$(TOP)/scan_shift.log)
+
+# Four-state run of the top RTL from reset
+control-x:
+	@mkdir -p $(CHECKS)
+	$(call simulate,control_x_tb,tests/control_x/control_x_tb.sv $(TOP_RTL) $(CELL_MODELS),,$(CHECKS)/control_x.log)
+
+# Scalar round trip of lane 0 on the RTL
+roundtrip:
+	@mkdir -p $(CHECKS)
+	$(call simulate,roundtrip_tb,tests/roundtrip/roundtrip_tb.sv $(TOP_RTL) $(CELL_MODELS),\
+		$(if $(filter MACS_PER_LANE=4,$(LANE_PARAMETERS)),-DFOUR_MACS),$(CHECKS)/roundtrip.log)
+
+# Hold buffers against cell area, by the names that hold repair gives them
+hold-buffers-lane: $(LANE_CHECK_DEF)
+	$(PYTHON) scripts/hold_buffers.py --level $(LANE) --def $< $(CHECK_LEFS:%=--lef %) \
+		$(LIBERTY_typ:%=--liberty %)
+
+hold-buffers-top: $(TOP_CHECK_DEF) $(LANE_ABSTRACT)
+	$(PYTHON) scripts/hold_buffers.py --level $(TOP) --def $< $(CHECK_LEFS:%=--lef %) --lef $(LANE_ABSTRACT) \
+		$(LIBERTY_typ:%=--liberty %)
+
+# Flat timing of the top with its lanes, a session for each mode and corner
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+SDC_func := constraints/$(TOP).sdc
+SDC_shift := constraints/$(TOP)_shift.sdc
+run_mode = $(word 1,$(subst -, ,$*))
+run_corner = $(word 2,$(subst -, ,$*))
+
+flat-timing: $(FLAT_RUNS:%=flat-timing-%)
+
+flat-timing-%: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/flat
+	TOP=$(TOP) LANE_INSTANCES="u_lane0 u_lane1 u_lane2 u_lane3" TOP_NETLIST=$(TOP_CHECK_NETLIST) \
+	LANE_NETLIST=$(LANE_CHECK_NETLIST) TOP_SPEF=$(call at_corner,$(run_corner),$(TOP_CHECK_SPEF)) \
+	LANE_SPEF=$(call at_corner,$(run_corner),$(LANE_CHECK_SPEF)) LIBERTY="$(LIBERTY_$(run_corner))" \
+	SDC_FILE=$(SDC_$(run_mode)) MODE=$(run_mode) CORNER=$(run_corner) REPORT=$(CHECKS)/flat/$*.rpt \
+	ALLOW_NO_PARASITICS=$(ALLOW_NO_PARASITICS) \
+	$(call run_pnr,scripts/flat_timing.tcl,$(CHECKS)/flat/$*.log)
+
+# Clock skew and insertion delay of each level, slow and fast
+CLOCK_CORNERS := slow fast
+
+clock-report-lane: $(CLOCK_CORNERS:%=clock-report-lane-%)
+clock-report-top: $(CLOCK_CORNERS:%=clock-report-top-%)
+
+clock-report-lane-%: $(LANE_CHECK_DATABASE)
+	@mkdir -p $(CHECKS)/$(LANE)
+	LEVEL=$(LANE) DATABASE=$(LANE_CHECK_DATABASE) LIBERTY="$(LIBERTY_$*)" SDC_FILE=constraints/$(LANE).sdc \
+	SPEF=$(call at_corner,$*,$(LANE_CHECK_SPEF)) CORNER=$* ALLOW_NO_PARASITICS=$(ALLOW_NO_PARASITICS) \
+	$(call run_pnr,scripts/clock_report.tcl,$(CHECKS)/$(LANE)/clock_$*.log)
+
+clock-report-top-%: $(TOP_CHECK_DATABASE)
+	@mkdir -p $(CHECKS)/$(TOP)
+	LEVEL=$(TOP) DATABASE=$(TOP_CHECK_DATABASE) LIBERTY="$(LIBERTY_$*) $(call at_corner,$*,$(LANE_CHECK_VIEW))" \
+	SDC_FILE=constraints/$(TOP).sdc SPEF=$(call at_corner,$*,$(TOP_CHECK_SPEF)) CORNER=$* \
+	ALLOW_NO_PARASITICS=$(ALLOW_NO_PARASITICS) \
+	$(call run_pnr,scripts/clock_report.tcl,$(CHECKS)/$(TOP)/clock_$*.log)
+
+# Utilization and lane channels of the routed levels
+floorplan-final-lane: $(LANE_CHECK_DEF)
+	$(PYTHON) scripts/check_floorplan.py --level lane --settings flow/lane.cfg.tcl \
+		--limits signoff/$(LANE).limits.toml --platform $(PLATFORM_DIR) --srams $(KIT)/sg13g2_sram/lef \
+		--floorplan $(LANE_CHECK_FLOORPLAN) --placed $(LANE_CHECK_DEF)
+
+floorplan-final-top: $(TOP_CHECK_DEF) $(LANE_ABSTRACT)
+	LANE_VIEWS=$(LANE_VIEWS) $(PYTHON) scripts/check_floorplan.py --level top --settings flow/top.cfg.tcl \
+		--limits signoff/$(TOP).limits.toml --platform $(PLATFORM_DIR) --srams $(KIT)/sg13g2_sram/lef \
+		--abstract $(LANE_ABSTRACT) --floorplan $(TOP_CHECK_FLOORPLAN) --placed $(TOP_CHECK_DEF)
