@@ -816,10 +816,42 @@ def case_gate_overlap():
     return case
 
 
+def case_clear_race():
+    case = Case("clear_race", 114)
+    reset_start(case)
+    scene = jammer_scene(case)
+
+    # Lane 2 dispatches the sample of gate 18 of the 35-gate pulse one cycle
+    # before the third pulse starts, and that of gate 34 of the 50-gate pulse
+    # in the same cycle. Both starts clear the gate, and its flag is written
+    # two cycles after the dispatch. As in gate_overlap, these cycles move
+    # with any change to the lane timing.
+    case.comment("35, 5 and 19 gates, gate 18 of the last pulse cold-starts")
+    case.commit(steering(LOOK_A))
+    case.pulse(scene.snapshot, 35)
+    case.pulse(scene.snapshot, 5)
+    case.pulse(scene.snapshot, 19)
+    case.snap(scene.snapshot(0), strobe=True)
+    case.drain()
+
+    case.comment("50, 5 and 40 gates, gate 34 of the last pulse cold-starts")
+    reset_start(case)
+    case.commit(steering(LOOK_A))
+    case.pulse(scene.snapshot, 50)
+    case.pulse(scene.snapshot, 5)
+    case.pulse(scene.snapshot, 40)
+    case.snap(scene.snapshot(0), strobe=True)
+
+    assert case.log(1)[18]["window"] and case.log(5)[34]["window"]
+    assert case.log(3)[18]["window"] and case.log(7)[34]["window"]
+    assert not any(e["warm"] for e in case.log(3) + case.log(7))
+    return case
+
+
 CASES = (case_workload, case_regmap, case_direction, case_short_pulses,
          case_ingress, case_core_reset, case_reg_reset, case_control,
          case_zero_den, case_saturation, case_permutation, case_weight_flags,
-         case_gate_overlap)
+         case_gate_overlap, case_clear_race)
 
 
 # Generation and checking

@@ -111,6 +111,8 @@ module lane_sequencer #(
   logic [1:0]  vec_slot_q;
   logic [1:0]  mac_slot_q;
   logic [5:0]  arrival_pulse;
+  logic        keep_flag;
+  logic        keep_at_limit;
 
   logic        mac_engaged;
   logic        vec_engaged;
@@ -118,6 +120,11 @@ module lane_sequencer #(
   assign mac_engaged = mac_start | mac_busy;
   assign vec_engaged = vec_start | vec_busy;
   assign mac_state_grant = mac_state_request & ~vec_engaged;
+
+  // The vector unit takes vec_keep with vec_start and writes the flag in the
+  // next cycle, after the clear of a pulse start in the vec_start cycle. Such
+  // a start withdraws a keep that had one start to spare.
+  assign vec_keep = keep_flag && !(pulse_start && keep_at_limit);
 
   function automatic logic [1:0] age(input logic [1:0] slot, input logic [1:0] oldest);
     return slot - oldest;
@@ -391,7 +398,8 @@ module lane_sequencer #(
       vec_mantissa <= '0;
       vec_exponent <= '0;
       vec_epoch <= 1'b0;
-      vec_keep <= 1'b0;
+      keep_flag <= 1'b0;
+      keep_at_limit <= 1'b0;
       out_start <= 1'b0;
       out_gate <= '0;
       out_last <= 1'b0;
@@ -403,6 +411,7 @@ module lane_sequencer #(
     end else begin
       mac_start <= 1'b0;
       vec_start <= 1'b0;
+      keep_at_limit <= 1'b0;
       out_start <= 1'b0;
       sreq_valid <= 1'b0;
 
@@ -453,7 +462,9 @@ module lane_sequencer #(
       // vector unit
       if (vector_dispatch) begin
         logic [1:0] chosen;
+        logic [5:0] starts_since;
         chosen = vector_choice[1:0];
+        starts_since = 6'(arrival_pulse + 6'(pulse_start) - pulse[chosen]);
         phase[chosen] <= VECTOR;
         vec_slot_q <= chosen;
         vec_start <= 1'b1;
@@ -467,24 +478,27 @@ module lane_sequencer #(
           LOAD: begin
             vec_op <= OP_LOAD;
             vec_op_q <= OP_LOAD;
-            vec_keep <= warm_en[chosen] && !quiet[chosen];
+            keep_flag <= warm_en[chosen] && !quiet[chosen];
           end
           UPDATE: begin
             vec_op <= OP_UPDATE;
             vec_op_q <= OP_UPDATE;
-            vec_keep <= 1'b0;
+            keep_flag <= 1'b0;
           end
           DIRECTION: begin
             vec_op <= OP_DIRECTION;
             vec_op_q <= OP_DIRECTION;
-            vec_keep <= 1'b0;
+            keep_flag <= 1'b0;
           end
           default: begin
             vec_op <= OP_SAMPLE;
             vec_op_q <= OP_SAMPLE;
             // Weights of a gate whose pulse is two or more starts old are not
             // validated, because the clear at the start between has passed them.
-            vec_keep <= !quiet[chosen] && 6'(arrival_pulse - pulse[chosen]) <= 6'd1;
+            // A start in this cycle is counted here and one in the next cycle
+            // by keep_at_limit.
+            keep_flag <= !quiet[chosen] && starts_since <= 6'd1;
+            keep_at_limit <= starts_since == 6'd1;
             out_start <= 1'b1;
             out_gate <= gate[chosen];
             out_last <= last[chosen];
