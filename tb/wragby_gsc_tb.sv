@@ -57,6 +57,15 @@ module wragby_gsc_tb;
   // DUT
   logic rst_n = 1'b1;
   logic reg_rst_n = 1'b1;
+
+  // Both resets fall before the first clock edge. A gate-level start has
+  // random register values, and an edge on the reset pins clears the
+  // asynchronous ones before any clock can move them.
+  initial begin
+    #1.0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
   logic in_valid = 1'b0;
   logic [127:0] in_data = '0;
   logic pulse_strobe = 1'b0;
@@ -885,7 +894,7 @@ module wragby_gsc_tb;
       "short_pulses": split_names("short_pulses");
       "numeric":      split_names("saturation zero_den");
       "gaps":         split_names("direction short_pulses saturation core_reset");
-      "weights":      split_names("weight_flags gate_overlap");
+      "weights":      split_names("weight_flags gate_overlap clear_race");
       default: ;
     endcase
     if (test_name == "ingress" || test_name == "gaps")
