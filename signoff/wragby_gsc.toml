@@ -81,3 +81,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by placement; the RTL ties the top's own scan_out bits low"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers sit at word-aligned byte addresses and the interface ignores address bits 1 and 0"
