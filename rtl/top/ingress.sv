@@ -67,7 +67,6 @@ module ingress (
 
   logic [3:0]   beat_enable;
   logic [3:0]   beat_clk;
-  logic [127:0] beat_store [4];
 
   // Pin registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -210,8 +209,11 @@ module ingress (
       .gated_clk   (beat_clk[half])
     );
 
+    // One register per half, so that no tool takes the four for a memory
+    logic [127:0] beat_word;
+
     always_ff @(posedge beat_clk[half]) begin
-      beat_store[half] <= data_pin;
+      beat_word <= data_pin;
     end
   end
 
@@ -239,7 +241,7 @@ module ingress (
   end
 
   assign snapshot_valid = buffer_full[read_select];
-  assign snapshot_data = read_select ? {beat_store[3], beat_store[2]} : {beat_store[1], beat_store[0]};
+  assign snapshot_data = read_select ? {g_beat[3].beat_word, g_beat[2].beat_word} : {g_beat[1].beat_word, g_beat[0].beat_word};
   assign snapshot_start = tag_start[read_select];
   assign snapshot_end = tag_end[read_select];
   assign snapshot_last = tag_last[read_select];
