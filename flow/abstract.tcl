@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage placed
+open_stage $::env(VIEW_STAGE)
 
 # Every used layer is blocked over the whole lane, TopMetal1 too. The top must
 # route over the lane on TopMetal1 between the supply straps, so that layer's

@@ -9,15 +9,19 @@ file mkdir $results $reports
 source $::env(LEVEL_CFG)
 set stage_started [clock milliseconds]
 
-# Liberty and LEF of one corner
-proc read_libraries {corner} {
+# Liberty and LEF of one corner, into one timing corner of several if given
+proc read_libraries {corner {scene ""}} {
   global platform_dir sram_dir corner_tags srams block_views
-  read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $corner_tags $corner stdcell].lib
+  set options {}
+  if {$scene ne ""} {
+    set options [list -corner $scene]
+  }
+  read_liberty {*}$options $platform_dir/lib/sg13g2_stdcell_[dict get $corner_tags $corner stdcell].lib
   foreach sram $srams {
-    read_liberty $sram_dir/lib/${sram}_[dict get $corner_tags $corner sram].lib
+    read_liberty {*}$options $sram_dir/lib/${sram}_[dict get $corner_tags $corner sram].lib
   }
   if {[dict exists $block_views $corner]} {
-    read_liberty [dict get $block_views $corner]
+    read_liberty {*}$options [dict get $block_views $corner]
   }
 }
 
@@ -48,6 +52,18 @@ proc read_constraints {} {
 proc open_stage {name {corner slow}} {
   global results route_layers
   read_libraries $corner
+  read_db $results/$name.odb
+  read_constraints
+  set_routing_layers -signal [join $route_layers -]
+}
+
+# A stage that repairs at several corners at once
+proc open_stage_corners {name corners} {
+  global results route_layers
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_libraries $corner $corner
+  }
   read_db $results/$name.odb
   read_constraints
   set_routing_layers -signal [join $route_layers -]
@@ -104,11 +120,12 @@ proc macro_insts {} {
   return $found
 }
 
+# Fill cells are left out.
 proc stdcell_area {} {
   set area 0.0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isCore]} {
+    if {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
       set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
   }
@@ -123,6 +140,172 @@ proc row_area {} {
     set area [expr {$area + [um [$box getDX]] * [um [$box getDY]]}]
   }
   return $area
+}
+
+# Mean late arrival of the core clock at the register clock pins, macros aside
+proc mean_register_arrival {} {
+  global clock_port
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock_port]] {
+    set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : 0.0}]
+}
+
+proc iterm_arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+# Nets of the clock tree, the port's own included, that can take one more
+# load: each with the place and arrival time of its driver
+proc tree_taps {} {
+  global clock_port max_fanout
+  set port [[block] findBTerm $clock_port]
+  set box [$port getBBox]
+  set taps {}
+  set pending [list [list [$port getNet] [$box xCenter] [$box yCenter] \
+    [get_property [get_ports $clock_port] arrival_max_rise]]]
+  while {[llength $pending] > 0} {
+    set tap [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach iterm [[lindex $tap 0] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [list [$output getNet] {*}[$inst getLocation] [iterm_arrival $output]]
+      }
+    }
+    if {$loads < $max_fanout} {
+      lappend taps $tap
+    }
+  }
+  return $taps
+}
+
+# A branch from a tap of the tree to a clock pin: buffers spaced evenly from
+# the tap's driver to the pin, the last one driving the pin.
+proc clock_branch {tap x0 y0 pin buffer_master spacing name} {
+  set box [$pin getBBox]
+  set x1 [$box xCenter]
+  set y1 [$box yCenter]
+  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double([to_dbu $spacing]))))}]
+  set net $tap
+  set buffers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create [block] $buffer_master ${name}_clock_buffer_$index]
+    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $index / $count}] [expr {$y0 + ($y1 - $y0) * $index / $count}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [block] ${name}_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    lappend buffers $buffer
+  }
+  $pin connect $net
+  return $buffers
+}
+
+proc remove_branch {buffers} {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# A clock pin that was kept off the tree is tried on every tap that arrives
+# before the target, and the branch that lands nearest the target stays.
+# Returns the tap net and the buffers of the branch.
+proc hang_on_tap {pin buffer_master spacing target} {
+  set name [regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
+  set best {}
+  foreach tap [tree_taps] {
+    lassign $tap net x y arrival
+    if {$arrival > $target} {
+      continue
+    }
+    set branch [clock_branch $net $x $y $pin $buffer_master $spacing $name]
+    estimate_parasitics -placement
+    set error [expr {abs([iterm_arrival $pin] - $target)}]
+    if {[llength $best] == 0 || $error < [lindex $best 1]} {
+      set best [list $net $error $x $y]
+    }
+    remove_branch $branch
+  }
+  if {[llength $best] == 0} {
+    error "no tap of the clock tree for [[$pin getInst] getName]"
+  }
+  lassign $best net error x y
+  set branch [clock_branch $net $x $y $pin $buffer_master $spacing $name]
+  foreach buffer $branch {
+    $buffer setDoNotTouch 1
+  }
+  return [list $net $branch]
+}
+
+# Each port's own buffer goes to its pin and stays there, kept from repair.
+# A port whose nets run over a lane then gets a straight wire to the row
+# nearest its pin. Clock ports keep their trees.
+proc place_port_buffers {} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set core [[block] getCoreArea]
+  set placed 0
+  foreach term [[block] getBTerms] {
+    set net [$term getNet]
+    if {[$term getName] in $sources || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master [$inst getMaster]
+    if {![$master isCore] || ![string match *buf* [$master getName]]} {
+      continue
+    }
+    set pin [$term getBBox]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setDoNotTouch 1
+    incr placed
+  }
+  return $placed
+}
+
+# Area of the hold buffers that repair added, over all standard cell area
+proc hold_buffer_share {} {
+  global hold_buffer_prefix
+  set hold 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {[string match $hold_buffer_prefix* [$inst getName]]} {
+      set master [$inst getMaster]
+      set hold [expr {$hold + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr count
+    }
+  }
+  return [list $count $hold [expr {100.0 * $hold / [stdcell_area]}]]
 }
 
 proc timing_summary {file} {

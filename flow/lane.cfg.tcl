@@ -82,4 +82,44 @@ set place_timing_driven 1
 set setup_margin 0.0
 
 # Picture
-set picture_width 900
+set picture_width 1000
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
+# stay at 8 sinks. A long buffer distance keeps the trunk shallow.
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_buffer_distance 500
+set max_fanout 8
+
+# SRAMs are clocked from an early tap of the trunk, 0.5 ns ahead of the
+# registers, which adds read time and takes most of the hold padding away.
+set sram_clock_pin A_CLK
+set sram_clock_buffer sg13g2_buf_16
+set clock_branch_spacing 500
+set sram_clock_lead 0.5
+set sram_clock_tolerance 0.1
+
+# Repair after the tree
+set port_buffer sg13g2_buf_4
+set repair_corners {slow fast}
+set cts_setup_margin 0.05
+set hold_margin 0.1
+set hold_buffer_prefix hold
+set hold_buffer_limit_pct 8.0
+
+# Global routing
+set route_input cts
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed routing and fill
+set route_threads 8
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final views
+# The kit's extraction rules are nominal. Its other rule sets lie about 12%
+# either side, so the slow and fast parasitics take that on capacitance.
+set extraction_rules IHP_rcx_patterns.rules
+set spef_corners {slow 1.12 typ 1.0 fast 0.88}

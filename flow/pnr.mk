@@ -1,4 +1,4 @@
-# Layout of the lane and the top, from the netlist to the placed database
+# Layout of the lane and the top, from the netlist to the routed GDS and the lane views
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 OPENROAD ?= openroad
@@ -14,7 +14,7 @@ LANE_TIMING_VIEWS := $(foreach corner,slow typ fast,$(LANE_VIEWS)/$(LANE)_$(corn
 flow_env = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(KIT)/sg13g2_sram DONT_USE=$(DONT_USE) \
 	LEVEL_CFG=flow/$(2).cfg.tcl NETLIST=$(3) SDC_FILE=constraints/$(1).sdc \
 	RESULTS_DIR=$(BUILD)/$(1)/pnr REPORTS_DIR=$(BUILD)/$(1)/pnr/reports \
-	LANE_VIEWS=$(LANE_VIEWS) VIEWS_DIR=$(BUILD)/$(1)/views
+	LANE_VIEWS=$(LANE_VIEWS) VIEWS_DIR=$(BUILD)/$(1)/views THREADS=$(THREADS)
 
 LANE_ENV = $(call flow_env,$(LANE),lane,$(LANE_SYNTH))
 TOP_ENV = $(call flow_env,$(TOP),top,$(TOP_SYNTH))
@@ -30,7 +30,23 @@ $(1)/$(2).odb: $(1)/$(2).sha
 	$(4) $$(call run_pnr,$(3),$(1)/logs/$(2).log)
 endef
 
-.PHONY: place-lane views-lane picture-lane check-floorplan-lane place-top picture-top check-floorplan-top
+KLAYOUT ?= klayout
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+KIT_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds)
+
+# Routed DEF to GDS, with the layouts of the cells merged in
+# $(call stream,DEF,EXTRA_LEFS,EXTRA_LAYOUTS,GDS,LOG)
+stream = $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(1) -rd lefs="$(KIT_LEFS) $(2)" \
+	-rd layouts="$(KIT_LAYOUTS) $(3)" -rd map=$(PLATFORM_DIR)/sg13g2.map -rd out=$(4) > $(5) 2>&1 \
+	|| { tail -5 $(5); exit 1; }
+
+# Pictures of a level from its DEF
+# $(call picture,ENVIRONMENT,DEF,PNG,LOG)
+picture = $(1) DEF_FILE=$(2) PICTURE=$(3) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_splash -exit flow/picture.tcl > $(4) 2>&1
+
+.PHONY: place-lane views-lane picture-lane check-floorplan-lane place-top picture-top check-floorplan-top \
+	cts-lane route-lane final-lane gds-lane cts-top route-top final-top gds-top
 
 # Lane
 LANE_SETTINGS := flow/lane.cfg.tcl $(DONT_USE) constraints/$(LANE).sdc
@@ -46,26 +62,55 @@ $(LANE_PNR)/placed.def $(LANE_PNR)/placed.v $(LANE_PNR)/2_scan_swap.def: $(LANE_
 
 place-lane: $(LANE_PNR)/placed.odb picture-lane
 
+# Clock tree, routing and the final views
+$(eval $(call stage,$(LANE_PNR),cts,flow/lane_cts.tcl,$(LANE_ENV),$(LANE_PNR)/placed.odb $(LANE_SETTINGS)))
+$(eval $(call stage,$(LANE_PNR),routed,flow/route.tcl,$(LANE_ENV),$(LANE_PNR)/cts.odb $(LANE_SETTINGS)))
+$(eval $(call stage,$(LANE_PNR),final,flow/final.tcl,$(LANE_ENV),$(LANE_PNR)/routed.odb $(LANE_SETTINGS)))
+
+LANE_SPEF := $(foreach corner,slow typ fast,$(LANE_PNR)/final_$(corner).spef)
+$(LANE_PNR)/final.def $(LANE_PNR)/final.v $(LANE_SPEF): $(LANE_PNR)/final.odb
+
+cts-lane: $(LANE_PNR)/cts.odb
+route-lane: $(LANE_PNR)/routed.odb
+final-lane: $(LANE_PNR)/final.odb $(LANE_PNR)/final.png
+gds-lane: $(LANE_PNR)/final.gds
+
+$(LANE_PNR)/gds.sha: $(LANE_PNR)/final.def FORCE
+	@scripts/stamp.sh $@ "$$($(KLAYOUT) -v)" $< flow/gds.py $(KIT_LEFS) $(KIT_LAYOUTS)
+
+$(LANE_PNR)/final.gds: $(LANE_PNR)/gds.sha
+	$(call stream,$(LANE_PNR)/final.def,,,$@,$(LANE_PNR)/logs/gds.log)
+
+$(LANE_PNR)/final.png: $(LANE_PNR)/final.def flow/picture.tcl
+	$(call picture,$(LANE_ENV),$<,$@,$(LANE_PNR)/logs/final_picture.log)
+
+# Views for the top, from the routed lane. LANE_VIEW_STAGE=placed gives
+# early views from the placed lane, for trial runs of the top only.
+LANE_VIEW_STAGE ?= final
+LANE_VIEW_INPUTS := $(LANE_PNR)/$(LANE_VIEW_STAGE).odb $(if $(filter final,$(LANE_VIEW_STAGE)),$(LANE_SPEF))
+
 views-lane: $(LANE_ABSTRACT) $(LANE_TIMING_VIEWS)
 
-$(LANE_VIEWS)/abstract.sha: $(LANE_PNR)/placed.odb FORCE
-	@scripts/stamp.sh $@ "$(TOOL_VERSIONS)" $< flow/abstract.tcl flow/common.tcl $(LANE_SETTINGS)
+$(LANE_VIEWS)/abstract.sha: $(LANE_VIEW_INPUTS) FORCE
+	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(LANE_VIEW_STAGE)" $(LANE_VIEW_INPUTS) flow/abstract.tcl \
+		flow/common.tcl $(LANE_SETTINGS)
 
 $(LANE_ABSTRACT): $(LANE_VIEWS)/abstract.sha
-	$(LANE_ENV) $(call run_pnr,flow/abstract.tcl,$(LANE_PNR)/logs/abstract.log)
+	$(LANE_ENV) VIEW_STAGE=$(LANE_VIEW_STAGE) $(call run_pnr,flow/abstract.tcl,$(LANE_PNR)/logs/abstract.log)
 
 # Each corner's view is written in a session of its own.
-$(LANE_VIEWS)/timing.sha: $(LANE_PNR)/placed.odb FORCE
-	@scripts/stamp.sh $@ "$(TOOL_VERSIONS)" $< flow/timing_view.tcl flow/common.tcl $(LANE_SETTINGS)
+$(LANE_VIEWS)/timing.sha: $(LANE_VIEW_INPUTS) FORCE
+	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) $(LANE_VIEW_STAGE)" $(LANE_VIEW_INPUTS) flow/timing_view.tcl \
+		flow/common.tcl $(LANE_SETTINGS)
 
 $(LANE_VIEWS)/$(LANE)_%.lib: $(LANE_VIEWS)/timing.sha
-	$(LANE_ENV) CORNER=$* $(call run_pnr,flow/timing_view.tcl,$(LANE_PNR)/logs/view_$*.log)
+	$(LANE_ENV) VIEW_STAGE=$(LANE_VIEW_STAGE) CORNER=$* \
+		$(call run_pnr,flow/timing_view.tcl,$(LANE_PNR)/logs/view_$*.log)
 
 picture-lane: $(LANE_PNR)/placed.png
 
 $(LANE_PNR)/placed.png: $(LANE_PNR)/placed.def flow/picture.tcl
-	$(LANE_ENV) DEF_FILE=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(LANE_PNR)/logs/picture.log 2>&1
+	$(call picture,$(LANE_ENV),$<,$@,$(LANE_PNR)/logs/picture.log)
 
 check-floorplan-lane: $(LANE_PNR)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --level lane --settings flow/lane.cfg.tcl \
@@ -86,11 +131,35 @@ $(TOP_PNR)/placed.def $(TOP_PNR)/placed.v $(TOP_PNR)/2_scan_swap.def: $(TOP_PNR)
 
 place-top: $(TOP_PNR)/placed.odb picture-top
 
+# Clock tree, diodes at the lane edges, routing and the final views
+$(eval $(call stage,$(TOP_PNR),cts,flow/top_cts.tcl,$(TOP_ENV),$(TOP_PNR)/placed.odb $(TOP_SETTINGS)))
+$(eval $(call stage,$(TOP_PNR),edges,flow/top_lane_edges.tcl,$(TOP_ENV),$(TOP_PNR)/cts.odb $(TOP_SETTINGS)))
+$(eval $(call stage,$(TOP_PNR),routed,flow/route.tcl,$(TOP_ENV),$(TOP_PNR)/edges.odb $(TOP_SETTINGS)))
+$(eval $(call stage,$(TOP_PNR),final,flow/final.tcl,$(TOP_ENV),$(TOP_PNR)/routed.odb $(TOP_SETTINGS)))
+
+TOP_SPEF := $(foreach corner,slow typ fast,$(TOP_PNR)/final_$(corner).spef)
+$(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_SPEF): $(TOP_PNR)/final.odb
+
+cts-top: $(TOP_PNR)/cts.odb
+route-top: $(TOP_PNR)/routed.odb
+final-top: $(TOP_PNR)/final.odb $(TOP_PNR)/final.png
+gds-top: $(TOP_PNR)/final.gds
+
+# The lanes' own GDS goes into the top's.
+$(TOP_PNR)/gds.sha: $(TOP_PNR)/final.def $(LANE_PNR)/final.gds FORCE
+	@scripts/stamp.sh $@ "$$($(KLAYOUT) -v)" $< $(LANE_PNR)/final.gds $(LANE_ABSTRACT) flow/gds.py \
+		$(KIT_LEFS) $(KIT_LAYOUTS)
+
+$(TOP_PNR)/final.gds: $(TOP_PNR)/gds.sha
+	$(call stream,$(TOP_PNR)/final.def,$(LANE_ABSTRACT),$(LANE_PNR)/final.gds,$@,$(TOP_PNR)/logs/gds.log)
+
+$(TOP_PNR)/final.png: $(TOP_PNR)/final.def flow/picture.tcl
+	$(call picture,$(TOP_ENV),$<,$@,$(TOP_PNR)/logs/final_picture.log)
+
 picture-top: $(TOP_PNR)/placed.png
 
 $(TOP_PNR)/placed.png: $(TOP_PNR)/placed.def flow/picture.tcl
-	$(TOP_ENV) DEF_FILE=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(TOP_PNR)/logs/picture.log 2>&1
+	$(call picture,$(TOP_ENV),$<,$@,$(TOP_PNR)/logs/picture.log)
 
 check-floorplan-top: $(TOP_PNR)/placed.def
 	LANE_VIEWS=$(LANE_VIEWS) $(PYTHON) scripts/check_floorplan.py --level top --settings flow/top.cfg.tcl \

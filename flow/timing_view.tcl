@@ -3,8 +3,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(CORNER)
+set stage $::env(VIEW_STAGE)
 read_libraries $corner
-read_db $results/placed.odb
+read_db $results/$stage.odb
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+}
 
 # The view is written without the ports' driving cells, which name the slow
 # library and would count into every arc of the view.
@@ -24,5 +28,11 @@ close $file
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 
-estimate_parasitics -placement
+# A routed lane is timed on its extracted parasitics, with its own tree.
+if {$stage eq "final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $results/final_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

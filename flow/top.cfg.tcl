@@ -35,10 +35,16 @@ set clock_port clk
 set west_ports {rst_n pulse_strobe in_valid in_ready in_data* test_mode scan_en scan_in*}
 set east_ports {out_valid out_gate* out_data* scan_out*}
 set south_ports {reg_*}
-set south_span 300.0
+set south_span 500.0
+# Pins close to the channel would run along the edge into it.
+set south_offset 60.0
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {TopMetal1}
-set pin_min_distance 0.84
+# Pins stand three tracks apart. A TopMetal1 track pitch of 2.28 um is less
+# than its width plus spacing, and the register port nets run side by side
+# on TopMetal1 for the whole height of the south lanes.
+set pin_min_distance 3
+set strap_clearance 6.0
 
 # The ingress capture registers stay within reach of the west pins.
 set ingress_ports {in_valid in_data* pulse_strobe in_ready}
@@ -83,4 +89,46 @@ set place_timing_driven 1
 set setup_margin 0.0
 
 # Picture
-set picture_width 1600
+set picture_width 1000
+
+# Clock tree
+# Fanout 8 at most on clock nets too. The lanes are kept off the register
+# tree and each gets a branch of its own, timed so that its pin plus its own
+# latency, as its timing view gives it, lands on the top registers.
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_buffer_distance 500
+set max_fanout 8
+set lane_clock_pin clk
+set lane_clock_buffer sg13g2_buf_16
+set clock_branch_spacing 500
+set clock_delay_buffer sg13g2_buf_8
+set lane_clock_slew 0.08
+set lane_clock_tolerance 0.1
+
+# Repair after the tree
+set port_buffer sg13g2_buf_4
+set repair_corners {slow fast}
+set cts_setup_margin 0.05
+set hold_margin 0.05
+set hold_buffer_prefix hold
+set hold_buffer_limit_pct 8.0
+
+# Lane edges
+# Antenna checks at the top see a lane only through its abstract, so each
+# lane input and each gate that a lane output drives gets a diode cell beside it.
+set edge_antenna_cell sg13g2_antennanp
+
+# Global routing
+set route_input edges
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed routing and fill
+set route_threads 8
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final views
+set extraction_rules IHP_rcx_patterns.rules
+set spef_corners {slow 1.12 typ 1.0 fast 0.88}

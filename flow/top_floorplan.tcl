@@ -79,14 +79,36 @@ set south [lsort -dictionary $south]
 set half [expr {[llength $south] / 2}]
 set west_half [lrange $south 0 [expr {$half - 1}]]
 set east_half [lrange $south $half end]
-set gap [expr {$channel / 2 + $halo_x}]
+set gap [expr {$channel / 2 + $south_offset}]
 set_io_pin_constraint -pin_names [get_ports $west_half] \
   -region bottom:[format %.2f-%.2f [expr {$middle - $gap - $south_span}] [expr {$middle - $gap}]]
 set_io_pin_constraint -pin_names [get_ports $east_half] \
   -region bottom:[format %.2f-%.2f [expr {$middle + $gap}] [expr {$middle + $gap + $south_span}]]
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_min_distance \
-  -exclude top:*
+# A pin under one of the south lanes' supply straps would have to jog round
+# it in the narrow margin below the lane, so those stretches stay free.
+set strap_layer [lindex $pin_layers_vertical 0]
+set strap_excludes {}
+foreach inst [insts_of [list $lane_master]] {
+  if {[um [[$inst getBBox] yMin]] > $y0 + $row_height} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer box
+      if {[$layer getName] eq $strap_layer} {
+        lappend strap_excludes -exclude bottom:[format %.2f-%.2f \
+          [expr {[um [$box xMin]] - $strap_clearance}] [expr {[um [$box xMax]] + $strap_clearance}]]
+      }
+    }
+  }
+}
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -min_distance $pin_min_distance -min_distance_in_tracks -exclude top:* {*}$strap_excludes
 
 # Ingress fence
 # Registers behind the ingress ports, with any buffers between, are held in

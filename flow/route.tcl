@@ -1,0 +1,58 @@
+# Global routing, antenna repair, fill and detailed routing
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage_corners $route_input $repair_corners
+set_propagated_clock [all_clocks]
+
+# Global routing
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# Antennas
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+
+# Fill goes in ahead of detailed routing, so that the router sees it.
+filler_placement $fill_cells
+global_connect
+
+# Detailed routing
+set_thread_count $route_threads
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set_thread_count $::env(THREADS)
+
+# Checks
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+drt::check_drc -output_file $reports/route_check.rpt
+set file [open $reports/route_check.rpt]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+set faults [check_wiring]
+
+set out [open $reports/routed.txt w]
+puts $out "antenna_violations $antennas"
+puts $out "drc_markers $markers"
+puts $out "wiring_faults $faults"
+puts $out "setup_wns_ns [format %.3f [worst_slack -max]]"
+puts $out "hold_wns_ns [format %.3f [worst_slack -min]]"
+close $out
+puts [read [open $reports/routed.txt]]
+
+save_stage routed
+if {$antennas + $markers + $faults > 0} {
+  error "routing left $antennas antenna violations, $markers DRC markers and $faults wiring faults"
+}

@@ -1,0 +1,147 @@
+# Top clock tree, balanced against the lanes' own latency, then repair at both corners
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage_corners placed $repair_corners
+
+# Clock latency inside the lane, from its slow timing view at the given slew
+proc lane_latency {slew} {
+  global block_views lane_clock_pin
+  set file [open [dict get $block_views slow]]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$lane_clock_pin\")" $text]
+  set start [string first "max_clock_tree_path" $text $start]
+  if {$start < 0 || ![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+    error "no clock tree latency in the lane view"
+  }
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
+  regexp $pattern $text -> index
+  set slews [split $index ,]
+  set delays [split $values ,]
+  for {set point 1} {$point < [llength $slews] - 1 && $slew > [lindex $slews $point]} {incr point} {}
+  set x0 [lindex $slews [expr {$point - 1}]]
+  set x1 [lindex $slews $point]
+  set y0 [lindex $delays [expr {$point - 1}]]
+  set y1 [lindex $delays $point]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# Lane clock pins stay off the register tree
+set lane_pins {}
+foreach inst [insts_of [list $lane_master]] {
+  set pin [$inst findITerm $lane_clock_pin]
+  lappend lane_pins $pin
+  $pin disconnect
+}
+
+# Register tree
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The east lanes lie about 3 mm from the clock pin, so even a branch of their
+# own straight from the port brings their registers later than the top's. The
+# top registers are held back to the latest lane by a delay line ahead of the
+# register tree.
+set buffer_master [[ord::get_db] findMaster $lane_clock_buffer]
+lassign [lindex [tree_taps] 0] port_net port_x port_y
+set latest 0.0
+foreach pin $lane_pins {
+  set branch [clock_branch $port_net $port_x $port_y $pin $buffer_master $clock_branch_spacing trial]
+  estimate_parasitics -placement
+  set total [expr {[iterm_arrival $pin] + [lane_latency [get_property [get_pins [$pin getName]] slew_max_rise]]}]
+  set latest [expr {max($latest, $total)}]
+  remove_branch $branch
+}
+estimate_parasitics -placement
+set tree_root [lindex [$port_net getITerms] 0]
+set delay_line {}
+while {[mean_register_arrival] < $latest - $lane_clock_tolerance / 2} {
+  lappend delay_line [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$tree_root getName]] \
+    -location [list [um $port_x] [um $port_y]] -buffer_name clock_delay]
+  estimate_parasitics -placement
+}
+if {[llength $delay_line] > 0} {
+  set_dont_touch $delay_line
+}
+set lane_target [expr {[mean_register_arrival] - [lane_latency $lane_clock_slew]}]
+
+# Each lane gets a branch from the tap that brings its registers nearest the top's
+set branches {}
+foreach pin $lane_pins {
+  lassign [hang_on_tap $pin $buffer_master $clock_branch_spacing $lane_target] net
+  lappend branches [list [$pin getInst] $pin $net]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Clock arrivals after the tree
+proc clock_report {file} {
+  global branches
+  set register_arrival [mean_register_arrival]
+  set out [open $file w]
+  puts $out [format "%-24s %10s %10s %10s %10s" point pin_ns inside_ns total_ns offset_ns]
+  puts $out [format "%-24s %10s %10s %10.3f" "top registers, mean" "" "" $register_arrival]
+  set worst 0.0
+  foreach branch $branches {
+    lassign $branch lane pin net
+    set arrival [iterm_arrival $pin]
+    set inside [lane_latency [get_property [get_pins [$pin getName]] slew_max_rise]]
+    set offset [expr {$arrival + $inside - $register_arrival}]
+    set worst [expr {max($worst, abs($offset))}]
+    puts $out [format "%-24s %10.3f %10.3f %10.3f %10.3f   tap %s" [$lane getName] $arrival $inside \
+      [expr {$arrival + $inside}] $offset [$net getName]]
+  }
+  close $out
+  puts [read [open $file]]
+  return $worst
+}
+clock_report $reports/cts_clock_tree.txt
+
+# Timing with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Every port that switches meets a buffer first, right at its pin.
+buffer_ports -buffer_cell $port_buffer
+place_port_buffers
+detailed_placement
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set offset [clock_report $reports/cts_clock.txt]
+if {$offset > $lane_clock_tolerance} {
+  puts "WARNING: lane registers [format %.3f $offset] ns off the top registers"
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $reports/cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+
+lassign [hold_buffer_share] hold_count hold_area hold_share
+set out [open $reports/cts.txt w]
+foreach corner $repair_corners {
+  puts $out "setup_wns_${corner}_ns [format %.3f [worst_slack -max -scene $corner]]"
+  puts $out "hold_wns_${corner}_ns [format %.3f [worst_slack -min -scene $corner]]"
+}
+puts $out "lane_clock_offset_ns [format %.3f $offset]"
+puts $out "clock_delay_buffers [llength $delay_line]"
+puts $out "hold_buffers $hold_count"
+puts $out "hold_buffer_area_um2 [format %.0f $hold_area]"
+puts $out "hold_buffer_share_pct [format %.2f $hold_share]"
+puts $out "cell_area_um2 [format %.0f [stdcell_area]]"
+close $out
+puts [read [open $reports/cts.txt]]
+if {$hold_share > $hold_buffer_limit_pct} {
+  error "hold buffers take [format %.2f $hold_share]% of the cell area"
+}
+
+save_stage cts
