@@ -11,6 +11,7 @@ TOP := wragby_gsc
 THREADS ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 SIGNOFF_HOME ?= /opt/signoff
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -117,12 +118,12 @@ bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 signoff-lane: gds-lane views-lane
-	$(SIGNOFF) run signoff/$(LANE).toml
+	$(SIGNOFF) run signoff/$(LANE).toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-lane gds-top
-	$(SIGNOFF) run signoff/$(TOP).toml
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-lane census-lane-final signoff-top census-top-final
+signoff: signoff-lane census-lane-final signoff-top census-top-final checks
 
 # Continuous integration, in the order of its cost
 ci: check-tools cells
