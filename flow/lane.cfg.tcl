@@ -116,6 +116,7 @@ set antenna_margin 10
 
 # Detailed routing and fill
 set route_threads 8
+set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Final views

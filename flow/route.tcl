@@ -35,6 +35,22 @@ set_thread_count $route_threads
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
 
+# Antennas left by detailed routing
+# Long detailed routes can break the ratio where the global routes did not.
+# Each round frees the fill, puts diodes by the failing gates and routes the
+# changed nets again.
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_placement
+  check_placement -verbose
+  filler_placement $fill_cells
+  global_connect
+  set_thread_count $route_threads
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  set_thread_count $::env(THREADS)
+}
+
 # Checks
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 drt::check_drc -output_file $reports/route_check.rpt

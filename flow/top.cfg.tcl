@@ -45,6 +45,9 @@ set pin_layers_vertical {TopMetal1}
 # on TopMetal1 for the whole height of the south lanes.
 set pin_min_distance 3
 set strap_clearance 6.0
+# TopMetal1 keep-out between south pins: spacing to the pins and height
+set edge_keepout_spacing 1.64
+set edge_keepout_height 5.0
 
 # The ingress capture registers stay within reach of the west pins.
 set ingress_ports {in_valid in_data* pulse_strobe in_ready}
@@ -127,6 +130,7 @@ set antenna_margin 10
 
 # Detailed routing and fill
 set route_threads 8
+set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Final views

@@ -110,6 +110,30 @@ foreach inst [insts_of [list $lane_master]] {
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance $pin_min_distance -min_distance_in_tracks -exclude top:* {*}$strap_excludes
 
+# The router otherwise runs a pin's wire along the die edge past its
+# neighbours, too close to their pins. A keep-out on TopMetal1 between
+# neighbouring south pins makes every wire leave its pin northwards.
+set block [ord::get_db_block]
+set pin_layer [[ord::get_db_tech] findLayer $strap_layer]
+set south_boxes {}
+foreach name $south {
+  foreach pin [[$block findBTerm $name] getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend south_boxes [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set south_boxes [lsort -integer -index 0 $south_boxes]
+set clearance [expr {round($edge_keepout_spacing * [dbu])}]
+set height [expr {round($edge_keepout_height * [dbu])}]
+foreach left [lrange $south_boxes 0 end-1] right [lrange $south_boxes 1 end] {
+  set x_low [expr {[lindex $left 1] + $clearance}]
+  set x_high [expr {[lindex $right 0] - $clearance}]
+  if {$x_high > $x_low} {
+    odb::dbObstruction_create $block $pin_layer $x_low 0 $x_high $height
+  }
+}
+
 # Ingress fence
 # Registers behind the ingress ports, with any buffers between, are held in
 # a strip along the west edge of the spine.
