@@ -4,7 +4,8 @@ Design review findings
 The plan was reviewed before design work, and a second set of cases was
 worked through it later. Each finding below was shown with a failing case,
 and the plan was fixed without easing a requirement. The last column names
-the test or run that covers the finding and says whether it exists yet.
+the test or run that covers the finding and its state in the clean rebuild
+of commit f593a83.
 
 First review
 ------------
@@ -25,14 +26,14 @@ First review
      - ``out_data[63:0]``, I in [63:32] and Q in [31:0]; 64-bit lane
        result.
      - Testbench compares all 64 bits with the model, with samples above
-       16 bits in every case (exists).
+       16 bits in every case (passes).
    * - R2
      - Gates 0 to 8 and 503 to 511 trained on themselves or a guard gate
        when the window was shifted into the pulse.
      - serious
      - The 16 nearest gates inside the pulse and outside g-1..g+1.
      - Model assertion on every window, and full-pulse cases that cover
-       gates 0 to 9 and 502 to 511 (exists).
+       gates 0 to 9 and 502 to 511 (passes).
    * - R3
      - A core reset between two beats misaligned every later snapshot,
        and a reset in mid-pulse left a short pulse that stalled the
@@ -42,7 +43,7 @@ First review
        restarted at every strobe, the ending pulse's last gate sent to the
        lanes, short pulses defined.
      - Testbench runs with ``rst_n`` alone between beats and in mid-pulse,
-       then a short pulse (exists).
+       then a short pulse (passes).
    * - R4
      - Reset registers and registered test controls in the scan chains
        would reset the lanes during shift.
@@ -51,7 +52,7 @@ First review
        bypassed by ``test_mode``; ``scan_en`` and ``test_mode`` reach the
        lanes unregistered.
      - Scan shift simulation with an alternating flush on the routed
-       netlists (not yet built).
+       netlists of both levels (``make checks``; passes).
    * - R5
      - Coefficients torn by a strobe during their writes, and old-pulse
        gates revalidating weights of the old direction.
@@ -59,7 +60,7 @@ First review
      - Shadow coefficients applied at a pulse start after a commit, a
        new-direction flag and a one-bit epoch per stored gate.
      - Testbench case with a direction change between back-to-back pulses
-       and a strobe during the writes (exists).
+       and a strobe during the writes (passes).
    * - R6
      - ``reg_ack`` rose during a core reset for a write that the reset
        erased.
@@ -67,7 +68,7 @@ First review
      - Reworked by S6 below: the core reset clears the ``clk`` side of the
        handshake, and ``reg_ack`` changes only on ``reg_clk``.
      - Testbench runs with ``rst_n`` alone during a write and a read, then
-       an access in the first cycle after the reset (exists).
+       an access in the first cycle after the reset (passes).
    * - R7
      - 81 register-port signals could not pass the 25 um channel between
        lanes.
@@ -75,15 +76,17 @@ First review
      - Register port pins along the south edge, routed north on TopMetal1
        over the south lanes; the lane abstract blocks only its straps on
        TopMetal1.
-     - Top global route without overflow and the floorplan check of pin
-       sides and layers (floorplan check exists; top route not yet run).
+     - Top global route and the floorplan check of pin sides and layers
+       (both run; the register port routes over the south lanes on
+       TopMetal1, and 3 tracks over the adjusted capacity remain on 3
+       spine edges with free tracks).
    * - R8
      - A fifth MAC would add cells without shortening the pass.
      - serious
      - M = 5 only with a fourth iteration; the first synthesis count sets
        M against the estimate.
      - First-synthesis cell count per level with the schedule figures for
-       the chosen M, in the runs record (exists).
+       the chosen M, in the runs record (recorded).
    * - R9
      - Scan flops raise the starting utilization from 52% to 58%, and
        sign-off's figure counts the SRAMs.
@@ -91,30 +94,30 @@ First review
      - Utilization defined with scan flops, over the lane core less SRAMs
        and halos, measured by the project's own script.
      - CI floorplan check, which prints the figure and fails above its
-       bound (exists).
+       bound (passes).
    * - R10
      - The ``in_data`` bit map ran off the bus.
      - minor
      - Channel c at bits 32(c mod 4)+31 : 32(c mod 4) of beat c/4.
-     - Testbench channel-permutation case (exists).
+     - Testbench channel-permutation case (passes).
    * - R11
      - State-memory traffic was undercounted, so one gate takes about 530
        cycles.
      - minor
      - Two gates overlapped, four slots for the pulse tail.
      - Workload figure ``gate_cycles`` with back-to-back full pulses
-       (exists).
+       (passes).
    * - R12
      - A source bursting after back-pressure could overrun the lanes.
      - minor
      - ``in_ready`` paces one snapshot per 120 cycles on average.
-     - Testbench source offering snapshots back to back (exists).
+     - Testbench source offering snapshots back to back (passes).
    * - R13
      - TopMetal2 and Metal1 are both horizontal, so the top grid did not
        reach the spine cells.
      - minor
      - Metal1 rails and TopMetal1 straps in the spine under TopMetal2.
-     - Sign-off grid and ir checks at the top (not yet run).
+     - Sign-off grid and ir checks at the top (pass).
 
 Second review
 -------------
@@ -136,7 +139,7 @@ Second review
      - The commit copies the shadow registers into a pending bank in the
        cycle of the write; the pulse start loads the active bank from it.
      - Model and testbench case with a commit, partial shadow writes and
-       a strobe before the rest (exists).
+       a strobe before the rest (passes).
    * - S2
      - A source that marks gate 0 by sending its beat 0 in the strobe
        cycle would have that beat counted before the strobe, so every
@@ -145,7 +148,7 @@ Second review
      - A beat taken in the strobe cycle is beat 0 of gate 0; a half
        snapshot at the strobe is discarded and flagged.
      - Testbench cases with the strobe on beat 0 and between beats
-       (exists).
+       (passes).
    * - S3
      - After a 200-gate pulse and two direction changes, gate 400 found
        valid weights with a matching one-bit epoch from two directions
@@ -154,21 +157,21 @@ Second review
      - At each pulse start the lanes clear the valid flags of gates above
        the ending pulse's last gate.
      - Model and testbench case: full pulse, short pulse, two commits,
-       full pulse (exists).
+       full pulse (passes).
    * - S4
      - A pulse of 12 gates gives gate 0 only nine candidates, so a
        sequencer waiting for 16 would stall the egress for good.
      - serious
      - A gate with fewer than 16 candidates emits its quiescent beam and
        invalidates its weights; pulses under 19 gates are defined.
-     - Testbench pulses of 1, 18 and 19 gates (exists).
+     - Testbench pulses of 1, 18 and 19 gates (passes).
    * - S5
      - A cold start on an on-axis target quantizes q to zero, so alpha
        divides by zero.
      - serious
      - A zero numerator or denominator returns a zero step.
      - Directed case with small auxiliary channels, and the scalar unit's
-       zero rule in the model (exists).
+       zero rule in the model (passes).
    * - S6
      - The raw core reset cleared ``reg_ack`` asynchronously while the
        ``reg_clk`` user was running, which can upset its flops.
@@ -176,4 +179,4 @@ Second review
      - ``reg_ack`` changes only on ``reg_clk``; the core reset clears the
        ``clk`` side, and an acknowledge already crossing completes.
      - Testbench reset runs, and the sign-off crossings check of the
-       handshake (bench exists; crossings not yet run).
+       handshake (both pass).

@@ -16,3 +16,13 @@ cc787d1     top        placement   +0.349   0.000    n/a       n/a       n/a  55
 ==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
 
 Hold, overflow and DRC are not measured before the clock tree and routing.
+
+==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
+Commit      Level      Stage       WNS ns   TNS ns   Hold ns   Overflow  DRC  Area um2    Record
+==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
+8bff3a6     gsc_lane   sign-off    +0.641   0.000    +0.052    0         0    603,907     first_full_pass.rst
+8bff3a6     top        sign-off    +0.683   0.000    +0.063    3 edges   0    571,304     first_full_pass.rst
+==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
+
+Sign-off rows come from the whole runs of ``make -k signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout; both gave SIGNOFF PASS.
