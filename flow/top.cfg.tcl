@@ -113,7 +113,12 @@ set lane_clock_tolerance 0.1
 set port_buffer sg13g2_buf_4
 set repair_corners {slow fast}
 set cts_setup_margin 0.05
-set hold_margin 0.05
+# Hold margin: the port budgets count from the mean clock arrival, which the
+# top's own runs take over the top's registers only. Across the whole block
+# the lanes' registers count too, and at the fast corner they sit 40 to 60 ps
+# ahead of the top's, which moves the reference of every port path by that
+# much (runs/flat_timing.rst). The margin covers that shift.
+set hold_margin 0.1
 set hold_buffer_prefix hold
 set hold_buffer_limit_pct 8.0
 

@@ -97,6 +97,11 @@ foreach kind {max min} {
 set report [open $::env(REPORT) w]
 puts $report "mode $::env(MODE) corner $::env(CORNER) parasitics [expr {$parasitics ? "extracted" : "none"}]"
 foreach kind {max min} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 5 -sort_by_slack]
+  foreach path $paths {
+    puts $report [format "%s %8.3f  %s -> %s  (any)" $kind [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
   set paths [find_timing_paths -path_delay $kind -through $boundary -group_path_count 5 -sort_by_slack]
   foreach path $paths {
     puts $report [format "%s %8.3f  %s -> %s" $kind [get_property $path slack] \
@@ -105,8 +110,27 @@ foreach kind {max min} {
 }
 close $report
 foreach kind {max min} {
-  report_checks -path_delay $kind -format full_clock_expanded -digits 3 >> $::env(REPORT)
+  report_checks -path_delay $kind -sort_by_slack -group_path_count 1 -format full_clock_expanded -digits 3 >> $::env(REPORT)
   report_checks -path_delay $kind -through $boundary -format full_clock_expanded -digits 3 >> $::env(REPORT)
+}
+
+# Mean clock arrival by level, midway between early and late, as the port
+# budgets count it: the top's registers and each lane's
+if {$parasitics} {
+  foreach clock [all_clocks] {
+    set times {}
+    dict for {corner pins} [::clock_arrival::sinks [get_name $clock]] {
+      dict for {pin time} $pins {
+        set name [get_full_name $pin]
+        set level [expr {[lindex [split $name /] 0] in $lanes ? [lindex [split $name /] 0] : "top"}]
+        dict lappend times $level $time
+      }
+    }
+    dict for {level values} $times {
+      puts [format "clock %-8s %-8s registers %6d mean_ns %.3f" [get_name $clock] $level [llength $values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+  }
 }
 
 # Setup is judged at the slow corner only, hold at every corner.
