@@ -22,7 +22,10 @@ Commit      Level      Stage       WNS ns   TNS ns   Hold ns   Overflow  DRC  Ar
 ==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
 8bff3a6     gsc_lane   sign-off    +0.641   0.000    +0.052    0         0    603,907     first_full_pass.rst
 8bff3a6     top        sign-off    +0.683   0.000    +0.063    3 edges   0    571,304     first_full_pass.rst
+2534ae6     gsc_lane   sign-off    +0.641   0.000    +0.052    0         0    603,907     flat_timing.rst
+2534ae6     top        sign-off    +0.721   0.000    +0.095    5 edges   0    576,705     flat_timing.rst
 ==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
 
 Sign-off rows come from the whole runs of ``make -k signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout; both gave SIGNOFF PASS.
+SIGNOFF_FLAGS=--record`` on a clean checkout; both gave SIGNOFF PASS. At
+2534ae6 the project's own checks passed as well, flat timing included.

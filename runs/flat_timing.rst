@@ -67,3 +67,20 @@ with ``make gds-top`` and ``make flat-timing``.
 Left open: the lanes still sit ahead of the top's registers by up to 133 ps
 at the slow corner. Moving them later would take a finer tap than the tree
 offers, and it is not needed for any check.
+
+Release run
+-----------
+
+``make -k signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+2534ae6 gave SIGNOFF PASS at both levels, and every own check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS gsc_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS wragby_gsc: 30 passed; not applicable: frozen, rebuilt, faults, record
+   flat timing func fast: pass          (hold +0.019 ns)
+   wragby_gsc: 25108 cells, 567610 um2; hold buffers (named hold*) 1509, 13837 um2, 2.44% of cell area (limit 8%)
+
+The top's sign-off hold rose from +0.063 to +0.095 ns and its setup from
++0.683 to +0.721 ns. Global routing of the top left one track short on each
+of 5 spine edges (3 before), and detailed routing and DRC were clean.
