@@ -848,10 +848,46 @@ def case_clear_race():
     return case
 
 
+def case_backlog():
+    case = Case("backlog", 115)
+    reset_start(case)
+    case.write(ADDR_CONTROL, 0x01)
+    case.commit(steering(LOOK_A))
+
+    # The level steps between 100 and 28000 every 16 gates, so a lane meets
+    # steps sized for weak data while it still holds vectors of loud data.
+    weak = Scene(case.rng, LOOK_A, JAMMER, 100.0, 5.0)
+    loud = Scene(case.rng, LOOK_A, JAMMER, 28000.0, 1400.0)
+    source = lambda gate: (loud if gate // 16 % 2 else weak).snapshot(gate)
+
+    # Lane 3 runs three gates of this tail and the other lanes two, so lane 0
+    # finishes the one-gate pulses early and fills its four result buffers
+    # at the top while gate 159 is still in lane 3.
+    case.comment("160 gates, then eight one-gate pulses")
+    case.pulse(source, 160)
+    for _ in range(8):
+        case.pulse(source, 1)
+
+    # The last one-gate sample still waits in lane 0 when the 19-gate pulse
+    # starts its first gates there, so lane 0 runs them out of start order.
+    case.comment("26, 1 and 19 gates")
+    case.pulse(source, 26)
+    case.pulse(source, 1)
+    case.pulse(source, 19)
+    case.snap(source(0), strobe=True)
+    case.drain()
+    assert case.read(ADDR_STATUS) == 0
+
+    assert all(e["window"] and not e["warm"] for e in case.log(1))
+    assert not any(e["window"] for pulse in range(2, 10) for e in case.log(pulse))
+    assert all(e["window"] for e in case.log(12))
+    return case
+
+
 CASES = (case_workload, case_regmap, case_direction, case_short_pulses,
          case_ingress, case_core_reset, case_reg_reset, case_control,
          case_zero_den, case_saturation, case_permutation, case_weight_flags,
-         case_gate_overlap, case_clear_race)
+         case_gate_overlap, case_clear_race, case_backlog)
 
 
 # Generation and checking

@@ -891,7 +891,7 @@ module wragby_gsc_tb;
       "regmap":       split_names("regmap");
       "control":      split_names("control");
       "ingress":      split_names("ingress permutation");
-      "short_pulses": split_names("short_pulses");
+      "short_pulses": split_names("short_pulses backlog");
       "numeric":      split_names("saturation zero_den");
       "gaps":         split_names("direction short_pulses saturation core_reset");
       "weights":      split_names("weight_flags gate_overlap clear_race");
