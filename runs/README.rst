@@ -28,4 +28,6 @@ Commit      Level      Stage       WNS ns   TNS ns   Hold ns   Overflow  DRC  Ar
 
 Sign-off rows come from the whole runs of ``make -k signoff
 SIGNOFF_FLAGS=--record`` on a clean checkout; both gave SIGNOFF PASS. At
-2534ae6 the project's own checks passed as well, flat timing included.
+2534ae6 the project's own checks passed as well, flat timing included. The
+run of 1a62c58, which only adds a testbench case, gave the same layout
+figures and ``runs/signoff.csv`` unchanged.
