@@ -199,6 +199,8 @@ landing after the next start. Which gates are affected depends on the
 lane's timing, so the reference model, which starts every gate as soon as
 it can, gives both outcomes for the gates that can be affected. The
 interface document gives those gates under Warm starts after short pulses.
+Release 1.1 replaces the clear and the count of pulse starts with the rule
+under Deterministic warm starts.
 
 Units
 -----
@@ -507,3 +509,93 @@ and 0.07 ns for hold at the top, where flat timing moves the port
 references by 40 to 60 ps) or a slew, load or fanout limit is broken, it sizes cells and
 adds buffers from the approved list, routes the touched nets again and
 fills the die anew. On the release layouts it found nothing to repair.
+
+Deterministic warm starts (release 1.1)
+---------------------------------------
+
+In version 1.0 the start weights of some gates depend on the lane's timing
+after short pulses (interface, Warm starts after short pulses), so the same
+input can give two outputs. Release 1.1 changes the lane as an ECO on the
+released layout. Its rule reads only the sequence at the ports.
+
+Warm-start rule
+~~~~~~~~~~~~~~~
+
+Pulses are counted from the core reset, and an empty pulse, which has no
+pulse start, does not count. Gate g of pulse p starts from the weights with
+which gate g of pulse p-1 finished when all of these hold, and from W = 0
+otherwise:
+
+* CONTROL.WARM_EN is 1 when the gate starts,
+* pulse p-1 exists and has a gate g (its last gate is g or higher),
+* gate g of pulse p-1 had a training set, with ADAPT_EN at 1, and
+* pulse p carries no new direction.
+
+Gate g of pulse p-1 depends only on the inputs, so every sample follows
+from the port sequence, whatever the lane's timing. Both kinds of late gate
+go. A gate that starts late still finds the weights of its previous pulse,
+because nothing clears them any more, and a gate that finishes late always
+stores its weights as valid. No write can change a later warm start other
+than that of the same gate in the next pulse.
+
+For example, a 36-gate pulse followed by a one-gate pulse and then a
+36-gate pulse: gates 0 to 35 of the second 36-gate pulse all start cold,
+because the one-gate pulse has no gate 1 to 35 and its gate 0 has no
+training set. Gates 6 to 35 of the first 36-gate pulse, which version 1.0
+could start cold, start from the weights of the pulse before it whenever
+that pulse trained them, however late they start.
+
+Lane logic
+~~~~~~~~~~
+
+The start pointer already walks the pulses in order and learns each
+pulse's last gate L as it moves past it. It now keeps L + 1 (10 bits, 0
+after a core reset), and a gate starts with its warm-start enable only if
+its number is below that count. Every gate stores its weights with the
+valid flag of its training set whenever it finishes. The sequencer already
+holds a gate's load until the same gate of any older pulse in flight has
+stored its weights, and stores happen in pulse order, so the entry that a
+gate of pulse p loads was written by pulse p-1 whenever the count admits
+it. The epoch bit stays, so that a new direction still starts every gate
+of its pulse cold.
+
+The weight store's clear at each pulse start, the pulse numbers of the
+gates in flight and the count of pulse starts that decided late stores are
+removed. The lane then no longer reads ``snap_end`` and ``snap_last``. The
+pins stay, so that the lane's outline, pins and the top stay as released,
+and the top keeps driving them.
+
+Counted before the RTL was written, the change removes 47 registers (the
+two pin registers of 10 bits, the arrival and walk pulse counters of 6
+bits each, four 6-bit pulse numbers and one flag) and adds 10, so 37 fewer
+in all. The logic loses the 128-entry clear decoder with its mask, the
+pulse-age subtractor and its multiplexer, and gains one 10-bit compare,
+about 300 cells fewer. Synthesis of the patched RTL with the release script
+gave 27,462 cells with 4,137 registers against 27,789 and 4,176 for 1.0
+(logic cells 23,325 against 23,613).
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO starts from the released lane's routed and filled database and
+applies only what differs from the released netlist. No start cell moves.
+Fill cells give way where new cells go and are placed again afterwards.
+The frozen check of sign-off counts what changed, and we set these goals
+before the first ECO run:
+
+=================  ======  ======  ========================================
+Figure             Lane    Top     Basis
+=================  ======  ======  ========================================
+cells_added        200     0       10 registers and about 50 gates of new
+                                   logic, plus buffers and fill
+cells_removed      1,000   0       47 registers and about 350 gates, with
+                                   their buffers
+cells_moved        0       0       start cells are locked
+nets_rerouted      1,500   0       nets of the changed cells and the scan
+                                   chains through the removed registers
+=================  ======  ======  ========================================
+
+The top keeps its netlist, placement, pins and outline, and is repaired
+only if timing with the new lane views needs it, by the post-route repair
+stage. Such repair cells would be listed under the frozen check's
+exceptions, with its figures raised by them.
