@@ -57,6 +57,7 @@ include flow/pnr.mk
 include checks.mk
 include flow/handoff.mk
 include eco/sources.mk
+include eco/layout.mk
 
 # Cell list
 cells: $(APPROVED)
