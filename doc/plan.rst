@@ -522,18 +522,14 @@ Warm-start rule
 ~~~~~~~~~~~~~~~
 
 Pulses are counted from the core reset, and an empty pulse, which has no
-pulse start, does not count. Each pulse takes CONTROL once, as it stands
-at its pulse start, and every gate of the pulse uses those settings
-(ADAPT_EN, WARM_EN and DIAG_LOAD), however late the gate starts. A gate
-that has no training set, or whose pulse has ADAPT_EN at 0, emits its
-quiescent beam as before. Every other gate g of pulse p starts from the
-weights with which gate g of pulse p-1 finished when all of these hold,
-and from W = 0 otherwise:
+pulse start, does not count. A gate that has no training set, or that
+starts with ADAPT_EN at 0, emits its quiescent beam as before. Every other
+gate g of pulse p starts from the weights with which gate g of pulse p-1
+finished when all of these hold, and from W = 0 otherwise:
 
-* WARM_EN is 1 in the settings of pulse p,
+* WARM_EN is 1,
 * pulse p-1 exists and has a gate g (its last gate is g or higher),
-* gate g of pulse p-1 had a training set, with ADAPT_EN at 1 in the
-  settings of pulse p-1, and
+* gate g of pulse p-1 had a training set, with ADAPT_EN at 1, and
 * pulse p carries no new direction.
 
 Gate g of pulse p-1 then depends only on the inputs, so every sample
@@ -543,11 +539,17 @@ previous pulse, because nothing clears them any more, and a gate that
 finishes late always stores its weights as valid. No write can change a
 later warm start other than that of the same gate in the next pulse.
 
-Version 1.0 reads CONTROL when each gate starts. A gate can wait for a
-free slot for several hundred cycles, so a CONTROL write between two
-pulses reached some gates of the earlier pulse and not others, depending
-on the lane's timing. Taking CONTROL per pulse removes that dependence as
-well, and software now knows exactly which pulses a write applies to.
+CONTROL is still read when each gate starts. A gate can wait for a free
+slot for several hundred cycles, so the rule holds only while CONTROL
+stays unchanged from the start of the first gate that could read the old
+value to the start of the last. Software therefore changes CONTROL only
+while no gate is waiting to start, which is after the last sample of the
+previous pulse has left and before the next pulse has 18 snapshots or
+ends, or while the block is idle. The reference model has always
+refused a change at any other time. Taking CONTROL once per pulse in the
+lane would lift that restriction. It was built and tried as part of this
+ECO (design review, R1) and did not fit, as the ECO record shows, so it is
+left for a full rebuild of the lane.
 
 For example, a 36-gate pulse followed by a one-gate pulse and then a
 36-gate pulse: gates 0 to 35 of the second 36-gate pulse all start cold,
@@ -563,10 +565,7 @@ Lane logic
 The start pointer already walks the pulses in order and learns each
 pulse's last gate L as it moves past it. It now keeps L + 1 (10 bits, 0
 after a core reset), and a gate starts with its warm-start enable only if
-its number is below that count. The snapshot ring keeps the six CONTROL
-bits beside each slot's pulse-start flag, written with the first snapshot
-of each pulse, and the start pointer takes them when it reaches the pulse,
-as it takes the new-direction flag. Every gate stores its weights with the
+its number is below that count. Every gate stores its weights with the
 valid flag of its training set whenever it finishes. The sequencer already
 holds a gate's load until the same gate of any older pulse in flight has
 stored its weights, and stores happen in pulse order, so the entry that a
@@ -591,13 +590,10 @@ script gave 27,462 cells with 4,137 registers against 27,789 and 4,176 for
 one MAC operand word and dropped bit 32 of three others, which hold the
 same values, where 1.0 had kept the opposite set.
 
-The review of the change (design review, R1) showed that reading CONTROL
-at each gate's start still left the start weights to the lane's timing,
-so the settings were made per pulse. That adds 384 registers for 64 ring
-slots of six bits and 6 for the start pointer, with a 64-way read
-multiplexer of six bits, about 700 cells in all. Synthesis of the final
-change gave 28,716 cells with 4,523 registers (logic cells 24,193 against
-23,613 for 1.0).
+Taking CONTROL once per pulse (design review, R1) would add 384 registers
+for 64 ring slots of six bits and 6 for the start pointer, with a 64-way
+read multiplexer of six bits. Synthesis of that version gave 28,716 cells
+with 4,523 registers.
 
 ECO targets
 ~~~~~~~~~~~
@@ -605,23 +601,22 @@ ECO targets
 The ECO starts from the released lane's routed and filled database and
 applies only what differs from the released netlist. No start cell moves.
 Fill cells give way where new cells go and are placed again afterwards.
-The frozen check of sign-off counts what changed. We set the first goals
-below for the first version of the change and ran its ECO once as a
-trial (145 cells removed, 104 added, 239 nets rerouted). The per-pulse settings then came in
-from the review, so the goals were set again for the final change before
-its first ECO run:
+The frozen check of sign-off counts what changed, and we set these goals
+before the first ECO run. The trial with per-pulse CONTROL would have
+needed goals of 1,500 added cells and 5,000 rerouted nets, which were set
+for it and not reached, because it did not route.
 
-=================  ======  ======  ======  ===================================
-Figure             First   Lane    Top     Basis of the lane's goal
-=================  ======  ======  ======  ===================================
-cells_added        200     1,500   0       390 registers and about 700 gates,
-                                           plus buffers and repair
-cells_removed      1,000   1,000   0       47 registers and about 350 gates,
-                                           with their buffers
-cells_moved        0       0       0       start cells are locked
-nets_rerouted      1,500   5,000   0       nets of the new and changed cells
-                                           and of the scan chains
-=================  ======  ======  ======  ===================================
+=================  ======  ======  ========================================
+Figure             Lane    Top     Basis
+=================  ======  ======  ========================================
+cells_added        200     0       10 registers and about 50 gates of new
+                                   logic, plus buffers and fill
+cells_removed      1,000   0       47 registers and about 350 gates, with
+                                   their buffers
+cells_moved        0       0       start cells are locked
+nets_rerouted      1,500   0       nets of the changed cells and the scan
+                                   chains through the removed registers
+=================  ======  ======  ========================================
 
 The top keeps its netlist, placement, pins and outline, and is repaired
 only if timing with the new lane views needs it, by the post-route repair

@@ -41,48 +41,15 @@ diff -ruN a/rtl/lane/gsc_lane.sv b/rtl/lane/gsc_lane.sv
    // Units
  
    logic        sample_request;
-@@ -134,6 +122,8 @@
-   logic [6:0]  arrival_count;
-   logic [63:0] first_flags;
-   logic [63:0] new_dir_flags;
-+  logic [5:0]  control_slot;
-+  logic [5:0]  slot_control;
- 
-   snap_store u_snap_store (
-     .clk            (clk),
-@@ -143,6 +133,7 @@
-     .snap_word      (snap_word_q),
-     .snap_start     (snap_start_q),
-     .snap_new_dir   (snap_new_dir_q),
-+    .snap_control   ({cfg_adapt_en_q, cfg_warm_en_q, cfg_diag_load_q}),
-     .snap_data      (snap_data_q),
-     .sample_request (sample_request),
-     .sample_address (sample_address),
-@@ -153,7 +144,9 @@
-     .read_data      (snap_read_data),
-     .arrival_count  (arrival_count),
-     .first_flags    (first_flags),
--    .new_dir_flags  (new_dir_flags)
-+    .new_dir_flags  (new_dir_flags),
-+    .control_slot   (control_slot),
-+    .slot_control   (slot_control)
-   );
- 
-   logic        mac_start;
-@@ -201,10 +194,8 @@
-     .clk               (clk),
-     .rst_n             (rst_n),
-     .lane_id           (lane_id),
--    .cfg_adapt_en      (cfg_adapt_en_q),
--    .cfg_warm_en       (cfg_warm_en_q),
--    .cfg_diag_load     (cfg_diag_load_q),
+@@ -204,7 +192,6 @@
+     .cfg_adapt_en      (cfg_adapt_en_q),
+     .cfg_warm_en       (cfg_warm_en_q),
+     .cfg_diag_load     (cfg_diag_load_q),
 -    .pulse_start       (pulse_start),
-+    .control_slot      (control_slot),
-+    .slot_control      (slot_control),
      .arrival_count     (arrival_count),
      .first_flags       (first_flags),
      .new_dir_flags     (new_dir_flags),
-@@ -361,7 +352,6 @@
+@@ -361,7 +348,6 @@
      .clk          (clk),
      .rst_n        (rst_n),
      .test_mode    (test_mode),
@@ -90,7 +57,7 @@ diff -ruN a/rtl/lane/gsc_lane.sv b/rtl/lane/gsc_lane.sv
      .read_enable  (weight_read),
      .write_enable (weight_write),
      .index        (weight_index),
-@@ -372,9 +362,7 @@
+@@ -372,9 +358,7 @@
      .stored_epoch (stored_epoch),
      .flag_write   (flag_write),
      .flag_valid   (flag_valid),
@@ -104,16 +71,8 @@ diff -ruN a/rtl/lane/gsc_lane.sv b/rtl/lane/gsc_lane.sv
 diff -ruN a/rtl/lane/lane_sequencer.sv b/rtl/lane/lane_sequencer.sv
 --- a/rtl/lane/lane_sequencer.sv
 +++ b/rtl/lane/lane_sequencer.sv
-@@ -11,12 +11,11 @@
-   input  logic        rst_n,
-   input  logic [1:0]  lane_id,
- 
--  input  logic        cfg_adapt_en,
--  input  logic        cfg_warm_en,
--  input  logic [3:0]  cfg_diag_load,
-+  // control settings of the pulse at a ring slot: ADAPT_EN, WARM_EN, DIAG_LOAD
-+  output logic [5:0]  control_slot,
-+  input  logic [5:0]  slot_control,
+@@ -16,7 +16,6 @@
+   input  logic [3:0]  cfg_diag_load,
  
    // arrivals
 -  input  logic        pulse_start,
@@ -151,56 +110,25 @@ diff -ruN a/rtl/lane/lane_sequencer.sv b/rtl/lane/lane_sequencer.sv
  
    function automatic logic [1:0] age(input logic [1:0] slot, input logic [1:0] oldest);
      return slot - oldest;
-@@ -155,7 +147,10 @@
+@@ -155,7 +147,7 @@
    logic [8:0]  next_gate;
    logic        pulse_known;
    logic        walk_epoch;
 -  logic [5:0]  walk_pulse;
-+  logic        walk_adapt_en;
-+  logic        walk_warm_en;
-+  logic [3:0]  walk_diag_load;
 +  logic [9:0]  previous_gates;
    logic [20:0] window;
    logic [6:0]  available;
    logic        found;
-@@ -174,6 +169,7 @@
-   logic         available_base_negative;
- 
-   assign base_distance = arrival_count - base;
-+  assign control_slot = base[5:0];
-   assign available_base_negative = base_distance[6];
- 
-   assign position = base + 7'(next_gate);
-@@ -234,7 +230,7 @@
-     no_training = (lower + upper) < 10'd16;
-     cap = (upper >= 10'd8) ? 10'd8 : 10'd16 - upper;
-     start_below = 5'((lower < cap) ? lower : cap);
--    start_quiet = no_training | ~cfg_adapt_en;
-+    start_quiet = no_training | ~walk_adapt_en;
-     start_last = found && found_last == 10'(next_gate);
-     tail = 2'(head + 2'(count));
-     start_gate = (walk == DECIDE) && !(found && found_last < 10'(next_gate))
-@@ -248,7 +244,10 @@
+@@ -248,7 +240,7 @@
        next_gate <= '0;
        pulse_known <= 1'b0;
        walk_epoch <= 1'b0;
 -      walk_pulse <= 6'd1;
-+      walk_adapt_en <= 1'b0;
-+      walk_warm_en <= 1'b0;
-+      walk_diag_load <= '0;
 +      previous_gates <= '0;
        window <= '0;
        available <= '0;
        found <= 1'b0;
-@@ -261,6 +260,7 @@
-             next_gate <= 9'(lane_id);
-             if (!available_base_negative && arrival_count != base) begin
-               walk_epoch <= walk_epoch ^ new_dir_flags[base[5:0]];
-+              {walk_adapt_en, walk_warm_en, walk_diag_load} <= slot_control;
-               pulse_known <= 1'b1;
-             end
-           end else begin
-@@ -282,12 +282,12 @@
+@@ -282,12 +274,12 @@
            if (found && found_last < 10'(next_gate)) begin
              base <= base + 7'(found_last) + 7'd1;
              pulse_known <= 1'b0;
@@ -215,7 +143,7 @@ diff -ruN a/rtl/lane/lane_sequencer.sv b/rtl/lane/lane_sequencer.sv
              end else begin
                next_gate <= next_gate + 9'd4;
              end
-@@ -367,7 +367,6 @@
+@@ -367,7 +359,6 @@
          warm_en[s] <= 1'b0;
          diag_load[s] <= '0;
          epoch[s] <= 1'b0;
@@ -223,7 +151,7 @@ diff -ruN a/rtl/lane/lane_sequencer.sv b/rtl/lane/lane_sequencer.sv
          last[s] <= 1'b0;
          iteration[s] <= '0;
          num[s] <= '0;
-@@ -380,7 +379,6 @@
+@@ -380,7 +371,6 @@
        head <= '0;
        count <= '0;
        outstanding <= 1'b0;
@@ -231,7 +159,7 @@ diff -ruN a/rtl/lane/lane_sequencer.sv b/rtl/lane/lane_sequencer.sv
        vec_op_q <= OP_LOAD;
        vec_slot_q <= '0;
        mac_slot_q <= '0;
-@@ -399,7 +397,6 @@
+@@ -399,7 +389,6 @@
        vec_exponent <= '0;
        vec_epoch <= 1'b0;
        keep_flag <= 1'b0;
@@ -239,7 +167,7 @@ diff -ruN a/rtl/lane/lane_sequencer.sv b/rtl/lane/lane_sequencer.sv
        out_start <= 1'b0;
        out_gate <= '0;
        out_last <= 1'b0;
-@@ -411,14 +408,9 @@
+@@ -411,14 +400,9 @@
      end else begin
        mac_start <= 1'b0;
        vec_start <= 1'b0;
@@ -254,21 +182,20 @@ diff -ruN a/rtl/lane/lane_sequencer.sv b/rtl/lane/lane_sequencer.sv
        // gate start
        if (start_gate) begin
          phase[tail] <= LOAD;
-@@ -426,10 +418,10 @@
+@@ -426,10 +410,10 @@
          ring[tail] <= position[5:0];
          below[tail] <= start_below;
          quiet[tail] <= start_quiet;
 -        warm_en[tail] <= cfg_warm_en;
--        diag_load[tail] <= cfg_diag_load;
 +        // A gate warm-starts only from the same gate of the pulse just before.
-+        warm_en[tail] <= walk_warm_en && 10'(next_gate) < previous_gates;
-+        diag_load[tail] <= walk_diag_load;
++        warm_en[tail] <= cfg_warm_en && 10'(next_gate) < previous_gates;
+         diag_load[tail] <= cfg_diag_load;
          epoch[tail] <= walk_epoch;
 -        pulse[tail] <= walk_pulse;
          last[tail] <= start_last;
          iteration[tail] <= '0;
        end
-@@ -462,9 +454,7 @@
+@@ -462,9 +446,7 @@
        // vector unit
        if (vector_dispatch) begin
          logic [1:0] chosen;
@@ -278,7 +205,7 @@ diff -ruN a/rtl/lane/lane_sequencer.sv b/rtl/lane/lane_sequencer.sv
          phase[chosen] <= VECTOR;
          vec_slot_q <= chosen;
          vec_start <= 1'b1;
-@@ -493,12 +483,7 @@
+@@ -493,12 +475,7 @@
            default: begin
              vec_op <= OP_SAMPLE;
              vec_op_q <= OP_SAMPLE;
@@ -292,57 +219,6 @@ diff -ruN a/rtl/lane/lane_sequencer.sv b/rtl/lane/lane_sequencer.sv
              out_start <= 1'b1;
              out_gate <= gate[chosen];
              out_last <= last[chosen];
-diff -ruN a/rtl/lane/snap_store.sv b/rtl/lane/snap_store.sv
---- a/rtl/lane/snap_store.sv
-+++ b/rtl/lane/snap_store.sv
-@@ -1,4 +1,5 @@
--// Ring of the 64 latest blocked snapshots, with pulse-start flags per ring slot
-+// Ring of the 64 latest blocked snapshots, with pulse-start flags and the
-+// control settings of each pulse start per ring slot
- module snap_store (
-   input  logic        clk,
-   input  logic        rst_n,
-@@ -9,6 +10,7 @@
-   input  logic [1:0]  snap_word,
-   input  logic        snap_start,
-   input  logic        snap_new_dir,
-+  input  logic [5:0]  snap_control,
-   input  logic [63:0] snap_data,
- 
-   // reads for the sample, ahead of the MAC pass
-@@ -25,7 +27,9 @@
-   // arrivals
-   output logic [6:0]  arrival_count,
-   output logic [63:0] first_flags,
--  output logic [63:0] new_dir_flags
-+  output logic [63:0] new_dir_flags,
-+  input  logic [5:0]  control_slot,
-+  output logic [5:0]  slot_control
- );
- 
-   logic [5:0] write_slot;
-@@ -59,6 +63,21 @@
-     .read_data    (read_data)
-   );
- 
-+  // Control settings taken with each pulse start
-+  logic [5:0] control [64];
-+
-+  assign slot_control = control[control_slot];
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      for (int slot = 0; slot < 64; slot++) begin
-+        control[slot] <= '0;
-+      end
-+    end else if (snap_valid && snap_word == 2'd0 && snap_start) begin
-+      control[write_slot] <= snap_control;
-+    end
-+  end
-+
-   // arrival count and flags
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
 diff -ruN a/rtl/lane/weight_store.sv b/rtl/lane/weight_store.sv
 --- a/rtl/lane/weight_store.sv
 +++ b/rtl/lane/weight_store.sv
