@@ -58,6 +58,7 @@ include checks.mk
 include flow/handoff.mk
 include eco/sources.mk
 include eco/layout.mk
+include eco/signoff.mk
 
 # Cell list
 cells: $(APPROVED)
@@ -126,13 +127,14 @@ signoff-lane: gds-lane views-lane
 signoff-top: signoff-lane gds-top
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-lane census-lane-final signoff-top census-top-final checks
+signoff: signoff-lane census-lane-final signoff-top census-top-final checks eco-signoff
 
 # Continuous integration, in the order of its cost
 ci: check-tools cells
 	$(MAKE) test-handoff
 	$(MAKE) synth-lane synth-top census-lane-synth census-top-synth
 	$(MAKE) bench bound-bench meetings
+	$(MAKE) eco-bench-ci
 	$(MAKE) place-lane check-floorplan-lane census-lane-place
 	$(MAKE) early-lane early-top
 	$(MAKE) equivalence-lane

@@ -181,6 +181,79 @@ Second review
      - Testbench reset runs, and the sign-off crossings check of the
        handshake (both pass).
 
+Review of the release 1.1 change
+--------------------------------
+
+The warm-start change of release 1.1 (plan, Deterministic warm starts) was
+reviewed from the requirements, the plan and the RTL patch alone. The
+review worked pulses of 1, 2, 7, 18 to 24, 127, 128 and 512 gates,
+direction changes back to back and inside a pulse, a COMMIT inside a pulse,
+a core reset mid-pulse and empty pulses through the rule and the patched
+RTL, on paper and in a scratch testbench that compared every gate's warm
+load with the rule at three snapshot spacings (100, 120 and 200 cycles).
+It found no case where the RTL departs from the rule with CONTROL held,
+and no gate that loaded before the same gate of the previous pulse had
+stored its weights.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - CONTROL is read when a gate starts, and a gate can wait several
+       hundred cycles for a free slot. Pulses of 36, 36 and 36 gates with
+       WARM_EN cleared early in the third pulse: gates 27 to 31 of the
+       second pulse started warm and gates 32 to 35, which waited for
+       slots, started cold.
+     - major
+     - The rule holds while CONTROL is unchanged. The plan and the
+       interface state when software may change it (no gate waiting to
+       start). Taking CONTROL per pulse in the lane was built (384 ring
+       registers and 6 more) and did not route as an ECO of the released
+       lane, so it is left for a full rebuild. Listed open.
+     - The model refuses a CONTROL change while a gate may start, and
+       every case keeps to that (case ``control``, passes). ECO runs 3 and
+       4 of the release 1.1 record for the per-pulse version.
+   * - W2
+     - The rule did not say that a gate without a training set, or with
+       ADAPT_EN at 0, keeps its quiescent beam. Pulses of 19 then 18
+       gates: gate 5 of the second pulse met all four conditions.
+     - minor
+     - Rule text: such gates emit the quiescent beam whatever the rule
+       gives, as in Training set.
+     - Exact checks of case ``late_gates`` with the pairs (19, 18) and
+       (24, 18) (release 1.1 bench).
+   * - W3
+     - The plan's example claimed gates 6 to 35 of a 36-gate pulse
+       followed by a one-gate pulse could start late. Only gates 27 to 35
+       wait for the pulse's end. In version 1.0 runs of 36, 36, 1, 36 only
+       gates 32 to 35 started cold at spacings of 100 and 120 cycles, and
+       none at 200.
+     - minor
+     - Example corrected to gates 27 to 35.
+     - Load pairs of case ``late_gates`` (release 1.1 bench).
+   * - W4
+     - Register figures did not agree: 47 removed and 10 added give 37
+       fewer, synthesis gave 39 fewer.
+     - minor
+     - Plan gives the two registers that synthesis chose differently
+       (bits of MAC operand words that hold equal values).
+     - Register records of both syntheses.
+   * - W5
+     - ``snap_end`` and ``snap_last`` are no longer read in the lane, so
+       the top's pulse-end tags drive nothing that is used.
+     - note
+     - The lane keeps the pins so that its outline, pins and the top
+       stay as released. Sign-off lists them as unread inputs with the
+       reason. The top's timing of those pins has no endpoint.
+     - Structure check of the release 1.1 lane sign-off (passes with the
+       listed inputs).
+
 Open findings
 -------------
 

@@ -548,7 +548,7 @@ previous pulse has left and before the next pulse has 18 snapshots or
 ends, or while the block is idle. The reference model has always
 refused a change at any other time. Taking CONTROL once per pulse in the
 lane would lift that restriction. It was built and tried as part of this
-ECO (design review, R1) and did not fit, as the ECO record shows, so it is
+ECO (design review, W1) and did not fit, as the ECO record shows, so it is
 left for a full rebuild of the lane.
 
 For example, a 36-gate pulse followed by a one-gate pulse and then a
@@ -590,7 +590,7 @@ script gave 27,462 cells with 4,137 registers against 27,789 and 4,176 for
 one MAC operand word and dropped bit 32 of three others, which hold the
 same values, where 1.0 had kept the opposite set.
 
-Taking CONTROL once per pulse (design review, R1) would add 384 registers
+Taking CONTROL once per pulse (design review, W1) would add 384 registers
 for 64 ring slots of six bits and 6 for the start pointer, with a 64-way
 read multiplexer of six bits. Synthesis of that version gave 28,716 cells
 with 4,523 registers.
