@@ -57,6 +57,7 @@ include flow/pnr.mk
 include checks.mk
 include flow/handoff.mk
 include eco/sources.mk
+include eco/checks.mk
 
 # Cell list
 cells: $(APPROVED)
@@ -132,6 +133,7 @@ ci: check-tools cells
 	$(MAKE) test-handoff
 	$(MAKE) synth-lane synth-top census-lane-synth census-top-synth
 	$(MAKE) bench bound-bench meetings
+	$(MAKE) eco-bench eco-bench-1.0
 	$(MAKE) place-lane check-floorplan-lane census-lane-place
 	$(MAKE) early-lane early-top
 	$(MAKE) equivalence-lane
