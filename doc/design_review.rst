@@ -184,8 +184,8 @@ Second review
 Open findings
 -------------
 
-These were found with the RTL frozen. The RTL was not changed, and the
-interface gives the behaviour as it is.
+These were found with the RTL frozen. Version 1.0's RTL was not changed,
+and the interface gives its behaviour as it is. Release 1.1 fixes O1.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +205,12 @@ interface gives the behaviour as it is.
        invalid. The changed weights then carry on into every later warm
        start of the same gate.
      - minor
-     - Not changed. The interface gives both kinds of late gate from the
-       pulse lengths, the model lists the other outcomes, down the line
-       of warm starts, and the testbench accepts any of them.
-     - Scratch run of commit a35a318 (run record Late warm starts and
-       meeting requests); case ``late_gates`` for both kinds, with a new
-       direction after each pair of the second kind (passes).
+     - Fixed in release 1.1 by the warm-start rule (plan, Deterministic
+       warm starts). Version 1.0 is not changed, and the interface gives
+       its late gates beside the rule.
+     - Release 1.1 bench with every sample exact: case ``late_gates``
+       with the 21 pulse pairs that lost warm starts in 1.0, each followed
+       by a third pulse, and every other case (``make eco-bench`` passes).
+       The 1.0 RTL misses 64 of the 2,619 ``late_gates`` samples
+       (``make eco-bench-1.0``; run record Deterministic warm starts in
+       the release 1.1 bench).

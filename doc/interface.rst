@@ -129,44 +129,40 @@ fraction bits relative to the 16-bit beam.
 Warm starts after short pulses
 ------------------------------
 
-Each sample is the one the plan's Gate processing gives, with the start
-weights the plan's Directions and stored weights section gives, and the
-reference model computes it exactly. Two kinds of gate are the exception,
-because a lane may start them later than the model does. For three pulses
-P, Q and R that start one after another, with n_P and n_Q gates:
+From release 1.1 on, every sample is the one the plan's Gate processing
+gives, and the start weights of each gate follow from the sequence at the
+ports alone, whatever the lanes' timing. Pulses are counted from the last
+core reset, and an empty pulse does not count. Gate g of a pulse starts from
+the weights with which gate g of the pulse just before finished when all of
+these hold, and from W = 0 otherwise:
 
-=====  ==============================================  ===========================
-Kind   Gate                                            Cause
-=====  ==============================================  ===========================
-load   gate g of P, when Q has 1 to 7 gates,           g is still waiting in its
-       g >= n_Q and g >= n_P + n_Q - 31                lane when the start of R
-                                                       clears the weights above
-                                                       Q's last gate
-write  gate g of Q that warm-starts from gate g of P,  gate g of P writes its
-       g >= n_P + n_Q - 31                             weights after the start of
-                                                       R, so they are invalid
-=====  ==============================================  ===========================
+* CONTROL.WARM_EN is 1 when the gate starts,
+* a pulse before it exists and has a gate g (its last gate is g or higher),
+* gate g of that pulse had a training set and ADAPT_EN was 1 when it
+  started, and
+* the pulse of the gate carries no new direction (no COMMIT took effect at
+  its start).
 
-Such a gate gives either the sample of its warm start or that of a cold
-start (W = 0). Only gates that the model warm-starts are affected, and only
-while the sample of gate g of P has not left when the first snapshot of R
-is accepted. At most 31 other accepted snapshots then wait for their
-samples (``in_ready``), and samples leave in gate order, which gives the
-bound n_P + n_Q - 31.
+A gate may start long after the next pulse has begun, and may finish
+after the one after that, without changing anything above. For example, a
+19-gate pulse, an 18-gate pulse and a 19-gate pulse: gate 17 of the 18-gate
+pulse starts from gate 17 of the first pulse, however late that gate
+finishes, and gate 17 of the last pulse starts from gate 17 of the 18-gate
+pulse. Gate 0 of the last pulse starts from gate 0 of the 18-gate pulse,
+and gates 1 to 16 and 18 start cold, because the 18-gate pulse trained none
+of them and has no gate 18. The reference model computes every sample, and
+the testbench compares each one exactly (test case ``late_gates``).
 
-A load gate's weights are cleared at the start of R either way, so nothing
-else depends on it. A write gate stores the weights of whichever start it
-took. Gate g of a later pulse that warm-starts from them, and so on through
-an unbroken line of warm starts of gate g, then has one possible sample for
-each of those weights. The line ends where gate g starts cold, a clear
-removes its weights or a new direction takes effect.
-
-For example, a 36-gate pulse followed by a one-gate pulse gives load gates
-6 to 35. A 19-gate pulse followed by an 18-gate pulse gives write gates from
-gate 6 on, of which only gates 0 and 17 adapt, so gate 17 of the 18-gate
-pulse may start cold. Every other sample is exact. The model lists the
-other possible samples of each such gate, and the testbench accepts any of
-them (test case ``late_gates``).
+Version 1.0 clears the stored weights above the last gate of the ending
+pulse at each pulse start, and stores a gate's weights as valid only if at
+most one pulse start has passed since its own. After a short pulse a gate
+that its lane starts or finishes late can therefore start cold where
+release 1.1 warm-starts it. With pulses P, Q and R in a row, of n_P and n_Q
+gates, this can happen to gate g of P when Q has 1 to 7 gates and g is at
+least n_Q and n_P + n_Q - 31, and to gate g of Q that warm-starts from gate
+g of P when g is at least n_P + n_Q - 31. The change then carries on through
+the warm starts of gate g in later pulses. Version 1.0's model lists the
+cold outcome of such gates as well, and its testbench accepts either.
 
 Register port
 -------------
