@@ -56,3 +56,7 @@ The hand-off views of the release build and the check of the top's timing
 model against its layout were made from a copy of the 7bf9b42 build
 without a new layout run. Their records are Hand-off of the release build
 and Model against layout.
+
+The release 1.1 bench, with every sample exact on the patched sources, is
+recorded in Deterministic warm starts in the release 1.1 bench. It passes
+on the 1.1 RTL and misses 64 ``late_gates`` samples on the 1.0 RTL.
