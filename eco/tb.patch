@@ -16,7 +16,24 @@ diff -ruN a/tb/wragby_gsc_tb.sv b/tb/wragby_gsc_tb.sv
  
    function automatic bit file_exists(string path);
      int descriptor = $fopen(path, "r");
-@@ -207,52 +204,24 @@
+@@ -187,9 +184,14 @@
+   endfunction
+ 
+   // A record past the end of a file stays all ones, which no valid record is.
++  // +cases=DIR reads the cases of a patched copy from the project's root.
+   function automatic bit load_case(string name);
+-    string stimulus_path = $sformatf("tests/cases/%s.stim", name);
+-    string expected_path = $sformatf("tests/cases/%s.exp", name);
++    string folder = "tests/cases";
++    string stimulus_path;
++    string expected_path;
++    void'($value$plusargs("cases=%s", folder));
++    stimulus_path = $sformatf("%s/%s.stim", folder, name);
++    expected_path = $sformatf("%s/%s.exp", folder, name);
+     if (!file_exists(stimulus_path) || !file_exists(expected_path)) begin
+       report_error($sformatf("missing %s or %s", stimulus_path, expected_path));
+       return 1'b0;
+@@ -207,52 +209,24 @@
      end
  
      expected_count = 0;
@@ -71,7 +88,7 @@ diff -ruN a/tb/wragby_gsc_tb.sv b/tb/wragby_gsc_tb.sv
    int reads_checked = 0;
    longint last_sample_cycle = 0;
    bit expect_gate_zero = 1'b1;
-@@ -297,26 +266,6 @@
+@@ -297,26 +271,6 @@
  
      if (expected_index >= expected_count) begin
        report_error($sformatf("unexpected sample %0d: gate %0d I %h Q %h", samples_seen - 1, gate, data[63:32], data[31:0]));
@@ -98,7 +115,7 @@ diff -ruN a/tb/wragby_gsc_tb.sv b/tb/wragby_gsc_tb.sv
      end else if (!sample_matches(expected_index, gate, data)) begin
        report_error($sformatf("sample %0d: expected gate %0d I %h Q %h, got gate %0d I %h Q %h",
                               expected_index, expected[expected_index][72:64], expected[expected_index][63:32], expected[expected_index][31:0],
-@@ -920,9 +869,7 @@
+@@ -920,9 +874,7 @@
      wait_quiet(QUIET_CYCLES);
      wait_port_idle();
      $display("case %s: %0d samples matched, %0d optional absent, %0d reads checked, %0d cycles",
@@ -109,7 +126,7 @@ diff -ruN a/tb/wragby_gsc_tb.sv b/tb/wragby_gsc_tb.sv
    endtask
  
    // Player
-@@ -1029,8 +976,6 @@
+@@ -1029,8 +981,6 @@
          break;
        set_budget();
        samples_matched = 0;
