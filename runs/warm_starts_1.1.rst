@@ -7,30 +7,36 @@ the model and made the testbench compare every sample exactly. The changes
 are patches of the 1.0 sources in ``eco/``, applied by ``make eco-sources``
 after the lane patch: the model patch holds the model, the case generator
 and the cases' README, and the testbench patch holds only the testbench.
-The case ``late_gates`` now plays the pairs of the run record Late warm
-starts and meeting requests, the 13 load pairs of its run A and the 8 write
-pairs, each after a carrier of 60 gates (or of n_P where that is longer)
-and followed by a third pulse of 19 gates, 2,619 samples in all. The other 16 cases play as
-before, and their records lose the other-outcome flags.
+The testbench also takes ``+cases=DIR``, because sign-off runs it from the
+project's root, where ``tests/cases`` holds the 1.0 cases. The case
+``late_gates`` now plays the pairs of the run record Late warm starts and
+meeting requests, the 13 load pairs of its run A and the 8 write pairs,
+each after a carrier of 60 gates (or of n_P where that is longer) and
+followed by a third pulse of 19 gates, 2,619 samples in all. The other 16
+cases play as before, and their records lose the other-outcome flags.
 
 What was run
 ------------
 
-All at commit 8ef42f2, with four simulator threads, one job at a time::
+With four simulator threads, one job at a time, at commit 8ef42f2 and again
+at bff0b47, which adds ``+cases``::
 
     make eco-sources      # 6.0 s
-    make eco-bench        # every bench run on the 1.1 RTL, 42.5 s
-    make eco-bench-1.0    # the late-gate run on the 1.0 RTL, 4.4 s
+    make eco-bench        # every bench run on the 1.1 RTL, 42.5 s and 39.8 s
+    make eco-bench-1.0    # the late-gate run on the 1.0 RTL, 4.4 s and 4.1 s
 
 The sign-off bench runs in Verilator, so we also ran ``signoff run
-signoff/wragby_gsc.toml --only design,bench -j 4`` in two scratch copies of
-the project that held the patched testbench and cases, one with the 1.0
-``rtl/`` and one with ``build/eco/src/rtl``. The 1.1 copy passed all 15
-bench items with 9.8 s of simulation for the 11 runs (the longest,
-``test=short_pulses``, 3.6 s). The unchanged 1.0 bench and cases on the 1.0
-RTL took 16.1 s in the same way, so the longer ``late_gates`` stays well
-inside the 40 s budget and no run was added. The plusargs of the 1.1 bench
-are those of 1.0.
+signoff/wragby_gsc.toml --only design,bench -j 4`` on scratch copies of
+the project. At 8ef42f2 two copies held the patched testbench and cases,
+one with the 1.0 ``rtl/`` and one with ``build/eco/src/rtl``. The 1.1 copy
+passed all 15 bench items with 9.8 s of simulation for the 11 runs (the
+longest, ``test=short_pulses``, 3.6 s). The unchanged 1.0 bench and cases
+on the 1.0 RTL took 16.1 s in the same way, so the longer ``late_gates``
+stays well inside the 40 s budget and no run was added. At bff0b47 a copy
+of the tree with ``build/eco/src`` in place and a design description that
+names the patched RTL, testbench and cases, with ``+cases`` added to each
+of 1.0's plusargs, passed all 15 items in 9.1 s. Pointed at the 1.0 RTL it
+failed in ``test=short_pulses`` alone, as below.
 
 On the 1.0 RTL only the run that plays ``late_gates`` fails, in the
 simulator and in Verilator alike, where the times read 100 ns earlier::
@@ -96,7 +102,7 @@ Check                               Bad input                                   
 exact sample (``eco-bench``)        last bit of sample 199 of                   BENCH FAIL, "sample 199: expected gate 13
                                     ``late_gates.exp`` flipped in the build     I ffffc9c6 Q ffffbfdb, got ... Q ffffbfda"
 no other outcomes (bench)           version 1.0's ``late_gates.exp``, which     BENCH FAIL, "bad record 41 in
-                                    lists other outcomes                        tests/cases/late_gates.exp"
+                                    lists other outcomes                        .../late_gates.exp"
 late-gate run must miss             ``TOP_RTL`` pointed at the 1.1 RTL          exit 1, "+test=short_pulses: the 1.0 RTL missed
 (``eco-bench-1.0``)                                                             no late_gates sample"
 ==================================  ==========================================  =============================================
