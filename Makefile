@@ -59,6 +59,7 @@ include flow/handoff.mk
 include eco/sources.mk
 include eco/layout.mk
 include eco/signoff.mk
+include eco/checks.mk
 
 # Cell list
 cells: $(APPROVED)
@@ -134,7 +135,7 @@ ci: check-tools cells
 	$(MAKE) test-handoff
 	$(MAKE) synth-lane synth-top census-lane-synth census-top-synth
 	$(MAKE) bench bound-bench meetings
-	$(MAKE) eco-bench-ci
+	$(MAKE) eco-bench eco-bench-1.0 eco-bench-ci
 	$(MAKE) place-lane check-floorplan-lane census-lane-place
 	$(MAKE) early-lane early-top
 	$(MAKE) equivalence-lane

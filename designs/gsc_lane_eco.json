@@ -52,17 +52,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=direction",
-      "+test=regmap",
-      "+test=control",
-      "+test=ingress +seed=1",
-      "+test=short_pulses",
-      "+test=numeric",
-      "+test=gaps +seed=2",
-      "+test=weights"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=core_reset +cases=build/eco/src/tests/cases",
+      "+test=reg_reset +cases=build/eco/src/tests/cases",
+      "+test=direction +cases=build/eco/src/tests/cases",
+      "+test=regmap +cases=build/eco/src/tests/cases",
+      "+test=control +cases=build/eco/src/tests/cases",
+      "+test=ingress +seed=1 +cases=build/eco/src/tests/cases",
+      "+test=short_pulses +cases=build/eco/src/tests/cases",
+      "+test=numeric +cases=build/eco/src/tests/cases",
+      "+test=gaps +seed=2 +cases=build/eco/src/tests/cases",
+      "+test=weights +cases=build/eco/src/tests/cases"
     ],
     "instance": "dut.u_lane0"
   },
