@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port slack of a block's timing model against flat timing of its layout, by port group."""
+"""Worst slack by port group and by capturing clock, in two timing runs of one block."""
 
 import argparse
 import re
@@ -21,12 +21,13 @@ class InputError(Exception):
 
 
 def read_table(path):
+    """Rows of port_timing.tcl: a port (in, out) or an endpoint (end:CLOCK), then setup and hold slack."""
     slacks = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
         if not line.strip() or line.startswith("#") or line.split()[0] == "port":
             continue
         fields = line.split()
-        if len(fields) != 4 or fields[1] not in ("in", "out"):
+        if len(fields) != 4 or not re.fullmatch(r"in|out|end:\S+", fields[1]):
             raise InputError(f"{path}:{number}: cannot read '{line}'")
         values = []
         for field in fields[2:]:
@@ -37,19 +38,23 @@ def read_table(path):
                 values.append(float(field))
             except ValueError:
                 raise InputError(f"{path}:{number}: cannot read '{line}'") from None
-        if fields[0] in slacks:
+        key = (fields[0], fields[1])
+        if key in slacks:
             raise InputError(f"{path}:{number}: {fields[0]} appears twice")
-        slacks[fields[0]] = values
+        slacks[key] = values
     if not slacks:
         raise InputError(f"{path}: no port")
     return slacks
 
 
-def group_of(port):
-    for name, pattern in GROUPS:
-        if re.fullmatch(pattern, port):
-            return name
-    raise InputError(f"port {port} is in no group")
+def group_of(key):
+    name, kind = key
+    if kind.startswith("end:"):
+        return f"ends on {kind[4:]}"
+    for group, pattern in GROUPS:
+        if re.fullmatch(pattern, name):
+            return group
+    raise InputError(f"port {name} is in no group")
 
 
 def worst(values):
@@ -59,63 +64,87 @@ def worst(values):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "MODEL", "FLAT"),
-                        help="a corner and the tables of port_timing.tcl for the model and the flat run")
+    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LEFT", "RIGHT"),
+                        help="a corner (or mode and corner) and the tables of the run under test and of the reference")
     parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--names", default="model,flat", help="names of the two runs, for the report")
+    parser.add_argument("--optimistic-only", action="store_true",
+                        help="fail only where the run under test reads better than the reference")
+    parser.add_argument("--each", action="store_true", help="hold every port and endpoint to the tolerance too")
+    parser.add_argument("--title", default="model against layout")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
+    left_name, right_name = options.names.split(",")
 
-    header = ("corner", "group", "ports", "check", "model_ns", "flat_ns", "diff_ps", "port_max_ps", "result")
+    def outside(difference_ps):
+        if options.optimistic_only:
+            return difference_ps > options.tolerance_ps
+        return abs(difference_ps) > options.tolerance_ps
+
+    header = ("corner", "group", "items", "check", f"{left_name}_ns", f"{right_name}_ns", "diff_ps", "item_max_ps",
+              "result")
     rows = []
     misses = []
     try:
-        for corner, model_path, flat_path in options.corner:
-            model = read_table(model_path)
-            flat = read_table(flat_path)
-            if set(model) != set(flat):
-                odd = sorted(set(model) ^ set(flat))
-                raise InputError(f"{corner}: the two runs time different ports: {', '.join(odd[:5])}")
+        for corner, left_path, right_path in options.corner:
+            left = read_table(left_path)
+            right = read_table(right_path)
+            if set(left) != set(right):
+                odd = sorted(f"{name} ({kind})" for name, kind in set(left) ^ set(right))
+                raise InputError(f"{corner}: the two runs time different ports or endpoints: {', '.join(odd[:5])}")
             members = {}
-            for port in model:
-                members.setdefault(group_of(port), []).append(port)
-            for group, _ in GROUPS:
-                ports = members.get(group, [])
-                if not ports:
+            for key in left:
+                members.setdefault(group_of(key), []).append(key)
+            port_groups = [group for group, _ in GROUPS]
+            for group in port_groups:
+                if group not in members:
                     raise InputError(f"{corner}: no port in group {group}")
+            for group in port_groups + sorted(set(members) - set(port_groups)):
+                keys = members[group]
                 for column, check in enumerate(("setup", "hold")):
-                    model_worst = worst(model[port][column] for port in ports)
-                    flat_worst = worst(flat[port][column] for port in ports)
-                    one_sided = [port for port in ports if (model[port][column] is None) != (flat[port][column] is None)]
+                    left_worst = worst(left[key][column] for key in keys)
+                    right_worst = worst(right[key][column] for key in keys)
+                    one_sided = [key[0] for key in keys if (left[key][column] is None) != (right[key][column] is None)]
                     if one_sided:
+                        misses.append(f"{corner} {group} {check}: timed in one run only: {', '.join(one_sided[:3])}")
+                        rows.append((corner, group, str(len(keys)), check, "-", "-", "-", "-", "MISS"))
+                        continue
+                    if left_worst is None:
+                        rows.append((corner, group, str(len(keys)), check, "none", "none", "-", "-", "not timed"))
+                        continue
+                    difference = 1000.0 * (left_worst - right_worst)
+                    apart = {key[0]: 1000.0 * (left[key][column] - right[key][column]) for key in keys
+                             if left[key][column] is not None}
+                    largest = max(apart.values(), key=abs)
+                    result = "pass"
+                    if outside(difference):
                         result = "MISS"
-                        detail = f"timed in one run only: {', '.join(one_sided[:3])}"
-                        misses.append(f"{corner} {group} {check}: {detail}")
-                        rows.append((corner, group, str(len(ports)), check, "-", "-", "-", "-", result))
-                        continue
-                    if model_worst is None:
-                        rows.append((corner, group, str(len(ports)), check, "none", "none", "-", "-", "not timed"))
-                        continue
-                    difference = 1000.0 * (model_worst - flat_worst)
-                    per_port = max(abs(model[port][column] - flat[port][column]) for port in ports
-                                   if model[port][column] is not None)
-                    result = "pass" if abs(difference) <= options.tolerance_ps else "MISS"
-                    if result == "MISS":
-                        misses.append(f"{corner} {group} {check}: model {model_worst:.3f} ns, flat {flat_worst:.3f} ns")
-                    rows.append((corner, group, str(len(ports)), check, f"{model_worst:.3f}", f"{flat_worst:.3f}",
-                                 f"{difference:+.1f}", f"{1000.0 * per_port:.1f}", result))
+                        misses.append(f"{corner} {group} {check}: {left_name} {left_worst:.3f} ns, "
+                                      f"{right_name} {right_worst:.3f} ns")
+                    if options.each:
+                        items = [name for name, value in apart.items() if outside(value)]
+                        if items:
+                            result = "MISS"
+                            misses.append(f"{corner} {group} {check}: {len(items)} items apart, "
+                                          f"such as {', '.join(sorted(items)[:3])}")
+                    rows.append((corner, group, str(len(keys)), check, f"{left_worst:.3f}", f"{right_worst:.3f}",
+                                 f"{difference:+.1f}", f"{largest:+.1f}", result))
     except (InputError, OSError) as error:
         print(f"compare_ports: {error}", file=sys.stderr)
         Path(options.out).write_text(f"ERROR: {error}\n")
         return 2
 
+    rule = (f"{left_name} better than {right_name} by at most" if options.optimistic_only
+            else "within")
+    scope = "each group's worst slack" + (" and every item" if options.each else "")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    lines = [f"tolerance {options.tolerance_ps:g} ps on each group's worst slack; "
-             "diff_ps is model less flat, port_max_ps the largest difference at one port", ""]
+    lines = [f"{rule} {options.tolerance_ps:g} ps on {scope}; diff_ps is {left_name} less {right_name}, "
+             "item_max_ps the largest difference at one port or endpoint", ""]
     lines.append("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
     lines.append("")
     lines += [f"MISS {miss}" for miss in misses]
-    lines.append(f"model against layout: {'FAIL' if misses else 'pass'} ({len(misses)} misses)")
+    lines.append(f"{options.title}: {'FAIL' if misses else 'pass'} ({len(misses)} misses)")
     Path(options.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if misses else 0

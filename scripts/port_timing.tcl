@@ -1,4 +1,4 @@
-# Worst setup and hold slack at each top port, on the timing model or flat on the layout
+# Worst setup and hold slack at each top port, on the timing model, flat on the layout or on the top's own netlist
 
 foreach name {VIEW TOP LIBERTY SDC_FILE CORNER REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -10,8 +10,10 @@ if {$view eq "model"} {
   set inputs [list $::env(MODEL_LIBERTY) $::env(WRAPPER)]
 } elseif {$view eq "flat"} {
   set inputs [list $::env(TOP_NETLIST) $::env(LANE_NETLIST) $::env(TOP_SPEF) $::env(LANE_SPEF)]
+} elseif {$view eq "block"} {
+  set inputs [list $::env(TOP_NETLIST) $::env(TOP_SPEF)]
 } else {
-  error "port_timing: VIEW is model or flat, not $view"
+  error "port_timing: VIEW is model, flat or block, not $view"
 }
 foreach file [concat $::env(LIBERTY) $::env(SDC_FILE) $inputs] {
   if {![file readable $file]} {
@@ -39,6 +41,16 @@ if {$view eq "flat"} {
   foreach lane $::env(LANE_INSTANCES) {
     read_spef -path $lane $::env(LANE_SPEF)
   }
+}
+
+# Block: the routed top on its parasitics, the lanes by their timing views in LIBERTY, as sign-off times it
+if {$view eq "block"} {
+  read_verilog $::env(TOP_NETLIST)
+  link_design $::env(TOP)
+  read_spef $::env(TOP_SPEF)
+}
+
+if {$view ne "model"} {
   with_output_to_variable annotation {report_parasitic_annotation}
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "port_timing: cannot read the parasitic annotation report"
@@ -49,11 +61,27 @@ if {$view eq "flat"} {
   }
 }
 
-# Both views count port delays from the clock edge at the block's clock pin,
-# because the model has no registers to take a mean arrival from. The SDC is
-# therefore read as before the clock tree, and the clocks propagated after.
-set ::clock_tree_built 0
+# The model has no registers to take a mean clock arrival from, so its runs
+# read an SDC whose port delays are numbers. The project's own SDC counts them
+# from the mean arrival at the registers once CLOCK_TREE_BUILT is 1, and from
+# the clock edge at the block's pin otherwise.
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) eq "1"}]
+
+# A hand-off SDC must read on its own, with STANDALONE=1: it may source
+# nothing, and the sign-off command's procedures must not be defined after it.
+set standalone [expr {[info exists ::env(STANDALONE)] && $::env(STANDALONE) eq "1"}]
+if {$standalone} {
+  set file [open $::env(SDC_FILE)]
+  set text [read $file]
+  close $file
+  if {[regexp -line {^\s*source\s} $text] || [string match *-reference_pin* $text]} {
+    error "port_timing: $::env(SDC_FILE) sources a file or counts from a reference pin"
+  }
+}
 read_sdc $::env(SDC_FILE)
+if {$standalone && ([namespace exists ::clock_arrival] || [info commands ::at_mean_arrival] ne "")} {
+  error "port_timing: $::env(SDC_FILE) needs the sign-off command's procedures"
+}
 set_propagated_clock [all_clocks]
 
 proc worst {kind args} {
@@ -64,7 +92,7 @@ proc worst {kind args} {
       set slack $value
     }
   }
-  return [expr {$slack eq "" ? "none" : [format %.4f $slack]}]
+  return [expr {$slack eq "" ? "none" : [format %.6f $slack]}]
 }
 
 set clock_ports {}
@@ -84,7 +112,7 @@ proc names {objects} {
 
 set report [open $::env(REPORT) w]
 puts $report "# view $view corner $::env(CORNER) sdc $::env(SDC_FILE)"
-puts $report [format "%-16s %-6s %10s %10s" port dir setup_ns hold_ns]
+puts $report [format "%-16s %-6s %12s %12s" port dir setup_ns hold_ns]
 set timed 0
 foreach port [names [all_inputs]] {
   if {$port in $clock_ports} {
@@ -92,14 +120,38 @@ foreach port [names [all_inputs]] {
   }
   set setup [worst max -from [get_ports $port]]
   set hold [worst min -from [get_ports $port]]
-  puts $report [format "%-16s %-6s %10s %10s" $port in $setup $hold]
+  puts $report [format "%-16s %-6s %12s %12s" $port in $setup $hold]
   incr timed
 }
 foreach port [names [all_outputs]] {
   set setup [worst max -to [get_ports $port]]
   set hold [worst min -to [get_ports $port]]
-  puts $report [format "%-16s %-6s %10s %10s" $port out $setup $hold]
+  puts $report [format "%-16s %-6s %12s %12s" $port out $setup $hold]
   incr timed
+}
+
+# Every endpoint, by the clock that captures it, with ENDPOINTS=1
+if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) eq "1"} {
+  set ends [dict create]
+  foreach kind {max min} {
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 10000000 -endpoint_path_count 1] {
+      set clock [get_property $path endpoint_clock]
+      set key [list [get_full_name [get_property $path endpoint]] [expr {$clock eq "" ? "none" : [get_name $clock]}]]
+      set value [get_property $path slack]
+      if {![dict exists $ends $key $kind] || $value < [dict get $ends $key $kind]} {
+        dict set ends $key $kind $value
+      }
+    }
+  }
+  foreach key [lsort [dict keys $ends]] {
+    lassign $key pin clock
+    set slacks {}
+    foreach kind {max min} {
+      lappend slacks [expr {[dict exists $ends $key $kind] ? [format %.6f [dict get $ends $key $kind]] : "none"}]
+    }
+    puts $report [format "%-16s %-6s %12s %12s" $pin end:$clock {*}$slacks]
+  }
+  puts "port timing $view $::env(CORNER): [dict size $ends] endpoints"
 }
 close $report
 puts "port timing $view $::env(CORNER): $timed ports written to $::env(REPORT)"
