@@ -1,12 +1,59 @@
 # Hand-off of the top and the lane to chip integration, from the signed-off build
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECKS := $(CHECKS)/handoff
 VIEW_CORNERS := slow typ fast
+SDC_MODES := func shift
 TOP_VIEWS := $(BUILD)/$(TOP)/views
 TOP_ABSTRACT := $(TOP_VIEWS)/$(TOP).lef
 TOP_TIMING_VIEWS := $(VIEW_CORNERS:%=$(TOP_VIEWS)/$(TOP)_%.lib)
 
 .PHONY: handoff views-top model-vs-layout test-handoff
+
+# The top's netlist and parasitics with the lanes by their timing views, as
+# sign-off times the top
+block_liberty = $(LIBERTY_$(1)) $(LANE_VIEWS)/$(LANE)_$(1).lib
+block_inputs = $(TOP_PNR)/final.v $(TOP_PNR)/final_$(1).spef $(LANE_VIEWS)/$(LANE)_$(1).lib
+
+# Hand-off SDCs, one for each mode and corner
+# The project's SDC counts the port budgets from the clock's mean arrival
+# at the registers, through the sign-off command's procedures. The timer
+# reads it after the clock tree, as sign-off does, and writes it again with
+# every port delay a number. A fresh session then times the top with the
+# written file alone, and every port and endpoint must take the slack that
+# the project's SDC gives it.
+SDC_TOLERANCE_PS := 1
+
+define handoff_sdc
+$(HANDOFF_CHECKS)/project_$(1)_$(2).txt: $(call block_inputs,$(2)) $(SDC_$(1)) scripts/port_timing.tcl
+	@mkdir -p $$(@D)
+	VIEW=block TOP=$(TOP) LIBERTY="$(call block_liberty,$(2))" TOP_NETLIST=$(TOP_PNR)/final.v \
+	TOP_SPEF=$(TOP_PNR)/final_$(2).spef SDC_FILE=$(SDC_$(1)) CLOCK_TREE_BUILT=1 ENDPOINTS=1 \
+	CORNER=$(2) REPORT=$$@ $$(call run_pnr,scripts/port_timing.tcl,$$(@:.txt=.log))
+
+$(HANDOFF)/$(TOP)/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_CHECKS)/project_$(1)_$(2).txt scripts/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	TOP=$(TOP) LIBERTY="$(call block_liberty,$(2))" NETLIST=$(TOP_PNR)/final.v \
+	SPEF=$(TOP_PNR)/final_$(2).spef SDC_FILE=$(SDC_$(1)) CORNER=$(2) REFERENCE=$$< OUT=$$@ \
+	$$(call run_pnr,scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/write_$(1)_$(2).log)
+
+$(HANDOFF_CHECKS)/handoff_$(1)_$(2).txt: $(HANDOFF)/$(TOP)/$(TOP)_$(1)_$(2).sdc $(call block_inputs,$(2)) \
+		scripts/port_timing.tcl
+	VIEW=block TOP=$(TOP) LIBERTY="$(call block_liberty,$(2))" TOP_NETLIST=$(TOP_PNR)/final.v \
+	TOP_SPEF=$(TOP_PNR)/final_$(2).spef SDC_FILE=$$< STANDALONE=1 ENDPOINTS=1 \
+	CORNER=$(2) REPORT=$$@ $$(call run_pnr,scripts/port_timing.tcl,$$(@:.txt=.log))
+endef
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+SDC_RUNS := $(foreach mode,$(SDC_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+
+$(HANDOFF_CHECKS)/sdc.pass: $(SDC_RUNS:%=$(HANDOFF_CHECKS)/handoff_%.txt) scripts/compare_ports.py
+	rm -f $@
+	$(PYTHON) scripts/compare_ports.py --tolerance-ps $(SDC_TOLERANCE_PS) --each --names handoff,project \
+		--title "hand-off SDC against the project's" --out $(HANDOFF_CHECKS)/sdc_comparison.txt \
+		$(foreach run,$(SDC_RUNS),--corner $(subst _,-,$(run)) $(HANDOFF_CHECKS)/handoff_$(run).txt \
+		$(HANDOFF_CHECKS)/project_$(run).txt) > /dev/null || { tail -4 $(HANDOFF_CHECKS)/sdc_comparison.txt; exit 1; }
+	tail -1 $(HANDOFF_CHECKS)/sdc_comparison.txt | tee $@
 
 # Top views
 # Each corner's model is written in a session of its own, from the SDC
@@ -34,8 +81,6 @@ HANDOFF_COPIES := \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)/$(TOP)_$(corner).lib=$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
 	$(TOP)/$(TOP).v=$(TOP_PNR)/final.v \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)/$(TOP)_$(corner).spef=$(TOP_PNR)/final_$(corner).spef) \
-	$(TOP)/$(TOP)_func.sdc=$(SDC_func) \
-	$(TOP)/$(TOP)_shift.sdc=$(SDC_shift) \
 	$(LANE)/$(LANE).gds=$(LANE_PNR)/final.gds \
 	$(LANE)/$(LANE).lef=$(LANE_ABSTRACT) \
 	$(foreach corner,$(VIEW_CORNERS),$(LANE)/$(LANE)_$(corner).lib=$(LANE_VIEWS)/$(LANE)_$(corner).lib) \
@@ -52,8 +97,10 @@ $(HANDOFF)/$(call handoff_name,$(1)): $(call handoff_source,$(1))
 endef
 $(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(entry))))
 
-# Netlists without fill, decap and antenna cells, and the census of each level
+# Made from a source: the SDCs, netlists without fill, decap and antenna
+# cells, the census of each level and the pin tables
 HANDOFF_MADE := \
+	$(foreach run,$(SDC_RUNS),$(TOP)/$(TOP)_$(run).sdc=$(SDC_$(word 1,$(subst _, ,$(run))))) \
 	$(TOP)/$(TOP)_functional.v=$(TOP_PNR)/final.v \
 	$(TOP)/census_netlist.txt=$(TOP_PNR)/final.v \
 	$(TOP)/census_layout.txt=$(TOP_PNR)/final.def \
@@ -85,10 +132,11 @@ $(HANDOFF)/$(LANE)/census_layout.txt: $(LANE_PNR)/final.def $(CELL_TABLE)
 $(HANDOFF)/$(TOP)/pins.rst: $(HANDOFF)/$(TOP)/$(TOP).lef doc/integration.rst scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py $< --macro $(TOP) --out $@ --check doc/integration.rst
 
-# Manifest, checked against the sign-off records of both levels
+# Manifest, checked against the sign-off records of both levels, once the
+# SDCs have passed their check
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),$(HANDOFF)/$(call handoff_name,$(entry)))
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/manifest.py FORCE
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_CHECKS)/sdc.pass scripts/manifest.py FORCE
 	$(PYTHON) scripts/manifest.py $(HANDOFF) --out $@ \
 		$(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),--file $(entry)) \
 		--signoff $(LANE)=$(BUILD)/signoff/$(LANE)/report.json --signoff $(TOP)=$(BUILD)/signoff/$(TOP)/report.json
@@ -129,4 +177,4 @@ $(MODEL_CHECKS)/flat_%.txt: $(TOP_PNR)/final.v $(LANE_PNR)/final.v $(TOP_PNR)/fi
 
 # The hand-off checks on bad inputs
 test-handoff:
-	PYTHON=$(PYTHON) tests/handoff/check_scripts.sh
+	PYTHON=$(PYTHON) TIMER="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) tests/handoff/check_scripts.sh

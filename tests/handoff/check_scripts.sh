@@ -111,5 +111,62 @@ expect 1 manifest_unlisted_file manifest --signoff "top=$work/report.json"
 rm "$work/handoff/top/stray.txt" "$work/handoff/top/top.gds"
 expect 1 manifest_missing_file manifest --signoff "top=$work/report.json"
 
+# Hand-off SDC of a small block against its project-style SDC
+cp tests/handoff/block.v tests/handoff/block.sdc "$work/"
+liberty=$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+net() {
+    local name=$1 capacitance=$2
+    shift 2
+    printf '*D_NET %s %s\n*CONN\n' "$name" "$capacitance"
+    printf '%s\n' "$@"
+    printf '*CAP\n1 %s %s\n*END\n\n' "$name" "$capacitance"
+}
+{
+    printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "block"' '*DATE ""' '*VENDOR ""' '*PROGRAM ""' \
+        '*VERSION ""' '*DESIGN_FLOW "NAME_SCOPE LOCAL"' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER [ ]' \
+        '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' \
+        '*PORTS' 'clk I' 'rst_n I' 'in_valid I' 'reg_req I' 'scan_en I' 'out_valid O' ''
+    net clk 0.005 '*P clk I' '*I clock_root:A I'
+    net clk_root 0.030 '*I clock_root:X O' '*I clock_near:A I' '*I clock_far:A I'
+    net clk_near 0.005 '*I clock_near:X O' '*I capture:CLK I'
+    net clk_far 0.060 '*I clock_far:X O' '*I launch:CLK I'
+    net rst_n 0.005 '*P rst_n I' '*I reset_buffer:A I'
+    net reset_pin 0.025 '*I reset_buffer:X O' '*I capture:RESET_B I' '*I launch:RESET_B I'
+    net in_valid 0.005 '*P in_valid I' '*I valid_buffer:A I'
+    net valid_pin 0.005 '*I valid_buffer:X O' '*I qualify:A I'
+    net reg_req 0.005 '*P reg_req I' '*I request_buffer:A I'
+    net request_pin 0.005 '*I request_buffer:X O' '*I qualify:B I'
+    net scan_en 0.005 '*P scan_en I' '*I enable_buffer:A I'
+    net enable_pin 0.005 '*I enable_buffer:X O' '*I mix:B I'
+    net captured 0.005 '*I qualify:X O' '*I capture:D I'
+    net stage 0.005 '*I capture:Q O' '*I mix:A I'
+    net mixed 0.005 '*I mix:X O' '*I launch:D I'
+    net result 0.005 '*I launch:Q O' '*I output_buffer:A I'
+    net out_valid 0.010 '*I output_buffer:X O' '*P out_valid O'
+} > "$work/block.spef"
+
+block_timing() {
+    local sdc=$1 report=$2
+    shift 2
+    env VIEW=block TOP=block LIBERTY="$liberty" TOP_NETLIST="$work/block.v" TOP_SPEF="$work/block.spef" \
+        SDC_FILE="$sdc" CORNER=slow REPORT="$report" ENDPOINTS=1 "$@" \
+        $TIMER -log "$report.log" scripts/port_timing.tcl
+}
+sdc_compare() {
+    $python scripts/compare_ports.py --tolerance-ps 1 --each --names handoff,project --corner func-slow "$@" \
+        --out "$work/sdc_comparison.txt"
+}
+expect 0 sdc_project block_timing "$work/block.sdc" "$work/project.txt" CLOCK_TREE_BUILT=1
+expect 0 sdc_write env TOP=block LIBERTY="$liberty" NETLIST="$work/block.v" SPEF="$work/block.spef" \
+    SDC_FILE="$work/block.sdc" CORNER=slow REFERENCE="$work/project.txt" OUT="$work/handoff.sdc" \
+    $TIMER -log "$work/write.log" scripts/handoff_sdc.tcl
+expect 0 sdc_standalone block_timing "$work/handoff.sdc" "$work/handoff.txt" STANDALONE=1
+expect 0 sdc_match sdc_compare "$work/handoff.txt" "$work/project.txt"
+awk '/set_input_delay/ && /-max/ && /in_valid/ { $2 = $2 + 0.01 } { print }' "$work/handoff.sdc" \
+    > "$work/input_moved.sdc"
+block_timing "$work/input_moved.sdc" "$work/input_moved.txt" STANDALONE=1 > /dev/null 2>&1
+expect 1 sdc_input_delay_moved sdc_compare "$work/input_moved.txt" "$work/project.txt"
+{ echo "source /opt/signoff/sdc.tcl"; cat "$work/handoff.sdc"; } > "$work/sourcing.sdc"
+expect 1 sdc_sources_a_file block_timing "$work/sourcing.sdc" "$work/sourcing.txt" STANDALONE=1
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
