@@ -1,19 +1,29 @@
 # Hand-off of the top and the lane to chip integration, from the signed-off build
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_SOURCE := $(BUILD)
+
+HANDOFF_LANE_PNR := $(HANDOFF_SOURCE)/$(LANE)/pnr
+HANDOFF_LANE_VIEWS := $(HANDOFF_SOURCE)/$(LANE)/views
+HANDOFF_TOP_PNR := $(HANDOFF_SOURCE)/$(TOP)/pnr
+HANDOFF_SIGNOFF := $(foreach level,$(LANE) $(TOP),$(level)=$(BUILD)/signoff/$(level)/report.json)
 HANDOFF_CHECKS := $(CHECKS)/handoff
 VIEW_CORNERS := slow typ fast
 SDC_MODES := func shift
-TOP_VIEWS := $(BUILD)/$(TOP)/views
+TOP_VIEWS := $(HANDOFF_SOURCE)/$(TOP)/views
 TOP_ABSTRACT := $(TOP_VIEWS)/$(TOP).lef
 TOP_TIMING_VIEWS := $(VIEW_CORNERS:%=$(TOP_VIEWS)/$(TOP)_%.lib)
 
-.PHONY: handoff views-top model-vs-layout test-handoff
+# The flow's settings with the release's databases and views
+HANDOFF_TOP_ENV = $(TOP_ENV) RESULTS_DIR=$(HANDOFF_TOP_PNR) REPORTS_DIR=$(HANDOFF_TOP_PNR)/reports \
+	VIEWS_DIR=$(TOP_VIEWS) LANE_VIEWS=$(HANDOFF_LANE_VIEWS)
 
 # The top's netlist and parasitics with the lanes by their timing views, as
 # sign-off times the top
-block_liberty = $(LIBERTY_$(1)) $(LANE_VIEWS)/$(LANE)_$(1).lib
-block_inputs = $(TOP_PNR)/final.v $(TOP_PNR)/final_$(1).spef $(LANE_VIEWS)/$(LANE)_$(1).lib
+block_liberty = $(LIBERTY_$(1)) $(HANDOFF_LANE_VIEWS)/$(LANE)_$(1).lib
+block_inputs = $(HANDOFF_TOP_PNR)/final.v $(HANDOFF_TOP_PNR)/final_$(1).spef $(HANDOFF_LANE_VIEWS)/$(LANE)_$(1).lib
+
+.PHONY: handoff views-top model-vs-layout test-handoff
 
 # Hand-off SDCs, one for each mode and corner
 # The project's SDC counts the port budgets from the clock's mean arrival
@@ -27,20 +37,20 @@ SDC_TOLERANCE_PS := 1
 define handoff_sdc
 $(HANDOFF_CHECKS)/project_$(1)_$(2).txt: $(call block_inputs,$(2)) $(SDC_$(1)) scripts/port_timing.tcl
 	@mkdir -p $$(@D)
-	VIEW=block TOP=$(TOP) LIBERTY="$(call block_liberty,$(2))" TOP_NETLIST=$(TOP_PNR)/final.v \
-	TOP_SPEF=$(TOP_PNR)/final_$(2).spef SDC_FILE=$(SDC_$(1)) CLOCK_TREE_BUILT=1 ENDPOINTS=1 \
+	VIEW=block TOP=$(TOP) LIBERTY="$(call block_liberty,$(2))" TOP_NETLIST=$(HANDOFF_TOP_PNR)/final.v \
+	TOP_SPEF=$(HANDOFF_TOP_PNR)/final_$(2).spef SDC_FILE=$(SDC_$(1)) CLOCK_TREE_BUILT=1 ENDPOINTS=1 \
 	CORNER=$(2) REPORT=$$@ $$(call run_pnr,scripts/port_timing.tcl,$$(@:.txt=.log))
 
 $(HANDOFF)/$(TOP)/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_CHECKS)/project_$(1)_$(2).txt scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D)
-	TOP=$(TOP) LIBERTY="$(call block_liberty,$(2))" NETLIST=$(TOP_PNR)/final.v \
-	SPEF=$(TOP_PNR)/final_$(2).spef SDC_FILE=$(SDC_$(1)) CORNER=$(2) REFERENCE=$$< OUT=$$@ \
+	TOP=$(TOP) LIBERTY="$(call block_liberty,$(2))" NETLIST=$(HANDOFF_TOP_PNR)/final.v \
+	SPEF=$(HANDOFF_TOP_PNR)/final_$(2).spef SDC_FILE=$(SDC_$(1)) CORNER=$(2) REFERENCE=$$< OUT=$$@ \
 	$$(call run_pnr,scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/write_$(1)_$(2).log)
 
 $(HANDOFF_CHECKS)/handoff_$(1)_$(2).txt: $(HANDOFF)/$(TOP)/$(TOP)_$(1)_$(2).sdc $(call block_inputs,$(2)) \
 		scripts/port_timing.tcl
-	VIEW=block TOP=$(TOP) LIBERTY="$(call block_liberty,$(2))" TOP_NETLIST=$(TOP_PNR)/final.v \
-	TOP_SPEF=$(TOP_PNR)/final_$(2).spef SDC_FILE=$$< STANDALONE=1 ENDPOINTS=1 \
+	VIEW=block TOP=$(TOP) LIBERTY="$(call block_liberty,$(2))" TOP_NETLIST=$(HANDOFF_TOP_PNR)/final.v \
+	TOP_SPEF=$(HANDOFF_TOP_PNR)/final_$(2).spef SDC_FILE=$$< STANDALONE=1 ENDPOINTS=1 \
 	CORNER=$(2) REPORT=$$@ $$(call run_pnr,scripts/port_timing.tcl,$$(@:.txt=.log))
 endef
 $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
@@ -55,37 +65,58 @@ $(HANDOFF_CHECKS)/sdc.pass: $(SDC_RUNS:%=$(HANDOFF_CHECKS)/handoff_%.txt) script
 		$(HANDOFF_CHECKS)/project_$(run).txt) > /dev/null || { tail -4 $(HANDOFF_CHECKS)/sdc_comparison.txt; exit 1; }
 	tail -1 $(HANDOFF_CHECKS)/sdc_comparison.txt | tee $@
 
+# Constraints of the timing model, one for each corner
+# The functional SDC bounds the resets, and the crossings between the two
+# clocks, by set_max_delay -ignore_clock_latency. A model can't carry such a
+# bound, so the model is written from, and timed with, the functional SDC
+# with each bounded port path restated as a clocked arrival (PORT:CLOCK)
+# that is never looser than the bound (run record Model against layout).
+MODEL_BOUNDS := rst_n:clk reg_rst_n:reg_clk scan_en:reg_clk
+
+$(HANDOFF)/$(TOP)/$(TOP)_model_%.sdc: $(HANDOFF)/$(TOP)/$(TOP)_func_%.sdc scripts/model_sdc.tcl
+	TOP=$(TOP) LIBERTY="$(call block_liberty,$*)" NETLIST=$(HANDOFF_TOP_PNR)/final.v \
+	SPEF=$(HANDOFF_TOP_PNR)/final_$*.spef SDC_FILE=$< CORNER=$* BOUNDS="$(MODEL_BOUNDS)" OUT=$@ \
+	$(call run_pnr,scripts/model_sdc.tcl,$(HANDOFF_CHECKS)/model_sdc_$*.log)
+
 # Top views
-# Each corner's model is written in a session of its own, from the SDC
-# without its driving cells, with the lanes' own views loaded.
+# Each corner's model is written in a session of its own, from the model's
+# constraints without their driving cells, with the lanes' own views loaded.
+MODEL_SDCS := $(VIEW_CORNERS:%=$(HANDOFF)/$(TOP)/$(TOP)_model_%.sdc)
+
 views-top: $(TOP_ABSTRACT) $(TOP_TIMING_VIEWS)
 
-$(TOP_VIEWS)/abstract.sha: $(TOP_PNR)/final.odb FORCE
-	@scripts/stamp.sh $@ "$(TOOL_VERSIONS)" $(TOP_PNR)/final.odb flow/top_abstract.tcl flow/common.tcl \
+$(TOP_VIEWS)/abstract.sha: $(HANDOFF_TOP_PNR)/final.odb FORCE
+	@scripts/stamp.sh $@ "$(TOOL_VERSIONS)" $(HANDOFF_TOP_PNR)/final.odb flow/top_abstract.tcl flow/common.tcl \
 		flow/top.cfg.tcl
 
 $(TOP_ABSTRACT): $(TOP_VIEWS)/abstract.sha
-	$(TOP_ENV) $(call run_pnr,flow/top_abstract.tcl,$(TOP_PNR)/logs/abstract.log)
+	@mkdir -p $(HANDOFF_TOP_PNR)/logs
+	$(HANDOFF_TOP_ENV) $(call run_pnr,flow/top_abstract.tcl,$(HANDOFF_TOP_PNR)/logs/abstract.log)
 
-$(TOP_VIEWS)/timing.sha: $(TOP_PNR)/final.odb $(TOP_SPEF) FORCE
-	@scripts/stamp.sh $@ "$(TOOL_VERSIONS)" $(TOP_PNR)/final.odb $(TOP_SPEF) flow/timing_view.tcl \
-		flow/common.tcl $(TOP_SETTINGS)
+TOP_TIMING_INPUTS = $(HANDOFF_TOP_PNR)/final.odb $(VIEW_CORNERS:%=$(HANDOFF_TOP_PNR)/final_%.spef) \
+	$(VIEW_CORNERS:%=$(HANDOFF_LANE_VIEWS)/$(LANE)_%.lib) $(MODEL_SDCS)
+
+$(TOP_VIEWS)/timing.sha: $(TOP_TIMING_INPUTS) FORCE
+	@scripts/stamp.sh $@ "$(TOOL_VERSIONS)" $(TOP_TIMING_INPUTS) flow/timing_view.tcl flow/common.tcl \
+		flow/top.cfg.tcl
 
 $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/timing.sha
-	$(TOP_ENV) VIEW_STAGE=final CORNER=$* $(call run_pnr,flow/timing_view.tcl,$(TOP_PNR)/logs/view_$*.log)
+	@mkdir -p $(HANDOFF_TOP_PNR)/logs
+	$(HANDOFF_TOP_ENV) SDC_FILE=$(HANDOFF)/$(TOP)/$(TOP)_model_$*.sdc VIEW_STAGE=final CORNER=$* \
+		$(call run_pnr,flow/timing_view.tcl,$(HANDOFF_TOP_PNR)/logs/view_$*.log)
 
 # Copies, as NAME=SOURCE
 HANDOFF_COPIES := \
-	$(TOP)/$(TOP).gds=$(TOP_PNR)/final.gds \
+	$(TOP)/$(TOP).gds=$(HANDOFF_TOP_PNR)/final.gds \
 	$(TOP)/$(TOP).lef=$(TOP_ABSTRACT) \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)/$(TOP)_$(corner).lib=$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
-	$(TOP)/$(TOP).v=$(TOP_PNR)/final.v \
-	$(foreach corner,$(VIEW_CORNERS),$(TOP)/$(TOP)_$(corner).spef=$(TOP_PNR)/final_$(corner).spef) \
-	$(LANE)/$(LANE).gds=$(LANE_PNR)/final.gds \
-	$(LANE)/$(LANE).lef=$(LANE_ABSTRACT) \
-	$(foreach corner,$(VIEW_CORNERS),$(LANE)/$(LANE)_$(corner).lib=$(LANE_VIEWS)/$(LANE)_$(corner).lib) \
-	$(LANE)/$(LANE).v=$(LANE_PNR)/final.v \
-	$(foreach corner,$(VIEW_CORNERS),$(LANE)/$(LANE)_$(corner).spef=$(LANE_PNR)/final_$(corner).spef)
+	$(TOP)/$(TOP).v=$(HANDOFF_TOP_PNR)/final.v \
+	$(foreach corner,$(VIEW_CORNERS),$(TOP)/$(TOP)_$(corner).spef=$(HANDOFF_TOP_PNR)/final_$(corner).spef) \
+	$(LANE)/$(LANE).gds=$(HANDOFF_LANE_PNR)/final.gds \
+	$(LANE)/$(LANE).lef=$(HANDOFF_LANE_VIEWS)/$(LANE).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(LANE)/$(LANE)_$(corner).lib=$(HANDOFF_LANE_VIEWS)/$(LANE)_$(corner).lib) \
+	$(LANE)/$(LANE).v=$(HANDOFF_LANE_PNR)/final.v \
+	$(foreach corner,$(VIEW_CORNERS),$(LANE)/$(LANE)_$(corner).spef=$(HANDOFF_LANE_PNR)/final_$(corner).spef)
 
 handoff_name = $(word 1,$(subst =, ,$(1)))
 handoff_source = $(word 2,$(subst =, ,$(1)))
@@ -101,31 +132,36 @@ $(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(entry))))
 # cells, the census of each level and the pin tables
 HANDOFF_MADE := \
 	$(foreach run,$(SDC_RUNS),$(TOP)/$(TOP)_$(run).sdc=$(SDC_$(word 1,$(subst _, ,$(run))))) \
-	$(TOP)/$(TOP)_functional.v=$(TOP_PNR)/final.v \
-	$(TOP)/census_netlist.txt=$(TOP_PNR)/final.v \
-	$(TOP)/census_layout.txt=$(TOP_PNR)/final.def \
+	$(foreach corner,$(VIEW_CORNERS),$(TOP)/$(TOP)_model_$(corner).sdc=$(SDC_func)) \
+	$(TOP)/$(TOP)_functional.v=$(HANDOFF_TOP_PNR)/final.v \
+	$(TOP)/census_netlist.txt=$(HANDOFF_TOP_PNR)/final.v \
+	$(TOP)/census_layout.txt=$(HANDOFF_TOP_PNR)/final.def \
 	$(TOP)/pins.rst=$(TOP_ABSTRACT) \
-	$(LANE)/$(LANE)_functional.v=$(LANE_PNR)/final.v \
-	$(LANE)/census_netlist.txt=$(LANE_PNR)/final.v \
-	$(LANE)/census_layout.txt=$(LANE_PNR)/final.def
+	$(LANE)/$(LANE)_functional.v=$(HANDOFF_LANE_PNR)/final.v \
+	$(LANE)/census_netlist.txt=$(HANDOFF_LANE_PNR)/final.v \
+	$(LANE)/census_layout.txt=$(HANDOFF_LANE_PNR)/final.def
 
 $(HANDOFF)/%_functional.v: $(CELL_TABLE) scripts/strip_physical.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/strip_physical.py $(filter %/final.v,$^) $@ --cells $(CELL_TABLE)
 
-$(HANDOFF)/$(TOP)/$(TOP)_functional.v: $(TOP_PNR)/final.v
-$(HANDOFF)/$(LANE)/$(LANE)_functional.v: $(LANE_PNR)/final.v
+$(HANDOFF)/$(TOP)/$(TOP)_functional.v: $(HANDOFF_TOP_PNR)/final.v
+$(HANDOFF)/$(LANE)/$(LANE)_functional.v: $(HANDOFF_LANE_PNR)/final.v
 
-$(HANDOFF)/$(TOP)/census_netlist.txt: $(TOP_PNR)/final.v $(CELL_TABLE)
+$(HANDOFF)/$(TOP)/census_netlist.txt: $(HANDOFF_TOP_PNR)/final.v $(CELL_TABLE)
+	@mkdir -p $(@D)
 	$(call census,$<,--macro $(LANE),$@) > /dev/null
 
-$(HANDOFF)/$(TOP)/census_layout.txt: $(TOP_PNR)/final.def $(CELL_TABLE)
+$(HANDOFF)/$(TOP)/census_layout.txt: $(HANDOFF_TOP_PNR)/final.def $(CELL_TABLE)
+	@mkdir -p $(@D)
 	$(call census,$<,--macro $(LANE),$@) > /dev/null
 
-$(HANDOFF)/$(LANE)/census_netlist.txt: $(LANE_PNR)/final.v $(CELL_TABLE)
+$(HANDOFF)/$(LANE)/census_netlist.txt: $(HANDOFF_LANE_PNR)/final.v $(CELL_TABLE)
+	@mkdir -p $(@D)
 	$(call census,$<,,$@) > /dev/null
 
-$(HANDOFF)/$(LANE)/census_layout.txt: $(LANE_PNR)/final.def $(CELL_TABLE)
+$(HANDOFF)/$(LANE)/census_layout.txt: $(HANDOFF_LANE_PNR)/final.def $(CELL_TABLE)
+	@mkdir -p $(@D)
 	$(call census,$<,,$@) > /dev/null
 
 # The pin tables of the integration notes must match the abstract.
@@ -139,40 +175,42 @@ HANDOFF_FILES := $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),$(HANDOFF)/$(
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_CHECKS)/sdc.pass scripts/manifest.py FORCE
 	$(PYTHON) scripts/manifest.py $(HANDOFF) --out $@ \
 		$(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),--file $(entry)) \
-		--signoff $(LANE)=$(BUILD)/signoff/$(LANE)/report.json --signoff $(TOP)=$(BUILD)/signoff/$(TOP)/report.json
+		$(HANDOFF_SIGNOFF:%=--signoff %)
 
 handoff: $(HANDOFF)/manifest.txt
 
 # Model against layout
-# Port slack of the top's timing model in a wrapper, against the routed top
-# with its lanes, at the slow and fast corners in the functional mode.
+# Port slack of the top's timing model in a wrapper, with the model's
+# constraints, against the routed top with its lanes flat, with the
+# functional hand-off SDC, at the slow and fast corners. The model may read
+# any port group worse than the layout, and better by 25 ps at most.
 MODEL_CHECKS := $(CHECKS)/model_vs_layout
 MODEL_CORNERS := slow fast
 MODEL_TOLERANCE_PS := 25
 
 model-vs-layout: $(MODEL_CORNERS:%=$(MODEL_CHECKS)/model_%.txt) $(MODEL_CORNERS:%=$(MODEL_CHECKS)/flat_%.txt)
-	$(PYTHON) scripts/compare_ports.py --tolerance-ps $(MODEL_TOLERANCE_PS) --out $(MODEL_CHECKS)/comparison.txt \
+	$(PYTHON) scripts/compare_ports.py --tolerance-ps $(MODEL_TOLERANCE_PS) --optimistic-only \
+		--out $(MODEL_CHECKS)/comparison.txt \
 		$(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(MODEL_CHECKS)/model_$(corner).txt \
 		$(MODEL_CHECKS)/flat_$(corner).txt)
 
-$(MODEL_CHECKS)/wrapper.v: $(TOP_PNR)/final.v scripts/model_wrapper.py
+$(MODEL_CHECKS)/wrapper.v: $(HANDOFF_TOP_PNR)/final.v scripts/model_wrapper.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/model_wrapper.py $< $@ --top $(TOP)
 
-$(MODEL_CHECKS)/model_%.txt: $(TOP_VIEWS)/$(TOP)_%.lib $(MODEL_CHECKS)/wrapper.v scripts/port_timing.tcl $(SDC_func) \
-		flow/handoff.mk
-	@mkdir -p $(@D)
-	VIEW=model TOP=$(TOP) LIBERTY="$(firstword $(LIBERTY_$*))" MODEL_LIBERTY=$< WRAPPER=$(MODEL_CHECKS)/wrapper.v \
-	SDC_FILE=$(SDC_func) CORNER=$* REPORT=$@ \
+$(MODEL_CHECKS)/model_%.txt: $(TOP_VIEWS)/$(TOP)_%.lib $(MODEL_CHECKS)/wrapper.v $(HANDOFF)/$(TOP)/$(TOP)_model_%.sdc \
+		scripts/port_timing.tcl
+	VIEW=model TOP=$(TOP) LIBERTY="$(LIBERTY_$*)" MODEL_LIBERTY=$< WRAPPER=$(MODEL_CHECKS)/wrapper.v \
+	SDC_FILE=$(HANDOFF)/$(TOP)/$(TOP)_model_$*.sdc CORNER=$* REPORT=$@ \
 	$(call run_pnr,scripts/port_timing.tcl,$(MODEL_CHECKS)/model_$*.log)
 
-$(MODEL_CHECKS)/flat_%.txt: $(TOP_PNR)/final.v $(LANE_PNR)/final.v $(TOP_PNR)/final_%.spef $(LANE_PNR)/final_%.spef \
-		scripts/port_timing.tcl $(SDC_func) \
-		flow/handoff.mk
+$(MODEL_CHECKS)/flat_%.txt: $(HANDOFF_TOP_PNR)/final.v $(HANDOFF_LANE_PNR)/final.v $(HANDOFF_TOP_PNR)/final_%.spef \
+		$(HANDOFF_LANE_PNR)/final_%.spef $(HANDOFF)/$(TOP)/$(TOP)_func_%.sdc scripts/port_timing.tcl
 	@mkdir -p $(@D)
-	VIEW=flat TOP=$(TOP) LIBERTY="$(LIBERTY_$*)" TOP_NETLIST=$(TOP_PNR)/final.v LANE_NETLIST=$(LANE_PNR)/final.v \
-	TOP_SPEF=$(TOP_PNR)/final_$*.spef LANE_SPEF=$(LANE_PNR)/final_$*.spef \
-	LANE_INSTANCES="u_lane0 u_lane1 u_lane2 u_lane3" SDC_FILE=$(SDC_func) CORNER=$* REPORT=$@ \
+	VIEW=flat TOP=$(TOP) LIBERTY="$(LIBERTY_$*)" TOP_NETLIST=$(HANDOFF_TOP_PNR)/final.v \
+	LANE_NETLIST=$(HANDOFF_LANE_PNR)/final.v TOP_SPEF=$(HANDOFF_TOP_PNR)/final_$*.spef \
+	LANE_SPEF=$(HANDOFF_LANE_PNR)/final_$*.spef LANE_INSTANCES="u_lane0 u_lane1 u_lane2 u_lane3" \
+	SDC_FILE=$(HANDOFF)/$(TOP)/$(TOP)_func_$*.sdc CORNER=$* REPORT=$@ \
 	$(call run_pnr,scripts/port_timing.tcl,$(MODEL_CHECKS)/flat_$*.log)
 
 # The hand-off checks on bad inputs

@@ -38,12 +38,17 @@ TABLE
 table "$work/flat.txt" flat
 table "$work/model.txt" model
 compare() {
-    $python scripts/compare_ports.py --tolerance-ps 25 --out "$work/comparison.txt" --corner slow "$@"
+    $python scripts/compare_ports.py --tolerance-ps 25 --optimistic-only --out "$work/comparison.txt" \
+        --corner slow "$@"
 }
 
 expect 0 compare_equal compare "$work/model.txt" "$work/flat.txt"
 sed 's/3.4000/3.4300/' "$work/model.txt" > "$work/model_apart.txt"
-expect 1 compare_ingress_apart compare "$work/model_apart.txt" "$work/flat.txt"
+expect 1 compare_ingress_optimistic compare "$work/model_apart.txt" "$work/flat.txt"
+sed 's/3.4000/3.3000/' "$work/model.txt" > "$work/model_pessimistic.txt"
+expect 0 compare_ingress_pessimistic compare "$work/model_pessimistic.txt" "$work/flat.txt"
+sed 's/ 6.6000/ 8.9000/' "$work/model.txt" > "$work/model_reset.txt"
+expect 1 compare_reset_optimistic compare "$work/model_reset.txt" "$work/flat.txt"
 sed 's/-0.3200/-0.3100/' "$work/model.txt" > "$work/model_near.txt"
 expect 0 compare_within_tolerance compare "$work/model_near.txt" "$work/flat.txt"
 sed 's/3.3800/none/' "$work/model.txt" > "$work/model_untimed.txt"
@@ -168,5 +173,13 @@ block_timing "$work/input_moved.sdc" "$work/input_moved.txt" STANDALONE=1 > /dev
 expect 1 sdc_input_delay_moved sdc_compare "$work/input_moved.txt" "$work/project.txt"
 { echo "source /opt/signoff/sdc.tcl"; cat "$work/handoff.sdc"; } > "$work/sourcing.sdc"
 expect 1 sdc_sources_a_file block_timing "$work/sourcing.sdc" "$work/sourcing.txt" STANDALONE=1
+expect 0 model_sdc env TOP=block LIBERTY="$liberty" NETLIST="$work/block.v" SPEF="$work/block.spef" \
+    SDC_FILE="$work/handoff.sdc" CORNER=slow BOUNDS=rst_n:clk OUT="$work/model.sdc" \
+    $TIMER -log "$work/model_sdc.log" scripts/model_sdc.tcl
+block_timing "$work/model.sdc" "$work/model.txt" STANDALONE=1 > /dev/null 2>&1
+expect 0 model_sdc_never_looser $python scripts/compare_ports.py --tolerance-ps 0.1 --optimistic-only \
+    --corner slow "$work/model.txt" "$work/project.txt" --out "$work/model_comparison.txt"
+expect 1 model_sdc_bound_changed grep -q "set_max_delay" "$work/model.sdc"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,109 @@
+# Constraints of the top's timing model at one corner: the hand-off SDC with its latency-free bounds at ports
+# restated as clocked arrivals
+
+foreach name {TOP LIBERTY NETLIST SPEF SDC_FILE CORNER BOUNDS OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "model_sdc: $name is not set"
+  }
+}
+foreach file [concat $::env(LIBERTY) $::env(NETLIST) $::env(SPEF) $::env(SDC_FILE)] {
+  if {![file readable $file]} {
+    error "model_sdc: cannot read $file"
+  }
+}
+
+foreach library $::env(LIBERTY) {
+  read_liberty $library
+}
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_spef $::env(SPEF)
+read_sdc $::env(SDC_FILE)
+
+# Worst setup slack at each endpoint of the paths from a port that the clock
+# captures, by the clock that launched them ("" for none)
+proc endpoint_slacks {port clock} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 100000 \
+      -endpoint_path_count 10] {
+    set capture [get_property $path endpoint_clock]
+    if {$capture eq "" || [get_name $capture] ne $clock} {
+      continue
+    }
+    set launch [get_property $path startpoint_clock]
+    set key [list [expr {$launch eq "" ? "" : [get_name $launch]}] [get_full_name [get_property $path endpoint]]]
+    set slack [get_property $path slack]
+    if {![dict exists $found $key] || $slack < [dict get $found $key]} {
+      dict set found $key $slack
+    }
+  }
+  return $found
+}
+
+# Bounds as clocked arrivals
+# The SDC bounds the reset pins, and the crossings between the two clocks,
+# by set_max_delay -ignore_clock_latency. A timing model folds the clock tree
+# into its checks at the clock pin, so such a bound applied at the model's
+# pins gives the path the whole tree as credit. Each listed port's bounded
+# paths into the given clock's registers are cut, and the port gets an input
+# delay on that clock instead, set so that no endpoint's slack is better than
+# under the bound: equal at the endpoint whose clock arrives latest, tighter
+# at the others. A new launch that reaches another clock's registers is cut
+# too, and the bounds' hold exceptions stay. The delay is first set far too
+# early and then raised, because with -add_delay the later of two values holds.
+set early -100.0
+foreach entry $::env(BOUNDS) {
+  lassign [split $entry :] port clock
+  set bounded [endpoint_slacks $port $clock]
+  if {[dict size $bounded] == 0} {
+    error "model_sdc: no path from $port into registers of $clock"
+  }
+  set launches [lsort -unique [lmap key [dict keys $bounded] {lindex $key 0}]]
+  if {$clock in $launches} {
+    error "model_sdc: $port already has an input delay on $clock"
+  }
+
+  foreach launch $launches {
+    if {$launch eq ""} {
+      unset_path_exceptions -setup -from [get_ports $port]
+    } else {
+      set_false_path -setup -from [get_clocks $launch] -through [get_ports $port] -to [get_clocks $clock]
+    }
+  }
+  set_input_delay -clock [get_clocks $clock] -max $early -add_delay [get_ports $port]
+  foreach other [all_clocks] {
+    set name [get_name $other]
+    if {$name eq $clock} {
+      continue
+    }
+    foreach key [dict keys [endpoint_slacks $port $name]] {
+      if {[lindex $key 0] eq $clock} {
+        set_false_path -setup -from [get_clocks $clock] -through [get_ports $port] -to $other
+        break
+      }
+    }
+  }
+
+  set clocked [endpoint_slacks $port $clock]
+  set gains {}
+  dict for {key slack} $bounded {
+    set end [list $clock [lindex $key 1]]
+    if {![dict exists $clocked $end]} {
+      error "model_sdc: [lindex $key 1] is not timed from $port on $clock"
+    }
+    lappend gains [expr {[dict get $clocked $end] - $slack}]
+  }
+  set delay [expr {$early + [tcl::mathfunc::max {*}$gains]}]
+  set_input_delay -clock [get_clocks $clock] -max $delay -add_delay [get_ports $port]
+  set restated [endpoint_slacks $port $clock]
+  dict for {key slack} $bounded {
+    if {[dict get $restated [list $clock [lindex $key 1]]] > $slack + 1e-6} {
+      error "model_sdc: [lindex $key 1] reads better from $port than under the bound"
+    }
+  }
+  puts [format "model_sdc: %s on %s, input delay %.3f ns, %d endpoints up to %.1f ps tighter than the bound" \
+    $port $clock $delay [dict size $bounded] \
+    [expr {1000.0 * ([tcl::mathfunc::max {*}$gains] - [tcl::mathfunc::min {*}$gains])}]]
+}
+
+write_sdc -digits 6 $::env(OUT)
