@@ -95,9 +95,10 @@ foreach entry $::env(BOUNDS) {
   }
   set delay [expr {$early + [tcl::mathfunc::max {*}$gains]}]
   set_input_delay -clock [get_clocks $clock] -max $delay -add_delay [get_ports $port]
+  # The timer's single-precision slacks leave some femtoseconds of noise.
   set restated [endpoint_slacks $port $clock]
   dict for {key slack} $bounded {
-    if {[dict get $restated [list $clock [lindex $key 1]]] > $slack + 1e-6} {
+    if {[dict get $restated [list $clock [lindex $key 1]]] > $slack + 1e-4} {
       error "model_sdc: [lindex $key 1] reads better from $port than under the bound"
     }
   }
