@@ -11,61 +11,104 @@ the software that drives it.
 Hand-off views
 --------------
 
-``make handoff`` collects the views from the build that ``make signoff``
-leaves, without rebuilding anything that is up to date, into
-``build/handoff/``. The top's abstract and timing models are written there
-from the final layout, each corner's model in a session of its own. The
-lane's files are for reference and for flat timing of the whole block.
+``make handoff`` collects the views of release 1.1 from the ECO databases
+into ``build/handoff/``, and ``make handoff-1.0`` those of release 1.0 from
+the databases it was signed off with into ``build/handoff-1.0/``. Neither
+rebuilds anything that is up to date. The top's abstract, timing models and
+SDCs are written from the final layout, each corner in a session of its
+own. The lane's files are for reference and for flat timing of the whole
+block.
 
-======================================  =======================================================
-File in ``build/handoff/``              Content
-======================================  =======================================================
-``wragby_gsc/wragby_gsc.gds``           filled layout, lanes, cells and SRAMs merged in
-``wragby_gsc/wragby_gsc.lef``           abstract: signal pins by edge, TopMetal2 supply pins,
-                                        blockages on Metal1 to TopMetal2
-``wragby_gsc/wragby_gsc_slow.lib``      timing model, slow corner (1.08 V, 125 C)
-``wragby_gsc/wragby_gsc_typ.lib``       timing model, typical corner (1.20 V, 25 C)
-``wragby_gsc/wragby_gsc_fast.lib``      timing model, fast corner (1.32 V, -40 C)
-``wragby_gsc/wragby_gsc.v``             final netlist with every instance, fill and antenna
-                                        diodes included
-``wragby_gsc/wragby_gsc_functional.v``  final netlist without physical-only cells (fill, decap,
-                                        antenna diodes)
-``wragby_gsc/wragby_gsc_slow.spef``     parasitics of the top's own wiring, fill included, at
-                                        each corner
+========================================  =======================================================
+File in ``build/handoff/``                Content
+========================================  =======================================================
+``wragby_gsc/wragby_gsc.gds``             filled layout, lanes, cells and SRAMs merged in
+``wragby_gsc/wragby_gsc.lef``             abstract: signal pins by edge, TopMetal2 supply pins,
+                                          blockages on Metal1 to TopMetal2
+``wragby_gsc/wragby_gsc_slow.lib``        timing model, slow corner (1.08 V, 125 C)
+``wragby_gsc/wragby_gsc_typ.lib``         timing model, typical corner (1.20 V, 25 C)
+``wragby_gsc/wragby_gsc_fast.lib``        timing model, fast corner (1.32 V, -40 C)
+``wragby_gsc/wragby_gsc_model_slow.sdc``  constraints of the timing model at each corner
+``wragby_gsc/wragby_gsc_model_typ.sdc``
+``wragby_gsc/wragby_gsc_model_fast.sdc``
+``wragby_gsc/wragby_gsc.v``               final netlist with every instance, fill and antenna
+                                          diodes included
+``wragby_gsc/wragby_gsc_functional.v``    final netlist without physical-only cells (fill, decap,
+                                          antenna diodes)
+``wragby_gsc/wragby_gsc_slow.spef``       parasitics of the top's own wiring, fill included, at
+                                          each corner
 ``wragby_gsc/wragby_gsc_typ.spef``
 ``wragby_gsc/wragby_gsc_fast.spef``
-``wragby_gsc/wragby_gsc_func.sdc``      functional mode constraints
-``wragby_gsc/wragby_gsc_shift.sdc``     scan shift mode constraints
-``wragby_gsc/census_netlist.txt``       cell census of the final netlist
-``wragby_gsc/census_layout.txt``        cell census of the final layout (DEF)
-``wragby_gsc/pins.rst``                 the pin tables below, written from the abstract
-``gsc_lane/gsc_lane.gds``               lane layout
-``gsc_lane/gsc_lane.lef``               lane abstract, as the top was built with it
-``gsc_lane/gsc_lane_slow.lib``          lane timing models at each corner
+``wragby_gsc/wragby_gsc_func_slow.sdc``   functional mode constraints at each corner
+``wragby_gsc/wragby_gsc_func_typ.sdc``
+``wragby_gsc/wragby_gsc_func_fast.sdc``
+``wragby_gsc/wragby_gsc_shift_slow.sdc``  scan shift mode constraints at each corner
+``wragby_gsc/wragby_gsc_shift_typ.sdc``
+``wragby_gsc/wragby_gsc_shift_fast.sdc``
+``wragby_gsc/census_netlist.txt``         cell census of the final netlist
+``wragby_gsc/census_layout.txt``          cell census of the final layout (DEF)
+``wragby_gsc/pins.rst``                   the pin tables below, written from the abstract
+``gsc_lane/gsc_lane.gds``                 lane layout
+``gsc_lane/gsc_lane.lef``                 lane abstract, as the top was built with it
+``gsc_lane/gsc_lane_slow.lib``            lane timing models at each corner
 ``gsc_lane/gsc_lane_typ.lib``
 ``gsc_lane/gsc_lane_fast.lib``
-``gsc_lane/gsc_lane.v``                 lane final netlist with every instance
-``gsc_lane/gsc_lane_functional.v``      lane final netlist without physical-only cells
-``gsc_lane/gsc_lane_slow.spef``         lane parasitics at each corner
+``gsc_lane/gsc_lane.v``                   lane final netlist with every instance
+``gsc_lane/gsc_lane_functional.v``        lane final netlist without physical-only cells
+``gsc_lane/gsc_lane_slow.spef``           lane parasitics at each corner
 ``gsc_lane/gsc_lane_typ.spef``
 ``gsc_lane/gsc_lane_fast.spef``
-``gsc_lane/census_netlist.txt``         lane census of the final netlist
-``gsc_lane/census_layout.txt``          lane census of the final layout
-``manifest.txt``                        every file above with its SHA-256, size and origin
-======================================  =======================================================
+``gsc_lane/census_netlist.txt``           lane census of the final netlist
+``gsc_lane/census_layout.txt``            lane census of the final layout
+``manifest.txt``                          every file above with its SHA-256, size and origin
+========================================  =======================================================
 
 The manifest gives the commit of the checkout (and says whether it had
 uncommitted changes), the sign-off verdict and report time of each level,
 and for each file the build file it was copied or made from with that
-file's time. A file that sign-off read, such as the GDS or the SDC, is
-compared with the hash in the sign-off report, and ``make handoff`` fails
-if the two differ or if either level's sign-off did not pass. The pin
-tables of these notes are compared with the abstract in the same run.
+file's time. A file that sign-off read, such as the GDS or the SDC that a
+hand-off SDC was written from, is compared with the hash in the sign-off
+report, and ``make handoff`` fails if the two differ or if either level's
+sign-off did not pass. The pin tables of these notes are compared with the
+abstract in the same run.
 
-The SDC files source the sign-off command's own SDC procedures for
-``at_mean_arrival``, which counts the port budgets from the mean clock
-arrival at the block's registers. Outside this project the chip times the
-block by its timing model, which needs no SDC of the block.
+Reading the SDCs
+~~~~~~~~~~~~~~~~
+
+The project's own SDCs count each port budget from the mean clock arrival
+at the block's registers, through procedures of the sign-off command. The
+hand-off SDCs hold the same constraints as the timer reads them after the
+clock tree, written out again by the timer with every port delay a number
+counted from the clock edge at the block's pin. They source nothing and
+need only the Liberty, netlist and SPEF of the hand-off, with the lanes by
+their timing models. The numbers include the block's own clock tree, so
+each corner has its own file, to be read with the Liberty and SPEF of that
+corner.
+
+An input's ``-max`` is its budget plus the late arrival of the clock at the
+register nearest the mean, and its ``-min`` the early arrival. An output's
+``-max`` is its budget less the early arrival, and its ``-min`` the late
+arrival, negated. Outputs also keep the clock reconvergence credit that the
+tree they share with that register gave them, so their values differ a
+little from port to port. The figures below are those of the release 1.0
+databases (``make handoff-1.0`` at commit d0ac81c). At the slow corner, for
+example, ``in_valid`` has a ``-max`` of 8.021 ns (5.416 + 2.605) and a
+``-min`` of 2.357 ns, and ``out_valid`` a ``-max`` of 1.246 ns (3.8 less
+2.357, and less 0.198 of reconvergence credit).
+
+======  ===================  =======================
+Corner  ``clk``, late/early  ``reg_clk``, late/early
+======  ===================  =======================
+slow    2.605/2.357 ns       0.828/0.749 ns
+typ     1.622/1.468 ns       0.508/0.460 ns
+fast    1.084/0.981 ns       0.329/0.298 ns
+======  ===================  =======================
+
+The functional SDC leaves ``scan_en`` free, as the layout flow and the
+timing models do, so the scan paths are timed at the functional clock too.
+``make handoff`` times the top once with each written SDC alone, in a fresh
+session, and once with the project's SDC, and fails unless every port and
+every endpoint takes the same setup and hold slack within 1 ps.
 
 Placement
 ---------
@@ -191,8 +234,9 @@ Timing the block in the chip
 
 The chip times the block with the Liberty model of each corner. The models
 are of the functional mode with ``test_mode`` at 0 and ``scan_en`` free, so
-the scan ports are timed at the functional clock. They were written without
-the ports' driving cells, so the chip's own drivers and loads count once.
+the scan ports are timed at the functional clock. They were written from
+the model constraints below without the ports' driving cells, so the chip's
+own drivers and loads count once.
 
 The port budgets that the block was built to are those of the functional
 SDC, counted from the mean clock arrival at the block's registers:
@@ -217,38 +261,61 @@ except bit 11, input
 Every input is driven by an ``sg13g2_buf_4`` and every output loads 20 fF
 (``in_ready`` 50 fF). The clock uncertainty is 0.25 ns for setup and
 0.05 ns for hold, with 5% early and late derates on cells and nets. The
-reset pins have no clock. Each must reach its synchronizer within one core
-period (8.333 ns) of the pin, and the flat timing leaves 6.6 ns of that to
-the chip at the slow corner and 7.7 ns at the fast one. ``scan_en`` also
-reaches the ``reg_clk`` registers, under the same one-period bound that the
-block sets between its two clocks, and the flat timing gives that path
-2.9 ns of slack at the slow corner on top of the port's 4.167 ns budget. In the scan shift mode both clocks run at 40 ns and
-every port has half of that.
+reset pins have no clock in the block's SDCs. Each must reach its
+synchronizer within one core period (8.333 ns) of the pin, clock latency
+left out, and on the release 1.0 layout the block's own part of that path
+leaves 5.150 ns to the chip at the slow corner and 7.102 ns at the fast
+one. ``scan_en`` also reaches the ``reg_clk`` registers, under the same
+one-period bound that the block sets between its two clocks, and that path
+has 0.359 ns of slack at the slow corner after the port's 4.167 ns budget.
+In the scan shift mode both clocks run at 40 ns and every port has half of
+that.
+
+Model constraints
+~~~~~~~~~~~~~~~~~
+
+A timing model folds the block's clock tree into its checks at the clock
+pin. A bound that ignores clock latency, such as those on the resets and
+on ``scan_en`` above, then counts from the clock pin when it is applied at
+the model's pins, and gives the path the whole tree as credit (2.3 ns for
+``rst_n`` at the slow corner). The models are therefore written from, and
+must be timed with, their own constraints (``wragby_gsc_model_*.sdc``).
+These are the functional hand-off SDC with each bounded port path restated
+as an input delay on the clock of the registers it reaches. Each delay is
+set so that the latest-clocked of those registers sees exactly the bound
+and the others a little less, never more. On the release 1.0 databases
+(``make handoff-1.0`` at commit d0ac81c) the delays are:
+
+=============  ===========  ==========  ==========  ==========
+Port           Clock        Slow (ns)   Typ (ns)    Fast (ns)
+=============  ===========  ==========  ==========  ==========
+``rst_n``      clk          2.122       1.222       0.728
+``reg_rst_n``  reg_clk      17.166      16.877      16.715
+``scan_en``    reg_clk      23.939      22.666      21.966
+=============  ===========  ==========  ==========  ==========
+
+``scan_en`` keeps its ``clk`` budget for the ``clk`` registers beside this
+delay. A chip that releases its resets from registers on ``clk`` and
+``reg_clk`` can time them at the model against these arrivals. A chip that
+takes them as asynchronous pins must bound them from the block's pin as
+above, outside the model.
 
 Model against layout
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make model-vs-layout`` times the ports once with the model, in a wrapper
-netlist with one instance of it, and once flat on the routed block with its
-lanes on the flow's parasitics, at the slow and fast corners in the
-functional mode. Both runs count the port delays from the clock edge at the
-block's pin, because the model has no registers to take a mean from. The
-worst setup and hold slack of each port group must agree within 25 ps. That
-is half of the 50 ps hold uncertainty, so a model error within it leaves
-the chip at least half of its hold margin. The wrapper run applies the
-SDC's 5% derates to the model as to any other cell, and the chip should do
-the same.
+netlist with one instance of it and the model constraints, and once flat on
+the routed block with its lanes on the flow's parasitics and the functional
+hand-off SDC, at the slow and fast corners. The model may read a port group
+worse than the layout by any amount, and better by 25 ps at most. That is
+half of the 50 ps hold uncertainty, so a model error within it leaves the
+chip at least half of its hold margin. The wrapper run applies the SDC's 5%
+derates to the model as to any other cell, and the chip should do the same.
 
-On the release build the ingress, egress, register port and test groups
-agree within 6 ps at both corners, and single ports within 10 ps, with
-one exception. ``scan_en`` reaches the ``reg_clk`` registers under the
-one-period bound between the two clocks, which the model leaves out, and
-the model reads its setup 70 ps too good at the slow corner. The resets
-are a listed miss. The model cannot carry their bound, which ignores clock
-latency, and reads them 1.7 ns (slow) and 0.7 ns (fast) too good, so the
-chip must constrain ``rst_n``, ``reg_rst_n`` and ``scan_en`` by the bounds
-above and not by the model. The figures are in the run record Model against
-layout.
+On the release 1.0 databases (``make model-vs-layout-1.0`` at commit
+d0ac81c) every port group agrees within 3.1 ps at both corners, the resets
+and ``scan_en`` included, and no single port reads more than 2.6 ps better
+on the model. The figures are in the run record Model against layout.
 
 The models, like the layout flow and sign-off, use the standard-cell
 Liberty that the layout platform carries, revision 0.1.3 of the kit's
