@@ -77,4 +77,66 @@ The records above come from the copied build of 7bf9b42. Version 1.0 ran
 file that sign-off read matching its record; ``runs/release_1.0.rst``). No
 shift-mode timing model was written. The SDC
 files are handed off as committed and source the sign-off command's SDC
-procedures, so they can't be read outside this project without them.
+procedures, so they can't be read outside this project without them (until
+release 1.1, SDCs written by the timer).
+
+SDCs written by the timer
+-------------------------
+
+For release 1.1 the hand-off SDCs are no longer the committed files. The
+timer reads the project's SDC on the final netlist and SPEF of the top,
+with the lanes by their timing models, after the clock tree as sign-off
+does, and writes it again with ``write_sdc`` (``scripts/handoff_sdc.tcl``).
+Each port delay is then a number counted from the clock edge at the block's
+pin, so there is one file for each mode and corner, and nothing is sourced.
+An output delay against a reference pin also takes the clock reconvergence
+credit of the tree that the launching register shares with the reference,
+which a number can't carry. The script moves each resolved delay by what
+its port's worst path lacks against a run of the project's SDC::
+
+    handoff_sdc: delays of 390 ports resolved, 320 moved, by 0.001 ps at most at inputs and 215.689 ps at outputs
+
+``make handoff`` then times the top with each written file in a fresh
+session that refuses a ``source`` and the sign-off command's procedures,
+and compares every port and every endpoint with the run of the project's
+SDC, setup and hold, within 1 ps. The model's constraints are made from the
+functional files (run record Model against layout).
+
+``make handoff-1.0`` ran at commit d0ac81c on a copy of the release build of
+commit 9ccd625, with no hand-off files or top views left from earlier runs,
+and took 42 seconds. The tool sessions were the top's abstract, three
+timing models and their constraints, and for each mode and corner a run of
+the project's SDC, the writer and a run of the written file, 25 in all. No synthesis or layout
+stage ran. A second call wrote only the manifest (8 seconds). Both sign-off
+reports were at PASS, every file that sign-off read matched its record, and
+the 35 files came to 428 MB. The abstract and the three timing models are
+byte for byte those of release 1.0.
+
+====================  ========  ==========  ==========================
+Mode and corners      Ports     Endpoints   Largest difference, any
+                                            port or endpoint
+====================  ========  ==========  ==========================
+func, slow typ fast   392       15,832      0.002 ps
+shift, slow typ fast  392       11,083      0.004 ps
+====================  ========  ==========  ==========================
+
+The check was seen failing. With the ``-max`` input delay of
+``in_data[5]`` raised by 10 ps in the written slow functional file, the
+group's worst slack stayed the same and the per-item rule stopped the
+hand-off::
+
+    func-slow   ingress          131    setup  0.910       0.910       +0.0     -10.0        MISS
+    MISS func-slow ingress setup: 1 items apart, such as in_data[5]
+    MISS func-slow ends on clk setup: 1 items apart, such as u_ingress.data_pin[5]$_DFF_P_/D
+    hand-off SDC against the project's: FAIL (2 misses)
+
+``make test-handoff`` runs the same chain on a small block (project-style
+SDC, writer, fresh run, comparison) and fails it on a moved input delay and
+on a written file that sources the sign-off command's procedures. It has
+27 cases and takes about 7 seconds.
+
+``make handoff`` itself now hands off release 1.1 from ``build/eco`` and
+the ``*_eco`` sign-off records, which don't exist yet. Its rules ran only
+on a scratch build whose ECO folders linked to the 1.0 databases and
+records, where they gave the same SDCs, models and abstract as
+``make handoff-1.0``. The lane's SDC is still not handed off.

@@ -73,12 +73,14 @@ Lines from the comparison of commit 8ffab44::
 Misses
 ------
 
-The resets miss at both corners and stay in as listed misses. The SDC
-bounds ``rst_n`` and ``reg_rst_n`` by ``set_max_delay -ignore_clock_latency``
-of one core period. The model folds the clock tree into its check at the
-pin, so it can't ignore the latency, and reads ``rst_n`` 2.4 ns too good at
-the slow corner. The chip must constrain both pins by the bound that the
-integration notes give, not by the model.
+The resets missed at both corners in release 1.0 and stayed in as listed
+misses until the hand-off of release 1.1 (Bounds at the model's pins). The
+SDC bounds ``rst_n`` and ``reg_rst_n`` by
+``set_max_delay -ignore_clock_latency`` of one core period. The model folds
+the clock tree into its check at the pin, so it can't ignore the latency,
+and reads ``rst_n`` 2.4 ns too good at the slow corner. The chip must
+constrain both pins by the bound that the integration notes give, not by
+the model.
 
 Within the test group ``scan_en`` reads 70.2 ps too good at the slow
 corner. Its worst flat path ends at a ``reg_clk`` register under the
@@ -119,3 +121,101 @@ platform's cell Liberty::
 
 Every other group and check agrees within 3.0 ps at both corners. The
 resets stay the listed miss described above.
+
+Bounds at the model's pins
+--------------------------
+
+The hand-off of release 1.1 fixes the reset misses at their cause. The
+functional SDC bounds ``rst_n`` and ``reg_rst_n``, and every path between
+``clk`` and ``reg_clk``, by ``set_max_delay -ignore_clock_latency`` of one
+core period. The model writer folds the clock tree into each check at the
+clock pin (the setup arc of ``rst_n`` is the path delay less the latency of
+its synchronizer), which is right for a clocked arrival. Applied at the
+model's pins, though, the bound counts from the clock pin, and the path gets
+the tree as credit. That bound also hid a second case. ``scan_en``'s worst
+flat path ends at a ``reg_clk`` register under the crossing bound, and the
+model read that path 620 ps too good at the slow corner. The group's worst
+slack was at a scan output until the port budgets were counted from the
+mean clock arrival, as sign-off counts them.
+
+The models are now written from, and timed with, model constraints
+(``scripts/model_sdc.tcl``). They are the functional hand-off SDC with the
+bounded paths of ``rst_n`` (into ``clk`` registers), ``reg_rst_n`` and
+``scan_en`` (into ``reg_clk`` registers) cut and restated as an input delay
+on the capturing clock. Each delay is raised until one endpoint has exactly
+its slack under the bound, so no endpoint reads better::
+
+    model_sdc: rst_n on clk, input delay 2.122 ns, 2 endpoints up to 0.2 ps tighter than the bound
+    model_sdc: reg_rst_n on reg_clk, input delay 17.166 ns, 2 endpoints up to 0.0 ps tighter than the bound
+    model_sdc: scan_en on reg_clk, input delay 23.939 ns, 80 endpoints up to 2.5 ps tighter than the bound
+
+The models themselves came out byte for byte as release 1.0's, because the
+writer drops port delays and leaves out exceptions with ``-through``. What
+changed is what they are timed with. ``make model-vs-layout`` now times the
+model with these constraints, and the flat layout with the functional
+hand-off SDC, both with the budgets counted from the mean arrival as
+numbers. Its rule is one-sided. A group may read worse on the model by any
+amount, and better by 25 ps at most.
+
+The run below is ``make handoff-1.0`` and ``make model-vs-layout-1.0`` at
+commit d0ac81c, on a copy of the release build of commit 9ccd625. The first
+column is the release 1.0 comparison above, the second the new model timed
+with the functional hand-off SDC, bounds and all, and the third the check as
+it now stands. Figures are the model's worst slack of the group less the
+flat run's, in ps.
+
+=============  =====  ======  ===========  ================  ===============
+Group          Check  Corner  Release 1.0  Bounds at model   Model constraints
+=============  =====  ======  ===========  ================  ===============
+resets         setup  slow    +2,344.9     +2,344.9, miss    -0.2
+ingress        setup  slow    -3.0         +0.1              +0.1
+ingress        hold   slow    -0.7         -0.7              -0.7
+egress         setup  slow    -2.8         -2.8              -2.8
+egress         hold   slow    +1.7         +1.7              +1.7
+register port  setup  slow    -3.0         -3.1              -3.1
+register port  hold   slow    -2.4         -2.4              -2.4
+test           setup  slow    -2.2         +96.1, miss       -2.9
+test           hold   slow    -0.7         -0.7              -0.7
+resets         setup  fast    +967.2       +967.2, miss      -0.3
+ingress        setup  fast    -1.6         +0.1              +0.1
+ingress        hold   fast    -0.4         -0.4              -0.4
+egress         setup  fast    -1.2         -1.2              -1.2
+egress         hold   fast    +0.6         +0.6              +0.6
+register port  setup  fast    -0.1         -0.1              -0.1
+register port  hold   fast    -0.2         -0.2              -0.2
+test           setup  fast    +0.0         -0.0              -0.0
+test           hold   fast    -0.3         -0.3              -0.3
+=============  =====  ======  ===========  ================  ===============
+
+Over single ports the model now reads 2.6 ps better than the layout at
+most (``reg_wdata[14]`` setup, slow) and 8.0 ps worse at most. The median
+is -0.5 ps at the slow corner and -0.2 ps at the fast one. ``scan_en`` reads
+-2.9 ps (slow) and -0.0 ps (fast), where the 1.0 record had +96.1 ps.
+
+Lines from the comparison, and from the same comparison with the model
+timed with the functional SDC, which shows the check failing on an
+optimistic model::
+
+    slow    resets         2      setup  5.150     5.150    -0.2     -0.4         pass
+    slow    test           106    setup  0.356     0.359    -2.9     -8.0         pass
+    fast    resets         2      setup  7.102     7.102    -0.3     -0.3         pass
+    model against layout: pass (0 misses)
+
+    MISS slow resets setup: model 7.495 ns, flat 5.150 ns
+    MISS slow test setup: model 0.455 ns, flat 0.359 ns
+    MISS fast resets setup: model 8.069 ns, flat 7.102 ns
+    model against layout: FAIL (3 misses)
+
+``make test-handoff`` now gives the comparison an optimistic ingress and
+reset port (exit 1) and a pessimistic ingress port (exit 0), and runs the
+model constraints on a small block, where they must read no port better
+than the bound and leave no ``set_max_delay`` behind.
+
+On the way, the model constraints' own check (no endpoint better than
+under the bound) failed on ``scan_en`` at ``reg_rdata[16]`` by 9 fs, the
+single-precision rounding of a slack near 124 ns. It now allows 0.1 ps
+(commit d0ac81c).
+
+The typical-corner model and its constraints were written but not compared,
+and the shift mode still has no model. The lanes' own models were not
+compared with the lanes' layout.
