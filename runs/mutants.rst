@@ -161,3 +161,140 @@ applicable.
 Not done: the sign-off scores are unchanged, and mutant 13 is still counted
 as a survivor there. The checker is not run on netlists, since the gate
 runs simulate the lane flat as well.
+
+Mutant 13 at the ports
+----------------------
+
+For release 1.1 we looked again for a sequence at the ports of
+``wragby_gsc`` in which lane 2's fourth result buffer matters. There is
+none that a rule of the interface can judge, so mutant 13 stays a survivor
+of the default draw and the testbench gets no change for it.
+
+The mutant wastes one cycle at the first send after each core reset,
+because the unit then holds four credits and sends only with one to three.
+That credit is lost, and lane 2 runs with three buffers from then on. A
+lane keeps its gates in three places between gate start and the east port,
+so lane 2 can hold eight gates instead of nine.
+
+==========================================  ===========  =========
+Place                                       Unmutated    Mutant 13
+==========================================  ===========  =========
+result buffer in the egress (credits)       4            3
+output unit, finished sample waiting        1            1
+sequencer slots                             4            4
+gates between gate start and the east port  9            8
+==========================================  ===========  =========
+
+These figures decide whether the ninth place can show at the ports. The
+first two were measured on lane 2 in the scratch runs below.
+
+==============================================  ==========================  ====================
+Figure                                          Value                       Source
+==============================================  ==========================  ====================
+credit round trip, from the cycle an entry      4 cycles to ``res_valid``,  measured
+leaves the egress                               5 until the new entry
+                                                can leave
+output unit, start to finished sample           38 to 42 cycles             measured
+one gate in a lane, start to sample             about 480 cycles            plan, Lane schedule
+accepted snapshots waiting for samples          at most 32                  interface, Snapshot
+                                                                            ingress
+snapshots a gate waits for beyond its own       9 (gates 0 to 9 wait for    plan, Training set
+                                                gate 18)
+shortest pulse in which a lane-2 gate trains    19 gates                    plan, Training set
+==============================================  ==========================  ====================
+
+The egress takes gate e only from lane e mod 4, so the order and the
+number of samples cannot change. The interface gives no sample latency,
+and it defines ``in_ready`` by port events alone, the pacing credit and
+the 32 accepted snapshots whose samples have not left. The ingress counts
+samples at ``out_valid``, so a later sample moves ``in_ready`` just as the
+interface says. A port test can therefore see the mutant only in a sample
+value, and a value changes only when a gate's weight load or write moves
+across a pulse start.
+
+The interface bounds the write-kind gates through ``in_ready`` alone, so
+any lane timing stays within the outcomes that it lists. For a load gate g
+of a pulse P, followed by Q and R, the mutant would have to hold g's start
+past the first snapshot of R. That needs lane 2's sequencer full while its
+output unit waits for a credit, so a blocking gate of another lane and
+everything after it must be accepted and waiting: eight earlier lane-2
+gates, the rest of P, all of Q and the first snapshot of R. A lane-2 gate that trains lies in a pulse
+of at least 19 gates, where lane 2 owns every fourth gate, and no pulse
+gives lane 2 more than one gate in three. The fewest snapshots that hold
+all of this number 31 + n_Q. With Q of one to seven gates, g is then a
+listed load gate anyway. With eight or more, the count passes the 32 that
+``in_ready`` allows.
+
+What remains is timing. With three entries full, lane 2's fourth finished
+sample waits in the output unit, and the sample step of its next gate waits
+behind it. When the egress takes lane 2's oldest entry, the waiting sample
+is on ``res_valid`` 4 cycles later, and the next one about 45 cycles later
+if the vector unit is free. The egress asks for that next sample only after
+the lane that held it up has sent four more samples through its own output
+unit, which takes at least 4 x 38 = 152 cycles. So the delay is absorbed, and only the wasted
+cycle after a reset reaches the port. This is an argument, backed by the
+search below, and not a proof.
+
+The fourth entry is therefore not needed to meet the interface. It lets
+lane 2 run one sample further ahead of a slow lane. Long pulses at one
+gate every 120 cycles never use it (the workload holds at most one entry
+per lane), short pulses do, and in the runs below it never moved a sample.
+The RTL is frozen and keeps it.
+
+Runs
+~~~~
+
+All runs used scratch copies of commit 5fa6dae outside the repository,
+built with the sign-off command's Verilator options unless the simulator
+is named. Mutant 13 was made by hand in lane 2 alone, as the draw places
+it, by giving ``output_unit`` an input that ``gsc_lane`` ties to
+``lane_id == 2`` and sending on ``credits[1:0] != 2'd0`` when it is set.
+A probe copy of the testbench printed every ``out_valid`` and ``in_ready``
+change and counted, in lane 2, the cycles in which a gate could start but
+the sequencer was full while the output unit waited for a credit. The
+simulator's lines are kept with the tool logs.
+
+======================  ===============================================  ==========================================
+Run                     What                                             Result
+======================  ===============================================  ==========================================
+``m13-base``            the 11 bench runs, unmutated, in Verilator and   11 BENCH PASS in each
+                        in the simulator
+``m13-lane2``           the 11 bench runs with mutant 13, in Verilator   11 BENCH PASS in each
+                        and in the simulator
+``m13-trace``           the traces of both, compared                     Values and order are equal. Lane 2's
+                                                                         first sample after each reset leaves
+                                                                         one cycle later in 10 runs, and
+                                                                         nothing else moves. Unmutated, lane 2's
+                                                                         buffer is full for 998 cycles of
+                                                                         ``short_pulses``.
+``m13-search``          500 random pulse sequences in both designs,      497 pass in both. Values never differ,
+                        from three families: a long pulse followed by    and timing differs only at the first
+                        short pulses and by P, Q and R, mixed lengths    lane-2 sample after the reset (393
+                        with idle gaps, and pulses of 21 to 42 gates     sequences, once with the sample behind
+                        that load lanes 0 and 1, sent at full rate       it). A missing credit never held a
+                                                                         lane-2 start. 17 sequences reached 32
+                                                                         waiting snapshots. The other 3 fail in
+                                                                         both on the same sample (below).
+======================  ===============================================  ==========================================
+
+Found on the way
+~~~~~~~~~~~~~~~~
+
+The random sequences also gave an outcome that the interface does not
+list, on the unmutated RTL and in both simulators. After pulses of 21, 25,
+41, 33 and 8 gates, with one snapshot of a new pulse after them, gate 32 of
+the 33-gate pulse starts cold. The interface lists such load gates only
+when the pulse after the warm one has one to seven gates (Warm starts
+after short pulses). The scratch case ``o1_load8`` plays this sequence
+with the generator's ``Case`` class (seed 7, the jammer scene, the LOOK_A
+bank committed first), and fails on sample 137::
+
+    ERROR [144532.395 ns, case o1_load8, record 140] sample 137: expected gate 32 I fffff282 Q 00001864, got gate 32 I 0000001e Q 0000103c
+
+Three of the 500 search sequences failed the same way, after warm pulses
+of 30, 31 and 35 gates and following pulses of 8 and 9 gates. With the
+model's ``SHORT_PULSE`` raised to 17, all four cases pass, so the sample is
+the cold start. This is the seven-gate limit that the record Late warm
+starts and meeting requests calls unproven (Not checked), and here it
+fails in runs that reach 28 to 31 waiting snapshots. It is open and not
+changed here. Mutant 13 plays no part in it.
