@@ -3,7 +3,7 @@
 ECO_CHECKS := $(ECO)/checks
 ECO_TOP_RTL := $(TOP_RTL:%=$(ECO_SRC)/%)
 
-.PHONY: eco-signoff-lane eco-signoff-top eco-signoff eco-checks eco-census eco-bench-ci
+.PHONY: eco-signoff-lane eco-signoff-top eco-signoff eco-checks eco-census eco-bench-ci eco-top-unchanged
 
 eco-signoff-lane: eco-sources eco-lane eco-views-lane
 	$(SIGNOFF) run signoff/$(LANE)_eco.toml $(SIGNOFF_FLAGS)
@@ -11,7 +11,14 @@ eco-signoff-lane: eco-sources eco-lane eco-views-lane
 eco-signoff-top: eco-signoff-lane eco-top
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS)
 
-eco-signoff: eco-signoff-lane eco-census eco-signoff-top eco-checks
+eco-signoff: eco-signoff-lane eco-census eco-signoff-top eco-top-unchanged eco-checks
+
+# The frozen check refuses a start layout that equals the final one, so
+# this stands in for it at the top, where the ECO changed nothing.
+eco-top-unchanged: eco-top
+	cmp $(TOP_PNR)/final.def $(ECO_TOP_PNR)/final.def
+	cmp $(TOP_PNR)/final.v $(ECO_TOP_PNR)/final.v
+	@echo "the top's final layout and netlist equal the release's"
 
 # The release's own checks, pointed at the ECO's files
 eco-checks: eco-sources
