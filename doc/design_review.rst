@@ -258,7 +258,7 @@ Open findings
 -------------
 
 These were found with the RTL frozen. Version 1.0's RTL was not changed,
-and the interface gives its behaviour as it is. Release 1.1 fixes O1.
+and the interface gives its behaviour as it is. Release 1.1 fixes O1 and O2.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +287,13 @@ and the interface gives its behaviour as it is. Release 1.1 fixes O1.
        The 1.0 RTL misses 64 of the 2,619 ``late_gates`` samples
        (``make eco-bench-1.0``; run record Deterministic warm starts in
        the release 1.1 bench).
+   * - O2
+     - Version 1.0 also starts load gates cold after a following pulse of
+       8 or 9 gates, beyond the interface's bound of 1 to 7. Pulses of 21,
+       25, 41, 33 and 8 gates, then one snapshot: gate 32 of the 33-gate
+       pulse started cold, and 1.0's model does not list that outcome.
+     - minor
+     - Fixed in release 1.1, whose rule has no load kind. Version 1.0 is
+       not changed, and the interface notes the case.
+     - Scratch runs of random pulse sequences (3 of 500 hit it; run record
+       Mutants, Found on the way). Not yet a committed case.

@@ -153,6 +153,14 @@ and gates 1 to 16 and 18 start cold, because the 18-gate pulse trained none
 of them and has no gate 18. The reference model computes every sample, and
 the testbench compares each one exactly (test case ``late_gates``).
 
+CONTROL is read when each gate starts, and a gate can wait several hundred
+cycles for a free slot in its lane. The rule therefore assumes that
+CONTROL does not change while a gate may be waiting to start. Software
+must write CONTROL only after the last sample of the previous pulse has
+left and before the next pulse has 18 snapshots or ends, or while the
+block is idle. A write at another time applies to the gates that start
+after it, and which gates those are depends on the lanes' timing.
+
 Version 1.0 clears the stored weights above the last gate of the ending
 pulse at each pulse start, and stores a gate's weights as valid only if at
 most one pulse start has passed since its own. After a short pulse a gate
@@ -163,6 +171,9 @@ least n_Q and n_P + n_Q - 31, and to gate g of Q that warm-starts from gate
 g of P when g is at least n_P + n_Q - 31. The change then carries on through
 the warm starts of gate g in later pulses. Version 1.0's model lists the
 cold outcome of such gates as well, and its testbench accepts either.
+Random sequences later showed the first kind also with Q of 8 and 9 gates
+(pulses of 21, 25, 41, 33 and 8 gates: gate 32 of the 33-gate pulse), which
+version 1.0's model does not list (design review, O2).
 
 Register port
 -------------
@@ -306,7 +317,9 @@ Port                Dir   Width  Function
 ``snap_start``      in    1      gate 0 of a new pulse (on all four words)
 ``snap_new_dir``    in    1      with ``snap_start``: the pulse uses a new look direction
 ``snap_end``        in    1      with ``snap_start``: a previous pulse exists and ended
+                                 (read by version 1.0 only)
 ``snap_last``       in    9      with ``snap_end``: last gate of that pulse
+                                 (read by version 1.0 only)
 ``snap_data``       in    64     two complex values, first in [63:32]
 ``sreq_valid``      out   1      scalar request, one cycle
 ``sreq_kind``       out   1      0 alpha, 1 beta
