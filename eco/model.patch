@@ -196,6 +196,17 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          return {self.name + ".stim": "\n".join(self.stim) + "\n",
                  self.name + ".exp": "\n".join(lines) + "\n"}
  
+@@ -296,8 +288,8 @@
+ JAMMER = LOOK_A - 2.0
+ 
+ 
+-def jammer_scene(case, look=LOOK_A, level=3500.0, noise=40.0):
+-    return Scene(case.rng, look, JAMMER, level, noise, 250.0, range(200, 261))
++def jammer_scene(case, look=LOOK_A, level=3500.0, noise=40.0, rng=None):
++    return Scene(rng or case.rng, look, JAMMER, level, noise, 250.0, range(200, 261))
+ 
+ 
+ def reset_start(case):
 @@ -792,7 +784,7 @@
      case.pulse(scene.snapshot, 1)
      case.write(ADDR_COMMIT, 1)
@@ -218,7 +229,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      case.comment("35, 5 and 19 gates, gate 18 of the last pulse cold-starts")
      case.commit(steering(LOOK_A))
      case.pulse(scene.snapshot, 35)
-@@ -922,43 +914,41 @@
+@@ -922,43 +914,65 @@
      return case
  
  
@@ -232,9 +243,33 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +              (44, 7), (52, 2), (64, 1), (80, 3), (100, 1))
 +WRITE_PAIRS = ((19, 18), (19, 19), (20, 18), (21, 19), (22, 18), (19, 20), (24, 18), (19, 22))
 +
++# Pulse sequences after which version 1.0 started gate g of the next-to-last
++# pulse cold, although the last pulse had 8 or 9 gates: the scene's seed, the
++# pulse lengths and g. They come from random runs of the scene, and each
++# starts from a core reset as those did, because the miss depends on how far
++# the lanes have fallen behind.
++LOAD_RUNS = ((7, (21, 25, 41, 33, 8), 32),
++             (5329, (33, 29, 25, 33, 31, 8), 28),
++             (5335, (21, 25, 26, 41, 30, 9), 28))
++
 +
 +def case_late_gates(name="late_gates", seed=116, carrier=60, third=19):
      case = Case(name, seed)
++
++    # Version 1.0 also misses samples of the pairs below, and the bench stops
++    # after eight errors, so these sequences come first.
++    for scene_seed, lengths, gate in LOAD_RUNS:
++        reset_start(case)
++        scene = jammer_scene(case, rng=random.Random(scene_seed))
++        case.commit(steering(LOOK_A))
++        case.comment("%s gates, then one snapshot" % ", ".join(str(n) for n in lengths))
++        for gates in lengths:
++            case.pulse(scene.snapshot, gates)
++        warm = case.model.pulse_number - 1
++        case.snap(scene.snapshot(0), strobe=True)
++        case.drain()
++        assert case.log(warm)[gate]["warm"]
++
      reset_start(case)
      scene = jammer_scene(case)
 -    banks = (steering(LOOK_A), steering(LOOK_B))
@@ -280,7 +315,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 -    late = [e for e in case.model.gate_log if "late" in e]
 -    assert late and all(e["warm"] and not e["others"] for e in late)
 -    assert all(any("late" in e for e in case.log(pulse)) for pulse in second_pulses)
-     assert all(e["window"] and not e["warm"] for e in case.log(1))
+-    assert all(e["window"] and not e["warm"] for e in case.log(1))
++    assert all(e["window"] and not e["warm"] for e in case.log(pairs[0][0] - 1))
 +    for pulse, first, second in pairs:
 +        assert all(e["warm"] for e in case.log(pulse))
 +        if second >= 18:
@@ -331,7 +367,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
                     different directions, where no gate warm-starts, and at the
                     end 24 gates that warm-start from the last full pulse
  ``gate_overlap``   gate 1 of a two-gate pulse and gate 1 of the next pulse in
-@@ -150,25 +145,27 @@
+@@ -150,25 +145,32 @@
                     the earlier one has invalidated its weights, and
                     cold-starts
  ``clear_race``     pulses of 35, 5 and 19 gates, and after a core reset 50,
@@ -368,11 +404,16 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +                   third has begun. In 8 pairs 19 to 24 gates are followed
 +                   by 18 to 22, the first pulse stores gates 17 and 18
 +                   after the third has begun, and their warm starts carry on
-+                   through the third pulse and the next carrier
++                   through the third pulse and the next carrier. Before
++                   the pairs, three sequences from a core reset each end
++                   in a pulse of 8 or 9 gates and one snapshot, after
++                   which version 1.0 started gate 32 or 28 of the pulse
++                   before the short one cold: 21, 25, 41, 33 and 8 gates,
++                   33, 29, 25, 33, 31 and 8, and 21, 25, 26, 41, 30 and 9
  ``meetings``       a COMMIT, a read of PULSE_COUNT and a STATUS clear swept
                     across a pulse start or a BEAT_DROPPED event in steps of
                     one cycle, a COMMIT between a strobe and its snapshot,
-@@ -177,9 +174,9 @@
+@@ -177,9 +179,9 @@
  =================  ===========================================================
  
  The model runs a gate as soon as its training set or the end of its pulse
