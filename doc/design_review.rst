@@ -284,7 +284,7 @@ and the interface gives its behaviour as it is. Release 1.1 fixes O1 and O2.
      - Release 1.1 bench with every sample exact: case ``late_gates``
        with the 21 pulse pairs that lost warm starts in 1.0, each followed
        by a third pulse, and every other case (``make eco-bench`` passes).
-       The 1.0 RTL misses 64 of the 2,619 ``late_gates`` samples
+       The 1.0 RTL misses 64 of the pairs' 2,619 samples
        (``make eco-bench-1.0``; run record Deterministic warm starts in
        the release 1.1 bench).
    * - O2
@@ -295,5 +295,11 @@ and the interface gives its behaviour as it is. Release 1.1 fixes O1 and O2.
      - minor
      - Fixed in release 1.1, whose rule has no load kind. Version 1.0 is
        not changed, and the interface notes the case.
-     - Scratch runs of random pulse sequences (3 of 500 hit it; run record
-       Mutants, Found on the way). Not yet a committed case.
+     - Found by random pulse sequences, 3 of 500 (run record Mutants,
+       Found on the way). Case ``late_gates`` now begins with this
+       sequence and two more from those runs, (33, 29, 25, 33, 31, 8) and
+       (21, 25, 26, 41, 30, 9), and run ``test=short_pulses`` of the
+       release 1.1 bench checks every sample exactly (``make eco-bench``
+       passes). The 1.0 RTL misses the load gate of each sequence and no
+       other sample of them (``make eco-bench-1.0``; run record
+       Deterministic warm starts in the release 1.1 bench).

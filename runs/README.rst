@@ -59,4 +59,5 @@ and Model against layout.
 
 The release 1.1 bench, with every sample exact on the patched sources, is
 recorded in Deterministic warm starts in the release 1.1 bench. It passes
-on the 1.1 RTL and misses 64 ``late_gates`` samples on the 1.0 RTL.
+on the 1.1 RTL and misses 67 ``late_gates`` samples on the 1.0 RTL, three
+of them the load gates of review finding O2.

@@ -93,6 +93,80 @@ does, so they stay exact on it. Three runs of ``late_gates`` alone on the
 1.1 RTL with random source gaps (``+gaps``, seeds 3 to 5) passed as well.
 The gaps move the lanes' timing only a little.
 
+Load gates after 8- and 9-gate pulses
+-------------------------------------
+
+Review finding O2 is a case that version 1.0 gets wrong and its model
+does not list: a load gate that starts cold although the pulse after it
+has 8 or 9 gates. Only scratch runs had it, so at c641ecc ``late_gates``
+begins with three such sequences. Each starts from a core reset with
+LOOK_A committed and a scene of its own seed, plays its pulses back to
+back and ends with one snapshot of a new pulse:
+
+====  ======================  ==========================  ===========================
+Seed  Pulses (gates)          Gate that 1.0 starts cold   ``late_gates`` sample
+====  ======================  ==========================  ===========================
+7     21, 25, 41, 33, 8       32 of the 33-gate pulse     119
+5329  33, 29, 25, 33, 31, 8   28 of the 31-gate pulse     276
+5335  21, 25, 26, 41, 30, 9   28 of the 30-gate pulse     428
+====  ======================  ==========================  ===========================
+
+The first is the finding's own sequence, and its stimulus is that of the
+scratch case ``o1_load8`` apart from the drain count, which in version 1.0
+also counted the other outcomes. The other two are random sequences 329
+and 335 of the Mutants search, cut with version 1.0's bench to the
+shortest tail that still misses the same gate. The third failing search
+sequence, 299, had already been cut to the first.
+The sequences come before the pairs because the bench stops after eight
+errors. The core reset after them puts the lanes back where the case
+started, so the pairs give the same samples as before, 439 places later.
+``late_gates`` now has 3,058 samples.
+
+We ran with four simulator threads, one job at a time::
+
+    make eco-sources      # 4.5 s
+    make eco-bench        # all 11 runs, 32.5 s
+    make eco-bench-1.0    # 5.7 s
+    make test-handoff     # 27 passed
+
+On the 1.1 RTL every run passed, and ``test=short_pulses`` gave::
+
+    case late_gates: 3058 expected samples, 3058 required
+    case late_gates: 3058 samples matched, 0 optional absent, 2 reads checked, 378966 cycles
+    BENCH PASS
+    +test=short_pulses,+cases=build/eco/src/tests/cases: BENCH PASS on the 1.1 RTL
+
+The two reads are the testbench's ID reads after every second core reset.
+On the 1.0 RTL the first three errors are the three load gates, and the
+first of them has the values of the scratch run::
+
+    ERROR [554931.891 ns, case late_gates, record 140] sample 119: expected gate 32 I fffff282 Q 00001864, got gate 32 I 0000001e Q 0000103c
+    ERROR [731379.339 ns, case late_gates, record 312] sample 276: expected gate 28 I fffffbe3 Q 000009c9, got gate 28 I 000012fe Q 00002113
+    ERROR [899967.825 ns, case late_gates, record 477] sample 428: expected gate 28 I fffffff6 Q 00001b37, got gate 28 I 000008e6 Q ffffe4f6
+    +test=short_pulses: the 1.0 RTL misses late_gates samples, as it must
+
+With the error limit raised in a scratch copy of the testbench, the 1.0
+RTL misses 67 samples: these three and the 64 of the pairs, each 439
+samples later than before (the first at 515). Verilator gave the same
+three errors 100 to 225 ns earlier, in ``signoff run
+signoff/wragby_gsc_eco.toml --only design,bench -j 4`` on a scratch copy
+with the 1.0 RTL in ``build/eco/src/rtl``.
+
+The same sign-off groups on scratch copies of the 1.1 sources, before and
+after the change and run one after the other, passed all 15 bench items:
+
+======================  ========================  ==========================
+Verilator               Before (057e4e9)          After (c641ecc)
+======================  ========================  ==========================
+All 11 runs             10.7 s                    13.0 s
+``test=short_pulses``   3.9 s                     4.7 s
+======================  ========================  ==========================
+
+``make eco-bench-ci``'s two sign-off runs, repeated with ``-j 4`` in the
+work tree under heavier load, took 15.1 s (top) and 15.7 s (lane) for
+all runs, with ``test=short_pulses`` at 7.0 and 5.9 s. The 40 s budget
+holds, and no run was added.
+
 Checks seen failing
 -------------------
 
@@ -105,6 +179,8 @@ no other outcomes (bench)           version 1.0's ``late_gates.exp``, which     
                                     lists other outcomes                        .../late_gates.exp"
 late-gate run must miss             ``TOP_RTL`` pointed at the 1.1 RTL          exit 1, "+test=short_pulses: the 1.0 RTL missed
 (``eco-bench-1.0``)                                                             no late_gates sample"
+O2 gate warm-starts (case           the 41-gate pulse of the first sequence     AssertionError in ``case_late_gates``, the
+generator)                          cut to 30 gates                             generator exits 1
 ==================================  ==========================================  =============================================
 
 What failed on the way
@@ -134,3 +210,8 @@ was not run on its own. Neither was gate-level simulation of 1.1. The
 source gaps change the lanes' timing only slightly, so the rule's
 independence of timing rests on the plan's argument and on the 21 pairs
 above, not on a sweep of lane timing.
+
+The three O2 sequences miss on the 1.0 RTL at the bench's own timing only.
+We did not play them with source gaps, which may move the lanes enough for
+1.0 to start those gates warm. The 1.1 samples do not depend on it, and
+``eco-bench-1.0`` still has the pairs' misses.
