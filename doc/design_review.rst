@@ -217,8 +217,9 @@ stored its weights.
        registers and 6 more) and did not route as an ECO of the released
        lane, so it is left for a full rebuild. Listed open.
      - The model refuses a CONTROL change while a gate may start, and
-       every case keeps to that (case ``control``, passes). ECO runs 3 and
-       4 of the release 1.1 record for the per-pulse version.
+       every case keeps to that (case ``control``, passes). Three ECO
+       runs of the per-pulse version overflowed global routing (runs 3
+       to 5 of the release 1.1 record).
    * - W2
      - The rule did not say that a gate without a training set, or with
        ADAPT_EN at 0, keeps its quiescent beam. Pulses of 19 then 18
