@@ -579,7 +579,7 @@ removed. The lane then no longer reads ``snap_end`` and ``snap_last``. The
 pins stay, so that the lane's outline, pins and the top stay as released,
 and the top keeps driving them.
 
-Counted before the RTL was written, the change removes 47 registers (the
+Counted from the rule, the change removes 47 registers (the
 two pin registers of 10 bits, the arrival and walk pulse counters of 6
 bits each, four 6-bit pulse numbers and one flag) and adds 10, so 37 fewer
 in all. The logic loses the 128-entry clear decoder with its mask, the
