@@ -45,7 +45,7 @@ simulator and in Verilator alike, where the times read 100 ns earlier::
     ERROR [510595.011 ns, case late_gates, record 110] sample 77: expected gate 17 I 00001d62 Q ffffef05, got gate 17 I 00003d37 Q 00000bd7
     ERROR [716178.123 ns, case late_gates, record 316] sample 282: expected gate 17 I ffffcec2 Q ffffc68f, got gate 17 I 000012f7 Q 00000497
     BENCH FAIL: 8 error(s), first: [509594.931 ns, case late_gates, record 109] sample 76: expected gate 16 I ffffedfc Q 000007cc, got gate 16 I 00000e84 Q ffffe9f8
-            fail run/test=short_pulses: BENCH FAIL: 8 error(s), first: [509494.923 ns, case late_gates, record 109] sample 76: expected gate 16 I ffffedfc Q 000007cc, got gate 16 I 00000e84 Q ffffe9f8, after: case short_pulses: 99 expected samples, 99 required; see /var/cache/wragby/tb3_scratch/so10_out/bench/run.test=short_pulses.log
+            fail run/test=short_pulses: BENCH FAIL: 8 error(s), first: [509494.923 ns, case late_gates, record 109] sample 76: expected gate 16 I ffffedfc Q 000007cc, got gate 16 I 00000e84 Q ffffe9f8, after: case short_pulses: 99 expected samples, 99 required; see OUT/bench/run.test=short_pulses.log
 
 On the 1.1 RTL the same run gave::
 
