@@ -51,7 +51,13 @@ $(ECO_LANE_PNR)/final.gds: $(ECO_LANE_PNR)/gds.sha
 $(ECO_LANE_PNR)/final.png: $(ECO_LANE_PNR)/final.def flow/picture.tcl
 	$(call picture,$(ECO_LANE_ENV),$<,$@,$(ECO_LANE_PNR)/logs/final_picture.log)
 
-eco-lane: $(ECO_LANE_PNR)/final.gds $(ECO_LANE_PNR)/final.png
+# Where the netlist change put its new cells
+$(ECO_LANE_PNR)/changes.png: $(ECO_LANE_PNR)/final.def flow/eco_picture.py
+	$(KLAYOUT) -zz -r flow/eco_picture.py -rd def_file=$< -rd lefs="$(KIT_LEFS)" \
+		-rd changes=$(ECO_LANE_PNR)/reports/change.txt -rd out=$@ > $(ECO_LANE_PNR)/logs/changes_picture.log 2>&1 \
+		|| { tail -5 $(ECO_LANE_PNR)/logs/changes_picture.log; exit 1; }
+
+eco-lane: $(ECO_LANE_PNR)/final.gds $(ECO_LANE_PNR)/final.png $(ECO_LANE_PNR)/changes.png
 
 # Lane views for the top
 eco-views-lane: $(ECO_LANE_ABSTRACT) $(ECO_LANE_TIMING_VIEWS)
