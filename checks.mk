@@ -18,6 +18,8 @@ LANE_CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(LANE)/pnr/fina
 TOP_CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(TOP)/pnr/final_@CORNER@.spef)
 LANE_CHECK_VIEW ?= $(BUILD)/$(LANE)/views/$(LANE)_@CORNER@.lib
 LANE_CHECK_FLOORPLAN ?= $(BUILD)/$(LANE)/pnr/2_scan_swap.def
+LANE_CHECK_ABSTRACT ?= $(LANE_ABSTRACT)
+CHECK_TOP_RTL ?= $(TOP_RTL)
 TOP_CHECK_FLOORPLAN ?= $(BUILD)/$(TOP)/pnr/2_scan_swap.def
 at_corner = $(subst @CORNER@,$(1),$(2))
 ALLOW_NO_PARASITICS ?= 0
@@ -63,12 +65,12 @@ scan-shift-top: scan-chains-top
 # Four-state run of the top RTL from reset
 control-x:
 	@mkdir -p $(CHECKS)
-	$(call simulate,control_x_tb,tests/control_x/control_x_tb.sv $(TOP_RTL) $(CELL_MODELS),,$(CHECKS)/control_x.log)
+	$(call simulate,control_x_tb,tests/control_x/control_x_tb.sv $(CHECK_TOP_RTL) $(CELL_MODELS),,$(CHECKS)/control_x.log)
 
 # Scalar round trip of lane 0 on the RTL
 roundtrip:
 	@mkdir -p $(CHECKS)
-	$(call simulate,roundtrip_tb,tests/roundtrip/roundtrip_tb.sv $(TOP_RTL) $(CELL_MODELS),\
+	$(call simulate,roundtrip_tb,tests/roundtrip/roundtrip_tb.sv $(CHECK_TOP_RTL) $(CELL_MODELS),\
 		$(if $(filter MACS_PER_LANE=4,$(LANE_PARAMETERS)),-DFOUR_MACS),$(CHECKS)/roundtrip.log)
 
 # Sign-off's bench runs on the RTL, with the assertions bound into each lane's output unit.
@@ -104,8 +106,8 @@ hold-buffers-lane: $(LANE_CHECK_DEF)
 	$(PYTHON) scripts/hold_buffers.py --level $(LANE) --def $< $(CHECK_LEFS:%=--lef %) \
 		$(LIBERTY_typ:%=--liberty %)
 
-hold-buffers-top: $(TOP_CHECK_DEF) $(LANE_ABSTRACT)
-	$(PYTHON) scripts/hold_buffers.py --level $(TOP) --def $< $(CHECK_LEFS:%=--lef %) --lef $(LANE_ABSTRACT) \
+hold-buffers-top: $(TOP_CHECK_DEF) $(LANE_CHECK_ABSTRACT)
+	$(PYTHON) scripts/hold_buffers.py --level $(TOP) --def $< $(CHECK_LEFS:%=--lef %) --lef $(LANE_CHECK_ABSTRACT) \
 		$(LIBERTY_typ:%=--liberty %)
 
 # Flat timing of the top with its lanes, a session for each mode and corner

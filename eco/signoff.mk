@@ -20,17 +20,18 @@ eco-top-unchanged: eco-top
 	cmp $(TOP_PNR)/final.v $(ECO_TOP_PNR)/final.v
 	@echo "the top's final layout and netlist equal the release's"
 
-# The release's own checks, pointed at the ECO's files
+# The release's own checks, pointed at the ECO's files. Only the checks'
+# own variables change, so that no stage of 1.0 sees other inputs and is
+# built again. The lane's abstract is 1.0's, since the ECO keeps its pins.
 eco-checks: eco-sources
 	$(MAKE) scan-shift-lane scan-shift-top control-x roundtrip hold-buffers-lane hold-buffers-top \
 		flat-timing clock-report-lane clock-report-top floorplan-final-lane \
-		CHECKS=$(ECO_CHECKS) TOP_RTL="$(ECO_TOP_RTL)" \
+		CHECKS=$(ECO_CHECKS) CHECK_TOP_RTL="$(ECO_TOP_RTL)" \
 		LANE_CHECK_NETLIST=$(ECO_LANE_PNR)/final.v TOP_CHECK_NETLIST=$(ECO_TOP_PNR)/final.v \
 		LANE_CHECK_DEF=$(ECO_LANE_PNR)/final.def TOP_CHECK_DEF=$(ECO_TOP_PNR)/final.def \
 		LANE_CHECK_DATABASE=$(ECO_LANE_PNR)/final.odb TOP_CHECK_DATABASE=$(ECO_TOP_PNR)/final.odb \
 		LANE_CHECK_SPEF=$(ECO_LANE_PNR)/final_@CORNER@.spef TOP_CHECK_SPEF=$(ECO_TOP_PNR)/final_@CORNER@.spef \
-		LANE_CHECK_VIEW=$(ECO_LANE_VIEWS)/$(LANE)_@CORNER@.lib LANE_ABSTRACT=$(ECO_LANE_ABSTRACT) \
-		LANE_VIEWS=$(ECO_LANE_VIEWS)
+		LANE_CHECK_VIEW=$(ECO_LANE_VIEWS)/$(LANE)_@CORNER@.lib
 
 eco-census: eco-lane eco-top $(CELL_TABLE)
 	$(call census,$(ECO_LANE_PNR)/final.def,,$(ECO_LANE_PNR)/census_final.txt)

@@ -45,6 +45,29 @@ remove_fillers
 global_route -start_incremental
 change_netlist $results/target.v $design
 eliminate_dead_logic
+
+# Buffers that now drive nothing, such as the input buffers of pins that the
+# new logic no longer reads, go too. Extraction would leave them without
+# parasitics.
+set unloaded 1
+while {$unloaded > 0} {
+  set unloaded 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] <= 1} {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      incr unloaded
+    }
+  }
+}
 read_constraints
 set_propagated_clock [all_clocks]
 

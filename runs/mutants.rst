@@ -298,3 +298,30 @@ the cold start. This is the seven-gate limit that the record Late warm
 starts and meeting requests calls unproven (Not checked), and here it
 fails in runs that reach 28 to 31 waiting snapshots. It is open and not
 changed here. Mutant 13 plays no part in it.
+
+Release 1.1 draws
+-----------------
+
+The sign-off draws of release 1.1 run on the patched sources in the clean
+build of the release (``runs/eco_1.1.rst``). At the lane the draw is that of
+1.0 but for numbering: 26 of 30 and 17 of 20, with the same survivors (the
+unreset ``res_last``, the inverted first-flag word test, the inverted
+request kind bit and the stuck pass choice, and 102, 104 and 111 of the
+control draw). At the top the change moves one mutant of the default draw
+into the weight store, and it survives:
+
+=======  ============================================  ===========================================
+Mutant   Change                                        Why no port test sees it
+=======  ============================================  ===========================================
+3        lane 1 weight store writes every valid flag   A flag is written invalid only by a gate
+         as 1                                          without a training set or with ADAPT_EN
+                                                       at 0. Such a gate loads zero weights and
+                                                       stores them again, so a later warm start
+                                                       from them equals a cold start. The
+                                                       mutant is equivalent, but the command's
+                                                       proof did not decide it in its time.
+=======  ============================================  ===========================================
+
+With 13, 16, 21 and 26 as in 1.0, the top's draw catches 25 of 30 against
+a bar of 26. The item stays open in ``signoff/pending``. The design and the
+draw were not changed, and no port test exists for any of the five.

@@ -77,7 +77,8 @@ reason = "release 1.1 takes each pulse's end from the lane's own walk of the rin
 # The exceptions are the cells that the netlist change removed, as its
 # report lists them: the registers and logic of the old clear and pulse
 # count, their hold and repair buffers, two clock leaves left without
-# sinks, and three MAC operand bits that synthesis now shares.
+# sinks, the input buffers of the pulse-end pins, and three MAC operand
+# bits that synthesis now shares.
 [frozen]
 start = "build/gsc_lane/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -212,6 +213,16 @@ except = [
   "fanout5940",
   "clkbuf_leaf_115_clk",
   "clkbuf_leaf_116_clk",
+  "input6928",
+  "input6929",
+  "input6930",
+  "input6931",
+  "input6932",
+  "input6933",
+  "input6934",
+  "input6935",
+  "input6936",
+  "input6937",
   "hold8540",
   "hold8541",
   "hold8622",
