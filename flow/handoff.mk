@@ -8,11 +8,15 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_SOURCE := $(BUILD)/eco
 HANDOFF_SIGNOFF_SUFFIX := _eco
 HANDOFF_CHECK_SUFFIX :=
+# The 1.1 top is signed off OPEN on the items of signoff/pending, which the
+# manifest then lists.
+HANDOFF_OPEN := $(TOP)
 else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF := $(BUILD)/handoff-1.0
 HANDOFF_SOURCE := $(BUILD)
 HANDOFF_SIGNOFF_SUFFIX :=
 HANDOFF_CHECK_SUFFIX := -1.0
+HANDOFF_OPEN :=
 else
 $(error HANDOFF_RELEASE is 1.1 or 1.0, not $(HANDOFF_RELEASE))
 endif
@@ -189,7 +193,7 @@ HANDOFF_FILES := $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),$(HANDOFF)/$(
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_CHECKS)/sdc.pass scripts/manifest.py FORCE
 	$(PYTHON) scripts/manifest.py $(HANDOFF) --out $@ \
 		$(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),--file $(entry)) \
-		$(HANDOFF_SIGNOFF:%=--signoff %)
+		$(HANDOFF_SIGNOFF:%=--signoff %) $(HANDOFF_OPEN:%=--open %)
 
 handoff: $(HANDOFF)/manifest.txt
 

@@ -35,6 +35,8 @@ def main():
                         help="a file under root and the build file it was copied or made from")
     parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT",
                         help="a level's sign-off report, whose inputs the copies must equal")
+    parser.add_argument("--open", action="append", default=[], metavar="LEVEL",
+                        help="a level whose sign-off may be OPEN; its open checks go into the manifest")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -52,9 +54,16 @@ def main():
             errors.append(f"sign-off report of {level}: {error}")
             continue
         verdict = data.get("verdict", "none")
-        if verdict != "PASS":
+        if verdict != "PASS" and not (verdict == "OPEN" and level in options.open):
             errors.append(f"sign-off of {level} says {verdict}")
         runs.append(f"sign-off {level}: {verdict}, report written {utc(report)} UTC ({report})")
+        if verdict == "OPEN":
+            checks = data.get("checks", {})
+            open_checks = sorted(name for name, check in checks.items()
+                                 if isinstance(check, dict) and check.get("status") == "open")
+            if not open_checks:
+                errors.append(f"sign-off of {level} says OPEN but names no open check")
+            runs.append(f"  open at {level}: {', '.join(open_checks)} (on the sign-off's pending list)")
         for path, digest in data.get("inputs", {}).items():
             recorded.setdefault(os.path.normpath(path), []).append((level, digest))
 

@@ -111,6 +111,12 @@ echo layout > "$work/build/final.gds"
 cp "$work/build/final.gds" "$work/handoff/top/top.gds"
 sed 's/PASS/FAIL/' "$work/report.json" > "$work/failed.json"
 expect 1 manifest_failed_signoff manifest --signoff "top=$work/failed.json"
+expect 1 manifest_failed_signoff_allowed_open manifest --signoff "top=$work/failed.json" --open top
+sed 's/"PASS"/"OPEN", "checks": {"mutants": {"status": "open"}}/' "$work/report.json" > "$work/open.json"
+expect 1 manifest_open_signoff manifest --signoff "top=$work/open.json"
+expect 0 manifest_open_signoff_allowed manifest --signoff "top=$work/open.json" --open top
+sed 's/"PASS"/"OPEN"/' "$work/report.json" > "$work/open_unnamed.json"
+expect 1 manifest_open_names_nothing manifest --signoff "top=$work/open_unnamed.json" --open top
 echo stray > "$work/handoff/top/stray.txt"
 expect 1 manifest_unlisted_file manifest --signoff "top=$work/report.json"
 rm "$work/handoff/top/stray.txt" "$work/handoff/top/top.gds"
