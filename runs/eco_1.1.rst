@@ -50,25 +50,77 @@ run.
 ===================  ========  =======  ===============================================
 Figure               Goal      Lane     Content
 ===================  ========  =======  ===============================================
-cells_added          200       118      10 registers of the previous pulse's length,
-                                        logic, fanout and repair buffers
-cells_removed        1,000     145      47 registers and their logic, 19 hold and
-                                        repair buffers, 2 empty clock leaves
+cells_added          200       117      10 registers of the previous pulse's length,
+                                        56 gates, 37 tie-low and 1 tie-high cells from the
+                                        netlist change, 13 buffers from the repair
+cells_removed        1,000     155      50 registers, 71 gates, 15 hold and 7 repair
+                                        buffers, 2 clock leaves left without sinks and
+                                        the 10 input buffers of the pulse-end pins
 cells_moved          0         0        start cells locked
 cells_resized        none      2        post-route repair
-nets_rerouted        1,500     402
+nets_rerouted        1,500     403
 ===================  ========  =======  ===============================================
 
-Three of the removed registers and one of the added ones are not ours.
-Synthesis now keeps bit 16 of one MAC operand word and drops bit 32 of
-three others, which hold the same values, the opposite of 1.0's choice.
+Three of the removed registers are not ours. Synthesis now drops bit 32 of
+three MAC operand words, which equal bits it keeps. It kept bit 16 of a
+fourth word instead, which the netlist change found equal to a signal
+already there and left out again.
+
+The netlist change ties the outputs of the 37 removed registers that old
+logic still reads (the pulse counters, the pulse numbers and the pin
+registers of the pulse end) to 0, their reset value, with one tie cell
+each, and keeps the logic behind them where it still serves. That logic
+now computes constants, such as the old clear mask, which is always empty.
+Removing it would need constant propagation on the routed netlist, which
+neither the router nor OpenROAD offers, so it stays. Equivalence with the
+patched RTL passes, and the cost is within the goals.
 The frozen check cannot run on the top (see below), so its goals are
 pending with a 'tool:' reason and the byte comparison stands in.
 
 Before and after
 ----------------
 
-@TABLE@
+Figures of the lane from the sign-off command and the flow's final
+report, and of the top from the sign-off command, in the clean build of the
+release. The top's layout is 1.0's, so only its timing with the new lane
+views and its own checks could move.
+
+=====================================  ===============  ===============
+Figure                                 1.0              1.1
+=====================================  ===============  ===============
+Lane synthesis cells / registers       27,786 / 4,176   27,459 / 4,137
+Lane logic cells (sign-off)            27,047           26,722
+Lane instances with fill               82,772           82,921
+Lane cell area                         603,907 um2      601,038 um2
+Lane utilization at the start (own)    51.94%           51.94%
+Lane setup / hold (sign-off)           +0.641 / +0.052  +0.640 / +0.052
+Lane setup slow / hold fast (flow)     +0.521 / +0.060  +0.520 / +0.060
+Lane hold buffers                      478, 0.76%       463, 0.74%
+Lane IR drop                           0.12%            0.12%
+Lane power (workload, typical)         27.13 mW         26.95 mW
+Lane chains, longest                   418              418 (chain 0 at 393)
+Lane clock insertion / spread, slow    1.438 / 0.228    1.438 / 0.231
+Top setup / hold (sign-off)            +0.615 / +0.105  +0.615 / +0.105
+Top hold buffers                       1.81%            1.81%
+Top IR drop                            0.08%            0.08%
+Flat timing setup (func, slow)         +0.421           +0.502
+Flat timing hold (func, fast)          +0.060           +0.060
+Top chains, longest                    424              424
+Scan flush, 52 chains                  pass             pass
+Four-state run, round trip             pass, 22 / 21    pass, 22 / 21
+DRC, LVS                               clean            clean
+Density, lowest (Metal2)               37.10%           37.18%
+Census                                 clean            clean
+=====================================  ===============  ===============
+
+The worst flat path at the slow corner is the same in both releases, from
+lane 0's register ``held_element[17]`` through the top to ``scan_out[14]``
+in functional mode. It reads 81 ps better in 1.1. We did not trace why.
+
+Verdicts
+--------
+
+@VERDICTS@
 
 What failed on the way
 ----------------------
@@ -101,4 +153,11 @@ What failed on the way
 Not run
 -------
 
-@NOTRUN@
+* Per-pulse CONTROL, which would lift the restriction of W1, did not
+  route as an ECO and is not in 1.1.
+* The 1.1 top has no frozen figures, because the check does not run on an
+  unchanged layout. The byte comparison with 1.0 stands in.
+* The typical hand-off model is not compared with the layout, and shift
+  mode has no model.
+* The old logic that the netlist change fed with constants was not removed
+  (see above).
