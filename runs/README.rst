@@ -28,6 +28,8 @@ Commit      Level      Stage       WNS ns   TNS ns   Hold ns   Overflow  DRC  Ar
 7bf9b42     top        sign-off    +0.824   0.000    +0.110    4 edges   0    573,653     fill.rst
 9ccd625     gsc_lane   sign-off    +0.641   0.000    +0.052    0         0    603,907     release_1.0.rst
 9ccd625     top        sign-off    +0.615   0.000    +0.105    4 edges   0    576,444     release_1.0.rst
+423ea08     gsc_lane   sign-off    +0.640   0.000    +0.052    0         0    601,038     eco_1.1.rst (ECO)
+423ea08     top        sign-off    +0.615   0.000    +0.105    4 edges   0    576,444     eco_1.1.rst (1.0 layout)
 ==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
 
 Sign-off rows come from the whole runs of ``make -k signoff
@@ -61,3 +63,7 @@ The release 1.1 bench, with every sample exact on the patched sources, is
 recorded in Deterministic warm starts in the release 1.1 bench. It passes
 on the 1.1 RTL and misses 67 ``late_gates`` samples on the 1.0 RTL, three
 of them the load gates of review finding O2.
+
+Release 1.1 is the warm-start change made as an ECO on the 1.0 lane
+(``eco_1.1.rst``). Its rows above come from the clean build of 423ea08,
+which also rebuilt and signed off 1.0 with the same figures.
