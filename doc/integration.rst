@@ -223,9 +223,10 @@ asserted at any time and are released inside through two-flop
 synchronizers on their own clock. Hold ``test_mode`` and ``scan_en`` at 0 in
 normal operation.
 
-The block's own trees put ``clk`` at its registers 2.636 ns after the pin at
-the slow corner and 1.109 ns after it at the fast corner (mean arrival), and
-``reg_clk`` 0.835 and 0.332 ns after its pin. The timing models carry these
+The block's own trees put ``clk`` at its registers 2.605 ns after the pin at
+the slow corner and 1.084 ns after it at the fast corner (mean arrival), and
+``reg_clk`` 0.828 and 0.329 ns after its pin (clock report of the release
+builds, the same in 1.0 and 1.1). The timing models carry these
 delays as their clock tree paths, so the chip's tree must treat the clock
 pins as sinks with that insertion delay, or the port paths will miss hold.
 
