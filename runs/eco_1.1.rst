@@ -120,7 +120,27 @@ in functional mode. It reads 81 ps better in 1.1. We did not trace why.
 Verdicts
 --------
 
-@VERDICTS@
+``make -k signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 423ea08
+with an empty build folder took 107 minutes and gave::
+
+    SIGNOFF PASS gsc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS wragby_gsc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS gsc_lane_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN wragby_gsc_eco (not signed off): 28 passed; open: mutants, frozen, goals; not applicable: rebuilt, faults, record
+
+The 1.0 layouts of this build equal those of the 1.0 release byte for
+byte, and an earlier clean build of the same inputs gave the same 1.1
+layouts. With ``--release`` (``--out build/signoff_release/NAME``)::
+
+    SIGNOFF PASS gsc_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL wragby_gsc_eco (not signed off): 29 passed; failed: mutants, frozen, goals; not applicable: rebuilt, faults
+
+A release admits no open item, so the top cannot pass until its three are
+closed. Every own check of ``make signoff`` passed on both releases, and
+``make eco-top-unchanged`` printed "the top's final layout and netlist
+equal the release's". ``make handoff model-vs-layout`` (1.1, 34 files,
+every group of the model within 3.1 ps of flat timing)
+and ``make handoff-1.0 model-vs-layout-1.0`` passed on the same build.
 
 What failed on the way
 ----------------------
@@ -146,6 +166,16 @@ What failed on the way
 * The frozen check at the top stops with "frozen.start is the final layout
   itself", because the top's final DEF equals the release's. The check and
   the top's ECO goals are pending with a 'tool:' reason.
+* The first clean build left the input buffers of ``snap_end`` and
+  ``snap_last`` driving nothing. Extraction gave their outputs no
+  parasitics, so the own flat timing and clock reports failed on 40 and 10
+  unannotated drivers. The stage now removes buffers that drive nothing,
+  and the frozen exceptions list them.
+* The own checks of the ECO first ran with the lane views and the top RTL
+  overridden for the checks' sub-make. That changed the inputs of the 1.0
+  top's stages, which were rebuilt with the ECO lane's views, and a flat
+  run on the rebuilt top failed by 23 ps. The checks now override only
+  their own variables, and the release build shows the 1.0 top unchanged.
 * The first frozen run listed ``FILLER_*`` as an exception. The check does
   not count fill cells, so the entry matched nothing and failed, and the
   exceptions are now the 145 removed cells of the change's report.
