@@ -136,7 +136,18 @@ layouts. With ``--release`` (``--out build/signoff_release/NAME``)::
     SIGNOFF FAIL wragby_gsc_eco (not signed off): 29 passed; failed: mutants, frozen, goals; not applicable: rebuilt, faults
 
 A release admits no open item, so the top cannot pass until its three are
-closed. Every own check of ``make signoff`` passed on both releases, and
+closed. Lines of the sign-off reports (paths shortened)::
+
+    gsc_lane_eco    PASS  frozen   6 of 6 items passed
+                          note: placement: frozen.except allows 155 changes
+    gsc_lane_eco    PASS  equiv    6 of 6 items passed
+                          note: compared only with scan_en = 0
+    gsc_lane_eco    PASS  mutants  2 of 2 items passed
+    wragby_gsc_eco  OPEN  frozen   0 of 1 items passed
+                          error run: frozen.start is the final layout itself
+    wragby_gsc_eco  OPEN  mutants  1 of 2 items passed
+                          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    wragby_gsc_eco  PASS  levels   1 of 1 items passed Every own check of ``make signoff`` passed on both releases, and
 ``make eco-top-unchanged`` printed "the top's final layout and netlist
 equal the release's". ``make handoff model-vs-layout`` (1.1, 34 files,
 every group of the model within 3.1 ps of flat timing)
