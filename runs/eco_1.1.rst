@@ -147,7 +147,9 @@ closed. Lines of the sign-off reports (paths shortened)::
                           error run: frozen.start is the final layout itself
     wragby_gsc_eco  OPEN  mutants  1 of 2 items passed
                           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
-    wragby_gsc_eco  PASS  levels   1 of 1 items passed Every own check of ``make signoff`` passed on both releases, and
+    wragby_gsc_eco  PASS  levels   1 of 1 items passed
+
+Every own check of ``make signoff`` passed on both releases, and
 ``make eco-top-unchanged`` printed "the top's final layout and netlist
 equal the release's". ``make handoff model-vs-layout`` (1.1, 34 files,
 every group of the model within 3.1 ps of flat timing)
