@@ -135,8 +135,10 @@ SDC, writer, fresh run, comparison) and fails it on a moved input delay and
 on a written file that sources the sign-off command's procedures. It has
 27 cases and takes about 7 seconds.
 
-``make handoff`` itself now hands off release 1.1 from ``build/eco`` and
-the ``*_eco`` sign-off records, which don't exist yet. Its rules ran only
-on a scratch build whose ECO folders linked to the 1.0 databases and
-records, where they gave the same SDCs, models and abstract as
-``make handoff-1.0``. The lane's SDC is still not handed off.
+``make handoff`` hands off release 1.1 from ``build/eco`` and the
+``*_eco`` sign-off records. On the clean release build of 423ea08 it made
+34 files, the SDC check passed (0 misses) and the manifest lists the top's
+sign-off as OPEN, with its open checks (frozen, goals, mutants), which the
+manifest accepts only for a level named with ``--open``. ``make
+handoff-1.0`` made 1.0's 34 files on the same build. The lane's SDC is
+still not handed off.

@@ -219,3 +219,8 @@ single-precision rounding of a slack near 124 ns. It now allows 0.1 ps
 The typical-corner model and its constraints were written but not compared,
 and the shift mode still has no model. The lanes' own models were not
 compared with the lanes' layout.
+
+On the clean release build of 423ea08, ``make model-vs-layout`` (release
+1.1) and ``make model-vs-layout-1.0`` both passed with 0 misses. In 1.1 the
+resets read 0.2 ps (slow) and 0.3 ps (fast) worse on the model than flat,
+and no group is more than 3.1 ps apart.
