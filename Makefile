@@ -56,10 +56,6 @@ include tools/tools.mk
 include flow/pnr.mk
 include checks.mk
 include flow/handoff.mk
-include eco/sources.mk
-include eco/layout.mk
-include eco/signoff.mk
-include eco/checks.mk
 
 # Cell list
 cells: $(APPROVED)
@@ -128,14 +124,13 @@ signoff-lane: gds-lane views-lane
 signoff-top: signoff-lane gds-top
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-lane census-lane-final signoff-top census-top-final checks eco-signoff
+signoff: signoff-lane census-lane-final signoff-top census-top-final checks
 
 # Continuous integration, in the order of its cost
 ci: check-tools cells
 	$(MAKE) test-handoff
 	$(MAKE) synth-lane synth-top census-lane-synth census-top-synth
 	$(MAKE) bench bound-bench meetings
-	$(MAKE) eco-bench eco-bench-1.0 eco-bench-ci
 	$(MAKE) place-lane check-floorplan-lane census-lane-place
 	$(MAKE) early-lane early-top
 	$(MAKE) equivalence-lane

@@ -1,25 +1,13 @@
 # Hand-off of the top and the lane to chip integration, from the signed-off build
 
-# Release 1.1 is handed off from the ECO databases and their sign-off
-# records, release 1.0 from the databases it was signed off with.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF := $(BUILD)/handoff
-HANDOFF_SOURCE := $(BUILD)/eco
-HANDOFF_SIGNOFF_SUFFIX := _eco
-HANDOFF_CHECK_SUFFIX :=
-# The 1.1 top is signed off OPEN on the items of signoff/pending, which the
+# The hand-off is made from the databases and sign-off records of the
+# build. HANDOFF_OPEN names a level signed off OPEN, whose open items the
 # manifest then lists.
-HANDOFF_OPEN := $(TOP)
-else ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF := $(BUILD)/handoff-1.0
+HANDOFF := $(BUILD)/handoff
 HANDOFF_SOURCE := $(BUILD)
 HANDOFF_SIGNOFF_SUFFIX :=
-HANDOFF_CHECK_SUFFIX := -1.0
-HANDOFF_OPEN :=
-else
-$(error HANDOFF_RELEASE is 1.1 or 1.0, not $(HANDOFF_RELEASE))
-endif
+HANDOFF_CHECK_SUFFIX :=
+HANDOFF_OPEN ?=
 
 HANDOFF_LANE_PNR := $(HANDOFF_SOURCE)/$(LANE)/pnr
 HANDOFF_LANE_VIEWS := $(HANDOFF_SOURCE)/$(LANE)/views
@@ -41,7 +29,7 @@ HANDOFF_TOP_ENV = $(TOP_ENV) RESULTS_DIR=$(HANDOFF_TOP_PNR) REPORTS_DIR=$(HANDOF
 block_liberty = $(LIBERTY_$(1)) $(HANDOFF_LANE_VIEWS)/$(LANE)_$(1).lib
 block_inputs = $(HANDOFF_TOP_PNR)/final.v $(HANDOFF_TOP_PNR)/final_$(1).spef $(HANDOFF_LANE_VIEWS)/$(LANE)_$(1).lib
 
-.PHONY: handoff handoff-1.0 views-top model-vs-layout model-vs-layout-1.0 test-handoff
+.PHONY: handoff views-top model-vs-layout test-handoff
 
 # Hand-off SDCs, one for each mode and corner
 # The project's SDC counts the port budgets from the clock's mean arrival
@@ -197,9 +185,6 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_CHECKS)/sdc.pass scripts/man
 
 handoff: $(HANDOFF)/manifest.txt
 
-handoff-1.0:
-	$(MAKE) handoff HANDOFF_RELEASE=1.0
-
 # Model against layout
 # Port slack of the top's timing model in a wrapper, with the model's
 # constraints, against the routed top with its lanes flat, with the
@@ -214,9 +199,6 @@ model-vs-layout: $(MODEL_CORNERS:%=$(MODEL_CHECKS)/model_%.txt) $(MODEL_CORNERS:
 		--out $(MODEL_CHECKS)/comparison.txt \
 		$(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(MODEL_CHECKS)/model_$(corner).txt \
 		$(MODEL_CHECKS)/flat_$(corner).txt)
-
-model-vs-layout-1.0:
-	$(MAKE) model-vs-layout HANDOFF_RELEASE=1.0
 
 $(MODEL_CHECKS)/wrapper.v: $(HANDOFF_TOP_PNR)/final.v scripts/model_wrapper.py
 	@mkdir -p $(@D)

@@ -333,14 +333,6 @@ CONTROL_BITS = 0x000000F3
 COEF_RESET = 0x40000000
 WORD_MASK = 0xFFFFFFFF
 
-# A pulse of at most this many gates ends the pulse before it so soon that the
-# late gates of that pulse may start after the next clear of the weight store.
-SHORT_PULSE = 7
-
-# in_ready lets at most this many accepted snapshots wait for their samples
-# besides the one it takes.
-WAITING_LIMIT = 31
-
 # in_ready holds the source once 32 accepted snapshots wait for their samples,
 # so a gate this many snapshots back has finished. The margin covers the
 # weight write that may follow the sample.
@@ -359,7 +351,6 @@ class Pulse:
         self.words = []
         self.last = None
         self.done = 0
-        self.entries = []
 
 
 class GscBlock:
@@ -397,7 +388,6 @@ class GscBlock:
         self.beat0 = None
         self.strobe_seen = False
         self.pulse = None
-        self.older = None
         self.pulse_open = False
         self.end_to_report = None
 
@@ -470,18 +460,14 @@ class GscBlock:
             if previous.last is None:
                 previous.last = last
                 self._advance(previous)
-            if self.older is not None:
-                self._late_gates(self.older, previous)
-            # A gate of an older pulse that finishes after this clear writes
-            # its weights as invalid, because two pulse starts have passed
-            # since its own.
+            # The new pulse warm-starts only from gates that the previous
+            # pulse had.
             for g in range(last + 1, GATES):
                 self.store[g] = None
 
         if new_direction:
             self.epoch ^= 1
         self.pulse_number += 1
-        self.older = self.pulse
         self.pulse = Pulse(self.pulse_number, self.epoch, self.accepted)
         self.pulse_epochs[self.pulse_number] = self.epoch
         self.pulse_open = True
@@ -512,81 +498,31 @@ class GscBlock:
             y = entry["quiescent"]
             self.store[g] = None
         else:
-            # Stored weights may have several versions, the first being the
-            # model's own, where an earlier gate had a late outcome.
             stored = self.store[g]
-            starts = [None]
+            start = None
             if warm and stored is not None and stored[0] == pulse.epoch:
-                starts = stored[1]
+                start = stored[1]
                 entry["warm"] = True
             train = [pulse.words[k] for k in window]
-            result = process_gate(train, own, starts[0], self.iterations, load)
+            result = process_gate(train, own, start, self.iterations, load)
             y = result["y"]
-            entry["others"] = [process_gate(train, own, w, self.iterations, load)
-                               for w in starts[1:]]
-            self.store[g] = (pulse.epoch, [result["w"]] + [r["w"] for r in entry["others"]])
+            self.store[g] = (pulse.epoch, result["w"])
             entry["saturated"] = result["saturated"]
             entry["requests"] = result["requests"]
 
         entry["y"] = y
-        record = {"gate": g, "y": y, "optional": False, "settled": False,
-                  "pulse": pulse.number, "serial": pulse.first_serial + g,
-                  "alternatives": []}
+        record = {"gate": g, "y": y, "optional": False,
+                  "pulse": pulse.number, "serial": pulse.first_serial + g}
         entry["record"] = record
-        pulse.entries.append(entry)
         self.gate_log.append(entry)
         self.expected.append(record)
         self.in_flight.append({"serial": pulse.first_serial + g, "gate": g,
                                "valid": self.store[g] is not None,
-                               "saturates": entry["saturated"], "maybe": False})
-        for other in entry.get("others", []):
-            self._add_outcome(entry, other)
-
-    def _late_gates(self, older, ended):
-        """Cold outcomes of gates that a lane may start after a clear.
-
-        older is the pulse before ended, which has just ended. A gate of older
-        that is still waiting when this start clears its weights starts cold,
-        and a gate of ended that waits for a weight write of older landing
-        after this start finds it invalid. The model cannot time either."""
-        length = ended.last + 1
-        first = older.last + 1 + length - WAITING_LIMIT
-        if length <= SHORT_PULSE:
-            for entry in older.entries:
-                if entry["gate"] >= max(length, first):
-                    self._cold_outcome(older, entry)
-        for entry in ended.entries:
-            g = entry["gate"]
-            if first <= g <= older.last:
-                result = self._cold_outcome(ended, entry, older.entries[g]["record"])
-                stored = self.store[g]
-                if result and stored is not None and stored[0] == ended.epoch:
-                    stored[1].append(result["w"])
-
-    def _cold_outcome(self, pulse, entry, writer=None):
-        if not entry["warm"] or entry["record"]["settled"] or (writer and writer["settled"]):
-            return None
-        words = [pulse.words[k] for k in entry["window"]]
-        result = process_gate(words, pulse.words[entry["gate"]], None,
-                              self.iterations, entry["load"])
-        entry["late"] = result
-        self._add_outcome(entry, result)
-        return result
-
-    def _add_outcome(self, entry, result):
-        record = entry["record"]
-        if result["y"] != record["y"] and result["y"] not in record["alternatives"]:
-            record["alternatives"].append(result["y"])
-        if result["saturated"] != entry["saturated"]:
-            for flight in self.in_flight:
-                if flight["serial"] == record["serial"]:
-                    flight["maybe"] = True
+                               "saturates": entry["saturated"]})
 
     def drain(self):
         """Every startable gate has emitted; returns the sample count so far."""
         self._retire(self.accepted)
-        for record in self.expected:
-            record["settled"] = True
         self.drained = len(self.expected)
         return self.drained
 
@@ -596,15 +532,12 @@ class GscBlock:
         for entry in self.in_flight:
             if entry["serial"] > serial:
                 keep.append(entry)
-            elif entry["maybe"]:
-                if self.saturated != 1:
-                    self.saturated = None
             elif entry["saturates"]:
                 self.saturated = 1
         self.in_flight = keep
 
     def _saturation_pending(self):
-        return any(entry["saturates"] or entry["maybe"] for entry in self.in_flight)
+        return any(entry["saturates"] for entry in self.in_flight)
 
     # Register file
 
@@ -628,7 +561,6 @@ class GscBlock:
                 self.saturated = None if self._saturation_pending() else 0
                 for entry in self.in_flight:
                     entry["saturates"] = False
-                    entry["maybe"] = False
         elif ADDR_COEF_SHADOW <= addr < ADDR_COEF_SHADOW + 4 * CHANNELS:
             self.shadow[(addr - ADDR_COEF_SHADOW) // 4] = data
 

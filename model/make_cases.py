@@ -188,9 +188,7 @@ class Case:
         self._emit(OP_IDLE, cycles)
 
     def drain(self):
-        count = self.model.drain()
-        records = sum(1 + len(r["alternatives"]) for r in self.model.expected[:count])
-        self._emit(OP_DRAIN, records)
+        self._emit(OP_DRAIN, self.model.drain())
         self.after_beats = False
 
     # Register port
@@ -271,13 +269,7 @@ class Case:
             if record["pulse"] != pulse:
                 pulse = record["pulse"]
                 lines.append("// pulse %d" % pulse)
-            either = bool(record["alternatives"])
-            if either and record["optional"]:
-                raise SystemExit("%s: gate %d is both optional and late" % (self.name, record["gate"]))
-            lines.append(sample_record(record["gate"], record["y"],
-                                       record["optional"] | either << 1))
-            for other in record["alternatives"]:
-                lines.append(sample_record(record["gate"], other, 4))
+            lines.append(sample_record(record["gate"], record["y"], record["optional"]))
         return {self.name + ".stim": "\n".join(self.stim) + "\n",
                 self.name + ".exp": "\n".join(lines) + "\n"}
 
@@ -296,8 +288,8 @@ LOOK_C = 1.20
 JAMMER = LOOK_A - 2.0
 
 
-def jammer_scene(case, look=LOOK_A, level=3500.0, noise=40.0):
-    return Scene(case.rng, look, JAMMER, level, noise, 250.0, range(200, 261))
+def jammer_scene(case, look=LOOK_A, level=3500.0, noise=40.0, rng=None):
+    return Scene(rng or case.rng, look, JAMMER, level, noise, 250.0, range(200, 261))
 
 
 def reset_start(case):
@@ -792,7 +784,7 @@ def case_weight_flags():
     case.pulse(scene.snapshot, 1)
     case.write(ADDR_COMMIT, 1)
 
-    case.comment("full pulse on A, the late writes of the 52 gates stay invalid")
+    case.comment("full pulse on A while the 52 gates finish, cold after the one gate on B")
     case.pulse(scene.snapshot, 400)
     case.commit(coef_b)
     case.write_coefficients(coef_a)
@@ -861,9 +853,9 @@ def case_clear_race():
 
     # Lane 2 dispatches the sample of gate 18 of the 35-gate pulse one cycle
     # before the third pulse starts, and that of gate 34 of the 50-gate pulse
-    # in the same cycle. Both starts clear the gate, and its flag is written
-    # two cycles after the dispatch. As in gate_overlap, these cycles move
-    # with any change to the lane timing.
+    # in the same cycle. Its flag is written two cycles after the dispatch, and
+    # the 5-gate pulse between has no such gate. As in gate_overlap, these
+    # cycles move with any change to the lane timing.
     case.comment("35, 5 and 19 gates, gate 18 of the last pulse cold-starts")
     case.commit(steering(LOOK_A))
     case.pulse(scene.snapshot, 35)
@@ -922,43 +914,65 @@ def case_backlog():
     return case
 
 
-def case_late_gates(name="late_gates", seed=116, pairs=None, carrier=40,
-                    write_pairs=((19, 18), (19, 19), (24, 18))):
+# Pulse pairs after which version 1.0 lost warm starts of gates that its lanes
+# started late: the last gates of the first pulse where the second is short
+# (load), and gates 17 and 18 of the second where both are about 20 gates long
+# (write).
+LOAD_PAIRS = ((19, 1), (20, 7), (21, 2), (22, 6), (24, 3), (26, 5), (30, 4), (36, 1),
+              (44, 7), (52, 2), (64, 1), (80, 3), (100, 1))
+WRITE_PAIRS = ((19, 18), (19, 19), (20, 18), (21, 19), (22, 18), (19, 20), (24, 18), (19, 22))
+
+# Pulse sequences after which version 1.0 started gate g of the next-to-last
+# pulse cold, although the last pulse had 8 or 9 gates: the scene's seed, the
+# pulse lengths and g. They come from random runs of the scene, and each
+# starts from a core reset as those did, because the miss depends on how far
+# the lanes have fallen behind.
+LOAD_RUNS = ((7, (21, 25, 41, 33, 8), 32),
+             (5329, (33, 29, 25, 33, 31, 8), 28),
+             (5335, (21, 25, 26, 41, 30, 9), 28))
+
+
+def case_late_gates(name="late_gates", seed=116, carrier=60, third=19):
     case = Case(name, seed)
+
+    # Version 1.0 also misses samples of the pairs below, and the bench stops
+    # after eight errors, so these sequences come first.
+    for scene_seed, lengths, gate in LOAD_RUNS:
+        reset_start(case)
+        scene = jammer_scene(case, rng=random.Random(scene_seed))
+        case.commit(steering(LOOK_A))
+        case.comment("%s gates, then one snapshot" % ", ".join(str(n) for n in lengths))
+        for gates in lengths:
+            case.pulse(scene.snapshot, gates)
+        warm = case.model.pulse_number - 1
+        case.snap(scene.snapshot(0), strobe=True)
+        case.drain()
+        assert case.log(warm)[gate]["warm"]
+
     reset_start(case)
     scene = jammer_scene(case)
-    banks = (steering(LOOK_A), steering(LOOK_B))
-    case.commit(banks[0])
-    if pairs is None:
-        pairs = ((19, 1), (20, 7), (21, 2), (26, 5), (36, 1), (52, 2), (64, 4), (100, 3))
+    case.commit(steering(LOOK_A))
 
-    # A carrier pulse starts cold over the flags that the short pulse cleared
-    # and leaves valid weights for the warm pulse after it. It is long enough
-    # that none of the warm pulse's gates waits for a late write.
-    for warm, short in pairs:
-        case.comment("carrier, %d gates, then %d" % (warm, short))
-        case.pulse(scene.snapshot, max(carrier, warm))
-        case.pulse(scene.snapshot, warm)
-        case.pulse(scene.snapshot, short)
-
-    # The commit inside the second pulse gives the next carrier a new
-    # direction, so a late write changes no gate after the second pulse.
-    second_pulses = []
-    for number, (first, second) in enumerate(write_pairs):
-        case.comment("carrier, %d gates, then %d with a commit" % (first, second))
-        case.pulse(scene.snapshot, carrier)
+    # The carrier trains every gate of the first pulse of the pair. The third
+    # pulse starts while the lanes still hold gates of the first, and
+    # warm-starts from the gates that the second trained.
+    pairs = []
+    for first, second in LOAD_PAIRS + WRITE_PAIRS:
+        case.comment("carrier, %d and %d gates, then %d" % (first, second, third))
+        case.pulse(scene.snapshot, max(carrier, first))
         case.pulse(scene.snapshot, first)
-        case.pulse(scene.snapshot, 10)
-        second_pulses.append(case.model.pulse_number)
-        case.commit(banks[(number + 1) % 2])
-        case.pulse(lambda gate: scene.snapshot(10 + gate), second - 10, strobe=False)
-    case.pulse(scene.snapshot, carrier)
+        pairs.append((case.model.pulse_number, first, second))
+        case.pulse(scene.snapshot, second)
+        case.pulse(scene.snapshot, third)
     case.snap(scene.snapshot(0), strobe=True)
 
-    late = [e for e in case.model.gate_log if "late" in e]
-    assert late and all(e["warm"] and not e["others"] for e in late)
-    assert all(any("late" in e for e in case.log(pulse)) for pulse in second_pulses)
-    assert all(e["window"] and not e["warm"] for e in case.log(1))
+    assert all(e["window"] and not e["warm"] for e in case.log(pairs[0][0] - 1))
+    for pulse, first, second in pairs:
+        assert all(e["warm"] for e in case.log(pulse))
+        if second >= 18:
+            assert case.log(pulse + 1)[17]["warm"] and case.log(pulse + 2)[17]["warm"]
+        else:
+            assert not any(e["warm"] for e in case.log(pulse + 2))
     return case
 
 

@@ -63,8 +63,6 @@ module gsc_lane #(
   logic [1:0]  snap_word_q;
   logic        snap_start_q;
   logic        snap_new_dir_q;
-  logic        snap_end_q;
-  logic [8:0]  snap_last_q;
   logic [63:0] snap_data_q;
 
   logic        srsp_valid_q;
@@ -84,8 +82,6 @@ module gsc_lane #(
       snap_word_q <= '0;
       snap_start_q <= 1'b0;
       snap_new_dir_q <= 1'b0;
-      snap_end_q <= 1'b0;
-      snap_last_q <= '0;
       srsp_valid_q <= 1'b0;
       srsp_kind_q <= 1'b0;
       srsp_slot_q <= '0;
@@ -98,8 +94,6 @@ module gsc_lane #(
       snap_word_q <= snap_word;
       snap_start_q <= snap_start;
       snap_new_dir_q <= snap_new_dir;
-      snap_end_q <= snap_end;
-      snap_last_q <= snap_last;
       srsp_valid_q <= srsp_valid;
       srsp_kind_q <= srsp_kind;
       srsp_slot_q <= srsp_slot;
@@ -115,12 +109,6 @@ module gsc_lane #(
     srsp_mant_q <= srsp_mant;
     srsp_exp_q <= srsp_exp;
   end
-
-  logic pulse_start;
-  logic pulse_end;
-
-  assign pulse_start = snap_valid_q && snap_word_q == 2'd0 && snap_start_q;
-  assign pulse_end = pulse_start && snap_end_q;
 
   // Units
 
@@ -204,7 +192,6 @@ module gsc_lane #(
     .cfg_adapt_en      (cfg_adapt_en_q),
     .cfg_warm_en       (cfg_warm_en_q),
     .cfg_diag_load     (cfg_diag_load_q),
-    .pulse_start       (pulse_start),
     .arrival_count     (arrival_count),
     .first_flags       (first_flags),
     .new_dir_flags     (new_dir_flags),
@@ -361,7 +348,6 @@ module gsc_lane #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
-    .lane_id      (lane_id),
     .read_enable  (weight_read),
     .write_enable (weight_write),
     .index        (weight_index),
@@ -372,9 +358,7 @@ module gsc_lane #(
     .stored_epoch (stored_epoch),
     .flag_write   (flag_write),
     .flag_valid   (flag_valid),
-    .flag_epoch   (flag_epoch),
-    .pulse_end    (pulse_end),
-    .pulse_last   (snap_last_q)
+    .flag_epoch   (flag_epoch)
   );
 
   output_unit u_output_unit (

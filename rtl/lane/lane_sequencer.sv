@@ -16,7 +16,6 @@ module lane_sequencer #(
   input  logic [3:0]  cfg_diag_load,
 
   // arrivals
-  input  logic        pulse_start,
   input  logic [6:0]  arrival_count,
   input  logic [63:0] first_flags,
   input  logic [63:0] new_dir_flags,
@@ -94,7 +93,6 @@ module lane_sequencer #(
   logic        warm_en [4];
   logic [3:0]  diag_load [4];
   logic        epoch [4];
-  logic [5:0]  pulse [4];
   logic        last [4];
   logic [1:0]  iteration [4];
   logic [26:0] num [4];
@@ -110,9 +108,7 @@ module lane_sequencer #(
   logic [1:0]  vec_op_q;
   logic [1:0]  vec_slot_q;
   logic [1:0]  mac_slot_q;
-  logic [5:0]  arrival_pulse;
   logic        keep_flag;
-  logic        keep_at_limit;
 
   logic        mac_engaged;
   logic        vec_engaged;
@@ -120,11 +116,7 @@ module lane_sequencer #(
   assign mac_engaged = mac_start | mac_busy;
   assign vec_engaged = vec_start | vec_busy;
   assign mac_state_grant = mac_state_request & ~vec_engaged;
-
-  // The vector unit takes vec_keep with vec_start and writes the flag in the
-  // next cycle, after the clear of a pulse start in the vec_start cycle. Such
-  // a start withdraws a keep that had one start to spare.
-  assign vec_keep = keep_flag && !(pulse_start && keep_at_limit);
+  assign vec_keep = keep_flag;
 
   function automatic logic [1:0] age(input logic [1:0] slot, input logic [1:0] oldest);
     return slot - oldest;
@@ -155,7 +147,7 @@ module lane_sequencer #(
   logic [8:0]  next_gate;
   logic        pulse_known;
   logic        walk_epoch;
-  logic [5:0]  walk_pulse;
+  logic [9:0]  previous_gates;
   logic [20:0] window;
   logic [6:0]  available;
   logic        found;
@@ -248,7 +240,7 @@ module lane_sequencer #(
       next_gate <= '0;
       pulse_known <= 1'b0;
       walk_epoch <= 1'b0;
-      walk_pulse <= 6'd1;
+      previous_gates <= '0;
       window <= '0;
       available <= '0;
       found <= 1'b0;
@@ -282,12 +274,12 @@ module lane_sequencer #(
           if (found && found_last < 10'(next_gate)) begin
             base <= base + 7'(found_last) + 7'd1;
             pulse_known <= 1'b0;
-            walk_pulse <= walk_pulse + 6'd1;
+            previous_gates <= found_last + 10'd1;
           end else if (start_gate) begin
             if (found && 10'(next_gate) + 10'd4 > found_last) begin
               base <= base + 7'(found_last) + 7'd1;
               pulse_known <= 1'b0;
-              walk_pulse <= walk_pulse + 6'd1;
+              previous_gates <= found_last + 10'd1;
             end else begin
               next_gate <= next_gate + 9'd4;
             end
@@ -367,7 +359,6 @@ module lane_sequencer #(
         warm_en[s] <= 1'b0;
         diag_load[s] <= '0;
         epoch[s] <= 1'b0;
-        pulse[s] <= '0;
         last[s] <= 1'b0;
         iteration[s] <= '0;
         num[s] <= '0;
@@ -380,7 +371,6 @@ module lane_sequencer #(
       head <= '0;
       count <= '0;
       outstanding <= 1'b0;
-      arrival_pulse <= '0;
       vec_op_q <= OP_LOAD;
       vec_slot_q <= '0;
       mac_slot_q <= '0;
@@ -399,7 +389,6 @@ module lane_sequencer #(
       vec_exponent <= '0;
       vec_epoch <= 1'b0;
       keep_flag <= 1'b0;
-      keep_at_limit <= 1'b0;
       out_start <= 1'b0;
       out_gate <= '0;
       out_last <= 1'b0;
@@ -411,13 +400,8 @@ module lane_sequencer #(
     end else begin
       mac_start <= 1'b0;
       vec_start <= 1'b0;
-      keep_at_limit <= 1'b0;
       out_start <= 1'b0;
       sreq_valid <= 1'b0;
-
-      if (pulse_start) begin
-        arrival_pulse <= arrival_pulse + 6'd1;
-      end
 
       // gate start
       if (start_gate) begin
@@ -426,10 +410,10 @@ module lane_sequencer #(
         ring[tail] <= position[5:0];
         below[tail] <= start_below;
         quiet[tail] <= start_quiet;
-        warm_en[tail] <= cfg_warm_en;
+        // A gate warm-starts only from the same gate of the pulse just before.
+        warm_en[tail] <= cfg_warm_en && 10'(next_gate) < previous_gates;
         diag_load[tail] <= cfg_diag_load;
         epoch[tail] <= walk_epoch;
-        pulse[tail] <= walk_pulse;
         last[tail] <= start_last;
         iteration[tail] <= '0;
       end
@@ -462,9 +446,7 @@ module lane_sequencer #(
       // vector unit
       if (vector_dispatch) begin
         logic [1:0] chosen;
-        logic [5:0] starts_since;
         chosen = vector_choice[1:0];
-        starts_since = 6'(arrival_pulse + 6'(pulse_start) - pulse[chosen]);
         phase[chosen] <= VECTOR;
         vec_slot_q <= chosen;
         vec_start <= 1'b1;
@@ -493,12 +475,7 @@ module lane_sequencer #(
           default: begin
             vec_op <= OP_SAMPLE;
             vec_op_q <= OP_SAMPLE;
-            // Weights of a gate whose pulse is two or more starts old are not
-            // validated, because the clear at the start between has passed them.
-            // A start in this cycle is counted here and one in the next cycle
-            // by keep_at_limit.
-            keep_flag <= !quiet[chosen] && starts_since <= 6'd1;
-            keep_at_limit <= starts_since == 6'd1;
+            keep_flag <= !quiet[chosen];
             out_start <= 1'b1;
             out_gate <= gate[chosen];
             out_last <= last[chosen];

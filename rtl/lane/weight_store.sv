@@ -3,7 +3,6 @@ module weight_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic [1:0]  lane_id,
 
   // weight words
   input  logic        read_enable,
@@ -18,17 +17,11 @@ module weight_store (
   output logic        stored_epoch,
   input  logic        flag_write,
   input  logic        flag_valid,
-  input  logic        flag_epoch,
-
-  // end of a pulse reported with the next pulse start
-  input  logic        pulse_end,
-  input  logic [8:0]  pulse_last
+  input  logic        flag_epoch
 );
 
   logic [127:0] valid_flags;
   logic [127:0] epoch_flags;
-  logic [7:0]   first_cleared;
-  logic [127:0] clear_mask;
 
   sram_512x64 u_sram (
     .clk          (clk),
@@ -43,26 +36,13 @@ module weight_store (
   assign stored_valid = valid_flags[index];
   assign stored_epoch = epoch_flags[index];
 
-  // Gate 4j + lane_id lies above the last gate from index j = first_cleared on.
-  always_comb begin
-    if (pulse_last < {7'd0, lane_id}) begin
-      first_cleared = 8'd0;
-    end else begin
-      first_cleared = 8'((pulse_last - {7'd0, lane_id}) >> 2) + 8'd1;
-    end
-    clear_mask = pulse_end ? ({128{1'b1}} << first_cleared) : '0;
-  end
-
-  // A clear in the same cycle as a flag write wins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_flags <= '0;
       epoch_flags <= '0;
     end else begin
       for (int j = 0; j < 128; j++) begin
-        if (clear_mask[j]) begin
-          valid_flags[j] <= 1'b0;
-        end else if (flag_write && index == 7'(j)) begin
+        if (flag_write && index == 7'(j)) begin
           valid_flags[j] <= flag_valid;
           epoch_flags[j] <= flag_epoch;
         end
