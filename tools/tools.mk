@@ -12,9 +12,6 @@ check-tools:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# Netlist change of a routed layout, for the functional ECO stage
-NETLIST_CHANGE_HOOK := tools/netlist_change.tcl
-
 # Router, for flow/pnr.mk: $(call run_pnr,SCRIPT,LOG)
 PNR = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 run_pnr = $(PNR) -log $(2) $(1)
