@@ -56,6 +56,7 @@ include tools/tools.mk
 include flow/pnr.mk
 include checks.mk
 include flow/handoff.mk
+include releases.mk
 
 # Cell list
 cells: $(APPROVED)

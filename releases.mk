@@ -1,0 +1,23 @@
+# Earlier releases, rebuilt from their release commits
+# Commit 423ea08 builds version 1.0 and its ECO, version 1.1, and signs off
+# all four configurations. It is exported into the build folder, where no
+# shared folder lies beside it, and its own make signoff runs there, as the
+# clean release build did. The figures of its sign-off reports must then
+# equal the rows of runs/signoff.csv that the release build recorded.
+# CI does not run this: it takes about two hours.
+
+RELEASE_1_1 := 423ea08
+RELEASE_1_1_DIR := $(BUILD)/release-1.1
+RELEASE_1_1_CONFIGS := $(LANE) $(TOP) $(LANE)_eco $(TOP)_eco
+
+.PHONY: rebuild-1.1
+
+rebuild-1.1:
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)/src
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)/src
+	cd $(RELEASE_1_1_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+		make -k signoff SIGNOFF_FLAGS=--record > ../signoff.log 2>&1; echo "make signoff exit $$?" > ../exit.txt
+	grep "^SIGNOFF " $(RELEASE_1_1_DIR)/signoff.log | tee $(RELEASE_1_1_DIR)/verdicts.txt
+	$(PYTHON) scripts/compare_record.py --record runs/signoff.csv --out $(RELEASE_1_1_DIR)/record.txt \
+		$(foreach config,$(RELEASE_1_1_CONFIGS),--report $(config)=$(RELEASE_1_1_DIR)/src/build/signoff/$(config)/report.json)
