@@ -3,7 +3,8 @@
 # all four configurations. It is exported into the build folder, where no
 # shared folder lies beside it, and its own make signoff runs there, as the
 # clean release build did. The figures of its sign-off reports must then
-# equal the rows of runs/signoff.csv that the release build recorded.
+# equal the rows that the release build recorded, kept in runs/signoff_1.1.csv
+# since runs/signoff.csv now records the current release.
 # CI does not run this: it takes about two hours.
 
 RELEASE_1_1 := 423ea08
@@ -19,5 +20,5 @@ rebuild-1.1:
 	cd $(RELEASE_1_1_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
 		make -k signoff SIGNOFF_FLAGS=--record > ../signoff.log 2>&1; echo "make signoff exit $$?" > ../exit.txt
 	grep "^SIGNOFF " $(RELEASE_1_1_DIR)/signoff.log | tee $(RELEASE_1_1_DIR)/verdicts.txt
-	$(PYTHON) scripts/compare_record.py --record runs/signoff.csv --out $(RELEASE_1_1_DIR)/record.txt \
+	$(PYTHON) scripts/compare_record.py --record runs/signoff_1.1.csv --out $(RELEASE_1_1_DIR)/record.txt \
 		$(foreach config,$(RELEASE_1_1_CONFIGS),--report $(config)=$(RELEASE_1_1_DIR)/src/build/signoff/$(config)/report.json)

@@ -622,3 +622,126 @@ The top keeps its netlist, placement, pins and outline, and is repaired
 only if timing with the new lane views needs it, by the post-route repair
 stage. Such repair cells would be listed under the frozen check's
 exceptions, with its figures raised by them.
+
+Area and power recovery (release 2.0)
+-------------------------------------
+
+Release 2.0 is a full rebuild with the function, clocks, modes, ports,
+register map and SRAMs of 1.1, ``MACS_PER_LANE = 2`` and its iterations,
+the 120-cycle gate and a scalar round trip of at most 24 cycles. Every
+output at the ports stays bit for bit as 1.1 gives it on the testbench and
+every case. What changes is how much logic does it, how often its
+registers are clocked, and the outline around it.
+
+Where the area and power go
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The measurement of 1.1 by unit and by group is in the run record Area and
+power, release 2.0. In short, the 1.1 lane has 601,038 um2 of standard
+cells after layout, of which 263,000 um2 are its 4,136 scan flops and
+288,000 um2 logic, and the top has 576,444 um2, of which 302,000 um2 are
+its 4,745 scan flops. At the typical corner on the workload a lane takes
+27.0 mW and the whole block 135.9 mW. Three quarters of a lane's power is
+clocking: 14.2 mW in the registers, almost all of it at their clock pins,
+and 6.7 mW in the clock buffers. The top's own 28 mW is the same story
+(16.9 mW registers, 10.0 mW clock buffers, 0.5 mW logic). Most registers
+hold their value for most cycles, yet every cycle clocks them, and most
+of those that load under an enable do it through a feedback multiplexer.
+
+Synthesis today maps for speed against a missed estimate (lane worst
+slack -1.27 ns with ideal clocks), which costs area everywhere: the same
+RTL built for area alone has 75,000 um2 less logic in a lane. The layout
+then repairs the real paths, which are far fewer.
+
+Changes
+~~~~~~~
+
+The savings below are estimates from the 1.1 synthesis, made before the
+change. The measured figures of each change are kept with the change and
+in the run record.
+
+======  ==========================================  ============  ===========  ================================
+Level   Change                                      Area (um2)    Power (mW)   Cost
+======  ==========================================  ============  ===========  ================================
+lane    clock gates on the wide enabled registers   -10,000       -5 per lane  one gate delay on the enables;
+        (MAC accumulator and operand banks, flags,                             none in cycles
+        sequencer requests, output registers)
+lane    weight-store valid flags removed (below)    -10,000       -0.3         none
+lane    constant and equal registers removed        -2,000        small        none
+lane    SRAM selects only in access cycles          0             -0.5         none
+lane    multiplier stages register the pre-added    -5,000        -0.3         1 ns more in the second stage;
+        operands, not the partial products                                     only if placed slack allows
+top     three-multiplier complex product in         -12,000       -0.5         17-bit pre-adders ahead of the
+        steering                                                               multipliers, same latency
+top     clock gates on the egress entries, the      -20,000       -10          one gate delay on the enables
+        register file banks, broadcast, blocking,
+        scalar requests and ingress pins
+top     lanes' pulse-end pins and their drivers     -2,500        -0.2         none
+both    synthesis at higher effort, with area       -3% of logic  small        run time
+        weighed once timing is met
+both    smaller outline, shorter nets               -5,000 lane,  small        none
+                                                    -10,000 top
+======  ==========================================  ============  ===========  ================================
+
+Together these come to about 40,000 to 50,000 um2 a lane (7 to 9%) and
+55,000 to 65,000 um2 at the top (10 to 11%), and about 30 mW of the
+block's 136 mW (22%). The lane is short of its 10% on these estimates, so
+every other register group of the lane is looked at for bits that its
+values cannot reach and for work that another unit's idle cycles could do.
+
+The valid flags go for this reason. Since 1.1 a gate of pulse p writes its
+weights back whenever it has loaded, and it stores W = 0 when it has no
+training set or starts with ADAPT_EN at 0. A gate whose flag would be
+invalid therefore stores zero weights, and a warm start from zero weights
+is the same as a cold start, which starts from W = 0. Reading every entry
+as valid gives the same outputs for every sequence, which is why the
+mutant that writes every flag valid survived in 1.1. The epoch check
+stays, because a new direction must still start every gate cold whatever
+its stored weights.
+
+A clock gate replaces an enable only where the register loads exactly when
+the old enable is high and holds otherwise. Its test enable is
+``scan_en``, so every chain shifts through it, and registers with an
+asynchronous reset keep it, so a gate held closed at reset changes
+nothing. No register that the SRAMs read is moved to another edge, so the
+SRAM pins keep their hold figures.
+
+Left out
+~~~~~~~~
+
+* Sharing the MAC array's multipliers with the output unit, whose
+  16 x 16 multiplier is idle most of a gate: the sequencer would have to
+  interleave the output products with the third pass, which changes the
+  schedule that the 480-cycle interval and the round trip were checked on.
+* Latches in place of flip-flops for the wide banks: the cell list has
+  no latch that the scan flow can stitch.
+* Shorter words: the formats are the specification's, and the widths of
+  the accumulators and products follow from them.
+* Tie cells shared between registers without a reset: the tie fanout
+  repair gives every pin its own tie, which keeps them out of the
+  clock-gate cones; 650 ties a lane are 0.8% of its area.
+* Per-pulse CONTROL (design review, W1), which is not part of this
+  release.
+
+Goals
+~~~~~
+
+These goals are fixed before the first 2.0 layout and stand as
+``[[goal]]`` entries in the sign-off configurations. The outline goals
+follow once the 2.0 netlist is synthesized (Floorplan), also before the
+first layout.
+
+==========================================  =====================  ======================
+Figure                                      Lane                   Top
+==========================================  =====================  ======================
+standard-cell area after layout             at most 540,900 um2    at most 518,800 um2
+(``cell_area_um2``)                         (1.1: 601,038)         (1.1: 576,444)
+workload power, typical, whole block        n/a                    at most 122.3 mW
+(``power_mw``)                                                     (1.1: 135.9)
+first global route, edges over capacity     0                      0
+==========================================  =====================  ======================
+
+The area figures are 90% of 1.1's, and the power figure 90% of the
+block's. The sign-off command counts SRAMs, fill, taps and decaps apart
+from ``cell_area_um2`` at the lane. At the top it counts the tap and
+antenna cells in (9,300 um2 in 1.1), which only makes that goal harder.
