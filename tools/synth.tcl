@@ -24,6 +24,13 @@ foreach cell [split [read $list] "\n"] {
 close $list
 set_dont_use [concat $barred {sg13g2_sdf*}]
 
+# Hierarchy
+# The breakdown by unit keeps every module, so nothing is optimized across their borders. Its
+# figures are therefore not those of the release netlist, which is flat.
+if {[info exists ::env(KEEP_HIERARCHY)] && $::env(KEEP_HIERARCHY) ne ""} {
+    set_keep_hierarchy -all
+}
+
 # Sources
 set options [list -top $design]
 foreach parameter $::env(PARAMETERS) {
