@@ -57,6 +57,7 @@ include flow/pnr.mk
 include checks.mk
 include flow/handoff.mk
 include releases.mk
+include breakdown.mk
 
 # Cell list
 cells: $(APPROVED)
