@@ -33,3 +33,21 @@ $(BREAKDOWN)/$(LANE)/units.txt: $(BREAKDOWN)/$(LANE)/$(LANE).v scripts/unit_brea
 
 $(BREAKDOWN)/$(TOP)/units.txt: $(BREAKDOWN)/$(TOP)/$(TOP).v scripts/unit_breakdown.py $(CELL_TABLE)
 	$(call unit_breakdown,$(TOP),--blackbox $(LANE))
+
+# Area and workload power by group after layout, from the sign-off runs of both levels
+# Point these at another build to measure it, such as a release build.
+POWER_LANE_SIGNOFF ?= $(BUILD)/signoff/$(LANE)
+POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+POWER_LANE_DEF ?= $(LANE_FINAL_DEF)
+POWER_TOP_DEF ?= $(TOP_FINAL_DEF)
+POWER_LANE_VIEWS ?= $(LANE_VIEWS)
+POWER_OUT ?= $(BREAKDOWN)/power.txt
+LANES := 4
+
+breakdown-power: $(CELL_TABLE)
+	$(PYTHON) scripts/power_breakdown.py \
+		--level $(LANE),$(POWER_LANE_SIGNOFF)/power/instances.tsv,$(POWER_LANE_DEF),$(POWER_LANE_SIGNOFF)/report.json,$(LANES) \
+		--level $(TOP),$(POWER_TOP_SIGNOFF)/power/instances.tsv,$(POWER_TOP_DEF),$(POWER_TOP_SIGNOFF)/report.json,1 \
+		--cells $(CELL_TABLE) --lef $(STDCELL_LEF) $(SRAM_LEFS:%=--lef %) --lef $(POWER_LANE_VIEWS)/$(LANE).lef \
+		--liberty $(STDCELL_LIB) $(SRAM_SLOW_LIBS:%=--liberty %) --liberty $(POWER_LANE_VIEWS)/$(LANE)_typ.lib \
+		$(SRAMS:%=--macro %) --block $(LANE) --out $(POWER_OUT)
