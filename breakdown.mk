@@ -51,3 +51,12 @@ breakdown-power: $(CELL_TABLE)
 		--cells $(CELL_TABLE) --lef $(STDCELL_LEF) $(SRAM_LEFS:%=--lef %) --lef $(POWER_LANE_VIEWS)/$(LANE).lef \
 		--liberty $(STDCELL_LIB) $(SRAM_SLOW_LIBS:%=--liberty %) --liberty $(POWER_LANE_VIEWS)/$(LANE)_typ.lib \
 		$(SRAMS:%=--macro %) --block $(LANE) --out $(POWER_OUT)
+
+# Largest register groups of the release synthesis
+.PHONY: breakdown-registers
+
+breakdown-registers: $(LANE_SYNTH) $(TOP_SYNTH)
+	@mkdir -p $(BREAKDOWN)
+	$(foreach level,$(LANE) $(TOP),$(PYTHON) scripts/register_groups.py \
+		$(BUILD)/$(level)/synth/reports/registers.tsv > $(BREAKDOWN)/$(level)/register_groups.txt &&) true
+	cat $(BREAKDOWN)/$(LANE)/register_groups.txt $(BREAKDOWN)/$(TOP)/register_groups.txt
