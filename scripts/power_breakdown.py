@@ -236,6 +236,8 @@ def breakdown(level, options, kinds, areas, pins):
     count = collections.Counter()
     watts = collections.Counter()
     blocks = collections.Counter()
+    register_watts = collections.Counter()
+    register_count = collections.Counter()
     for name, master in components.items():
         if master in options.block:
             if power[name][1] != 0.0:
@@ -248,7 +250,20 @@ def breakdown(level, options, kinds, areas, pins):
         area[area_group] += areas[master]
         count[area_group] += 1
         watts[power_group] += power[name][1]
-    return {"area": area, "count": count, "watts": watts, "blocks": blocks}
+        if area_group == "registers":
+            register_watts[unit_of(name, level["name"])] += power[name][1]
+            register_count[unit_of(name, level["name"])] += 1
+    return {"area": area, "count": count, "watts": watts, "blocks": blocks,
+            "register_watts": register_watts, "register_count": register_count}
+
+
+def unit_of(instance, level):
+    """Unit of a register by its RTL name: the path down to the first u_ instance."""
+    parts = instance.split(".")
+    for depth, part in enumerate(parts[:-1]):
+        if part.startswith("u_"):
+            return ".".join(parts[:depth + 1])
+    return f"{level} (own)"
 
 
 def report_figures(path):
@@ -353,6 +368,14 @@ def main():
     rows.append(["report power_mw"] + [f"{level['figures']['power_mw']:.3f}" for level in levels] + ["", ""])
     rows.append(["of which held blocks"] + [f"{level['held_mw']:.3f}" for level in levels] + ["", ""])
     lines += table(["Group"] + names + ["Block", "Share"], rows)
+
+    for level in levels:
+        lines += ["", f"Register power of {level['name']} by unit (mW)", ""]
+        total = sum(level["register_watts"].values())
+        rows = [[unit, f"{level['register_count'][unit]:,}", f"{watts * 1e3:.3f}", f"{100 * watts / total:.1f}%"]
+                for unit, watts in sorted(level["register_watts"].items(), key=lambda item: -item[1])]
+        rows.append(["all registers", f"{sum(level['register_count'].values()):,}", f"{total * 1e3:.3f}", "100.0%"])
+        lines += table(["Unit", "Registers", "Power", "Share"], rows)
 
     text = "\n".join(lines) + "\n"
     print(text, end="")
