@@ -67,3 +67,9 @@ of them the load gates of review finding O2.
 Release 1.1 is the warm-start change made as an ECO on the 1.0 lane
 (``eco_1.1.rst``). Its rows above come from the clean build of 423ea08,
 which also rebuilt and signed off 1.0 with the same figures.
+
+Area and power by unit and group for release 2.0 (``area_power_2.0.rst``)
+measures release 1.1 before the area and power recovery of 2.0: a
+synthesis that keeps every module, the release build's layouts by cell
+group, and its workload power by group. Registers and their clock take 82%
+of the block's 135.9 mW.
