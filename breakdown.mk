@@ -56,7 +56,7 @@ breakdown-power: $(CELL_TABLE)
 .PHONY: breakdown-registers
 
 breakdown-registers: $(LANE_SYNTH) $(TOP_SYNTH)
-	@mkdir -p $(BREAKDOWN)
+	@mkdir -p $(BREAKDOWN)/$(LANE) $(BREAKDOWN)/$(TOP)
 	$(foreach level,$(LANE) $(TOP),$(PYTHON) scripts/register_groups.py \
 		$(BUILD)/$(level)/synth/reports/registers.tsv > $(BREAKDOWN)/$(level)/register_groups.txt &&) true
 	cat $(BREAKDOWN)/$(LANE)/register_groups.txt $(BREAKDOWN)/$(TOP)/register_groups.txt
