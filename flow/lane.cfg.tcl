@@ -22,6 +22,8 @@ set die_area {0 0 1859.04 759.78}
 set core_area {4.80 3.78 1854.24 756.00}
 set core_margin {bottom 3.78 top 3.78 left 4.80 right 4.80}
 set target_utilization 0.52
+# The outline's aspect when neither the SRAMs nor the pins set the width
+set outline_aspect 2.5
 set macro_halo {x 10.0 y 10.0}
 
 # The spine edge is north. SRAM pin edges face the logic band between them.

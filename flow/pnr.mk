@@ -123,6 +123,14 @@ check-floorplan-lane: $(LANE_PNR)/placed.def
 		--limits signoff/$(LANE).limits.toml --platform $(PLATFORM_DIR) --srams $(KIT)/sg13g2_sram/lef \
 		--floorplan $(LANE_PNR)/2_scan_swap.def --placed $(LANE_PNR)/placed.def
 
+# Outline of both levels from the lane netlist, at the RTL freeze
+.PHONY: derive-outline
+
+derive-outline: $(LANE_SYNTH)
+	@mkdir -p $(BUILD)/outline
+	$(LANE_ENV) OUTLINE=$(BUILD)/outline/outline.txt \
+		$(call run_pnr,flow/derive_outline.tcl,$(BUILD)/outline/derive_outline.log)
+
 # Top
 TOP_SETTINGS := flow/top.cfg.tcl $(DONT_USE) constraints/$(TOP).sdc $(LANE_ABSTRACT) $(LANE_TIMING_VIEWS)
 
