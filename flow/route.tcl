@@ -9,8 +9,49 @@ set_propagated_clock [all_clocks]
 # Global routing
 # The router writes a congestion report only where it finds congestion.
 file delete $reports/congestion.rpt $reports/congestion_repair.rpt $reports/congestion_final.rpt
+# The router can only take capacity away in a region. Where the south
+# channel keeps the full capacity of some layers, those layers get their
+# adjustment as a region on each side of the channel and above it.
+set full_layers {}
+if {[info exists channel_full_layers]} {
+  set full_layers $channel_full_layers
+}
 foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  if {$layer ni $full_layers} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+if {$full_layers ne {}} {
+  set core [[block] getCoreArea]
+  set die [[block] getDieArea]
+  set channel_west [um [$core xMin]]
+  set channel_east [um [$core xMax]]
+  foreach inst [insts_of [list $lane_master]] {
+    set box [$inst getBBox]
+    if {[um [$box yMin]] > [um [$core yMin]] + 1.0} {
+      continue
+    }
+    set channel_top [um [$box yMax]]
+    if {[um [$box xMin]] < [um [$core xMin]] + 1.0} {
+      set channel_west [um [$box xMax]]
+    } else {
+      set channel_east [um [$box xMin]]
+    }
+  }
+  set die_width [um [$die xMax]]
+  set die_height [um [$die yMax]]
+  set regions [list \
+    [list 0 0 $channel_west $die_height] \
+    [list $channel_east 0 $die_width $die_height] \
+    [list $channel_west $channel_top $channel_east $die_height]]
+  foreach {layer adjustment} $layer_adjustments {
+    if {$layer in $full_layers} {
+      foreach region $regions {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+      }
+    }
+  }
+  puts "south channel [format %.2f $channel_west]-[format %.2f $channel_east] up to [format %.2f $channel_top] um keeps $full_layers whole"
 }
 if {[info exists long_net_span]} {
   set long_nets {}

@@ -32,25 +32,17 @@ set macro_places {
   u_lane3 {corner north_east orient MX}
 }
 
-# Ports along the spine on the west and east edges, the register port on
-# the south edge, split over both sides of the centre line.
+# Ports along the spine on the west and east edges, and the register port
+# at the south mouth of the lane-to-lane channel, whose nets run north
+# through it on Metal2 and Metal4
 set clock_port clk
 set west_ports {rst_n pulse_strobe in_valid in_ready in_data* test_mode scan_en scan_in*}
 set east_ports {out_valid out_gate* out_data* scan_out*}
 set south_ports {reg_*}
-set south_span 500.0
-# Pins close to the channel would run along the edge into it.
-set south_offset 60.0
+set south_pin_layers {Metal2 Metal4}
+set south_pin_inset 1.0
 set pin_layers_horizontal {Metal3 Metal5}
-set pin_layers_vertical {TopMetal1}
-# Pins stand three tracks apart. A TopMetal1 track pitch of 2.28 um is less
-# than its width plus spacing, and the register port nets run side by side
-# on TopMetal1 for the whole height of the south lanes.
-set pin_min_distance 3
-set strap_clearance 6.0
-# TopMetal1 keep-out between south pins: spacing to the pins and height
-set edge_keepout_spacing 1.64
-set edge_keepout_height 5.0
+set pin_min_distance 1
 
 # The ingress capture registers stay within reach of the west pins.
 set ingress_ports {in_valid in_data* pulse_strobe in_ready}
@@ -133,6 +125,9 @@ set edge_antenna_cell sg13g2_antennanp
 # Global routing
 set route_input edges
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# No cells stand in the south channel, so its vertical layers need no
+# room for pin access there and keep their whole capacity.
+set channel_full_layers {Metal2 Metal4}
 # The buses between the lanes' spine edges and the far end of the spine
 # took Metal3 along the lane edges, where the cells' own wiring needs it.
 # Nets that span more than 500 um east to west go on Metal4 and Metal5.

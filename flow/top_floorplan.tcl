@@ -63,70 +63,15 @@ place_pin -pin_name $clock_port -layer [lindex $pin_layers_horizontal 0] \
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$spine_range
 set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:$spine_range
 
-# The register port nets run north over the south lanes on TopMetal1, so
-# their pins are split over both sides of the centre line.
-set south {}
-foreach port [get_ports $south_ports] {
-  lappend south [get_full_name $port]
-}
-set south [lsort -dictionary $south]
-set half [expr {[llength $south] / 2}]
-set west_half [lrange $south 0 [expr {$half - 1}]]
-set east_half [lrange $south $half end]
-set gap [expr {$channel / 2 + $south_offset}]
-set_io_pin_constraint -pin_names [get_ports $west_half] \
-  -region bottom:[format %.2f-%.2f [expr {$middle - $gap - $south_span}] [expr {$middle - $gap}]]
-set_io_pin_constraint -pin_names [get_ports $east_half] \
-  -region bottom:[format %.2f-%.2f [expr {$middle + $gap}] [expr {$middle + $gap + $south_span}]]
-
-# A pin under one of the south lanes' supply straps would have to jog round
-# it in the narrow margin below the lane, so those stretches stay free.
-set strap_layer [lindex $pin_layers_vertical 0]
-set strap_excludes {}
-foreach inst [insts_of [list $lane_master]] {
-  if {[um [[$inst getBBox] yMin]] > $y0 + $row_height} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach shape [$iterm getGeometries] {
-      lassign $shape layer box
-      if {[$layer getName] eq $strap_layer} {
-        lappend strap_excludes -exclude bottom:[format %.2f-%.2f \
-          [expr {[um [$box xMin]] - $strap_clearance}] [expr {[um [$box xMax]] + $strap_clearance}]]
-      }
-    }
-  }
-}
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance $pin_min_distance -min_distance_in_tracks -exclude top:* {*}$strap_excludes
-
-# The router otherwise runs a pin's wire along the die edge past its
-# neighbours, too close to their pins. A keep-out on TopMetal1 between
-# neighbouring south pins makes every wire leave its pin northwards.
-set block [ord::get_db_block]
-set pin_layer [[ord::get_db_tech] findLayer $strap_layer]
-set south_boxes {}
-foreach name $south {
-  foreach pin [[$block findBTerm $name] getBPins] {
-    foreach box [$pin getBoxes] {
-      lappend south_boxes [list [$box xMin] [$box xMax]]
-    }
-  }
-}
-set south_boxes [lsort -integer -index 0 $south_boxes]
-set clearance [expr {round($edge_keepout_spacing * [dbu])}]
-set height [expr {round($edge_keepout_height * [dbu])}]
-foreach left [lrange $south_boxes 0 end-1] right [lrange $south_boxes 1 end] {
-  set x_low [expr {[lindex $left 1] + $clearance}]
-  set x_high [expr {[lindex $right 0] - $clearance}]
-  if {$x_high > $x_low} {
-    odb::dbObstruction_create $block $pin_layer $x_low 0 $x_high $height
-  }
-}
+# The register port's pins stand at the south mouth of the lane-to-lane
+# channel, and their nets run north through it to the spine on the
+# channel's vertical layers (plan, Floorplan).
+set channel_west [expr {$middle - $channel / 2}]
+set channel_east [expr {$middle + $channel / 2}]
+set_io_pin_constraint -pin_names [get_ports $south_ports] \
+  -region bottom:[format %.2f-%.2f [expr {$channel_west + $south_pin_inset}] [expr {$channel_east - $south_pin_inset}]]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $south_pin_layers \
+  -min_distance $pin_min_distance -min_distance_in_tracks -exclude top:*
 
 # Ingress fence
 # Registers behind the ingress ports, with any buffers between, are held in

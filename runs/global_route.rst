@@ -109,3 +109,43 @@ the next try is to set each pin in line with a free TopMetal1 track
 between the lane straps. Detailed routing ends with no DRC marker, as
 before, and the router's routability check reports the die routable with
 no area above 100%.
+
+Register port through the south channel (release 2.0)
+-----------------------------------------------------
+
+Release 2.0 moves the register port's 81 pins into the south mouth of the
+channel between ``u_lane0`` and ``u_lane2``, on Metal2 and Metal4, so
+that their nets run north through the channel to the spine and no longer
+cross the lanes. The channel is 24 um wide, which gives 50 tracks on each
+of Metal2 and Metal4. TopMetal1 in the channel carries the spine's strap
+pair, so it is left out of the budget. At the global adjustments of the
+spine (0.65 on Metal2, 0.15 on Metal4) the channel would have 17 + 42 =
+59 tracks for 81 nets. No cells stand in the channel, so its Metal2 needs
+no room for pin access, and the budget counts both layers whole: 100
+tracks for 81 nets, 81% full.
+
+The router's region adjustment can only take capacity away, so a region
+adjustment of 0 in the channel changed nothing (first trial below).
+``flow/route.tcl`` now sets the adjustments of the layers in
+``channel_full_layers`` as regions on both sides of the channel and above
+it, and leaves the channel whole.
+
+The trials used the 1.1 top netlist and lane views (the clean build of
+423ea08) in a scratch build, with the 2.0 floorplan and routing scripts,
+up to the first global route:
+
+==================================  ==========================  ================================
+Trial                               First route (GRT-9010)      Where
+==================================  ==========================  ================================
+1.1 as released                     15 edges, 15 tracks         register nets over the lanes
+pins in the channel, region         355 edges, 477 tracks       the channel, 15 to 16 tracks a
+adjustment 0 in the channel                                     gcell for 20 to 23 nets
+pins in the channel, channel        1 edge, 1 track             snapshot bus at ``u_lane3``'s
+layers whole                                                    pins, no register net
+==================================  ==========================  ================================
+
+The rip-up rounds of the last trial end with no edge short of tracks.
+The one edge left over belongs to the snapshot bus under the north-east
+lane's pins, which the 2.0 netlists will move. The pattern routes ahead
+of the rip-up rounds (the router's first overflow line) still cross
+2,525 edges, as every layout of this block has, and are not a target.

@@ -415,16 +415,17 @@ def main():
         for wanted, patterns in TOP_PIN_SIDES.items():
             wrong = [name for name, pin in signal_pins.items() if matches(name, patterns) and side(pin) != wanted]
             check(not wrong, f"ports {' '.join(patterns)} on the {wanted} edge ({len(wrong)} not)")
-        middle = die[0] + die_width / 2
-        register_x = [pin["x"] for name, pin in signal_pins.items() if matches(name, TOP_PIN_SIDES["south"])]
-        check(any(x < middle for x in register_x) and any(x > middle for x in register_x),
-              "register port pins on both sides of the centre line")
-
         aspect = die_width / die_height
         check(abs(aspect - DIE_ASPECT) < 0.01, f"die aspect {aspect:.3f} is {DIE_ASPECT}:1")
         lanes = {name: placed_box(entry, macros) for name, entry in blocks.items() if name in LANE_PLACES}
         check(len(lanes) == 4, f"four lanes placed ({len(lanes)})")
         if len(lanes) == 4:
+            mouth = (lanes["u_lane0"][2], lanes["u_lane2"][0])
+            register_x = [pin["x"] for name, pin in signal_pins.items() if matches(name, TOP_PIN_SIDES["south"])]
+            outside = [x for x in register_x if not mouth[0] <= x <= mouth[1]]
+            check(bool(register_x) and not outside,
+                  f"register port pins in the south channel's mouth, {mouth[0]:.2f} to {mouth[1]:.2f} um "
+                  f"({len(outside)} outside)")
             south = lanes["u_lane2"][0] - lanes["u_lane0"][2]
             north = lanes["u_lane3"][0] - lanes["u_lane1"][2]
             spine = lanes["u_lane1"][1] - lanes["u_lane0"][3]
