@@ -62,3 +62,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by placement; the RTL ties scan_out low"
+
+# Release 2.0 goals (plan, Area and power recovery): 90% of the 1.1 lane's
+# standard-cell area after layout
+[[goal]]
+figure = "cell_area_um2"
+max = 540900

@@ -93,3 +93,14 @@ reason = "registers sit at word-aligned byte addresses and the interface ignores
 # Metal1 to Metal5, and the top fills the rest, both top metals included.
 [decks]
 density = true
+
+# Release 2.0 goals (plan, Area and power recovery): 90% of the 1.1 top's
+# standard-cell area after layout, and 90% of the whole block's workload
+# power at the typical corner, the lanes included
+[[goal]]
+figure = "cell_area_um2"
+max = 518800
+
+[[goal]]
+figure = "power_mw"
+max = 122.3
