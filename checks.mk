@@ -38,10 +38,11 @@ CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
 
 .PHONY: checks scan-chains-lane scan-chains-top scan-shift-lane scan-shift-top control-x roundtrip bound-bench meetings \
 	hold-buffers-lane hold-buffers-top flat-timing clock-report-lane clock-report-top \
-	floorplan-final-lane floorplan-final-top
+	floorplan-final-lane floorplan-final-top global-route-lane global-route-top
 
 checks: scan-shift-lane scan-shift-top control-x roundtrip bound-bench meetings hold-buffers-lane hold-buffers-top \
-	flat-timing clock-report-lane clock-report-top floorplan-final-lane floorplan-final-top
+	flat-timing clock-report-lane clock-report-top floorplan-final-lane floorplan-final-top \
+	global-route-lane global-route-top
 
 # Scan chains, traced in the netlists and then shifted through
 scan-chains-lane: $(LANE_CHECK_NETLIST)
@@ -157,3 +158,15 @@ floorplan-final-top: $(TOP_CHECK_DEF) $(LANE_ABSTRACT)
 	LANE_VIEWS=$(LANE_VIEWS) $(PYTHON) scripts/check_floorplan.py --level top --settings flow/top.cfg.tcl \
 		--limits signoff/$(TOP).limits.toml --platform $(PLATFORM_DIR) --srams $(KIT)/sg13g2_sram/lef \
 		--abstract $(LANE_ABSTRACT) --floorplan $(TOP_CHECK_FLOORPLAN) --placed $(TOP_CHECK_DEF)
+
+# Global-route overflow of each level's routing stage: the first global
+# route must have no gcell edge over capacity.
+global-route-lane: $(BUILD)/$(LANE)/pnr/routed.odb
+	@mkdir -p $(CHECKS)/$(LANE)
+	$(PYTHON) scripts/route_overflow.py $(BUILD)/$(LANE)/pnr/logs/routed.log --level $(LANE) \
+		--out $(CHECKS)/$(LANE)/global_route.txt
+
+global-route-top: $(BUILD)/$(TOP)/pnr/routed.odb
+	@mkdir -p $(CHECKS)/$(TOP)
+	$(PYTHON) scripts/route_overflow.py $(BUILD)/$(TOP)/pnr/logs/routed.log --level $(TOP) \
+		--out $(CHECKS)/$(TOP)/global_route.txt
