@@ -681,6 +681,8 @@ both    synthesis at higher effort, with area       -3% of logic  small        r
         weighed once timing is met
 both    smaller outline, shorter nets               -5,000 lane,  small        none
                                                     -10,000 top
+lane    tied SRAM inputs share a tie cell, eight    -3,500        0            none
+        pins at most (617 tie cells today)
 ======  ==========================================  ============  ===========  ================================
 
 Together these come to about 40,000 to 50,000 um2 a lane (7 to 9%) and
@@ -717,9 +719,6 @@ Left out
   no latch that the scan flow can stitch.
 * Shorter words: the formats are the specification's, and the widths of
   the accumulators and products follow from them.
-* Tie cells shared between registers without a reset: the tie fanout
-  repair gives every pin its own tie, which keeps them out of the
-  clock-gate cones; 650 ties a lane are 0.8% of its area.
 * Per-pulse CONTROL (design review, W1), which is not part of this
   release.
 
