@@ -1,10 +1,13 @@
 # Constraints of the top's timing model at one corner: the hand-off SDC with its latency-free bounds at ports
 # restated as clocked arrivals
 
-foreach name {TOP LIBERTY NETLIST SPEF SDC_FILE CORNER BOUNDS OUT} {
+foreach name {TOP LIBERTY NETLIST SPEF SDC_FILE CORNER OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "model_sdc: $name is not set"
   }
+}
+if {![info exists ::env(BOUNDS)]} {
+  error "model_sdc: BOUNDS is not set"
 }
 foreach file [concat $::env(LIBERTY) $::env(NETLIST) $::env(SPEF) $::env(SDC_FILE)] {
   if {![file readable $file]} {
@@ -20,24 +23,78 @@ link_design $::env(TOP)
 read_spef $::env(SPEF)
 read_sdc $::env(SDC_FILE)
 
+proc clock_name {clock} {
+  return [expr {$clock eq "" ? "" : [get_name $clock]}]
+}
+
 # Worst setup slack at each endpoint of the paths from a port that the clock
 # captures, by the clock that launched them ("" for none)
 proc endpoint_slacks {port clock} {
   set found {}
   foreach path [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 100000 \
       -endpoint_path_count 10] {
-    set capture [get_property $path endpoint_clock]
-    if {$capture eq "" || [get_name $capture] ne $clock} {
+    if {[clock_name [get_property $path endpoint_clock]] ne $clock} {
       continue
     }
-    set launch [get_property $path startpoint_clock]
-    set key [list [expr {$launch eq "" ? "" : [get_name $launch]}] [get_full_name [get_property $path endpoint]]]
+    set launch [clock_name [get_property $path startpoint_clock]]
+    set key [list $launch [get_full_name [get_property $path endpoint]]]
     set slack [get_property $path slack]
     if {![dict exists $found $key] || $slack < [dict get $found $key]} {
       dict set found $key $slack
     }
   }
   return $found
+}
+
+# Bounded port paths
+# A path from an input that no clock launches, or that a clock other than
+# its launching one captures, is timed only under one of the SDC's
+# latency-free bounds. Each such input and capturing clock must be listed,
+# or the model would read the path with the whole clock tree as credit. An
+# output delay can't be restated, so no output may be reached across clocks.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set found {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  foreach path [find_timing_paths -path_delay max -from $port -group_path_count 100000 -endpoint_path_count 10] {
+    set capture [clock_name [get_property $path endpoint_clock]]
+    if {$capture ne "" && [clock_name [get_property $path startpoint_clock]] ne $capture} {
+      lappend found $name:$capture
+    }
+  }
+}
+set found [lsort -unique $found]
+set listed [lsort -unique $::env(BOUNDS)]
+foreach entry $found {
+  if {$entry ni $listed} {
+    error "model_sdc: $entry is a bounded port path that BOUNDS leaves out"
+  }
+}
+foreach entry $listed {
+  if {$entry ni $found} {
+    error "model_sdc: BOUNDS lists $entry, which has no bounded path"
+  }
+}
+set crossing {}
+foreach port [all_outputs] {
+  foreach clock [all_clocks] {
+    foreach path [find_timing_paths -path_delay max -from $clock -to $port -group_path_count 10] {
+      if {[clock_name [get_property $path endpoint_clock]] ne [get_name $clock]} {
+        lappend crossing [get_full_name $port]:[get_name $clock]
+      }
+    }
+  }
+}
+if {[llength $crossing] > 0} {
+  error "model_sdc: outputs reached across clocks: [join [lsort -unique $crossing] {, }]"
 }
 
 # Bounds as clocked arrivals
@@ -55,9 +112,6 @@ set early -100.0
 foreach entry $::env(BOUNDS) {
   lassign [split $entry :] port clock
   set bounded [endpoint_slacks $port $clock]
-  if {[dict size $bounded] == 0} {
-    error "model_sdc: no path from $port into registers of $clock"
-  }
   set launches [lsort -unique [lmap key [dict keys $bounded] {lindex $key 0}]]
   if {$clock in $launches} {
     error "model_sdc: $port already has an input delay on $clock"

@@ -179,13 +179,42 @@ block_timing "$work/input_moved.sdc" "$work/input_moved.txt" STANDALONE=1 > /dev
 expect 1 sdc_input_delay_moved sdc_compare "$work/input_moved.txt" "$work/project.txt"
 { echo "source /opt/signoff/sdc.tcl"; cat "$work/handoff.sdc"; } > "$work/sourcing.sdc"
 expect 1 sdc_sources_a_file block_timing "$work/sourcing.sdc" "$work/sourcing.txt" STANDALONE=1
-expect 0 model_sdc env TOP=block LIBERTY="$liberty" NETLIST="$work/block.v" SPEF="$work/block.spef" \
-    SDC_FILE="$work/handoff.sdc" CORNER=slow BOUNDS=rst_n:clk OUT="$work/model.sdc" \
-    $TIMER -log "$work/model_sdc.log" scripts/model_sdc.tcl
+
+# Model constraints of the small block
+model_constraints() {
+    local sdc=$1 bounds=$2 out=$3
+    env TOP=block LIBERTY="$liberty" NETLIST="$work/block.v" SPEF="$work/block.spef" SDC_FILE="$sdc" \
+        CORNER=slow BOUNDS="$bounds" OUT="$out" $TIMER -log "$out.log" scripts/model_sdc.tcl
+}
+# Exit code of a command that must stop with the given message, 3 if it stops without it
+stops_with() {
+    local message=$1
+    shift
+    "$@" > "$work/stop.log" 2>&1
+    local code=$?
+    cat "$work/stop.log"
+    if [ "$code" -ne 0 ] && ! grep -q -- "$message" "$work/stop.log"; then
+        return 3
+    fi
+    return "$code"
+}
+expect 0 model_sdc model_constraints "$work/handoff.sdc" rst_n:clk "$work/model.sdc"
 block_timing "$work/model.sdc" "$work/model.txt" STANDALONE=1 > /dev/null 2>&1
 expect 0 model_sdc_never_looser $python scripts/compare_ports.py --tolerance-ps 0.1 --optimistic-only \
     --corner slow "$work/model.txt" "$work/project.txt" --out "$work/model_comparison.txt"
 expect 1 model_sdc_bound_changed grep -q "set_max_delay" "$work/model.sdc"
+expect 1 model_sdc_bound_left_out stops_with "rst_n:clk is a bounded port path" \
+    model_constraints "$work/handoff.sdc" "" "$work/left_out.sdc"
+expect 1 model_sdc_bound_without_path stops_with "scan_en:clk, which has no bounded path" \
+    model_constraints "$work/handoff.sdc" "rst_n:clk scan_en:clk" "$work/no_path.sdc"
+{
+    cat "$work/handoff.sdc"
+    echo "create_clock -name board -period 5.0"
+    echo "set_output_delay 1.0 -clock [get_clocks board] -max -add_delay [get_ports out_valid]"
+    echo "set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks board] 5.0"
+} > "$work/output_crossing.sdc"
+expect 1 model_sdc_output_across_clocks stops_with "outputs reached across clocks: out_valid:clk" \
+    model_constraints "$work/output_crossing.sdc" rst_n:clk "$work/output_crossing_model.sdc"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
