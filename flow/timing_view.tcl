@@ -1,4 +1,4 @@
-# Lane timing view of one corner, in a session of its own
+# Timing view of one corner, in a session of its own
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -17,7 +17,11 @@ set constraints [read $file]
 close $file
 set views $::env(VIEWS_DIR)
 file mkdir $views
-set view_sdc $views/${design}_$corner.sdc
+set name ${design}_$corner
+if {[info exists ::env(VIEW_NAME)] && $::env(VIEW_NAME) ne ""} {
+  set name $::env(VIEW_NAME)
+}
+set view_sdc $views/$name.sdc
 set file [open $view_sdc w]
 foreach line [split $constraints \n] {
   if {![string match *set_driving_cell* $line]} {
@@ -35,4 +39,4 @@ if {$stage eq "final"} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_timing_model -library_name $name -cell_name $design $views/$name.lib
