@@ -18,7 +18,7 @@ VIEW_CORNERS := slow typ fast
 SDC_MODES := func shift
 TOP_VIEWS := $(HANDOFF_SOURCE)/$(TOP)/views
 TOP_ABSTRACT := $(TOP_VIEWS)/$(TOP).lef
-TOP_TIMING_VIEWS := $(VIEW_CORNERS:%=$(TOP_VIEWS)/$(TOP)_%.lib)
+TOP_TIMING_VIEWS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_liberty,$(mode),$(corner))))
 
 # The flow's settings with the release's databases and views
 HANDOFF_TOP_ENV = $(TOP_ENV) RESULTS_DIR=$(HANDOFF_TOP_PNR) REPORTS_DIR=$(HANDOFF_TOP_PNR)/reports \
@@ -71,24 +71,36 @@ $(HANDOFF_CHECKS)/sdc.pass: $(SDC_RUNS:%=$(HANDOFF_CHECKS)/handoff_%.txt) script
 		$(HANDOFF_CHECKS)/project_$(run).txt) > /dev/null || { tail -4 $(HANDOFF_CHECKS)/sdc_comparison.txt; exit 1; }
 	tail -1 $(HANDOFF_CHECKS)/sdc_comparison.txt | tee $@
 
-# Constraints of the timing model, one for each corner
-# The functional SDC bounds the resets, and the crossings between the two
-# clocks, by set_max_delay -ignore_clock_latency. A model can't carry such a
-# bound, so the model is written from, and timed with, the functional SDC
-# with each bounded port path restated as a clocked arrival (PORT:CLOCK)
-# that is never looser than the bound (run record Model against layout).
-MODEL_BOUNDS := rst_n:clk reg_rst_n:reg_clk scan_en:reg_clk
+# Constraints of the timing models, one for each mode and corner
+# Both SDCs bound the resets, and the crossings between the two clocks, by
+# set_max_delay -ignore_clock_latency. A model can't carry such a bound, so
+# each model is written from, and timed with, its mode's hand-off SDC with
+# each bounded port path restated as a clocked arrival (PORT:CLOCK) that is
+# never looser than the bound (run record Model against layout). In shift,
+# scan_en and test_mode are held at 1 and have no paths, so only the resets
+# are restated. The script fails on a bounded port path that the list leaves
+# out, and on an entry that matches no path.
+MODEL_MODES := func shift
+MODEL_BOUNDS_func := rst_n:clk reg_rst_n:reg_clk scan_en:reg_clk
+MODEL_BOUNDS_shift := rst_n:clk reg_rst_n:reg_clk
 
-$(HANDOFF)/$(TOP)/$(TOP)_model_%.sdc: $(HANDOFF)/$(TOP)/$(TOP)_func_%.sdc scripts/model_sdc.tcl
-	TOP=$(TOP) LIBERTY="$(call block_liberty,$*)" NETLIST=$(HANDOFF_TOP_PNR)/final.v \
-	SPEF=$(HANDOFF_TOP_PNR)/final_$*.spef SDC_FILE=$< CORNER=$* BOUNDS="$(MODEL_BOUNDS)" OUT=$@ \
-	$(call run_pnr,scripts/model_sdc.tcl,$(HANDOFF_CHECKS)/model_sdc_$*.log)
+# Names of each mode's views: the functional model keeps the release names.
+MODEL_NAME_func := $(TOP)
+MODEL_NAME_shift := $(TOP)_shift
+model_sdc = $(HANDOFF)/$(TOP)/$(MODEL_NAME_$(1))_model_$(2).sdc
+model_liberty = $(TOP_VIEWS)/$(MODEL_NAME_$(1))_$(2).lib
+
+define model_constraints
+$(call model_sdc,$(1),$(2)): $(HANDOFF)/$(TOP)/$(TOP)_$(1)_$(2).sdc scripts/model_sdc.tcl
+	TOP=$(TOP) LIBERTY="$(call block_liberty,$(2))" NETLIST=$(HANDOFF_TOP_PNR)/final.v \
+	SPEF=$(HANDOFF_TOP_PNR)/final_$(2).spef SDC_FILE=$$< CORNER=$(2) BOUNDS="$(MODEL_BOUNDS_$(1))" OUT=$$@ \
+	$$(call run_pnr,scripts/model_sdc.tcl,$(HANDOFF_CHECKS)/model_sdc_$(1)_$(2).log)
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_constraints,$(mode),$(corner)))))
 
 # Top views
-# Each corner's model is written in a session of its own, from the model's
+# Each model is written in a session of its own, from the model's
 # constraints without their driving cells, with the lanes' own views loaded.
-MODEL_SDCS := $(VIEW_CORNERS:%=$(HANDOFF)/$(TOP)/$(TOP)_model_%.sdc)
-
 views-top: $(TOP_ABSTRACT) $(TOP_TIMING_VIEWS)
 
 $(TOP_VIEWS)/abstract.sha: $(HANDOFF_TOP_PNR)/final.odb FORCE
@@ -100,22 +112,28 @@ $(TOP_ABSTRACT): $(TOP_VIEWS)/abstract.sha
 	$(HANDOFF_TOP_ENV) $(call run_pnr,flow/top_abstract.tcl,$(HANDOFF_TOP_PNR)/logs/abstract.log)
 
 TOP_TIMING_INPUTS = $(HANDOFF_TOP_PNR)/final.odb $(VIEW_CORNERS:%=$(HANDOFF_TOP_PNR)/final_%.spef) \
-	$(VIEW_CORNERS:%=$(HANDOFF_LANE_VIEWS)/$(LANE)_%.lib) $(MODEL_SDCS)
+	$(VIEW_CORNERS:%=$(HANDOFF_LANE_VIEWS)/$(LANE)_%.lib)
 
-$(TOP_VIEWS)/timing.sha: $(TOP_TIMING_INPUTS) FORCE
-	@scripts/stamp.sh $@ "$(TOOL_VERSIONS)" $(TOP_TIMING_INPUTS) flow/timing_view.tcl flow/common.tcl \
+define model_views
+$(TOP_VIEWS)/timing_$(1).sha: $(TOP_TIMING_INPUTS) $(foreach corner,$(VIEW_CORNERS),$(call model_sdc,$(1),$(corner))) FORCE
+	@scripts/stamp.sh $$@ "$$(TOOL_VERSIONS)" $(TOP_TIMING_INPUTS) \
+		$(foreach corner,$(VIEW_CORNERS),$(call model_sdc,$(1),$(corner))) flow/timing_view.tcl flow/common.tcl \
 		flow/top.cfg.tcl
 
-$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/timing.sha
+$(foreach corner,$(VIEW_CORNERS),$(call model_liberty,$(1),$(corner))): $(TOP_VIEWS)/$(MODEL_NAME_$(1))_%.lib: \
+		$(TOP_VIEWS)/timing_$(1).sha
 	@mkdir -p $(HANDOFF_TOP_PNR)/logs
-	$(HANDOFF_TOP_ENV) SDC_FILE=$(HANDOFF)/$(TOP)/$(TOP)_model_$*.sdc VIEW_STAGE=final CORNER=$* \
-		$(call run_pnr,flow/timing_view.tcl,$(HANDOFF_TOP_PNR)/logs/view_$*.log)
+	$(HANDOFF_TOP_ENV) SDC_FILE=$(HANDOFF)/$(TOP)/$(MODEL_NAME_$(1))_model_$$*.sdc VIEW_STAGE=final CORNER=$$* \
+		VIEW_NAME=$(MODEL_NAME_$(1))_$$* $$(call run_pnr,flow/timing_view.tcl,$(HANDOFF_TOP_PNR)/logs/view_$(1)_$$*.log)
+endef
+$(foreach mode,$(MODEL_MODES),$(eval $(call model_views,$(mode))))
 
 # Copies, as NAME=SOURCE
 HANDOFF_COPIES := \
 	$(TOP)/$(TOP).gds=$(HANDOFF_TOP_PNR)/final.gds \
 	$(TOP)/$(TOP).lef=$(TOP_ABSTRACT) \
-	$(foreach corner,$(VIEW_CORNERS),$(TOP)/$(TOP)_$(corner).lib=$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		$(TOP)/$(MODEL_NAME_$(mode))_$(corner).lib=$(call model_liberty,$(mode),$(corner)))) \
 	$(TOP)/$(TOP).v=$(HANDOFF_TOP_PNR)/final.v \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)/$(TOP)_$(corner).spef=$(HANDOFF_TOP_PNR)/final_$(corner).spef) \
 	$(LANE)/$(LANE).gds=$(HANDOFF_LANE_PNR)/final.gds \
@@ -138,7 +156,8 @@ $(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(entry))))
 # cells, the census of each level and the pin tables
 HANDOFF_MADE := \
 	$(foreach run,$(SDC_RUNS),$(TOP)/$(TOP)_$(run).sdc=$(SDC_$(word 1,$(subst _, ,$(run))))) \
-	$(foreach corner,$(VIEW_CORNERS),$(TOP)/$(TOP)_model_$(corner).sdc=$(SDC_func)) \
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		$(TOP)/$(MODEL_NAME_$(mode))_model_$(corner).sdc=$(SDC_$(mode)))) \
 	$(TOP)/$(TOP)_functional.v=$(HANDOFF_TOP_PNR)/final.v \
 	$(TOP)/census_netlist.txt=$(HANDOFF_TOP_PNR)/final.v \
 	$(TOP)/census_layout.txt=$(HANDOFF_TOP_PNR)/final.def \
@@ -186,38 +205,43 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_CHECKS)/sdc.pass scripts/man
 handoff: $(HANDOFF)/manifest.txt
 
 # Model against layout
-# Port slack of the top's timing model in a wrapper, with the model's
-# constraints, against the routed top with its lanes flat, with the
-# functional hand-off SDC, at the slow and fast corners. The model may read
-# any port group worse than the layout, and better by 25 ps at most.
+# Port slack of each of the top's timing models in a wrapper, with the
+# model's constraints, against the routed top with its lanes flat, with the
+# hand-off SDC of the same mode and corner. The model may read any port
+# group worse than the layout, and better by 25 ps at most.
 MODEL_CHECKS := $(CHECKS)/model_vs_layout$(HANDOFF_CHECK_SUFFIX)
-MODEL_CORNERS := slow fast
+MODEL_CORNERS := slow typ fast
 MODEL_TOLERANCE_PS := 25
+MODEL_RUNS := $(foreach mode,$(MODEL_MODES),$(MODEL_CORNERS:%=$(mode)_%))
 
-model-vs-layout: $(MODEL_CORNERS:%=$(MODEL_CHECKS)/model_%.txt) $(MODEL_CORNERS:%=$(MODEL_CHECKS)/flat_%.txt)
+model-vs-layout: $(MODEL_RUNS:%=$(MODEL_CHECKS)/model_%.txt) $(MODEL_RUNS:%=$(MODEL_CHECKS)/flat_%.txt)
 	$(PYTHON) scripts/compare_ports.py --tolerance-ps $(MODEL_TOLERANCE_PS) --optimistic-only \
 		--out $(MODEL_CHECKS)/comparison.txt \
-		$(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(MODEL_CHECKS)/model_$(corner).txt \
-		$(MODEL_CHECKS)/flat_$(corner).txt)
+		$(foreach run,$(MODEL_RUNS),--corner $(subst _,-,$(run)) $(MODEL_CHECKS)/model_$(run).txt \
+		$(MODEL_CHECKS)/flat_$(run).txt)
 
 $(MODEL_CHECKS)/wrapper.v: $(HANDOFF_TOP_PNR)/final.v scripts/model_wrapper.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/model_wrapper.py $< $@ --top $(TOP)
 
-$(MODEL_CHECKS)/model_%.txt: $(TOP_VIEWS)/$(TOP)_%.lib $(MODEL_CHECKS)/wrapper.v $(HANDOFF)/$(TOP)/$(TOP)_model_%.sdc \
-		scripts/port_timing.tcl
-	VIEW=model TOP=$(TOP) LIBERTY="$(LIBERTY_$*)" MODEL_LIBERTY=$< WRAPPER=$(MODEL_CHECKS)/wrapper.v \
-	SDC_FILE=$(HANDOFF)/$(TOP)/$(TOP)_model_$*.sdc CORNER=$* REPORT=$@ \
-	$(call run_pnr,scripts/port_timing.tcl,$(MODEL_CHECKS)/model_$*.log)
+define model_check
+$(MODEL_CHECKS)/model_$(1)_$(2).txt: $(call model_liberty,$(1),$(2)) $(MODEL_CHECKS)/wrapper.v \
+		$(call model_sdc,$(1),$(2)) scripts/port_timing.tcl
+	VIEW=model TOP=$(TOP) LIBERTY="$(LIBERTY_$(2))" MODEL_LIBERTY=$$< WRAPPER=$(MODEL_CHECKS)/wrapper.v \
+	SDC_FILE=$(call model_sdc,$(1),$(2)) CORNER=$(2) REPORT=$$@ \
+	$$(call run_pnr,scripts/port_timing.tcl,$(MODEL_CHECKS)/model_$(1)_$(2).log)
 
-$(MODEL_CHECKS)/flat_%.txt: $(HANDOFF_TOP_PNR)/final.v $(HANDOFF_LANE_PNR)/final.v $(HANDOFF_TOP_PNR)/final_%.spef \
-		$(HANDOFF_LANE_PNR)/final_%.spef $(HANDOFF)/$(TOP)/$(TOP)_func_%.sdc scripts/port_timing.tcl
-	@mkdir -p $(@D)
-	VIEW=flat TOP=$(TOP) LIBERTY="$(LIBERTY_$*)" TOP_NETLIST=$(HANDOFF_TOP_PNR)/final.v \
-	LANE_NETLIST=$(HANDOFF_LANE_PNR)/final.v TOP_SPEF=$(HANDOFF_TOP_PNR)/final_$*.spef \
-	LANE_SPEF=$(HANDOFF_LANE_PNR)/final_$*.spef LANE_INSTANCES="u_lane0 u_lane1 u_lane2 u_lane3" \
-	SDC_FILE=$(HANDOFF)/$(TOP)/$(TOP)_func_$*.sdc CORNER=$* REPORT=$@ \
-	$(call run_pnr,scripts/port_timing.tcl,$(MODEL_CHECKS)/flat_$*.log)
+$(MODEL_CHECKS)/flat_$(1)_$(2).txt: $(HANDOFF_TOP_PNR)/final.v $(HANDOFF_LANE_PNR)/final.v \
+		$(HANDOFF_TOP_PNR)/final_$(2).spef $(HANDOFF_LANE_PNR)/final_$(2).spef $(HANDOFF)/$(TOP)/$(TOP)_$(1)_$(2).sdc \
+		scripts/port_timing.tcl
+	@mkdir -p $$(@D)
+	VIEW=flat TOP=$(TOP) LIBERTY="$(LIBERTY_$(2))" TOP_NETLIST=$(HANDOFF_TOP_PNR)/final.v \
+	LANE_NETLIST=$(HANDOFF_LANE_PNR)/final.v TOP_SPEF=$(HANDOFF_TOP_PNR)/final_$(2).spef \
+	LANE_SPEF=$(HANDOFF_LANE_PNR)/final_$(2).spef LANE_INSTANCES="u_lane0 u_lane1 u_lane2 u_lane3" \
+	SDC_FILE=$(HANDOFF)/$(TOP)/$(TOP)_$(1)_$(2).sdc CORNER=$(2) REPORT=$$@ \
+	$$(call run_pnr,scripts/port_timing.tcl,$(MODEL_CHECKS)/flat_$(1)_$(2).log)
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call model_check,$(mode),$(corner)))))
 
 # The hand-off checks on bad inputs
 test-handoff:
