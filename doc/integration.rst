@@ -19,49 +19,56 @@ SDCs are written from the final layout, each corner in a session of its
 own. The lane's files are for reference and for flat timing of the whole
 block.
 
-========================================  =======================================================
-File in ``build/handoff/``                Content
-========================================  =======================================================
-``wragby_gsc/wragby_gsc.gds``             filled layout, lanes, cells and SRAMs merged in
-``wragby_gsc/wragby_gsc.lef``             abstract: signal pins by edge, TopMetal2 supply pins,
-                                          blockages on Metal1 to TopMetal2
-``wragby_gsc/wragby_gsc_slow.lib``        timing model, slow corner (1.08 V, 125 C)
-``wragby_gsc/wragby_gsc_typ.lib``         timing model, typical corner (1.20 V, 25 C)
-``wragby_gsc/wragby_gsc_fast.lib``        timing model, fast corner (1.32 V, -40 C)
-``wragby_gsc/wragby_gsc_model_slow.sdc``  constraints of the timing model at each corner
+================================================  =======================================================
+File in ``build/handoff/``                        Content
+================================================  =======================================================
+``wragby_gsc/wragby_gsc.gds``                     filled layout, lanes, cells and SRAMs merged in
+``wragby_gsc/wragby_gsc.lef``                     abstract: signal pins by edge, TopMetal2 supply pins,
+                                                  blockages on Metal1 to TopMetal2
+``wragby_gsc/wragby_gsc_slow.lib``                functional timing model, slow corner (1.08 V, 125 C)
+``wragby_gsc/wragby_gsc_typ.lib``                 functional timing model, typical corner (1.20 V, 25 C)
+``wragby_gsc/wragby_gsc_fast.lib``                functional timing model, fast corner (1.32 V, -40 C)
+``wragby_gsc/wragby_gsc_model_slow.sdc``          constraints of the functional model at each corner
 ``wragby_gsc/wragby_gsc_model_typ.sdc``
 ``wragby_gsc/wragby_gsc_model_fast.sdc``
-``wragby_gsc/wragby_gsc.v``               final netlist with every instance, fill and antenna
-                                          diodes included
-``wragby_gsc/wragby_gsc_functional.v``    final netlist without physical-only cells (fill, decap,
-                                          antenna diodes)
-``wragby_gsc/wragby_gsc_slow.spef``       parasitics of the top's own wiring, fill included, at
-                                          each corner
+``wragby_gsc/wragby_gsc_shift_slow.lib``          timing model of the scan shift mode at each corner,
+                                                  with ``scan_en`` and ``test_mode`` held at 1
+``wragby_gsc/wragby_gsc_shift_typ.lib``
+``wragby_gsc/wragby_gsc_shift_fast.lib``
+``wragby_gsc/wragby_gsc_shift_model_slow.sdc``    constraints of the shift-mode model at each corner
+``wragby_gsc/wragby_gsc_shift_model_typ.sdc``
+``wragby_gsc/wragby_gsc_shift_model_fast.sdc``
+``wragby_gsc/wragby_gsc.v``                       final netlist with every instance, fill and antenna
+                                                  diodes included
+``wragby_gsc/wragby_gsc_functional.v``            final netlist without physical-only cells (fill, decap,
+                                                  antenna diodes)
+``wragby_gsc/wragby_gsc_slow.spef``               parasitics of the top's own wiring, fill included, at
+                                                  each corner
 ``wragby_gsc/wragby_gsc_typ.spef``
 ``wragby_gsc/wragby_gsc_fast.spef``
-``wragby_gsc/wragby_gsc_func_slow.sdc``   functional mode constraints at each corner
+``wragby_gsc/wragby_gsc_func_slow.sdc``           functional mode constraints at each corner
 ``wragby_gsc/wragby_gsc_func_typ.sdc``
 ``wragby_gsc/wragby_gsc_func_fast.sdc``
-``wragby_gsc/wragby_gsc_shift_slow.sdc``  scan shift mode constraints at each corner
+``wragby_gsc/wragby_gsc_shift_slow.sdc``          scan shift mode constraints at each corner
 ``wragby_gsc/wragby_gsc_shift_typ.sdc``
 ``wragby_gsc/wragby_gsc_shift_fast.sdc``
-``wragby_gsc/census_netlist.txt``         cell census of the final netlist
-``wragby_gsc/census_layout.txt``          cell census of the final layout (DEF)
-``wragby_gsc/pins.rst``                   the pin tables below, written from the abstract
-``gsc_lane/gsc_lane.gds``                 lane layout
-``gsc_lane/gsc_lane.lef``                 lane abstract, as the top was built with it
-``gsc_lane/gsc_lane_slow.lib``            lane timing models at each corner
+``wragby_gsc/census_netlist.txt``                 cell census of the final netlist
+``wragby_gsc/census_layout.txt``                  cell census of the final layout (DEF)
+``wragby_gsc/pins.rst``                           the pin tables below, written from the abstract
+``gsc_lane/gsc_lane.gds``                         lane layout
+``gsc_lane/gsc_lane.lef``                         lane abstract, as the top was built with it
+``gsc_lane/gsc_lane_slow.lib``                    lane timing models at each corner
 ``gsc_lane/gsc_lane_typ.lib``
 ``gsc_lane/gsc_lane_fast.lib``
-``gsc_lane/gsc_lane.v``                   lane final netlist with every instance
-``gsc_lane/gsc_lane_functional.v``        lane final netlist without physical-only cells
-``gsc_lane/gsc_lane_slow.spef``           lane parasitics at each corner
+``gsc_lane/gsc_lane.v``                           lane final netlist with every instance
+``gsc_lane/gsc_lane_functional.v``                lane final netlist without physical-only cells
+``gsc_lane/gsc_lane_slow.spef``                   lane parasitics at each corner
 ``gsc_lane/gsc_lane_typ.spef``
 ``gsc_lane/gsc_lane_fast.spef``
-``gsc_lane/census_netlist.txt``           lane census of the final netlist
-``gsc_lane/census_layout.txt``            lane census of the final layout
-``manifest.txt``                          every file above with its SHA-256, size and origin
-========================================  =======================================================
+``gsc_lane/census_netlist.txt``                   lane census of the final netlist
+``gsc_lane/census_layout.txt``                    lane census of the final layout
+``manifest.txt``                                  every file above with its SHA-256, size and origin
+================================================  =======================================================
 
 The manifest gives the commit of the checkout (and says whether it had
 uncommitted changes), the sign-off verdict and report time of each level,
