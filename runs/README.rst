@@ -73,3 +73,7 @@ measures release 1.1 before the area and power recovery of 2.0: a
 synthesis that keeps every module, the release build's layouts by cell
 group, and its workload power by group. Registers and their clock take 82%
 of the block's 135.9 mW.
+
+The shift-mode models of the top, and the model check of both modes at
+all three corners, were run on the 1.0 layouts of the 423ea08 build
+(Model against layout, section Shift mode and the typical corner).

@@ -224,3 +224,108 @@ On the clean release build of 423ea08, ``make model-vs-layout`` (release
 1.1) and ``make model-vs-layout-1.0`` both passed with 0 misses. In 1.1 the
 resets read 0.2 ps (slow) and 0.3 ps (fast) worse on the model than flat,
 and no group is more than 3.1 ps apart.
+
+Shift mode and the typical corner
+---------------------------------
+
+Release 2.0 hands off a timing model of the scan shift mode as well, one
+for each corner, for the chip's scan timing. ``make model-vs-layout`` now
+compares both modes' models with the flat layout at the slow, typical and
+fast corners, each against the hand-off SDC of its own mode and corner.
+The figures below are from the 1.0 layouts, SPEF, lane views and sign-off
+reports of the clean release build of commit 423ea08, copied into a build
+folder, with the top's timing views removed. ``make handoff`` and ``make
+model-vs-layout`` ran at commit 8aea7be with a clean tree. Main's sources
+are already those of 1.1, so make was given ``-o`` on the final databases,
+netlists, SPEF, DEF and GDS of both levels and on the lane's views, which
+the content stamps would otherwise rebuild. The hand-off took 36 seconds
+in 30 timer sessions and made 40 files, and the comparison took 12 seconds.
+The functional models came out byte for byte as the build's own.
+
+The shift SDC holds ``scan_en`` and ``test_mode`` at 1 by case analysis,
+so neither port has a path in shift and the shift model has no arcs on
+them. The resets keep the functional mode's bound of one core period,
+which ignores clock latency. With ``test_mode`` at 1, ``rst_n`` goes
+straight to 958 reset pins at the top (the lanes counted by their views)
+instead of its two synchronizers, and ``reg_rst_n`` to 7. A first shift
+model, written straight from the shift hand-off SDC, read the resets far
+too good, ``rst_n`` by 2.3 ns and ``reg_rst_n`` by 622 ps at the slow
+corner::
+
+    MISS slow resets setup: model 3.158 ns, flat 0.840 ns
+    MISS typ resets setup: model 5.216 ns, flat 3.774 ns
+    MISS fast resets setup: model 6.400 ns, flat 5.432 ns
+    model against layout: FAIL (3 misses)
+
+The shift models are therefore written from model constraints as the
+functional ones are, with ``rst_n`` restated on ``clk`` and ``reg_rst_n``
+on ``reg_clk``. ``scan_en`` is left off the shift list because it has no
+path there. At the slow corner::
+
+    model_sdc: rst_n on clk, input delay 33.801 ns, 958 endpoints up to 1396.9 ps tighter than the bound
+    model_sdc: reg_rst_n on reg_clk, input delay 32.167 ns, 7 endpoints up to 1.3 ps tighter than the bound
+
+The 958 reset pins of ``rst_n`` are clocked up to 1.4 ns apart, and one
+arrival can match the bound only at the latest of them. The model reads
+``rst_n`` 39.7 ps worse than the layout at the slow corner, which the
+one-sided rule allows.
+
+==========  ================  ==================
+Corner      Resets in shift,  Resets in shift,
+            straight from     model constraints
+            the shift SDC
+==========  ================  ==================
+slow        +2,317.4, miss    -39.7
+typ         +1,442.0, miss    -21.8
+fast        +967.7, miss      -11.6
+==========  ================  ==================
+
+The model constraints script now also checks its list. Each input path
+that no clock launches, or that a clock other than its launching one
+captures, must be listed, each listed entry must match such a path, and
+no output may be reached across clocks. On these databases the paths it
+found were exactly the lists of the two modes. Two trials stopped it,
+the functional list given to the shift SDC and the shift list without
+``reg_rst_n``::
+
+    model_sdc: BOUNDS lists scan_en:reg_clk, which has no bounded path
+    model_sdc: reg_rst_n:reg_clk is a bounded port path that BOUNDS leaves out
+
+``make test-handoff`` sees each of the three checks stop on the small
+block and now has 34 cases, all of which gave the exit code they expect.
+
+The check passed with 0 misses. Each figure is the model's worst slack of
+the group less the flat run's, in ps. The resets have no hold check in
+either mode.
+
+=============  =====  ======  ======  ======  ======  ======  ======
+Group          Check  func                    shift
+-------------  -----  ----------------------  ----------------------
+\              \      slow    typ     fast    slow    typ     fast
+=============  =====  ======  ======  ======  ======  ======  ======
+resets         setup  -0.2    -0.3    -0.3    -39.7   -21.8   -11.6
+ingress        setup  +0.1    +0.1    +0.1    -0.2    -0.1    -0.0
+ingress        hold   -0.7    -0.6    -0.4    -0.7    -0.6    -0.4
+egress         setup  -2.8    -1.9    -1.2    -2.8    -1.9    -1.2
+egress         hold   +1.7    +1.1    +0.6    +1.7    +1.1    +0.6
+register port  setup  -3.1    -1.3    -0.1    -3.1    -1.3    -0.1
+register port  hold   -2.4    -1.6    -0.2    -2.4    -1.6    -0.2
+test           setup  -2.9    +0.1    -0.0    -2.2    -0.1    +0.0
+test           hold   -0.7    -0.5    -0.3    -0.7    -0.5    -0.3
+=============  =====  ======  ======  ======  ======  ======  ======
+
+Over single ports the model reads 2.6 ps better than the layout at most
+in either mode (``reg_wdata[14]`` setup, slow). Leaving out the resets,
+the median is -0.5, -0.4 and -0.2 ps at the slow, typical and fast
+corners in both modes. The functional
+runs time 389 ports and the shift runs 388, because ``test_mode`` has no
+path in either mode and ``scan_en`` none in shift.
+
+The shift model can't time ``scan_en`` or ``test_mode``. The chip must
+hold both at 1 in its own shift constraints, and their change between
+shift and capture stays unconstrained, since the capture cycle has no
+SDC in this release. The lanes' own models were still not compared with
+the lanes' layout. The targets as they stand were run only with ``-o``
+on this copied build, and were checked on an empty build folder with
+``make -n`` alone. The figures of the 2.0 layouts will be added here once
+they are built.
