@@ -240,11 +240,15 @@ pins as sinks with that insertion delay, or the port paths will miss hold.
 Timing the block in the chip
 ----------------------------
 
-The chip times the block with the Liberty model of each corner. The models
-are of the functional mode with ``test_mode`` at 0 and ``scan_en`` free, so
-the scan ports are timed at the functional clock. They were written from
-the model constraints below without the ports' driving cells, so the chip's
-own drivers and loads count once.
+The chip times the block with the Liberty model of each corner. The
+functional models (``wragby_gsc_<corner>.lib``) hold ``test_mode`` at 0 and
+leave ``scan_en`` free, so the scan ports are timed at the functional
+clock. The shift models (``wragby_gsc_shift_<corner>.lib``) hold
+``scan_en`` and ``test_mode`` at 1 and time the chains at the 40 ns shift
+clock, for the chip's scan timing. They have no arcs on ``scan_en`` and
+``test_mode``, so the chip holds both at 1 in its own shift constraints.
+Every model was written from the model constraints below without the
+ports' driving cells, so the chip's own drivers and loads count once.
 
 The port budgets that the block was built to are those of the functional
 SDC, counted from the mean clock arrival at the block's registers:
@@ -313,8 +317,9 @@ Model against layout
 
 ``make model-vs-layout`` times the ports once with the model, in a wrapper
 netlist with one instance of it and the model constraints, and once flat on
-the routed block with its lanes on the flow's parasitics and the functional
-hand-off SDC, at the slow and fast corners. The model may read a port group
+the routed block with its lanes on the flow's parasitics and the hand-off
+SDC of the same mode, for both modes at the slow, typical and fast
+corners. The model may read a port group
 worse than the layout by any amount, and better by 25 ps at most. That is
 half of the 50 ps hold uncertainty, so a model error within it leaves the
 chip at least half of its hold margin. The wrapper run applies the SDC's 5%
