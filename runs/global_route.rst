@@ -146,6 +146,10 @@ layers whole                                                    pins, no registe
 
 The rip-up rounds of the last trial end with no edge short of tracks.
 The one edge left over belongs to the snapshot bus under the north-east
-lane's pins, which the 2.0 netlists will move. The pattern routes ahead
-of the rip-up rounds (the router's first overflow line) still cross
-2,525 edges, as every layout of this block has, and are not a target.
+lane's pins, which the 2.0 netlists will move. The router opens every
+global route with pattern routes that ignore congestion (its first overflow
+line, here 5,285 tracks on 2,525 edges), and its own rounds then move nets
+off the full edges. What we count, as the own check does
+(``make global-route-lane global-route-top``), is what the first global
+route hands on: the edges over capacity at its end (GRT-9010), before the
+repair and before any later full route rips the nets up again.
