@@ -14,7 +14,7 @@ repair_design
 # cell again, up to the fanout limit, and the spare ties go.
 set spare_ties {}
 set kept_ties {}
-foreach sram [macro_insts] {
+foreach sram [insts_of $srams] {
   set tied {}
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
