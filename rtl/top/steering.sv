@@ -1,7 +1,8 @@
 // Steering multiplier for the eight channels of a snapshot.
 // One complex multiplier is shared by the channels, one channel a cycle.
-// The 16x16 products are split into 16x8 halves in one stage and summed in
-// the next, then the complex terms are combined, rounded and saturated.
+// Three real products of pre-added operands are split into 17x8 halves in
+// one stage, and the halves are summed into the rounded complex terms in
+// the next, which are then saturated.
 // The active coefficients switch at a pulse start, in the cycle before
 // the first channel reads them.
 module steering (
@@ -46,28 +47,30 @@ module steering (
   logic signed [15:0] x_q;
   logic signed [15:0] a_i;
   logic signed [15:0] a_q;
+  logic signed [16:0] x_sum;
+  logic signed [16:0] a_difference;
+  logic signed [16:0] a_sum;
 
-  logic signed [23:0] ii_low;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] iq_high;
-  logic signed [23:0] qi_low;
-  logic signed [23:0] qi_high;
+  logic signed [24:0] first_high;
+  logic signed [24:0] first_low;
+  logic signed [23:0] second_high;
+  logic signed [24:0] second_low;
+  logic signed [23:0] third_high;
+  logic signed [24:0] third_low;
 
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_iq;
-  logic signed [31:0] product_qi;
+  logic signed [32:0] first;
+  logic signed [32:0] second;
+  logic signed [32:0] third;
+  logic signed [32:0] rounded_i;
+  logic signed [32:0] rounded_q;
 
-  logic signed [32:0] sum_i;
-  logic signed [32:0] sum_q;
+  logic signed [17:0] product_i;
+  logic signed [18:0] product_q;
 
-  function automatic logic signed [15:0] sat16(input logic signed [32:0] value);
-    if (value > 33'sd32767) begin
+  function automatic logic signed [15:0] sat16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
       return 16'sh7fff;
-    end else if (value < -33'sd32768) begin
+    end else if (value < -19'sd32768) begin
       return 16'sh8000;
     end else begin
       return value[15:0];
@@ -150,27 +153,33 @@ module steering (
     a_q <= coef_active[32 * issue_channel +: 16];
     channel1 <= issue_channel;
 
-    ii_low <= x_i * $signed({1'b0, a_i[7:0]});
-    ii_high <= x_i * $signed(a_i[15:8]);
-    qq_low <= x_q * $signed({1'b0, a_q[7:0]});
-    qq_high <= x_q * $signed(a_q[15:8]);
-    iq_low <= x_i * $signed({1'b0, a_q[7:0]});
-    iq_high <= x_i * $signed(a_q[15:8]);
-    qi_low <= x_q * $signed({1'b0, a_i[7:0]});
-    qi_high <= x_q * $signed(a_i[15:8]);
+    first_high <= x_sum * $signed(a_i[15:8]);
+    first_low <= x_sum * $signed({1'b0, a_i[7:0]});
+    second_high <= a_difference * $signed(x_i[15:8]);
+    second_low <= a_difference * $signed({1'b0, x_i[7:0]});
+    third_high <= a_sum * $signed(x_q[15:8]);
+    third_low <= a_sum * $signed({1'b0, x_q[7:0]});
     channel2 <= channel1;
 
-    product_ii <= (32'(ii_high) <<< 8) + 32'(ii_low);
-    product_qq <= (32'(qq_high) <<< 8) + 32'(qq_low);
-    product_iq <= (32'(iq_high) <<< 8) + 32'(iq_low);
-    product_qi <= (32'(qi_high) <<< 8) + 32'(qi_low);
+    product_i <= rounded_i[31:14];
+    product_q <= rounded_q[32:14];
     channel3 <= channel2;
 
-    z_data <= {sat16(sum_i >>> 14), sat16(sum_q >>> 14)};
+    z_data <= {sat16(19'(product_i)), sat16(product_q)};
     z_channel <= channel3;
   end
 
-  assign sum_i = 33'(product_ii) - 33'(product_qq) + 33'sd8192;
-  assign sum_q = 33'(product_iq) + 33'(product_qi) + 33'sd8192;
+  // k1 = ai (xi + xq), k2 = xi (aq - ai), k3 = xq (ai + aq), and then
+  // i = k1 - k3 and q = k1 + k2. The rounding constant joins the sum of the
+  // halves, so only the bits above it are registered. Bit 32 of the i term
+  // is never used, and neither is bit 24 of second_high or third_high.
+  assign x_sum = 17'(x_i) + 17'(x_q);
+  assign a_difference = 17'(a_q) - 17'(a_i);
+  assign a_sum = 17'(a_i) + 17'(a_q);
+  assign first = (33'(first_high) <<< 8) + 33'(first_low);
+  assign second = (33'(second_high) <<< 8) + 33'(second_low);
+  assign third = (33'(third_high) <<< 8) + 33'(third_low);
+  assign rounded_i = first - third + 33'sd8192;
+  assign rounded_q = first + second + 33'sd8192;
 
 endmodule
