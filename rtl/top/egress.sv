@@ -6,6 +6,7 @@
 module egress (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       res_valid,
   input  logic [3:0][8:0]  res_gate,
   input  logic [3:0]       res_last,
@@ -27,14 +28,24 @@ module egress (
   logic [1:0]  lane;
   logic [1:0]  head;
   logic        take;
+  logic        out_clk;
 
-  // Result buffers
-  always_ff @(posedge clk) begin
-    for (int source = 0; source < 4; source++) begin
-      if (res_valid[source]) begin
-        entry_gate[source][write_pointer[source]] <= res_gate[source];
-        entry_last[source][write_pointer[source]] <= res_last[source];
-        entry_data[source][write_pointer[source]] <= res_data[source];
+  // Result buffers, one clock gate per entry
+  for (genvar source = 0; source < 4; source++) begin : g_source
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (res_valid[source] && write_pointer[source] == 2'(slot)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_gate[source][slot] <= res_gate[source];
+        entry_last[source][slot] <= res_last[source];
+        entry_data[source][slot] <= res_data[source];
       end
     end
   end
@@ -80,11 +91,16 @@ module egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      out_data <= entry_data[lane][head];
-      out_gate <= entry_gate[lane][head];
-    end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= entry_data[lane][head];
+    out_gate <= entry_gate[lane][head];
   end
 
   // A lane never sends more than its credits

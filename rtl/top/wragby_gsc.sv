@@ -214,6 +214,7 @@ module wragby_gsc (
   egress u_egress (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .res_valid  (res_valid),
     .res_gate   (res_gate),
     .res_last   (res_last),
