@@ -6,6 +6,7 @@
 module reg_file (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         access,
   input  logic         access_we,
   input  logic [9:0]   access_index,
@@ -51,9 +52,18 @@ module reg_file (
   logic [2:0]  coef_index;
   logic [31:0] read_value;
   logic [2:0]  status_clear;
+  logic        shadow_write;
+  logic        activate;
+  logic        pending_clk;
+  logic        active_clk;
+  logic        count_clk;
+  logic        last_gate_clk;
+  logic        read_clk;
 
   assign write = access & access_we;
   assign commit_write = write && access_index == INDEX_COMMIT;
+  assign shadow_write = write && access_index[9:3] == INDEX_SHADOW[9:3];
+  assign activate = pulse_start && commit_pending;
   assign coef_index = access_index[2:0];
   assign status_clear = (write && access_index == INDEX_STATUS) ? access_wdata[2:0] : 3'b000;
 
@@ -71,33 +81,72 @@ module reg_file (
   end
 
   // Coefficient banks
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each shadow word, the pending bank and the active bank load behind a
+  // clock gate of their own. The asynchronous reset to unity stays.
+  for (genvar channel = 0; channel < 8; channel++) begin : g_shadow
+    logic shadow_clk;
+
+    clock_gate u_shadow_gate (
+      .clk         (clk),
+      .enable      (shadow_write && coef_index == 3'(channel)),
+      .test_enable (scan_en),
+      .gated_clk   (shadow_clk)
+    );
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow[channel] <= UNITY;
+      end else begin
+        shadow[channel] <= access_wdata;
+      end
+    end
+  end
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (commit_write),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int channel = 0; channel < 8; channel++) begin
-        shadow[channel] <= UNITY;
         pending[channel] <= UNITY;
+      end
+    end else begin
+      for (int channel = 0; channel < 8; channel++) begin
+        pending[channel] <= shadow[channel];
+      end
+    end
+  end
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (activate),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int channel = 0; channel < 8; channel++) begin
         active[channel] <= UNITY;
       end
-      commit_pending <= 1'b0;
     end else begin
-      if (write && access_index[9:3] == INDEX_SHADOW[9:3]) begin
-        shadow[coef_index] <= access_wdata;
+      for (int channel = 0; channel < 8; channel++) begin
+        active[channel] <= pending[channel];
       end
-      if (commit_write) begin
-        for (int channel = 0; channel < 8; channel++) begin
-          pending[channel] <= shadow[channel];
-        end
-      end
-      if (pulse_start && commit_pending) begin
-        for (int channel = 0; channel < 8; channel++) begin
-          active[channel] <= pending[channel];
-        end
-      end
-      if (commit_write) begin
-        commit_pending <= 1'b1;
-      end else if (pulse_start) begin
-        commit_pending <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+    end else if (commit_write) begin
+      commit_pending <= 1'b1;
+    end else if (pulse_start) begin
+      commit_pending <= 1'b0;
     end
   end
 
@@ -121,17 +170,33 @@ module reg_file (
   end
 
   // Pulse counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (pulse_start),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse_count <= 16'd0;
+    end else begin
+      pulse_count <= pulse_count + 16'd1;
+    end
+  end
+
+  clock_gate u_last_gate_gate (
+    .clk         (clk),
+    .enable      (pulse_end),
+    .test_enable (scan_en),
+    .gated_clk   (last_gate_clk)
+  );
+
+  always_ff @(posedge last_gate_clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_gate <= 9'd511;
     end else begin
-      if (pulse_start) begin
-        pulse_count <= pulse_count + 16'd1;
-      end
-      if (pulse_end) begin
-        last_gate <= pulse_last_gate;
-      end
+      last_gate <= pulse_last_gate;
     end
   end
 
@@ -155,10 +220,15 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      read_data <= read_value;
-    end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_value;
   end
 
 endmodule

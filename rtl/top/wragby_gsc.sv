@@ -247,6 +247,7 @@ module wragby_gsc (
   reg_file u_reg_file (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .access          (access),
     .access_we       (access_we),
     .access_index    (access_index),
