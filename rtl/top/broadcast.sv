@@ -2,6 +2,7 @@
 module broadcast (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            word_valid,
   input  logic [1:0]      word_index,
   input  logic [63:0]     word_data,
@@ -25,6 +26,7 @@ module broadcast (
   logic        repeat_end;
   logic [8:0]  repeat_last;
   logic [63:0] repeat_data;
+  logic        repeat_clk;
 
   // Mid-spine repeater for the east lanes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -36,20 +38,30 @@ module broadcast (
   end
 
   always_ff @(posedge clk) begin
-    repeat_word <= word_index;
     repeat_start <= word_start;
     repeat_new_dir <= word_new_dir;
     repeat_end <= word_end;
     repeat_last <= word_last;
+  end
+
+  // The word register in front changes only with a valid word, so the
+  // gated copies hold the same values as a copy loaded every cycle.
+  clock_gate u_repeat_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (repeat_clk)
+  );
+
+  always_ff @(posedge repeat_clk) begin
+    repeat_word <= word_index;
     repeat_data <= word_data;
   end
 
   // Lane copies
   // Each lane has its own copy at its pins. The east lanes (2 and 3) take
   // theirs from the repeater and see every word one cycle after the west
-  // lanes, which is harmless since a lane needs only the word order. The
-  // data copies load every cycle without an enable, because the word
-  // register in front of them changes only with a valid word.
+  // lanes, which is harmless since a lane needs only the word order.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_valid <= 4'b0000;
@@ -60,20 +72,32 @@ module broadcast (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      snap_word[lane] <= word_index;
       snap_start[lane] <= word_start;
       snap_new_dir[lane] <= word_new_dir;
       snap_end[lane] <= word_end;
       snap_last[lane] <= word_last;
-      snap_data[lane] <= word_data;
     end
     for (int lane = 2; lane < 4; lane++) begin
-      snap_word[lane] <= repeat_word;
       snap_start[lane] <= repeat_start;
       snap_new_dir[lane] <= repeat_new_dir;
       snap_end[lane] <= repeat_end;
       snap_last[lane] <= repeat_last;
-      snap_data[lane] <= repeat_data;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_copy
+    logic copy_clk;
+
+    clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (lane < 2 ? word_valid : repeat_valid),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      snap_word[lane] <= lane < 2 ? word_index : repeat_word;
+      snap_data[lane] <= lane < 2 ? word_data : repeat_data;
     end
   end
 

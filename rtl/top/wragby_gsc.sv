@@ -178,6 +178,7 @@ module wragby_gsc (
   broadcast u_broadcast (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .word_valid   (word_valid),
     .word_index   (word_index),
     .word_data    (word_data),
