@@ -5,6 +5,7 @@
 module blocking (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        z_valid,
   input  logic [2:0]  z_channel,
   input  logic [31:0] z_data,
@@ -36,6 +37,10 @@ module blocking (
   logic [31:0] blocked [7];
 
   logic [2:0] emit_step;
+  logic       emit;
+  logic       channel_clk;
+  logic       beam_clk;
+  logic       emit_clk;
 
   function automatic logic signed [15:0] sat16(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
@@ -56,25 +61,58 @@ module blocking (
   assign difference_i = 18'(previous_i) - 18'(z_i) + 18'sd1;
   assign difference_q = 18'(previous_q) - 18'(z_q) + 18'sd1;
 
-  always_ff @(posedge clk) begin
-    if (z_valid) begin
-      previous_i <= z_i;
-      previous_q <= z_q;
-      if (z_channel == 3'd0) begin
-        sum_i <= 19'(z_i);
-        sum_q <= 19'(z_q);
-      end else begin
-        sum_i <= sum_i + 19'(z_i);
-        sum_q <= sum_q + 19'(z_q);
-        blocked[z_channel - 3'd1] <= {sat16(19'(difference_i >>> 1)), sat16(19'(difference_q >>> 1))};
-      end
-      if (z_channel == 3'd7) begin
-        beam <= {sat16(total_i >>> 3), sat16(total_q >>> 3)};
-      end
+  clock_gate u_channel_gate (
+    .clk         (clk),
+    .enable      (z_valid),
+    .test_enable (scan_en),
+    .gated_clk   (channel_clk)
+  );
+
+  always_ff @(posedge channel_clk) begin
+    previous_i <= z_i;
+    previous_q <= z_q;
+    if (z_channel == 3'd0) begin
+      sum_i <= 19'(z_i);
+      sum_q <= 19'(z_q);
+    end else begin
+      sum_i <= sum_i + 19'(z_i);
+      sum_q <= sum_q + 19'(z_q);
+    end
+  end
+
+  // One gate per blocked word
+  for (genvar word = 0; word < 7; word++) begin : g_blocked
+    logic blocked_clk;
+
+    clock_gate u_blocked_gate (
+      .clk         (clk),
+      .enable      (z_valid && z_channel == 3'(word + 1)),
+      .test_enable (scan_en),
+      .gated_clk   (blocked_clk)
+    );
+
+    always_ff @(posedge blocked_clk) begin
+      blocked[word] <= {sat16(19'(difference_i >>> 1)), sat16(19'(difference_q >>> 1))};
     end
   end
 
   assign snapshot_done = z_valid & (z_channel == 3'd7);
+
+  // The beam and the tags load with channel 7.
+  clock_gate u_beam_gate (
+    .clk         (clk),
+    .enable      (snapshot_done),
+    .test_enable (scan_en),
+    .gated_clk   (beam_clk)
+  );
+
+  always_ff @(posedge beam_clk) begin
+    beam <= {sat16(total_i >>> 3), sat16(total_q >>> 3)};
+    word_start <= tag_start;
+    word_new_dir <= tag_new_dir;
+    word_end <= tag_end;
+    word_last <= tag_last;
+  end
 
   // Word emission
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,26 +127,27 @@ module blocking (
       end else if (emit_step != 3'd0) begin
         emit_step <= emit_step + 3'd1;
       end
-      word_valid <= (emit_step != 3'd0);
+      word_valid <= emit;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snapshot_done) begin
-      word_start <= tag_start;
-      word_new_dir <= tag_new_dir;
-      word_end <= tag_end;
-      word_last <= tag_last;
-    end
-    if (emit_step != 3'd0) begin
-      word_index <= 2'(emit_step - 3'd1);
-      case (emit_step)
-        3'd1: word_data <= {beam, blocked[0]};
-        3'd2: word_data <= {blocked[1], blocked[2]};
-        3'd3: word_data <= {blocked[3], blocked[4]};
-        default: word_data <= {blocked[5], blocked[6]};
-      endcase
-    end
+  assign emit = (emit_step != 3'd0);
+
+  clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
+    word_index <= 2'(emit_step - 3'd1);
+    case (emit_step)
+      3'd1: word_data <= {beam, blocked[0]};
+      3'd2: word_data <= {blocked[1], blocked[2]};
+      3'd3: word_data <= {blocked[3], blocked[4]};
+      default: word_data <= {blocked[5], blocked[6]};
+    endcase
   end
 
 endmodule

@@ -158,6 +158,7 @@ module wragby_gsc (
   blocking u_blocking (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .z_valid       (z_valid),
     .z_channel     (z_channel),
     .z_data        (z_data),
