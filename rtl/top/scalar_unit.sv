@@ -78,6 +78,11 @@ module scalar_unit (
   logic norm_move;
   logic lead_move;
   logic select_move;
+  logic select_clk;
+  logic lead_clk;
+  logic norm_clk;
+  logic start_clk;
+  logic response_clk;
 
   function automatic logic [4:0] leading_one(input logic [31:0] value);
     logic [4:0] position;
@@ -105,14 +110,21 @@ module scalar_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (sreq_valid[lane]) begin
-        request_kind[lane] <= sreq_kind[lane];
-        request_slot[lane] <= sreq_slot[lane];
-        request_num[lane] <= sreq_num[lane];
-        request_den[lane] <= sreq_den[lane];
-      end
+  for (genvar lane = 0; lane < 4; lane++) begin : g_request
+    logic request_clk;
+
+    clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (sreq_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      request_kind[lane] <= sreq_kind[lane];
+      request_slot[lane] <= sreq_slot[lane];
+      request_num[lane] <= sreq_num[lane];
+      request_den[lane] <= sreq_den[lane];
     end
   end
 
@@ -168,41 +180,56 @@ module scalar_unit (
   end
 
   // Selected request
-  always_ff @(posedge clk) begin
-    if (grant) begin
-      select_lane <= grant_lane;
-      select_kind <= request_kind[grant_lane];
-      select_slot <= request_slot[grant_lane];
-      select_num <= request_num[grant_lane];
-      select_den <= request_den[grant_lane];
-    end
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_lane <= grant_lane;
+    select_kind <= request_kind[grant_lane];
+    select_slot <= request_slot[grant_lane];
+    select_num <= request_num[grant_lane];
+    select_den <= request_den[grant_lane];
   end
 
   // Leading ones
-  always_ff @(posedge clk) begin
-    if (select_move) begin
-      lead_lane <= select_lane;
-      lead_kind <= select_kind;
-      lead_slot <= select_slot;
-      lead_num <= select_num;
-      lead_den <= select_den;
-      lead_num_position <= leading_one(select_num);
-      lead_den_position <= leading_one(select_den);
-      lead_zero <= (select_num == 32'd0) || (select_den == 32'd0);
-    end
+  clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (select_move),
+    .test_enable (scan_en),
+    .gated_clk   (lead_clk)
+  );
+
+  always_ff @(posedge lead_clk) begin
+    lead_lane <= select_lane;
+    lead_kind <= select_kind;
+    lead_slot <= select_slot;
+    lead_num <= select_num;
+    lead_den <= select_den;
+    lead_num_position <= leading_one(select_num);
+    lead_den_position <= leading_one(select_den);
+    lead_zero <= (select_num == 32'd0) || (select_den == 32'd0);
   end
 
   // Normalization to 12 bits with the top bit set
-  always_ff @(posedge clk) begin
-    if (lead_move) begin
-      norm_lane <= lead_lane;
-      norm_kind <= lead_kind;
-      norm_slot <= lead_slot;
-      norm_num <= 12'((lead_num << (5'd31 - lead_num_position)) >> 20);
-      norm_den <= 12'((lead_den << (5'd31 - lead_den_position)) >> 20);
-      norm_exp <= 6'(lead_num_position) - 6'(lead_den_position);
-      norm_zero <= lead_zero;
-    end
+  clock_gate u_norm_gate (
+    .clk         (clk),
+    .enable      (lead_move),
+    .test_enable (scan_en),
+    .gated_clk   (norm_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    norm_lane <= lead_lane;
+    norm_kind <= lead_kind;
+    norm_slot <= lead_slot;
+    norm_num <= 12'((lead_num << (5'd31 - lead_num_position)) >> 20);
+    norm_den <= 12'((lead_den << (5'd31 - lead_den_position)) >> 20);
+    norm_exp <= 6'(lead_num_position) - 6'(lead_den_position);
+    norm_zero <= lead_zero;
   end
 
   // Restoring divider
@@ -238,14 +265,22 @@ module scalar_unit (
   always_ff @(posedge divider_clk) begin
     remainder <= {(quotient_bit ? difference[11:0] : partial[11:0]), 1'b0};
     quotient <= {quotient[11:0], quotient_bit};
-    if (divide_start) begin
-      divisor <= norm_den;
-      divide_lane <= norm_lane;
-      divide_kind <= norm_kind;
-      divide_slot <= norm_slot;
-      divide_exp <= norm_exp;
-      divide_zero <= norm_zero;
-    end
+  end
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (divide_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    divisor <= norm_den;
+    divide_lane <= norm_lane;
+    divide_kind <= norm_kind;
+    divide_slot <= norm_slot;
+    divide_exp <= norm_exp;
+    divide_zero <= norm_zero;
   end
 
   // Step format and response
@@ -259,20 +294,25 @@ module scalar_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (divide_done) begin
-      srsp_kind <= divide_kind;
-      srsp_slot <= divide_slot;
-      if (divide_zero) begin
-        srsp_mant <= 12'd0;
-        srsp_exp <= 6'd0;
-      end else if (quotient[12]) begin
-        srsp_mant <= quotient[12:1];
-        srsp_exp <= divide_exp;
-      end else begin
-        srsp_mant <= quotient[11:0];
-        srsp_exp <= divide_exp - 6'd1;
-      end
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (divide_done),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    srsp_kind <= divide_kind;
+    srsp_slot <= divide_slot;
+    if (divide_zero) begin
+      srsp_mant <= 12'd0;
+      srsp_exp <= 6'd0;
+    end else if (quotient[12]) begin
+      srsp_mant <= quotient[12:1];
+      srsp_exp <= divide_exp;
+    end else begin
+      srsp_mant <= quotient[11:0];
+      srsp_exp <= divide_exp - 6'd1;
     end
   end
 
