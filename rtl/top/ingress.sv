@@ -67,6 +67,7 @@ module ingress (
 
   logic [3:0]   beat_enable;
   logic [3:0]   beat_clk;
+  logic         pin_clk;
 
   // Pin registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,7 +84,16 @@ module ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data pins load only with a transfer, the only beats the snapshot
+  // buffers take a cycle later.
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (transfer_now),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     data_pin <= in_data;
   end
 
