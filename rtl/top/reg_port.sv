@@ -8,6 +8,7 @@ module reg_port (
   input  logic        port_rst_n,
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [11:0] reg_addr,
@@ -27,10 +28,14 @@ module reg_port (
   logic done_seen;
   logic request_seen;
   logic done;
+  logic answer;
+  logic request_clk;
+  logic answer_clk;
 
   // Request side on reg_clk
   // A new request waits until done from the previous one has fallen.
   assign request_start = request_pin & ~request_level & ~reg_ack & ~done_seen;
+  assign answer = request_level & done_seen;
 
   always_ff @(posedge reg_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
@@ -39,12 +44,12 @@ module reg_port (
       reg_ack <= 1'b0;
     end else begin
       request_pin <= reg_req;
-      if (request_level && done_seen) begin
+      if (answer) begin
         request_level <= 1'b0;
       end else if (request_start) begin
         request_level <= 1'b1;
       end
-      if (request_level && done_seen) begin
+      if (answer) begin
         reg_ack <= 1'b1;
       end else if (!request_pin) begin
         reg_ack <= 1'b0;
@@ -56,18 +61,28 @@ module reg_port (
   // These load only at a start, not whenever the level is low, because the
   // clk side may still serve a request for two cycles after reg_rst_n has
   // cleared the level.
-  always_ff @(posedge reg_clk) begin
-    if (request_start) begin
-      access_we <= reg_we;
-      access_index <= reg_addr[11:2];
-      access_wdata <= reg_wdata;
-    end
+  clock_gate u_request_gate (
+    .clk         (reg_clk),
+    .enable      (request_start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    access_we <= reg_we;
+    access_index <= reg_addr[11:2];
+    access_wdata <= reg_wdata;
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (request_level && done_seen) begin
-      reg_rdata <= read_data;
-    end
+  clock_gate u_answer_gate (
+    .clk         (reg_clk),
+    .enable      (answer),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    reg_rdata <= read_data;
   end
 
   sync_cell u_done_sync (

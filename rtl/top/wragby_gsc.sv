@@ -233,6 +233,7 @@ module wragby_gsc (
     .port_rst_n   (port_rst_n),
     .clk          (clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),
