@@ -316,10 +316,6 @@ Port                Dir   Width  Function
 ``snap_word``       in    2      word index 0 to 3
 ``snap_start``      in    1      gate 0 of a new pulse (on all four words)
 ``snap_new_dir``    in    1      with ``snap_start``: the pulse uses a new look direction
-``snap_end``        in    1      with ``snap_start``: a previous pulse exists and ended
-                                 (read by version 1.0 only)
-``snap_last``       in    9      with ``snap_end``: last gate of that pulse
-                                 (read by version 1.0 only)
 ``snap_data``       in    64     two complex values, first in [63:32]
 ``sreq_valid``      out   1      scalar request, one cycle
 ``sreq_kind``       out   1      0 alpha, 1 beta

@@ -10,8 +10,6 @@ module gsc_lane #(
   input  logic [1:0]  snap_word,
   input  logic        snap_start,
   input  logic        snap_new_dir,
-  input  logic        snap_end,
-  input  logic [8:0]  snap_last,
   input  logic [63:0] snap_data,
 
   output logic        sreq_valid,

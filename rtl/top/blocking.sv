@@ -11,16 +11,12 @@ module blocking (
   input  logic [31:0] z_data,
   input  logic        tag_start,
   input  logic        tag_new_dir,
-  input  logic        tag_end,
-  input  logic [8:0]  tag_last,
   output logic        snapshot_done,
   output logic        word_valid,
   output logic [1:0]  word_index,
   output logic [63:0] word_data,
   output logic        word_start,
-  output logic        word_new_dir,
-  output logic        word_end,
-  output logic [8:0]  word_last
+  output logic        word_new_dir
 );
 
   logic signed [15:0] z_i;
@@ -110,8 +106,6 @@ module blocking (
     beam <= {sat16(total_i >>> 3), sat16(total_q >>> 3)};
     word_start <= tag_start;
     word_new_dir <= tag_new_dir;
-    word_end <= tag_end;
-    word_last <= tag_last;
   end
 
   // Word emission

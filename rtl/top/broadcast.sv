@@ -8,14 +8,10 @@ module broadcast (
   input  logic [63:0]     word_data,
   input  logic            word_start,
   input  logic            word_new_dir,
-  input  logic            word_end,
-  input  logic [8:0]      word_last,
   output logic [3:0]      snap_valid,
   output logic [3:0][1:0] snap_word,
   output logic [3:0]      snap_start,
   output logic [3:0]      snap_new_dir,
-  output logic [3:0]      snap_end,
-  output logic [3:0][8:0] snap_last,
   output logic [3:0][63:0] snap_data
 );
 
@@ -23,8 +19,6 @@ module broadcast (
   logic [1:0]  repeat_word;
   logic        repeat_start;
   logic        repeat_new_dir;
-  logic        repeat_end;
-  logic [8:0]  repeat_last;
   logic [63:0] repeat_data;
   logic        repeat_clk;
 
@@ -40,8 +34,6 @@ module broadcast (
   always_ff @(posedge clk) begin
     repeat_start <= word_start;
     repeat_new_dir <= word_new_dir;
-    repeat_end <= word_end;
-    repeat_last <= word_last;
   end
 
   // The word register in front changes only with a valid word, so the
@@ -74,14 +66,10 @@ module broadcast (
     for (int lane = 0; lane < 2; lane++) begin
       snap_start[lane] <= word_start;
       snap_new_dir[lane] <= word_new_dir;
-      snap_end[lane] <= word_end;
-      snap_last[lane] <= word_last;
     end
     for (int lane = 2; lane < 4; lane++) begin
       snap_start[lane] <= repeat_start;
       snap_new_dir[lane] <= repeat_new_dir;
-      snap_end[lane] <= repeat_end;
-      snap_last[lane] <= repeat_last;
     end
   end
 

@@ -15,8 +15,6 @@ module ingress (
   output logic         snapshot_valid,
   output logic [255:0] snapshot_data,
   output logic         snapshot_start,
-  output logic         snapshot_end,
-  output logic [8:0]   snapshot_last,
   input  logic         snapshot_release,
   output logic         beat_dropped,
   output logic         gate_overflow,
@@ -53,7 +51,6 @@ module ingress (
   logic       half_pending;
   logic [9:0] gate_count;
   logic [8:0] newest_gate;
-  logic       had_pulse;
   logic       keep;
   logic       discard;
   logic       strobe_drop;
@@ -62,8 +59,6 @@ module ingress (
   logic       read_select;
   logic [1:0] buffer_full;
   logic       tag_start [2];
-  logic       tag_end [2];
-  logic [8:0] tag_last [2];
 
   logic [3:0]   beat_enable;
   logic [3:0]   beat_clk;
@@ -166,7 +161,6 @@ module ingress (
       half_pending <= 1'b0;
       gate_count <= 10'd0;
       newest_gate <= 9'd0;
-      had_pulse <= 1'b0;
       write_select <= 1'b0;
     end else begin
       if (strobe_pin) begin
@@ -184,7 +178,6 @@ module ingress (
       end
       if (keep) begin
         newest_gate <= gate_count[8:0];
-        had_pulse <= 1'b1;
         write_select <= ~write_select;
       end
     end
@@ -245,16 +238,12 @@ module ingress (
   always_ff @(posedge clk) begin
     if (keep) begin
       tag_start[write_select] <= (gate_count == 10'd0);
-      tag_end[write_select] <= had_pulse;
-      tag_last[write_select] <= newest_gate;
     end
   end
 
   assign snapshot_valid = buffer_full[read_select];
   assign snapshot_data = read_select ? {g_beat[3].beat_word, g_beat[2].beat_word} : {g_beat[1].beat_word, g_beat[0].beat_word};
   assign snapshot_start = tag_start[read_select];
-  assign snapshot_end = tag_end[read_select];
-  assign snapshot_last = tag_last[read_select];
 
   // Pacing leaves a free buffer for every snapshot
   assert property (@(posedge clk) disable iff (!rst_n) beat0_seen |-> !buffer_full[write_select]);

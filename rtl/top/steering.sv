@@ -12,8 +12,6 @@ module steering (
   input  logic         snapshot_valid,
   input  logic [255:0] snapshot_data,
   input  logic         snapshot_start,
-  input  logic         snapshot_end,
-  input  logic [8:0]   snapshot_last,
   output logic         snapshot_release,
   input  logic [255:0] coef_active,
   input  logic         commit_pending,
@@ -23,9 +21,7 @@ module steering (
   output logic [2:0]   z_channel,
   output logic [31:0]  z_data,
   output logic         tag_start,
-  output logic         tag_new_dir,
-  output logic         tag_end,
-  output logic [8:0]   tag_last
+  output logic         tag_new_dir
 );
 
   logic       busy;
@@ -111,8 +107,6 @@ module steering (
   always_ff @(posedge clk) begin
     if (take) begin
       tag_start <= snapshot_start;
-      tag_end <= snapshot_end;
-      tag_last <= snapshot_last;
     end
     if (pulse_start) begin
       tag_new_dir <= commit_pending;

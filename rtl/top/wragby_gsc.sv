@@ -34,8 +34,6 @@ module wragby_gsc (
   logic         snapshot_valid;
   logic [255:0] snapshot_data;
   logic         snapshot_start;
-  logic         snapshot_end;
-  logic [8:0]   snapshot_last;
   logic         snapshot_release;
   logic         beat_dropped;
   logic         gate_overflow;
@@ -51,23 +49,17 @@ module wragby_gsc (
   logic [31:0]  z_data;
   logic         tag_start;
   logic         tag_new_dir;
-  logic         tag_end;
-  logic [8:0]   tag_last;
 
   logic         word_valid;
   logic [1:0]   word_index;
   logic [63:0]  word_data;
   logic         word_start;
   logic         word_new_dir;
-  logic         word_end;
-  logic [8:0]   word_last;
 
   logic [3:0]       snap_valid;
   logic [3:0][1:0]  snap_word;
   logic [3:0]       snap_start;
   logic [3:0]       snap_new_dir;
-  logic [3:0]       snap_end;
-  logic [3:0][8:0]  snap_last;
   logic [3:0][63:0] snap_data;
 
   logic [3:0]       sreq_valid;
@@ -122,8 +114,6 @@ module wragby_gsc (
     .snapshot_valid   (snapshot_valid),
     .snapshot_data    (snapshot_data),
     .snapshot_start   (snapshot_start),
-    .snapshot_end     (snapshot_end),
-    .snapshot_last    (snapshot_last),
     .snapshot_release (snapshot_release),
     .beat_dropped     (beat_dropped),
     .gate_overflow    (gate_overflow),
@@ -139,8 +129,6 @@ module wragby_gsc (
     .snapshot_valid   (snapshot_valid),
     .snapshot_data    (snapshot_data),
     .snapshot_start   (snapshot_start),
-    .snapshot_end     (snapshot_end),
-    .snapshot_last    (snapshot_last),
     .snapshot_release (snapshot_release),
     .coef_active      (coef_active),
     .commit_pending   (commit_pending),
@@ -150,9 +138,7 @@ module wragby_gsc (
     .z_channel        (z_channel),
     .z_data           (z_data),
     .tag_start        (tag_start),
-    .tag_new_dir      (tag_new_dir),
-    .tag_end          (tag_end),
-    .tag_last         (tag_last)
+    .tag_new_dir      (tag_new_dir)
   );
 
   blocking u_blocking (
@@ -164,16 +150,12 @@ module wragby_gsc (
     .z_data        (z_data),
     .tag_start     (tag_start),
     .tag_new_dir   (tag_new_dir),
-    .tag_end       (tag_end),
-    .tag_last      (tag_last),
     .snapshot_done (snapshot_done),
     .word_valid    (word_valid),
     .word_index    (word_index),
     .word_data     (word_data),
     .word_start    (word_start),
-    .word_new_dir  (word_new_dir),
-    .word_end      (word_end),
-    .word_last     (word_last)
+    .word_new_dir  (word_new_dir)
   );
 
   broadcast u_broadcast (
@@ -185,14 +167,10 @@ module wragby_gsc (
     .word_data    (word_data),
     .word_start   (word_start),
     .word_new_dir (word_new_dir),
-    .word_end     (word_end),
-    .word_last    (word_last),
     .snap_valid   (snap_valid),
     .snap_word    (snap_word),
     .snap_start   (snap_start),
     .snap_new_dir (snap_new_dir),
-    .snap_end     (snap_end),
-    .snap_last    (snap_last),
     .snap_data    (snap_data)
   );
 
@@ -279,8 +257,6 @@ module wragby_gsc (
     .snap_word     (snap_word[0]),
     .snap_start    (snap_start[0]),
     .snap_new_dir  (snap_new_dir[0]),
-    .snap_end      (snap_end[0]),
-    .snap_last     (snap_last[0]),
     .snap_data     (snap_data[0]),
     .sreq_valid    (sreq_valid[0]),
     .sreq_kind     (sreq_kind[0]),
@@ -315,8 +291,6 @@ module wragby_gsc (
     .snap_word     (snap_word[1]),
     .snap_start    (snap_start[1]),
     .snap_new_dir  (snap_new_dir[1]),
-    .snap_end      (snap_end[1]),
-    .snap_last     (snap_last[1]),
     .snap_data     (snap_data[1]),
     .sreq_valid    (sreq_valid[1]),
     .sreq_kind     (sreq_kind[1]),
@@ -351,8 +325,6 @@ module wragby_gsc (
     .snap_word     (snap_word[2]),
     .snap_start    (snap_start[2]),
     .snap_new_dir  (snap_new_dir[2]),
-    .snap_end      (snap_end[2]),
-    .snap_last     (snap_last[2]),
     .snap_data     (snap_data[2]),
     .sreq_valid    (sreq_valid[2]),
     .sreq_kind     (sreq_kind[2]),
@@ -387,8 +359,6 @@ module wragby_gsc (
     .snap_word     (snap_word[3]),
     .snap_start    (snap_start[3]),
     .snap_new_dir  (snap_new_dir[3]),
-    .snap_end      (snap_end[3]),
-    .snap_last     (snap_last[3]),
     .snap_data     (snap_data[3]),
     .sreq_valid    (sreq_valid[3]),
     .sreq_kind     (sreq_kind[3]),

@@ -51,8 +51,6 @@ module scan_shift_tb;
     .snap_word(2'd0),
     .snap_start(1'b0),
     .snap_new_dir(1'b0),
-    .snap_end(1'b0),
-    .snap_last(9'd0),
     .snap_data(64'd0),
     .sreq_valid(),
     .sreq_kind(),
