@@ -43,11 +43,12 @@ module scalar_unit (
   logic [1:0]  lead_lane;
   logic        lead_kind;
   logic [1:0]  lead_slot;
-  logic [31:0] lead_num;
-  logic [31:0] lead_den;
-  logic [4:0]  lead_num_position;
-  logic [4:0]  lead_den_position;
+  logic [11:0] lead_num;
+  logic [11:0] lead_den;
+  logic [5:0]  lead_exp;
   logic        lead_zero;
+  logic [4:0]  select_num_position;
+  logic [4:0]  select_den_position;
 
   logic        norm_valid;
   logic [1:0]  norm_lane;
@@ -195,7 +196,10 @@ module scalar_unit (
     select_den <= request_den[grant_lane];
   end
 
-  // Leading ones
+  // Leading ones and normalization to 12 bits with the top bit set
+  assign select_num_position = leading_one(select_num);
+  assign select_den_position = leading_one(select_den);
+
   clock_gate u_lead_gate (
     .clk         (clk),
     .enable      (select_move),
@@ -207,14 +211,13 @@ module scalar_unit (
     lead_lane <= select_lane;
     lead_kind <= select_kind;
     lead_slot <= select_slot;
-    lead_num <= select_num;
-    lead_den <= select_den;
-    lead_num_position <= leading_one(select_num);
-    lead_den_position <= leading_one(select_den);
+    lead_num <= 12'((select_num << (5'd31 - select_num_position)) >> 20);
+    lead_den <= 12'((select_den << (5'd31 - select_den_position)) >> 20);
+    lead_exp <= 6'(select_num_position) - 6'(select_den_position);
     lead_zero <= (select_num == 32'd0) || (select_den == 32'd0);
   end
 
-  // Normalization to 12 bits with the top bit set
+  // Normalized request, waiting for the divider
   clock_gate u_norm_gate (
     .clk         (clk),
     .enable      (lead_move),
@@ -226,9 +229,9 @@ module scalar_unit (
     norm_lane <= lead_lane;
     norm_kind <= lead_kind;
     norm_slot <= lead_slot;
-    norm_num <= 12'((lead_num << (5'd31 - lead_num_position)) >> 20);
-    norm_den <= 12'((lead_den << (5'd31 - lead_den_position)) >> 20);
-    norm_exp <= 6'(lead_num_position) - 6'(lead_den_position);
+    norm_num <= lead_num;
+    norm_den <= lead_den;
+    norm_exp <= lead_exp;
     norm_zero <= lead_zero;
   end
 
