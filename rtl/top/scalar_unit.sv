@@ -64,7 +64,7 @@ module scalar_unit (
   logic        divide_done;
   logic        divider_enable;
   logic        divider_clk;
-  logic [12:0] remainder;
+  logic [11:0] remainder;
   logic [12:0] quotient;
   logic [11:0] divisor;
   logic [1:0]  divide_lane;
@@ -237,9 +237,10 @@ module scalar_unit (
 
   // Restoring divider
   // Iteration 0 runs on the normalized operands as they enter, so the last
-  // of the 13 quotient bits is registered 13 cycles later.
+  // of the 13 quotient bits is registered 13 cycles later. The remainder is
+  // kept without the zero that every step shifts in.
   assign divide_start = norm_move;
-  assign partial = divide_start ? {1'b0, norm_num} : remainder;
+  assign partial = divide_start ? {1'b0, norm_num} : {remainder, 1'b0};
   assign difference = partial - {1'b0, (divide_start ? norm_den : divisor)};
   assign quotient_bit = ~difference[12];
   assign divider_enable = divide_start | (divide_count != 4'd0 && !divide_done);
@@ -266,7 +267,7 @@ module scalar_unit (
   );
 
   always_ff @(posedge divider_clk) begin
-    remainder <= {(quotient_bit ? difference[11:0] : partial[11:0]), 1'b0};
+    remainder <= quotient_bit ? difference[11:0] : partial[11:0];
     quotient <= {quotient[11:0], quotient_bit};
   end
 
