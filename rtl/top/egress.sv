@@ -2,7 +2,8 @@
 // Each lane writes its results into its own four-entry buffer, and a
 // credit goes back to the lane whenever an entry leaves. We expect gate e
 // next, which can only come from lane e mod 4, and return to gate 0 after
-// a result marked last.
+// a result marked last. Since a lane sends only its own gates, an entry
+// keeps gate bits 8 to 2, and the gate sent out is the expected one.
 module egress (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,7 +18,7 @@ module egress (
   output logic [8:0]       out_gate
 );
 
-  logic [8:0]  entry_gate [4][4];
+  logic [8:2]  entry_gate [4][4];
   logic        entry_last [4][4];
   logic [63:0] entry_data [4][4];
   logic [1:0]  write_pointer [4];
@@ -43,7 +44,7 @@ module egress (
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_gate[source][slot] <= res_gate[source];
+        entry_gate[source][slot] <= res_gate[source][8:2];
         entry_last[source][slot] <= res_last[source];
         entry_data[source][slot] <= res_data[source];
       end
@@ -73,7 +74,7 @@ module egress (
   // Merge
   assign lane = expected[1:0];
   assign head = read_pointer[lane];
-  assign take = (fill[lane] != 3'd0) && (entry_gate[lane][head] == expected);
+  assign take = (fill[lane] != 3'd0) && (entry_gate[lane][head] == expected[8:2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,7 +101,7 @@ module egress (
 
   always_ff @(posedge out_clk) begin
     out_data <= entry_data[lane][head];
-    out_gate <= entry_gate[lane][head];
+    out_gate <= expected;
   end
 
   // A lane never sends more than its credits
@@ -108,5 +109,11 @@ module egress (
   assert property (@(posedge clk) disable iff (!rst_n) res_valid[1] |-> fill[1] != 3'd4);
   assert property (@(posedge clk) disable iff (!rst_n) res_valid[2] |-> fill[2] != 3'd4);
   assert property (@(posedge clk) disable iff (!rst_n) res_valid[3] |-> fill[3] != 3'd4);
+
+  // A lane sends only gates of its own number mod 4
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid[0] |-> res_gate[0][1:0] == 2'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid[1] |-> res_gate[1][1:0] == 2'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid[2] |-> res_gate[2][1:0] == 2'd2);
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid[3] |-> res_gate[3][1:0] == 2'd3);
 
 endmodule
