@@ -25,8 +25,8 @@ module scalar_unit (
   logic [3:0]  request_valid;
   logic        request_kind [4];
   logic [1:0]  request_slot [4];
-  logic [31:0] request_num [4];
-  logic [31:0] request_den [4];
+  logic [26:0] request_num [4];
+  logic [26:0] request_den [4];
 
   logic [1:0] last_grant;
   logic [1:0] grant_lane;
@@ -36,8 +36,8 @@ module scalar_unit (
   logic [1:0]  select_lane;
   logic        select_kind;
   logic [1:0]  select_slot;
-  logic [31:0] select_num;
-  logic [31:0] select_den;
+  logic [26:0] select_num;
+  logic [26:0] select_den;
 
   logic        lead_valid;
   logic [1:0]  lead_lane;
@@ -97,6 +97,8 @@ module scalar_unit (
   endfunction
 
   // Request slots
+  // A lane's inner products and energies are 27-bit values, so only bits 26
+  // to 0 of a request are kept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 4'b0000;
@@ -124,8 +126,8 @@ module scalar_unit (
     always_ff @(posedge request_clk) begin
       request_kind[lane] <= sreq_kind[lane];
       request_slot[lane] <= sreq_slot[lane];
-      request_num[lane] <= sreq_num[lane];
-      request_den[lane] <= sreq_den[lane];
+      request_num[lane] <= sreq_num[lane][26:0];
+      request_den[lane] <= sreq_den[lane][26:0];
     end
   end
 
@@ -197,8 +199,8 @@ module scalar_unit (
   end
 
   // Leading ones and normalization to 12 bits with the top bit set
-  assign select_num_position = leading_one(select_num);
-  assign select_den_position = leading_one(select_den);
+  assign select_num_position = leading_one(32'(select_num));
+  assign select_den_position = leading_one(32'(select_den));
 
   clock_gate u_lead_gate (
     .clk         (clk),
@@ -211,10 +213,10 @@ module scalar_unit (
     lead_lane <= select_lane;
     lead_kind <= select_kind;
     lead_slot <= select_slot;
-    lead_num <= 12'((select_num << (5'd31 - select_num_position)) >> 20);
-    lead_den <= 12'((select_den << (5'd31 - select_den_position)) >> 20);
+    lead_num <= 12'((32'(select_num) << (5'd31 - select_num_position)) >> 20);
+    lead_den <= 12'((32'(select_den) << (5'd31 - select_den_position)) >> 20);
     lead_exp <= 6'(select_num_position) - 6'(select_den_position);
-    lead_zero <= (select_num == 32'd0) || (select_den == 32'd0);
+    lead_zero <= (select_num == 27'd0) || (select_den == 27'd0);
   end
 
   // Normalized request, waiting for the divider
@@ -318,6 +320,12 @@ module scalar_unit (
       srsp_mant <= quotient[11:0];
       srsp_exp <= divide_exp - 6'd1;
     end
+  end
+
+  // Bits 31 to 27 of a request are zero
+  for (genvar lane = 0; lane < 4; lane++) begin : g_request_range
+    assert property (@(posedge clk) disable iff (!rst_n) sreq_valid[lane] |-> sreq_num[lane][31:27] == 5'd0);
+    assert property (@(posedge clk) disable iff (!rst_n) sreq_valid[lane] |-> sreq_den[lane][31:27] == 5'd0);
   end
 
 endmodule
