@@ -1,8 +1,8 @@
 // Step sizes for the four lanes.
 // Each lane's request is held in its own slot, and a round-robin arbiter
 // passes one slot at a time through leading-one detection and
-// normalization to a restoring divider, which forms the 13-bit quotient in
-// 13 cycles. The formatted step returns to the requesting lane 17 cycles
+// normalization, and two stages on, to a restoring divider, which forms
+// the 13-bit quotient in 13 cycles. The formatted step returns to the requesting lane 17 cycles
 // after its slot loads, when the unit is idle.
 module scalar_unit (
   input  logic             clk,
@@ -36,8 +36,14 @@ module scalar_unit (
   logic [1:0]  select_lane;
   logic        select_kind;
   logic [1:0]  select_slot;
-  logic [26:0] select_num;
-  logic [26:0] select_den;
+  logic [11:0] select_num;
+  logic [11:0] select_den;
+  logic [5:0]  select_exp;
+  logic        select_zero;
+  logic [26:0] grant_num;
+  logic [26:0] grant_den;
+  logic [4:0]  grant_num_position;
+  logic [4:0]  grant_den_position;
 
   logic        lead_valid;
   logic [1:0]  lead_lane;
@@ -47,8 +53,6 @@ module scalar_unit (
   logic [11:0] lead_den;
   logic [5:0]  lead_exp;
   logic        lead_zero;
-  logic [4:0]  select_num_position;
-  logic [4:0]  select_den_position;
 
   logic        norm_valid;
   logic [1:0]  norm_lane;
@@ -182,7 +186,12 @@ module scalar_unit (
     end
   end
 
-  // Selected request
+  // Selected request, normalized to 12 bits with the top bit set
+  assign grant_num = request_num[grant_lane];
+  assign grant_den = request_den[grant_lane];
+  assign grant_num_position = leading_one(32'(grant_num));
+  assign grant_den_position = leading_one(32'(grant_den));
+
   clock_gate u_select_gate (
     .clk         (clk),
     .enable      (grant),
@@ -194,14 +203,13 @@ module scalar_unit (
     select_lane <= grant_lane;
     select_kind <= request_kind[grant_lane];
     select_slot <= request_slot[grant_lane];
-    select_num <= request_num[grant_lane];
-    select_den <= request_den[grant_lane];
+    select_num <= 12'((32'(grant_num) << (5'd31 - grant_num_position)) >> 20);
+    select_den <= 12'((32'(grant_den) << (5'd31 - grant_den_position)) >> 20);
+    select_exp <= 6'(grant_num_position) - 6'(grant_den_position);
+    select_zero <= (grant_num == 27'd0) || (grant_den == 27'd0);
   end
 
-  // Leading ones and normalization to 12 bits with the top bit set
-  assign select_num_position = leading_one(32'(select_num));
-  assign select_den_position = leading_one(32'(select_den));
-
+  // Pipeline stages to the divider
   clock_gate u_lead_gate (
     .clk         (clk),
     .enable      (select_move),
@@ -213,13 +221,12 @@ module scalar_unit (
     lead_lane <= select_lane;
     lead_kind <= select_kind;
     lead_slot <= select_slot;
-    lead_num <= 12'((32'(select_num) << (5'd31 - select_num_position)) >> 20);
-    lead_den <= 12'((32'(select_den) << (5'd31 - select_den_position)) >> 20);
-    lead_exp <= 6'(select_num_position) - 6'(select_den_position);
-    lead_zero <= (select_num == 27'd0) || (select_den == 27'd0);
+    lead_num <= select_num;
+    lead_den <= select_den;
+    lead_exp <= select_exp;
+    lead_zero <= select_zero;
   end
 
-  // Normalized request, waiting for the divider
   clock_gate u_norm_gate (
     .clk         (clk),
     .enable      (lead_move),
