@@ -76,9 +76,11 @@ module blocking (
     end
   end
 
-  // One gate per blocked word
+  // One gate per blocked word, each in a block of its own so that no tool
+  // takes the words for a memory
   for (genvar word = 0; word < 7; word++) begin : g_blocked
-    logic blocked_clk;
+    logic        blocked_clk;
+    logic [31:0] value;
 
     clock_gate u_blocked_gate (
       .clk         (clk),
@@ -88,8 +90,10 @@ module blocking (
     );
 
     always_ff @(posedge blocked_clk) begin
-      blocked[word] <= {sat16(19'(difference_i >>> 1)), sat16(19'(difference_q >>> 1))};
+      value <= {sat16(19'(difference_i >>> 1)), sat16(19'(difference_q >>> 1))};
     end
+
+    assign blocked[word] = value;
   end
 
   assign snapshot_done = z_valid & (z_channel == 3'd7);

@@ -32,9 +32,14 @@ module egress (
   logic        out_clk;
 
   // Result buffers, one clock gate per entry
+  // Each entry's registers are declared in its own block, so that no tool
+  // takes the entries for a memory.
   for (genvar source = 0; source < 4; source++) begin : g_source
     for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-      logic entry_clk;
+      logic        entry_clk;
+      logic [8:2]  gate;
+      logic        last;
+      logic [63:0] data;
 
       clock_gate u_entry_gate (
         .clk         (clk),
@@ -44,10 +49,14 @@ module egress (
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_gate[source][slot] <= res_gate[source][8:2];
-        entry_last[source][slot] <= res_last[source];
-        entry_data[source][slot] <= res_data[source];
+        gate <= res_gate[source][8:2];
+        last <= res_last[source];
+        data <= res_data[source];
       end
+
+      assign entry_gate[source][slot] = gate;
+      assign entry_last[source][slot] = last;
+      assign entry_data[source][slot] = data;
     end
   end
 

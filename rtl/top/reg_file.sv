@@ -82,9 +82,12 @@ module reg_file (
 
   // Coefficient banks
   // Each shadow word, the pending bank and the active bank load behind a
-  // clock gate of their own. The asynchronous reset to unity stays.
+  // clock gate of their own. The asynchronous reset to unity stays. Each
+  // shadow word is declared in its own block, so that no tool takes the
+  // words for a memory.
   for (genvar channel = 0; channel < 8; channel++) begin : g_shadow
-    logic shadow_clk;
+    logic        shadow_clk;
+    logic [31:0] word;
 
     clock_gate u_shadow_gate (
       .clk         (clk),
@@ -95,11 +98,13 @@ module reg_file (
 
     always_ff @(posedge shadow_clk or negedge rst_n) begin
       if (!rst_n) begin
-        shadow[channel] <= UNITY;
+        word <= UNITY;
       end else begin
-        shadow[channel] <= access_wdata;
+        word <= access_wdata;
       end
     end
+
+    assign shadow[channel] = word;
   end
 
   clock_gate u_pending_gate (

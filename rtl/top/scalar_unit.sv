@@ -117,8 +117,14 @@ module scalar_unit (
     end
   end
 
+  // Each slot's registers are declared in its own block, so that no tool
+  // takes the slots for a memory.
   for (genvar lane = 0; lane < 4; lane++) begin : g_request
-    logic request_clk;
+    logic        request_clk;
+    logic        kind;
+    logic [1:0]  slot;
+    logic [26:0] num;
+    logic [26:0] den;
 
     clock_gate u_request_gate (
       .clk         (clk),
@@ -128,11 +134,16 @@ module scalar_unit (
     );
 
     always_ff @(posedge request_clk) begin
-      request_kind[lane] <= sreq_kind[lane];
-      request_slot[lane] <= sreq_slot[lane];
-      request_num[lane] <= sreq_num[lane][26:0];
-      request_den[lane] <= sreq_den[lane][26:0];
+      kind <= sreq_kind[lane];
+      slot <= sreq_slot[lane];
+      num <= sreq_num[lane][26:0];
+      den <= sreq_den[lane][26:0];
     end
+
+    assign request_kind[lane] = kind;
+    assign request_slot[lane] = slot;
+    assign request_num[lane] = num;
+    assign request_den[lane] = den;
   end
 
   // Pipeline advance
