@@ -1,4 +1,9 @@
-// Blocked snapshot words to the four lanes
+// Blocked snapshot words to the four lanes.
+// The two west lanes (0 and 1) face each other across the spine, and so do
+// the two east lanes, so each pair takes its words from one copy between
+// its pins. The east copy loads from the west one and sees every word one
+// cycle after the west lanes, which is harmless since a lane needs only
+// the word order.
 module broadcast (
   input  logic            clk,
   input  logic            rst_n,
@@ -15,78 +20,68 @@ module broadcast (
   output logic [3:0][63:0] snap_data
 );
 
-  logic        repeat_valid;
-  logic [1:0]  repeat_word;
-  logic        repeat_start;
-  logic        repeat_new_dir;
-  logic [63:0] repeat_data;
-  logic        repeat_clk;
+  logic        west_valid;
+  logic [1:0]  west_word;
+  logic        west_start;
+  logic        west_new_dir;
+  logic [63:0] west_data;
+  logic        west_clk;
 
-  // Mid-spine repeater for the east lanes
+  logic        east_valid;
+  logic [1:0]  east_word;
+  logic        east_start;
+  logic        east_new_dir;
+  logic [63:0] east_data;
+  logic        east_clk;
+
+  // Pair copies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      repeat_valid <= 1'b0;
+      west_valid <= 1'b0;
+      east_valid <= 1'b0;
     end else begin
-      repeat_valid <= word_valid;
+      west_valid <= word_valid;
+      east_valid <= west_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    repeat_start <= word_start;
-    repeat_new_dir <= word_new_dir;
+    west_start <= word_start;
+    west_new_dir <= word_new_dir;
+    east_start <= west_start;
+    east_new_dir <= west_new_dir;
   end
 
   // The word register in front changes only with a valid word, so the
-  // gated copies hold the same values as a copy loaded every cycle.
-  clock_gate u_repeat_gate (
+  // gated copies hold the same values as copies loaded every cycle.
+  clock_gate u_west_gate (
     .clk         (clk),
     .enable      (word_valid),
     .test_enable (scan_en),
-    .gated_clk   (repeat_clk)
+    .gated_clk   (west_clk)
   );
 
-  always_ff @(posedge repeat_clk) begin
-    repeat_word <= word_index;
-    repeat_data <= word_data;
+  always_ff @(posedge west_clk) begin
+    west_word <= word_index;
+    west_data <= word_data;
   end
 
-  // Lane copies
-  // Each lane has its own copy at its pins. The east lanes (2 and 3) take
-  // theirs from the repeater and see every word one cycle after the west
-  // lanes, which is harmless since a lane needs only the word order.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_valid <= 4'b0000;
-    end else begin
-      snap_valid <= {repeat_valid, repeat_valid, word_valid, word_valid};
-    end
+  clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (west_valid),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
+    east_word <= west_word;
+    east_data <= west_data;
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      snap_start[lane] <= word_start;
-      snap_new_dir[lane] <= word_new_dir;
-    end
-    for (int lane = 2; lane < 4; lane++) begin
-      snap_start[lane] <= repeat_start;
-      snap_new_dir[lane] <= repeat_new_dir;
-    end
-  end
-
-  for (genvar lane = 0; lane < 4; lane++) begin : g_copy
-    logic copy_clk;
-
-    clock_gate u_copy_gate (
-      .clk         (clk),
-      .enable      (lane < 2 ? word_valid : repeat_valid),
-      .test_enable (scan_en),
-      .gated_clk   (copy_clk)
-    );
-
-    always_ff @(posedge copy_clk) begin
-      snap_word[lane] <= lane < 2 ? word_index : repeat_word;
-      snap_data[lane] <= lane < 2 ? word_data : repeat_data;
-    end
-  end
+  assign snap_valid = {east_valid, east_valid, west_valid, west_valid};
+  assign snap_word = {east_word, east_word, west_word, west_word};
+  assign snap_start = {east_start, east_start, west_start, west_start};
+  assign snap_new_dir = {east_new_dir, east_new_dir, west_new_dir, west_new_dir};
+  assign snap_data = {east_data, east_data, west_data, west_data};
 
 endmodule
