@@ -1,7 +1,10 @@
 // Blocking of the steered channels into the beam d and u0 to u6.
 // Each u is formed as soon as its two channels are in, and d from a running
 // sum once channel 7 arrives. The four words then leave on the next four
-// cycles, before the next snapshot can reach u0.
+// cycles, before the next snapshot can reach u0. The outgoing word is
+// selected from the held words by its index and not registered again: the
+// next snapshot's channel 1 overwrites u0 three cycles after the last word
+// has left at the earliest.
 module blocking (
   input  logic        clk,
   input  logic        rst_n,
@@ -140,12 +143,18 @@ module blocking (
 
   always_ff @(posedge emit_clk) begin
     word_index <= 2'(emit_step - 3'd1);
-    case (emit_step)
-      3'd1: word_data <= {beam, blocked[0]};
-      3'd2: word_data <= {blocked[1], blocked[2]};
-      3'd3: word_data <= {blocked[3], blocked[4]};
-      default: word_data <= {blocked[5], blocked[6]};
+  end
+
+  always_comb begin
+    case (word_index)
+      2'd0: word_data = {beam, blocked[0]};
+      2'd1: word_data = {blocked[1], blocked[2]};
+      2'd2: word_data = {blocked[3], blocked[4]};
+      default: word_data = {blocked[5], blocked[6]};
     endcase
   end
+
+  // No channel arrives while words leave
+  assert property (@(posedge clk) disable iff (!rst_n) word_valid |-> !z_valid);
 
 endmodule
