@@ -1,8 +1,8 @@
 // Step sizes for the four lanes.
 // Each lane's request is held in its own slot, and a round-robin arbiter
 // passes one slot at a time through leading-one detection and
-// normalization to a restoring divider, which forms the 13-bit quotient in
-// 13 cycles. The formatted step returns to the requesting lane 17 cycles
+// normalization, and two stages on, to a restoring divider, which forms
+// the 13-bit quotient in 13 cycles. The formatted step returns to the requesting lane 17 cycles
 // after its slot loads, when the unit is idle.
 module scalar_unit (
   input  logic             clk,
@@ -25,8 +25,8 @@ module scalar_unit (
   logic [3:0]  request_valid;
   logic        request_kind [4];
   logic [1:0]  request_slot [4];
-  logic [31:0] request_num [4];
-  logic [31:0] request_den [4];
+  logic [26:0] request_num [4];
+  logic [26:0] request_den [4];
 
   logic [1:0] last_grant;
   logic [1:0] grant_lane;
@@ -36,17 +36,22 @@ module scalar_unit (
   logic [1:0]  select_lane;
   logic        select_kind;
   logic [1:0]  select_slot;
-  logic [31:0] select_num;
-  logic [31:0] select_den;
+  logic [11:0] select_num;
+  logic [11:0] select_den;
+  logic [5:0]  select_exp;
+  logic        select_zero;
+  logic [26:0] grant_num;
+  logic [26:0] grant_den;
+  logic [4:0]  grant_num_position;
+  logic [4:0]  grant_den_position;
 
   logic        lead_valid;
   logic [1:0]  lead_lane;
   logic        lead_kind;
   logic [1:0]  lead_slot;
-  logic [31:0] lead_num;
-  logic [31:0] lead_den;
-  logic [4:0]  lead_num_position;
-  logic [4:0]  lead_den_position;
+  logic [11:0] lead_num;
+  logic [11:0] lead_den;
+  logic [5:0]  lead_exp;
   logic        lead_zero;
 
   logic        norm_valid;
@@ -63,7 +68,7 @@ module scalar_unit (
   logic        divide_done;
   logic        divider_enable;
   logic        divider_clk;
-  logic [12:0] remainder;
+  logic [11:0] remainder;
   logic [12:0] quotient;
   logic [11:0] divisor;
   logic [1:0]  divide_lane;
@@ -78,6 +83,11 @@ module scalar_unit (
   logic norm_move;
   logic lead_move;
   logic select_move;
+  logic select_clk;
+  logic lead_clk;
+  logic norm_clk;
+  logic start_clk;
+  logic response_clk;
 
   function automatic logic [4:0] leading_one(input logic [31:0] value);
     logic [4:0] position;
@@ -91,6 +101,8 @@ module scalar_unit (
   endfunction
 
   // Request slots
+  // A lane's inner products and energies are 27-bit values, so only bits 26
+  // to 0 of a request are kept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 4'b0000;
@@ -105,15 +117,33 @@ module scalar_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (sreq_valid[lane]) begin
-        request_kind[lane] <= sreq_kind[lane];
-        request_slot[lane] <= sreq_slot[lane];
-        request_num[lane] <= sreq_num[lane];
-        request_den[lane] <= sreq_den[lane];
-      end
+  // Each slot's registers are declared in its own block, so that no tool
+  // takes the slots for a memory.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_request
+    logic        request_clk;
+    logic        kind;
+    logic [1:0]  slot;
+    logic [26:0] num;
+    logic [26:0] den;
+
+    clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (sreq_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      kind <= sreq_kind[lane];
+      slot <= sreq_slot[lane];
+      num <= sreq_num[lane][26:0];
+      den <= sreq_den[lane][26:0];
     end
+
+    assign request_kind[lane] = kind;
+    assign request_slot[lane] = slot;
+    assign request_num[lane] = num;
+    assign request_den[lane] = den;
   end
 
   // Pipeline advance
@@ -167,49 +197,70 @@ module scalar_unit (
     end
   end
 
-  // Selected request
-  always_ff @(posedge clk) begin
-    if (grant) begin
-      select_lane <= grant_lane;
-      select_kind <= request_kind[grant_lane];
-      select_slot <= request_slot[grant_lane];
-      select_num <= request_num[grant_lane];
-      select_den <= request_den[grant_lane];
-    end
+  // Selected request, normalized to 12 bits with the top bit set
+  assign grant_num = request_num[grant_lane];
+  assign grant_den = request_den[grant_lane];
+  assign grant_num_position = leading_one(32'(grant_num));
+  assign grant_den_position = leading_one(32'(grant_den));
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_lane <= grant_lane;
+    select_kind <= request_kind[grant_lane];
+    select_slot <= request_slot[grant_lane];
+    select_num <= 12'((32'(grant_num) << (5'd31 - grant_num_position)) >> 20);
+    select_den <= 12'((32'(grant_den) << (5'd31 - grant_den_position)) >> 20);
+    select_exp <= 6'(grant_num_position) - 6'(grant_den_position);
+    select_zero <= (grant_num == 27'd0) || (grant_den == 27'd0);
   end
 
-  // Leading ones
-  always_ff @(posedge clk) begin
-    if (select_move) begin
-      lead_lane <= select_lane;
-      lead_kind <= select_kind;
-      lead_slot <= select_slot;
-      lead_num <= select_num;
-      lead_den <= select_den;
-      lead_num_position <= leading_one(select_num);
-      lead_den_position <= leading_one(select_den);
-      lead_zero <= (select_num == 32'd0) || (select_den == 32'd0);
-    end
+  // Pipeline stages to the divider
+  clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (select_move),
+    .test_enable (scan_en),
+    .gated_clk   (lead_clk)
+  );
+
+  always_ff @(posedge lead_clk) begin
+    lead_lane <= select_lane;
+    lead_kind <= select_kind;
+    lead_slot <= select_slot;
+    lead_num <= select_num;
+    lead_den <= select_den;
+    lead_exp <= select_exp;
+    lead_zero <= select_zero;
   end
 
-  // Normalization to 12 bits with the top bit set
-  always_ff @(posedge clk) begin
-    if (lead_move) begin
-      norm_lane <= lead_lane;
-      norm_kind <= lead_kind;
-      norm_slot <= lead_slot;
-      norm_num <= 12'((lead_num << (5'd31 - lead_num_position)) >> 20);
-      norm_den <= 12'((lead_den << (5'd31 - lead_den_position)) >> 20);
-      norm_exp <= 6'(lead_num_position) - 6'(lead_den_position);
-      norm_zero <= lead_zero;
-    end
+  clock_gate u_norm_gate (
+    .clk         (clk),
+    .enable      (lead_move),
+    .test_enable (scan_en),
+    .gated_clk   (norm_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    norm_lane <= lead_lane;
+    norm_kind <= lead_kind;
+    norm_slot <= lead_slot;
+    norm_num <= lead_num;
+    norm_den <= lead_den;
+    norm_exp <= lead_exp;
+    norm_zero <= lead_zero;
   end
 
   // Restoring divider
   // Iteration 0 runs on the normalized operands as they enter, so the last
-  // of the 13 quotient bits is registered 13 cycles later.
+  // of the 13 quotient bits is registered 13 cycles later. The remainder is
+  // kept without the zero that every step shifts in.
   assign divide_start = norm_move;
-  assign partial = divide_start ? {1'b0, norm_num} : remainder;
+  assign partial = divide_start ? {1'b0, norm_num} : {remainder, 1'b0};
   assign difference = partial - {1'b0, (divide_start ? norm_den : divisor)};
   assign quotient_bit = ~difference[12];
   assign divider_enable = divide_start | (divide_count != 4'd0 && !divide_done);
@@ -236,16 +287,24 @@ module scalar_unit (
   );
 
   always_ff @(posedge divider_clk) begin
-    remainder <= {(quotient_bit ? difference[11:0] : partial[11:0]), 1'b0};
+    remainder <= quotient_bit ? difference[11:0] : partial[11:0];
     quotient <= {quotient[11:0], quotient_bit};
-    if (divide_start) begin
-      divisor <= norm_den;
-      divide_lane <= norm_lane;
-      divide_kind <= norm_kind;
-      divide_slot <= norm_slot;
-      divide_exp <= norm_exp;
-      divide_zero <= norm_zero;
-    end
+  end
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (divide_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    divisor <= norm_den;
+    divide_lane <= norm_lane;
+    divide_kind <= norm_kind;
+    divide_slot <= norm_slot;
+    divide_exp <= norm_exp;
+    divide_zero <= norm_zero;
   end
 
   // Step format and response
@@ -259,21 +318,32 @@ module scalar_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (divide_done) begin
-      srsp_kind <= divide_kind;
-      srsp_slot <= divide_slot;
-      if (divide_zero) begin
-        srsp_mant <= 12'd0;
-        srsp_exp <= 6'd0;
-      end else if (quotient[12]) begin
-        srsp_mant <= quotient[12:1];
-        srsp_exp <= divide_exp;
-      end else begin
-        srsp_mant <= quotient[11:0];
-        srsp_exp <= divide_exp - 6'd1;
-      end
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (divide_done),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    srsp_kind <= divide_kind;
+    srsp_slot <= divide_slot;
+    if (divide_zero) begin
+      srsp_mant <= 12'd0;
+      srsp_exp <= 6'd0;
+    end else if (quotient[12]) begin
+      srsp_mant <= quotient[12:1];
+      srsp_exp <= divide_exp;
+    end else begin
+      srsp_mant <= quotient[11:0];
+      srsp_exp <= divide_exp - 6'd1;
     end
+  end
+
+  // Bits 31 to 27 of a request are zero
+  for (genvar lane = 0; lane < 4; lane++) begin : g_request_range
+    assert property (@(posedge clk) disable iff (!rst_n) sreq_valid[lane] |-> sreq_num[lane][31:27] == 5'd0);
+    assert property (@(posedge clk) disable iff (!rst_n) sreq_valid[lane] |-> sreq_den[lane][31:27] == 5'd0);
   end
 
 endmodule
