@@ -215,8 +215,8 @@ Unit              Function
 ``steering``      one pipelined complex multiplier for the eight channels;
                   active coefficients loaded at a pulse start
 ``blocking``      d and u0..u6 with rounding to 16 bits
-``broadcast``     a register copy of the ``snap_`` bus at each lane's pins,
-                  with a repeater stage at mid-spine for the east lanes
+``broadcast``     a register copy of the ``snap_`` bus for each pair of
+                  lanes, the east copy loaded from the west one at mid-spine
 ``scalar_unit``   request slot per lane, round-robin arbiter, normalizer,
                   radix-2 divider, step formatter
 ``egress``        four-entry result buffer per lane, gate-ordered merge,
@@ -321,9 +321,10 @@ a two-flop synchronizer, and the done level back through another. The
 address, write data and read data are held stable while the synchronized
 level that qualifies them crosses.
 
-Clock gates serve the MAC array, the vector registers, the steering
-multiplier, the divider and the beat assembly. Each is a ``clock_gate``
-instance on ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+Every register bank that loads under an enable sits behind a clock gate,
+so that it is clocked only in the cycles in which it loads (since release
+2.0, see Area and power recovery). Each gate is a ``clock_gate`` instance on
+``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
 
 Scan
 ~~~~
@@ -575,9 +576,9 @@ of its pulse cold.
 
 The weight store's clear at each pulse start, the pulse numbers of the
 gates in flight and the count of pulse starts that decided late stores are
-removed. The lane then no longer reads ``snap_end`` and ``snap_last``. The
-pins stay, so that the lane's outline, pins and the top stay as released,
-and the top keeps driving them.
+removed. The lane then no longer reads ``snap_end`` and ``snap_last``. In
+1.1 the pins stayed, so that the lane's outline, pins and the top stayed as
+released, and the top kept driving them. Release 2.0 removes them.
 
 Counted from the rule, the change removes 47 registers (the
 two pin registers of 10 bits, the arrival and walk pulse counters of 6
