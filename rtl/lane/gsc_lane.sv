@@ -188,6 +188,7 @@ module gsc_lane #(
   ) u_lane_sequencer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .lane_id           (lane_id),
     .cfg_adapt_en      (cfg_adapt_en_q),
     .cfg_warm_en       (cfg_warm_en_q),

@@ -9,6 +9,7 @@ module lane_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  lane_id,
 
   input  logic        cfg_adapt_en,
@@ -233,19 +234,62 @@ module lane_sequencer #(
                  && (found || target_arrived) && count != 3'd4;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The window, the search result and the pulse base each load in one step
+  // of the walk, behind a clock gate of their own that also opens during reset.
+  logic window_load;
+  logic find_load;
+  logic pulse_done;
+  logic window_clk;
+  logic find_clk;
+  logic pulse_clk;
+
+  assign window_load = walk == CAPTURE && pulse_known;
+  assign find_load = walk == FIND;
+  assign pulse_done = walk == DECIDE && found
+                      && (found_last < 10'(next_gate) || (start_gate && 10'(next_gate) + 10'd4 > found_last));
+
+  clock_gate u_window_gate (.clk(clk), .enable(window_load || !rst_n), .test_enable(scan_en), .gated_clk(window_clk));
+  clock_gate u_find_gate (.clk(clk), .enable(find_load || !rst_n), .test_enable(scan_en), .gated_clk(find_clk));
+  clock_gate u_pulse_gate (.clk(clk), .enable(pulse_done || !rst_n), .test_enable(scan_en), .gated_clk(pulse_clk));
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk <= CAPTURE;
-      base <= '0;
-      next_gate <= '0;
-      pulse_known <= 1'b0;
-      walk_epoch <= 1'b0;
-      previous_gates <= '0;
       window <= '0;
       available <= '0;
+    end else begin
+      window <= rotated_flags[20:0];
+      available <= arrival_count - position;
+    end
+  end
+
+  always_ff @(posedge find_clk or negedge rst_n) begin
+    if (!rst_n) begin
       found <= 1'b0;
       found_last <= '0;
       target_arrived <= 1'b0;
+    end else begin
+      found <= |ends;
+      found_last <= end_last;
+      target_arrived <= $signed({3'b000, lookahead}) < available_wide;
+    end
+  end
+
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= '0;
+      previous_gates <= '0;
+    end else begin
+      base <= base + 7'(found_last) + 7'd1;
+      previous_gates <= found_last + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk <= CAPTURE;
+      next_gate <= '0;
+      pulse_known <= 1'b0;
+      walk_epoch <= 1'b0;
     end else begin
       case (walk)
         CAPTURE: begin
@@ -256,33 +300,20 @@ module lane_sequencer #(
               pulse_known <= 1'b1;
             end
           end else begin
-            window <= rotated_flags[20:0];
-            available <= arrival_count - position;
             walk <= FIND;
           end
         end
 
         FIND: begin
-          found <= |ends;
-          found_last <= end_last;
-          target_arrived <= $signed({3'b000, lookahead}) < available_wide;
           walk <= DECIDE;
         end
 
         default: begin
           walk <= CAPTURE;
-          if (found && found_last < 10'(next_gate)) begin
-            base <= base + 7'(found_last) + 7'd1;
+          if (pulse_done) begin
             pulse_known <= 1'b0;
-            previous_gates <= found_last + 10'd1;
           end else if (start_gate) begin
-            if (found && 10'(next_gate) + 10'd4 > found_last) begin
-              base <= base + 7'(found_last) + 7'd1;
-              pulse_known <= 1'b0;
-              previous_gates <= found_last + 10'd1;
-            end else begin
-              next_gate <= next_gate + 9'd4;
-            end
+            next_gate <= next_gate + 9'd4;
           end
         end
       endcase
@@ -346,12 +377,50 @@ module lane_sequencer #(
   assign issue_alpha = request_port_free && !request_choice[2] && fresh_alpha;
   assign issue_beta = request_port_free && !request_choice[2] && !fresh_alpha && fresh_beta;
 
-  // Slot and command registers
+  // Slot registers
+  // Each field group of a slot has its own clock gate, opened only in the
+  // cycle that loads it. Like the other gates of reset registers, each one
+  // also opens during reset, so the slots clear even when the reset input
+  // starts low and never has an edge.
+  logic       mac_first_pass;
+  logic [1:0] vector_chosen;
+  logic       sample_dispatch;
+  logic       request_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
-        phase[s] <= FREE;
+  assign mac_first_pass = mac_finished && iteration[mac_slot_q] == 2'd0;
+  assign vector_chosen = vector_choice[1:0];
+  assign sample_dispatch = vector_dispatch && phase[vector_chosen] == SAMPLE;
+  assign request_load = issue_pending || issue_alpha || issue_beta;
+
+  for (genvar s = 0; s < 4; s++) begin : slot_registers
+    logic start_load;
+    logic response_load;
+    logic mac_value;
+    logic vec_value;
+    logic pending_value;
+    logic value_load;
+    logic num_load;
+    logic start_clk;
+    logic response_clk;
+    logic value_clk;
+    logic num_clk;
+
+    assign start_load = start_gate && tail == 2'(s);
+    assign response_load = srsp_valid && srsp_slot == 2'(s);
+    assign mac_value = mac_finished && mac_slot_q == 2'(s);
+    assign vec_value = vec_slot_q == 2'(s) && fresh_beta;
+    assign pending_value = issue_pending && request_choice[1:0] == 2'(s) && request_kind[s];
+    assign value_load = (mac_value && fresh_alpha) || vec_value;
+    assign num_load = (mac_value && mac_first_pass) || (vec_value && issue_beta) || pending_value;
+
+    clock_gate u_start_gate (.clk(clk), .enable(start_load || !rst_n), .test_enable(scan_en), .gated_clk(start_clk));
+    clock_gate u_response_gate (.clk(clk), .enable(response_load || !rst_n), .test_enable(scan_en), .gated_clk(response_clk));
+    clock_gate u_value_gate (.clk(clk), .enable(value_load || !rst_n), .test_enable(scan_en), .gated_clk(value_clk));
+    clock_gate u_num_gate (.clk(clk), .enable(num_load || !rst_n), .test_enable(scan_en), .gated_clk(num_clk));
+
+    // gate start
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
         gate[s] <= '0;
         ring[s] <= '0;
         below[s] <= '0;
@@ -360,28 +429,94 @@ module lane_sequencer #(
         diag_load[s] <= '0;
         epoch[s] <= 1'b0;
         last[s] <= 1'b0;
-        iteration[s] <= '0;
-        num[s] <= '0;
-        request_value[s] <= '0;
-        request_kind[s] <= 1'b0;
-        request_pending[s] <= 1'b0;
+      end else begin
+        gate[s] <= next_gate;
+        ring[s] <= position[5:0];
+        below[s] <= start_below;
+        quiet[s] <= start_quiet;
+        // A gate warm-starts only from the same gate of the pulse just before.
+        warm_en[s] <= cfg_warm_en && 10'(next_gate) < previous_gates;
+        diag_load[s] <= cfg_diag_load;
+        epoch[s] <= walk_epoch;
+        last[s] <= start_last;
+      end
+    end
+
+    // scalar response
+    always_ff @(posedge response_clk or negedge rst_n) begin
+      if (!rst_n) begin
         mantissa[s] <= '0;
         exponent[s] <= '0;
+      end else begin
+        mantissa[s] <= srsp_mant;
+        exponent[s] <= srsp_exp;
       end
-      head <= '0;
-      count <= '0;
-      outstanding <= 1'b0;
-      vec_op_q <= OP_LOAD;
-      vec_slot_q <= '0;
+    end
+
+    // request value of an inner product or an energy
+    always_ff @(posedge value_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_value[s] <= '0;
+        request_kind[s] <= 1'b0;
+      end else if (vec_value) begin
+        request_value[s] <= vec_energy;
+        request_kind[s] <= 1'b1;
+      end else begin
+        request_value[s] <= mac_inner_product;
+        request_kind[s] <= 1'b0;
+      end
+    end
+
+    // numerator of the next step
+    always_ff @(posedge num_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        num[s] <= '0;
+      end else if (pending_value) begin
+        num[s] <= request_value[s];
+      end else if (vec_value) begin
+        num[s] <= vec_energy;
+      end else begin
+        num[s] <= mac_inner_product;
+      end
+    end
+  end
+
+  // Command registers, each set behind the gate of its dispatch
+  logic pass_clk;
+  logic vector_clk;
+  logic sample_clk;
+  logic request_clk;
+
+  clock_gate u_pass_gate (.clk(clk), .enable(pass_dispatch || !rst_n), .test_enable(scan_en), .gated_clk(pass_clk));
+  clock_gate u_vector_gate (.clk(clk), .enable(vector_dispatch || !rst_n), .test_enable(scan_en), .gated_clk(vector_clk));
+  clock_gate u_sample_gate (.clk(clk), .enable(sample_dispatch || !rst_n), .test_enable(scan_en), .gated_clk(sample_clk));
+  clock_gate u_request_gate (.clk(clk), .enable(request_load || !rst_n), .test_enable(scan_en), .gated_clk(request_clk));
+
+  // MAC pass
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mac_slot_q <= '0;
-      mac_start <= 1'b0;
       mac_slot <= '0;
       mac_warm <= 1'b0;
       mac_ring <= '0;
       mac_below <= '0;
       mac_diag_load <= '0;
-      vec_start <= 1'b0;
+    end else begin
+      mac_slot_q <= pass_choice[1:0];
+      mac_slot <= pass_choice[1:0];
+      mac_warm <= iteration[pass_choice[1:0]] == 2'd0;
+      mac_ring <= ring[pass_choice[1:0]];
+      mac_below <= below[pass_choice[1:0]];
+      mac_diag_load <= diag_load[pass_choice[1:0]];
+    end
+  end
+
+  // vector unit
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
       vec_op <= OP_LOAD;
+      vec_op_q <= OP_LOAD;
+      vec_slot_q <= '0;
       vec_slot <= '0;
       vec_gate_index <= '0;
       vec_ring <= '0;
@@ -389,14 +524,96 @@ module lane_sequencer #(
       vec_exponent <= '0;
       vec_epoch <= 1'b0;
       keep_flag <= 1'b0;
-      out_start <= 1'b0;
+    end else begin
+      vec_slot_q <= vector_chosen;
+      vec_slot <= vector_chosen;
+      vec_gate_index <= gate[vector_chosen][8:2];
+      vec_ring <= ring[vector_chosen];
+      vec_mantissa <= mantissa[vector_chosen];
+      vec_exponent <= exponent[vector_chosen];
+      vec_epoch <= epoch[vector_chosen];
+      case (phase[vector_chosen])
+        LOAD: begin
+          vec_op <= OP_LOAD;
+          vec_op_q <= OP_LOAD;
+          keep_flag <= warm_en[vector_chosen] && !quiet[vector_chosen];
+        end
+        UPDATE: begin
+          vec_op <= OP_UPDATE;
+          vec_op_q <= OP_UPDATE;
+          keep_flag <= 1'b0;
+        end
+        DIRECTION: begin
+          vec_op <= OP_DIRECTION;
+          vec_op_q <= OP_DIRECTION;
+          keep_flag <= 1'b0;
+        end
+        default: begin
+          vec_op <= OP_SAMPLE;
+          vec_op_q <= OP_SAMPLE;
+          keep_flag <= !quiet[vector_chosen];
+        end
+      endcase
+    end
+  end
+
+  // output unit
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_gate <= '0;
       out_last <= 1'b0;
-      sreq_valid <= 1'b0;
+    end else begin
+      out_gate <= gate[vector_chosen];
+      out_last <= last[vector_chosen];
+    end
+  end
+
+  // scalar request
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sreq_kind <= 1'b0;
       sreq_slot <= '0;
       sreq_num <= '0;
       sreq_den <= '0;
+    end else if (issue_pending) begin
+      sreq_kind <= request_kind[request_choice[1:0]];
+      sreq_slot <= request_choice[1:0];
+      if (request_kind[request_choice[1:0]]) begin
+        sreq_num <= 32'(request_value[request_choice[1:0]]);
+        sreq_den <= 32'(num[request_choice[1:0]]);
+      end else begin
+        sreq_num <= 32'(num[request_choice[1:0]]);
+        sreq_den <= 32'(request_value[request_choice[1:0]]);
+      end
+    end else if (issue_alpha) begin
+      sreq_kind <= 1'b0;
+      sreq_slot <= mac_slot_q;
+      sreq_num <= 32'(num[mac_slot_q]);
+      sreq_den <= 32'(mac_inner_product);
+    end else begin
+      sreq_kind <= 1'b1;
+      sreq_slot <= vec_slot_q;
+      sreq_num <= 32'(vec_energy);
+      sreq_den <= 32'(num[vec_slot_q]);
+    end
+  end
+
+  // Phases and strobes
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        phase[s] <= FREE;
+        iteration[s] <= '0;
+        request_pending[s] <= 1'b0;
+      end
+      head <= '0;
+      count <= '0;
+      outstanding <= 1'b0;
+      mac_start <= 1'b0;
+      vec_start <= 1'b0;
+      out_start <= 1'b0;
+      sreq_valid <= 1'b0;
     end else begin
       mac_start <= 1'b0;
       vec_start <= 1'b0;
@@ -406,81 +623,30 @@ module lane_sequencer #(
       // gate start
       if (start_gate) begin
         phase[tail] <= LOAD;
-        gate[tail] <= next_gate;
-        ring[tail] <= position[5:0];
-        below[tail] <= start_below;
-        quiet[tail] <= start_quiet;
-        // A gate warm-starts only from the same gate of the pulse just before.
-        warm_en[tail] <= cfg_warm_en && 10'(next_gate) < previous_gates;
-        diag_load[tail] <= cfg_diag_load;
-        epoch[tail] <= walk_epoch;
-        last[tail] <= start_last;
         iteration[tail] <= '0;
       end
 
       // MAC pass
       if (pass_dispatch) begin
         phase[pass_choice[1:0]] <= MAC;
-        mac_slot_q <= pass_choice[1:0];
         mac_start <= 1'b1;
-        mac_slot <= pass_choice[1:0];
-        mac_warm <= iteration[pass_choice[1:0]] == 2'd0;
-        mac_ring <= ring[pass_choice[1:0]];
-        mac_below <= below[pass_choice[1:0]];
-        mac_diag_load <= diag_load[pass_choice[1:0]];
       end
 
       if (mac_finished) begin
         if (iteration[mac_slot_q] == 2'd0) begin
-          num[mac_slot_q] <= mac_inner_product;
           iteration[mac_slot_q] <= 2'd1;
           phase[mac_slot_q] <= PASS;
         end else begin
           phase[mac_slot_q] <= ALPHA;
-          request_value[mac_slot_q] <= mac_inner_product;
-          request_kind[mac_slot_q] <= 1'b0;
           request_pending[mac_slot_q] <= !issue_alpha;
         end
       end
 
       // vector unit
       if (vector_dispatch) begin
-        logic [1:0] chosen;
-        chosen = vector_choice[1:0];
-        phase[chosen] <= VECTOR;
-        vec_slot_q <= chosen;
+        phase[vector_chosen] <= VECTOR;
         vec_start <= 1'b1;
-        vec_slot <= chosen;
-        vec_gate_index <= gate[chosen][8:2];
-        vec_ring <= ring[chosen];
-        vec_mantissa <= mantissa[chosen];
-        vec_exponent <= exponent[chosen];
-        vec_epoch <= epoch[chosen];
-        case (phase[chosen])
-          LOAD: begin
-            vec_op <= OP_LOAD;
-            vec_op_q <= OP_LOAD;
-            keep_flag <= warm_en[chosen] && !quiet[chosen];
-          end
-          UPDATE: begin
-            vec_op <= OP_UPDATE;
-            vec_op_q <= OP_UPDATE;
-            keep_flag <= 1'b0;
-          end
-          DIRECTION: begin
-            vec_op <= OP_DIRECTION;
-            vec_op_q <= OP_DIRECTION;
-            keep_flag <= 1'b0;
-          end
-          default: begin
-            vec_op <= OP_SAMPLE;
-            vec_op_q <= OP_SAMPLE;
-            keep_flag <= !quiet[chosen];
-            out_start <= 1'b1;
-            out_gate <= gate[chosen];
-            out_last <= last[chosen];
-          end
-        endcase
+        out_start <= phase[vector_chosen] == SAMPLE;
       end
 
       if (vec_done) begin
@@ -493,12 +659,7 @@ module lane_sequencer #(
               phase[vec_slot_q] <= SAMPLE;
             end else begin
               phase[vec_slot_q] <= BETA;
-              request_value[vec_slot_q] <= vec_energy;
-              request_kind[vec_slot_q] <= 1'b1;
               request_pending[vec_slot_q] <= !issue_beta;
-              if (issue_beta) begin
-                num[vec_slot_q] <= vec_energy;
-              end
             end
           end
           OP_DIRECTION: begin
@@ -521,35 +682,10 @@ module lane_sequencer #(
 
       // scalar request
       if (issue_pending) begin
-        logic [1:0] chosen;
-        chosen = request_choice[1:0];
-        request_pending[chosen] <= 1'b0;
-        sreq_valid <= 1'b1;
-        sreq_kind <= request_kind[chosen];
-        sreq_slot <= chosen;
-        if (request_kind[chosen]) begin
-          sreq_num <= 32'(request_value[chosen]);
-          sreq_den <= 32'(num[chosen]);
-          num[chosen] <= request_value[chosen];
-        end else begin
-          sreq_num <= 32'(num[chosen]);
-          sreq_den <= 32'(request_value[chosen]);
-        end
-      end else if (issue_alpha) begin
-        sreq_valid <= 1'b1;
-        sreq_kind <= 1'b0;
-        sreq_slot <= mac_slot_q;
-        sreq_num <= 32'(num[mac_slot_q]);
-        sreq_den <= 32'(mac_inner_product);
-      end else if (issue_beta) begin
-        sreq_valid <= 1'b1;
-        sreq_kind <= 1'b1;
-        sreq_slot <= vec_slot_q;
-        sreq_num <= 32'(vec_energy);
-        sreq_den <= 32'(num[vec_slot_q]);
+        request_pending[request_choice[1:0]] <= 1'b0;
       end
-
-      if (issue_pending || issue_alpha || issue_beta) begin
+      if (request_load) begin
+        sreq_valid <= 1'b1;
         outstanding <= 1'b1;
       end else if (srsp_valid) begin
         outstanding <= 1'b0;
@@ -557,8 +693,6 @@ module lane_sequencer #(
 
       // scalar response
       if (srsp_valid) begin
-        mantissa[srsp_slot] <= srsp_mant;
-        exponent[srsp_slot] <= srsp_exp;
         if (phase[srsp_slot] == ALPHA && !srsp_kind) begin
           phase[srsp_slot] <= UPDATE;
         end else if (phase[srsp_slot] == BETA && srsp_kind) begin
