@@ -127,6 +127,7 @@ module gsc_lane #(
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .snap_valid     (snap_valid_q),
     .snap_word      (snap_word_q),
     .snap_start     (snap_start_q),

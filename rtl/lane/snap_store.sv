@@ -3,6 +3,7 @@ module snap_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // snapshot words from the pin registers
   input  logic        snap_valid,
@@ -59,21 +60,40 @@ module snap_store (
     .read_data    (read_data)
   );
 
-  // arrival count and flags
+  // arrival count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival_count <= '0;
-      first_flags <= '0;
-      new_dir_flags <= '0;
-    end else if (snap_valid) begin
-      if (snap_word == 2'd0) begin
-        first_flags[write_slot] <= snap_start;
-        new_dir_flags[write_slot] <= snap_start & snap_new_dir;
-      end
-      if (snap_word == 2'd3) begin
-        arrival_count <= arrival_count + 7'd1;
+    end else if (snap_valid && snap_word == 2'd3) begin
+      arrival_count <= arrival_count + 7'd1;
+    end
+  end
+
+  // Pulse flags, written by the first word of each snapshot, eight ring slots to a clock gate
+  for (genvar k = 0; k < 8; k++) begin : flag_group
+    logic       group_clk;
+    logic [7:0] first_group;
+    logic [7:0] new_dir_group;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((snap_valid && snap_word == 2'd0 && write_slot[5:3] == 3'(k)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_group <= '0;
+        new_dir_group <= '0;
+      end else begin
+        first_group[write_slot[2:0]] <= snap_start;
+        new_dir_group[write_slot[2:0]] <= snap_start & snap_new_dir;
       end
     end
+
+    assign first_flags[8 * k +: 8] = first_group;
+    assign new_dir_flags[8 * k +: 8] = new_dir_group;
   end
 
 endmodule
