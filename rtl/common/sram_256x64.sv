@@ -2,6 +2,7 @@
 module sram_256x64 (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -32,7 +33,22 @@ module sram_256x64 (
     .A_BIST_BM   ('0)
   );
 
+  // The array output changes only after a read, so the register is clocked only then.
+  logic read_done;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_done <= read_enable & ~test_mode;
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= array_data;
   end
 

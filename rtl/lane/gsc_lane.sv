@@ -350,6 +350,7 @@ module gsc_lane #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .read_enable  (weight_read),
     .write_enable (weight_write),
     .index        (weight_index),

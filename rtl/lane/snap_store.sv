@@ -53,6 +53,7 @@ module snap_store (
   sram_256x64 u_sram (
     .clk          (clk),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .write_enable (snap_valid),
     .address      (address),

@@ -279,6 +279,7 @@ module vector_unit (
   sram_64x64 u_sram (
     .clk          (clk),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .read_enable  (state_read),
     .write_enable (state_write),
     .address      (state_address),

@@ -3,6 +3,7 @@ module weight_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // weight words
   input  logic        read_enable,
@@ -26,6 +27,7 @@ module weight_store (
   sram_512x64 u_sram (
     .clk          (clk),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .write_enable (write_enable),
     .address      ({index, word}),
