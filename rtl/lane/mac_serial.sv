@@ -288,11 +288,13 @@ module mac_serial (
                         snap_read_data[31:20], snap_read_data[15:4]};
   assign beam_element = snap_word12[47:24];
 
-  always_ff @(posedge clk) begin
-    if (read_tag2[4]) begin
-      held_element <= snap_word12[23:0];
-    end
-  end
+  gated_register #(.WIDTH(24)) u_held_element (
+    .clk         (clk),
+    .enable      (read_tag2[4]),
+    .test_enable (scan_en),
+    .data        (snap_word12[23:0]),
+    .value       (held_element)
+  );
 
   always_comb begin
     feed_delay_tag = '0;
@@ -371,12 +373,13 @@ module mac_serial (
   logic signed [11:0] beam_real;
   logic signed [11:0] beam_imag;
 
-  always_ff @(posedge pipe_clk) begin
-    if (feed_tag[5] && !feed_tag[4] && feed_tag[2:0] == 3'd0) begin
-      beam_real <= $signed(beam_element[23:12]);
-      beam_imag <= $signed(beam_element[11:0]);
-    end
-  end
+  gated_register #(.WIDTH(24)) u_beam (
+    .clk         (clk),
+    .enable      (advance && feed_tag[5] && !feed_tag[4] && feed_tag[2:0] == 3'd0),
+    .test_enable (scan_en),
+    .data        (beam_element),
+    .value       ({beam_real, beam_imag})
+  );
 
   // s accumulation and s12
   logic signed [S_WIDTH-1:0] s_real;
@@ -422,20 +425,33 @@ module mac_serial (
                          && (s_real_scaled != S_WIDTH'(sat12(s_real_scaled))
                              || s_imag_scaled != S_WIDTH'(sat12(s_imag_scaled)));
 
-  always_ff @(posedge pipe_clk) begin
-    if (s2_tag[5]) begin
-      s_real <= s_real_next;
-      s_imag <= s_imag_next;
-    end
-    if (s3_tag[5] && s3_tag[2:0] == 3'd6) begin
-      if (s3_tag[4]) begin
-        inner_product <= s_real[S_WIDTH-1] ? '0 : 27'(s_real);
-      end else begin
-        s12_real <= sat12(s_real_scaled);
-        s12_imag <= sat12(s_imag_scaled);
-      end
-    end
-  end
+  logic s_final;
+
+  assign s_final = advance && s3_tag[5] && s3_tag[2:0] == 3'd6;
+
+  gated_register #(.WIDTH(2 * S_WIDTH)) u_s_sum (
+    .clk         (clk),
+    .enable      (advance && s2_tag[5]),
+    .test_enable (scan_en),
+    .data        ({s_real_next, s_imag_next}),
+    .value       ({s_real, s_imag})
+  );
+
+  gated_register #(.WIDTH(27)) u_inner_product (
+    .clk         (clk),
+    .enable      (s_final && s3_tag[4]),
+    .test_enable (scan_en),
+    .data        (s_real[S_WIDTH-1] ? '0 : 27'(s_real)),
+    .value       (inner_product)
+  );
+
+  gated_register #(.WIDTH(24)) u_s12 (
+    .clk         (clk),
+    .enable      (s_final && !s3_tag[4]),
+    .test_enable (scan_en),
+    .data        ({sat12(s_real_scaled), sat12(s_imag_scaled)}),
+    .value       ({s12_real, s12_imag})
+  );
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -576,16 +592,14 @@ module mac_serial (
                             && ((reduce_word != 2'd0 && (first_real_reduced[16] || first_imag_reduced[16]))
                                 || second_real_reduced[16] || second_imag_reduced[16]);
 
-  always_ff @(posedge pipe_clk) begin
-    if (reduce_active && !reduce_step[0]) begin
-      if (reduce_word == 2'd0) begin
-        reduced[63:32] <= '0;
-      end else begin
-        reduced[63:32] <= {first_real_reduced[15:0], first_imag_reduced[15:0]};
-      end
-      reduced[31:0] <= {second_real_reduced[15:0], second_imag_reduced[15:0]};
-    end
-  end
+  gated_register #(.WIDTH(64)) u_reduced (
+    .clk         (clk),
+    .enable      (reduce_active && !reduce_step[0]),
+    .test_enable (scan_en),
+    .data        ({reduce_word == 2'd0 ? 32'd0 : {first_real_reduced[15:0], first_imag_reduced[15:0]},
+                   second_real_reduced[15:0], second_imag_reduced[15:0]}),
+    .value       (reduced)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

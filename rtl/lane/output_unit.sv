@@ -40,8 +40,10 @@ module output_unit (
   logic        finish;
   logic [31:0] sample_real;
   logic [31:0] sample_imag;
+  logic        send;
 
   assign ready = !active && !pending;
+  assign send = pending && credits != 3'd0;
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,9 +57,6 @@ module output_unit (
       issue_step <= '0;
       captured_final <= 1'b0;
       res_valid <= 1'b0;
-      res_gate <= '0;
-      res_last <= 1'b0;
-      res_data <= '0;
     end else begin
       if (start) begin
         active <= 1'b1;
@@ -81,20 +80,38 @@ module output_unit (
         pending <= 1'b1;
       end
 
-      res_valid <= 1'b0;
-      if (pending && credits != 3'd0) begin
+      res_valid <= send;
+      if (send) begin
         pending <= 1'b0;
-        res_valid <= 1'b1;
-        res_gate <= gate;
-        res_last <= last;
-        res_data <= {sample_real, sample_imag};
       end
 
-      case ({pending && credits != 3'd0, credit_return})
+      case ({send, credit_return})
         2'b10:   credits <= credits - 3'd1;
         2'b01:   credits <= credits + 3'd1;
         default: credits <= credits;
       endcase
+    end
+  end
+
+  // Result registers, loaded only when a sample is sent
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (send || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_gate <= '0;
+      res_last <= 1'b0;
+      res_data <= '0;
+    end else begin
+      res_gate <= gate;
+      res_last <= last;
+      res_data <= {sample_real, sample_imag};
     end
   end
 
@@ -179,20 +196,26 @@ module output_unit (
   logic signed [35:0] rounded_real;
   logic signed [35:0] rounded_imag;
 
-  always_ff @(posedge datapath_clk) begin
-    if (word_valid && word_index == 2'd0) begin
-      total_real <= 36'($signed(snapshot_word[63:48])) <<< 13;
-      total_imag <= 36'($signed(snapshot_word[47:32])) <<< 13;
-    end else if (tag2[3]) begin
-      if (!tag2[2]) begin
-        total_real <= total_real - 36'(product);
-      end else if (tag2[1]) begin
-        total_imag <= total_imag + 36'(product);
-      end else begin
-        total_imag <= total_imag - 36'(product);
-      end
-    end
-  end
+  logic beam_load;
+
+  assign beam_load = active && word_valid && word_index == 2'd0;
+
+  gated_register #(.WIDTH(36)) u_total_real (
+    .clk         (clk),
+    .enable      (beam_load || (active && tag2[3] && !tag2[2])),
+    .test_enable (scan_en),
+    .data        (beam_load ? 36'($signed(snapshot_word[63:48])) <<< 13 : total_real - 36'(product)),
+    .value       (total_real)
+  );
+
+  gated_register #(.WIDTH(36)) u_total_imag (
+    .clk         (clk),
+    .enable      (beam_load || (active && tag2[3] && tag2[2])),
+    .test_enable (scan_en),
+    .data        (beam_load ? 36'($signed(snapshot_word[47:32])) <<< 13
+                  : (tag2[1] ? total_imag + 36'(product) : total_imag - 36'(product))),
+    .value       (total_imag)
+  );
 
   assign rounded_real = (total_real + 36'sd16) >>> 5;
   assign rounded_imag = (total_imag + 36'sd16) >>> 5;

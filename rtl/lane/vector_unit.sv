@@ -290,10 +290,13 @@ module vector_unit (
   // Update datapath
 
   logic vector_clk;
+  logic updating;
+
+  assign updating = busy && op_q != OP_LOAD && op_q != OP_SAMPLE;
 
   clock_gate u_vector_gate (
     .clk         (clk),
-    .enable      ((busy && op_q != OP_LOAD && op_q != OP_SAMPLE) || !rst_n),
+    .enable      (updating || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (vector_clk)
   );
@@ -457,13 +460,14 @@ module vector_unit (
     end
   end
 
-  always_ff @(posedge vector_clk) begin
-    if (step == 6'd0) begin
-      energy <= '0;
-    end else if (square_tag[1]) begin
-      energy <= energy + 27'(square_real) + 27'(square_imag);
-    end
-  end
+  // The clear at step 0 opens the gate as well.
+  gated_register #(.WIDTH(27)) u_energy (
+    .clk         (clk),
+    .enable      (updating && (step == 6'd0 || square_tag[1])),
+    .test_enable (scan_en),
+    .data        (step == 6'd0 ? 27'd0 : energy + 27'(square_real) + 27'(square_imag)),
+    .value       (energy)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
