@@ -298,10 +298,8 @@ module gsc_lane #(
   logic [1:0]  weight_word;
   logic [63:0] weight_write_data;
   logic [63:0] weight_read_data;
-  logic        stored_valid;
   logic        stored_epoch;
   logic        flag_write;
-  logic        flag_valid;
   logic        flag_epoch;
 
   vector_unit u_vector_unit (
@@ -333,10 +331,8 @@ module gsc_lane #(
     .weight_word       (weight_word),
     .weight_write_data (weight_write_data),
     .weight_read_data  (weight_read_data),
-    .stored_valid      (stored_valid),
     .stored_epoch      (stored_epoch),
     .flag_write        (flag_write),
-    .flag_valid        (flag_valid),
     .flag_epoch        (flag_epoch),
     .sample_request    (sample_request),
     .sample_address    (sample_address),
@@ -357,10 +353,8 @@ module gsc_lane #(
     .word         (weight_word),
     .write_data   (weight_write_data),
     .read_data    (weight_read_data),
-    .stored_valid (stored_valid),
     .stored_epoch (stored_epoch),
     .flag_write   (flag_write),
-    .flag_valid   (flag_valid),
     .flag_epoch   (flag_epoch)
   );
 

@@ -39,10 +39,8 @@ module vector_unit (
   output logic [1:0]  weight_word,
   output logic [63:0] weight_write_data,
   input  logic [63:0] weight_read_data,
-  input  logic        stored_valid,
   input  logic        stored_epoch,
   output logic        flag_write,
-  output logic        flag_valid,
   output logic        flag_epoch,
 
   // own snapshot for the sample
@@ -168,7 +166,7 @@ module vector_unit (
           phase <= phase + 3'd1;
         end
         if (step == 6'd0) begin
-          warm_load <= keep_q && stored_valid && stored_epoch == epoch_q;
+          warm_load <= keep_q && stored_epoch == epoch_q;
         end
         if (sample_request) begin
           if (sample_grant) begin
@@ -258,7 +256,6 @@ module vector_unit (
     end
   end
 
-  assign flag_valid = keep_q;
   assign flag_epoch = epoch_q;
   assign weight_write_data = state_read_data;
   assign sample_address = {ring_q, sample_count[1:0]};

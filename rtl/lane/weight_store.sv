@@ -1,4 +1,4 @@
-// Stored weights of the lane's 128 gates, with a valid flag and direction epoch each
+// Stored weights of the lane's 128 gates, with the direction epoch of each
 module weight_store (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,14 +14,11 @@ module weight_store (
   output logic [63:0] read_data,
 
   // flags of one gate
-  output logic        stored_valid,
   output logic        stored_epoch,
   input  logic        flag_write,
-  input  logic        flag_valid,
   input  logic        flag_epoch
 );
 
-  logic [127:0] valid_flags;
   logic [127:0] epoch_flags;
 
   sram_512x64 u_sram (
@@ -35,17 +32,14 @@ module weight_store (
     .read_data    (read_data)
   );
 
-  assign stored_valid = valid_flags[index];
   assign stored_epoch = epoch_flags[index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_flags <= '0;
       epoch_flags <= '0;
     end else begin
       for (int j = 0; j < 128; j++) begin
         if (flag_write && index == 7'(j)) begin
-          valid_flags[j] <= flag_valid;
           epoch_flags[j] <= flag_epoch;
         end
       end
