@@ -170,7 +170,6 @@ module gsc_lane #(
   logic [5:0]  vec_ring;
   logic [11:0] vec_mantissa;
   logic [5:0]  vec_exponent;
-  logic        vec_epoch;
   logic        vec_keep;
   logic        vec_busy;
   logic        vec_done;
@@ -215,7 +214,6 @@ module gsc_lane #(
     .vec_ring          (vec_ring),
     .vec_mantissa      (vec_mantissa),
     .vec_exponent      (vec_exponent),
-    .vec_epoch         (vec_epoch),
     .vec_keep          (vec_keep),
     .vec_busy          (vec_busy),
     .vec_done          (vec_done),
@@ -298,9 +296,6 @@ module gsc_lane #(
   logic [1:0]  weight_word;
   logic [63:0] weight_write_data;
   logic [63:0] weight_read_data;
-  logic        stored_epoch;
-  logic        flag_write;
-  logic        flag_epoch;
 
   vector_unit u_vector_unit (
     .clk               (clk),
@@ -314,7 +309,6 @@ module gsc_lane #(
     .ring              (vec_ring),
     .mantissa          (vec_mantissa),
     .exponent          (vec_exponent),
-    .epoch             (vec_epoch),
     .keep              (vec_keep),
     .busy              (vec_busy),
     .done              (vec_done),
@@ -331,9 +325,6 @@ module gsc_lane #(
     .weight_word       (weight_word),
     .weight_write_data (weight_write_data),
     .weight_read_data  (weight_read_data),
-    .stored_epoch      (stored_epoch),
-    .flag_write        (flag_write),
-    .flag_epoch        (flag_epoch),
     .sample_request    (sample_request),
     .sample_address    (sample_address),
     .sample_grant      (sample_grant),
@@ -344,7 +335,6 @@ module gsc_lane #(
 
   weight_store u_weight_store (
     .clk          (clk),
-    .rst_n        (rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .read_enable  (weight_read),
@@ -352,10 +342,7 @@ module gsc_lane #(
     .index        (weight_index),
     .word         (weight_word),
     .write_data   (weight_write_data),
-    .read_data    (weight_read_data),
-    .stored_epoch (stored_epoch),
-    .flag_write   (flag_write),
-    .flag_epoch   (flag_epoch)
+    .read_data    (weight_read_data)
   );
 
   output_unit u_output_unit (

@@ -42,7 +42,6 @@ module lane_sequencer #(
   output logic [5:0]  vec_ring,
   output logic [11:0] vec_mantissa,
   output logic [5:0]  vec_exponent,
-  output logic        vec_epoch,
   output logic        vec_keep,
   input  logic        vec_busy,
   input  logic        vec_done,
@@ -93,7 +92,6 @@ module lane_sequencer #(
   logic        quiet [4];
   logic        warm_en [4];
   logic [3:0]  diag_load [4];
-  logic        epoch [4];
   logic        last [4];
   logic [1:0]  iteration [4];
   logic [26:0] num [4];
@@ -147,7 +145,7 @@ module lane_sequencer #(
   logic [6:0]  base;
   logic [8:0]  next_gate;
   logic        pulse_known;
-  logic        walk_epoch;
+  logic        walk_new_dir;
   logic [9:0]  previous_gates;
   logic [20:0] window;
   logic [6:0]  available;
@@ -289,14 +287,14 @@ module lane_sequencer #(
       walk <= CAPTURE;
       next_gate <= '0;
       pulse_known <= 1'b0;
-      walk_epoch <= 1'b0;
+      walk_new_dir <= 1'b0;
     end else begin
       case (walk)
         CAPTURE: begin
           if (!pulse_known) begin
             next_gate <= 9'(lane_id);
             if (!available_base_negative && arrival_count != base) begin
-              walk_epoch <= walk_epoch ^ new_dir_flags[base[5:0]];
+              walk_new_dir <= new_dir_flags[base[5:0]];
               pulse_known <= 1'b1;
             end
           end else begin
@@ -427,17 +425,16 @@ module lane_sequencer #(
         quiet[s] <= 1'b1;
         warm_en[s] <= 1'b0;
         diag_load[s] <= '0;
-        epoch[s] <= 1'b0;
         last[s] <= 1'b0;
       end else begin
         gate[s] <= next_gate;
         ring[s] <= position[5:0];
         below[s] <= start_below;
         quiet[s] <= start_quiet;
-        // A gate warm-starts only from the same gate of the pulse just before.
-        warm_en[s] <= cfg_warm_en && 10'(next_gate) < previous_gates;
+        // A gate warm-starts only from the same gate of the pulse just before,
+        // and only if its own pulse keeps the direction.
+        warm_en[s] <= cfg_warm_en && 10'(next_gate) < previous_gates && !walk_new_dir;
         diag_load[s] <= cfg_diag_load;
-        epoch[s] <= walk_epoch;
         last[s] <= start_last;
       end
     end
@@ -522,7 +519,6 @@ module lane_sequencer #(
       vec_ring <= '0;
       vec_mantissa <= '0;
       vec_exponent <= '0;
-      vec_epoch <= 1'b0;
       keep_flag <= 1'b0;
     end else begin
       vec_slot_q <= vector_chosen;
@@ -531,7 +527,6 @@ module lane_sequencer #(
       vec_ring <= ring[vector_chosen];
       vec_mantissa <= mantissa[vector_chosen];
       vec_exponent <= exponent[vector_chosen];
-      vec_epoch <= epoch[vector_chosen];
       case (phase[vector_chosen])
         LOAD: begin
           vec_op <= OP_LOAD;

@@ -18,7 +18,6 @@ module vector_unit (
   input  logic [5:0]  ring,
   input  logic [11:0] mantissa,
   input  logic [5:0]  exponent,
-  input  logic        epoch,
   input  logic        keep,
   output logic        busy,
   output logic        done,
@@ -39,9 +38,6 @@ module vector_unit (
   output logic [1:0]  weight_word,
   output logic [63:0] weight_write_data,
   input  logic [63:0] weight_read_data,
-  input  logic        stored_epoch,
-  output logic        flag_write,
-  output logic        flag_epoch,
 
   // own snapshot for the sample
   output logic        sample_request,
@@ -73,9 +69,7 @@ module vector_unit (
   logic [5:0]  ring_q;
   logic [11:0] mantissa_q;
   logic [5:0]  exponent_q;
-  logic        epoch_q;
   logic        keep_q;
-  logic        warm_load;
 
   logic [5:0]  step;
   logic [2:0]  period;
@@ -125,9 +119,7 @@ module vector_unit (
       ring_q <= '0;
       mantissa_q <= '0;
       exponent_q <= '0;
-      epoch_q <= 1'b0;
       keep_q <= 1'b0;
-      warm_load <= 1'b0;
       step <= '0;
       period <= '0;
       phase <= '0;
@@ -147,7 +139,6 @@ module vector_unit (
           ring_q <= ring;
           mantissa_q <= mantissa;
           exponent_q <= exponent;
-          epoch_q <= epoch;
           keep_q <= keep;
           step <= '0;
           period <= '0;
@@ -164,9 +155,6 @@ module vector_unit (
           period <= period + 3'd1;
         end else begin
           phase <= phase + 3'd1;
-        end
-        if (step == 6'd0) begin
-          warm_load <= keep_q && stored_epoch == epoch_q;
         end
         if (sample_request) begin
           if (sample_grant) begin
@@ -192,19 +180,18 @@ module vector_unit (
     weight_read = 1'b0;
     weight_write = 1'b0;
     weight_word = '0;
-    flag_write = 1'b0;
     sample_request = 1'b0;
     if (busy) begin
       case (op_q)
         OP_LOAD: begin
           if (step >= 6'd1 && step <= 6'd4) begin
-            weight_read = warm_load;
+            weight_read = keep_q;
             weight_word = 2'(step - 6'd1);
           end
           if (step >= 6'd3) begin
             own_write = 1'b1;
             own_address = {slot_q, VECTOR_W, 2'(step - 6'd3)};
-            own_write_data = warm_load ? weight_read_data : '0;
+            own_write_data = keep_q ? weight_read_data : '0;
           end
         end
 
@@ -245,7 +232,6 @@ module vector_unit (
         end
 
         default: begin
-          flag_write = (step == 6'd0);
           sample_request = !sample_count[2] && sample_spacing == 3'd0;
           own_read = sample_request && sample_grant;
           own_address = {slot_q, VECTOR_W, sample_count[1:0]};
@@ -256,7 +242,6 @@ module vector_unit (
     end
   end
 
-  assign flag_epoch = epoch_q;
   assign weight_write_data = state_read_data;
   assign sample_address = {ring_q, sample_count[1:0]};
   assign sample_word_valid = sample_tag2[2];
