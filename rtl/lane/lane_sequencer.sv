@@ -104,9 +104,6 @@ module lane_sequencer #(
   logic [1:0]  head;
   logic [2:0]  count;
   logic        outstanding;
-  logic [1:0]  vec_op_q;
-  logic [1:0]  vec_slot_q;
-  logic [1:0]  mac_slot_q;
   logic        keep_flag;
 
   logic        mac_engaged;
@@ -368,8 +365,8 @@ module lane_sequencer #(
   logic       issue_alpha;
   logic       issue_beta;
 
-  assign fresh_alpha = mac_finished && iteration[mac_slot_q] != 2'd0;
-  assign fresh_beta = vec_done && vec_op_q == OP_UPDATE && iteration[vec_slot_q] != 2'(ITERATIONS);
+  assign fresh_alpha = mac_finished && iteration[mac_slot] != 2'd0;
+  assign fresh_beta = vec_done && vec_op == OP_UPDATE && iteration[vec_slot] != 2'(ITERATIONS);
   assign request_port_free = !outstanding || srsp_valid;
   assign issue_pending = request_port_free && request_choice[2];
   assign issue_alpha = request_port_free && !request_choice[2] && fresh_alpha;
@@ -385,7 +382,7 @@ module lane_sequencer #(
   logic       sample_dispatch;
   logic       request_load;
 
-  assign mac_first_pass = mac_finished && iteration[mac_slot_q] == 2'd0;
+  assign mac_first_pass = mac_finished && iteration[mac_slot] == 2'd0;
   assign vector_chosen = vector_choice[1:0];
   assign sample_dispatch = vector_dispatch && phase[vector_chosen] == SAMPLE;
   assign request_load = issue_pending || issue_alpha || issue_beta;
@@ -405,8 +402,8 @@ module lane_sequencer #(
 
     assign start_load = start_gate && tail == 2'(s);
     assign response_load = srsp_valid && srsp_slot == 2'(s);
-    assign mac_value = mac_finished && mac_slot_q == 2'(s);
-    assign vec_value = vec_slot_q == 2'(s) && fresh_beta;
+    assign mac_value = mac_finished && mac_slot == 2'(s);
+    assign vec_value = vec_slot == 2'(s) && fresh_beta;
     assign pending_value = issue_pending && request_choice[1:0] == 2'(s) && request_kind[s];
     assign value_load = (mac_value && fresh_alpha) || vec_value;
     assign num_load = (mac_value && mac_first_pass) || (vec_value && issue_beta) || pending_value;
@@ -492,14 +489,12 @@ module lane_sequencer #(
   // MAC pass
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mac_slot_q <= '0;
       mac_slot <= '0;
       mac_warm <= 1'b0;
       mac_ring <= '0;
       mac_below <= '0;
       mac_diag_load <= '0;
     end else begin
-      mac_slot_q <= pass_choice[1:0];
       mac_slot <= pass_choice[1:0];
       mac_warm <= iteration[pass_choice[1:0]] == 2'd0;
       mac_ring <= ring[pass_choice[1:0]];
@@ -512,8 +507,6 @@ module lane_sequencer #(
   always_ff @(posedge vector_clk or negedge rst_n) begin
     if (!rst_n) begin
       vec_op <= OP_LOAD;
-      vec_op_q <= OP_LOAD;
-      vec_slot_q <= '0;
       vec_slot <= '0;
       vec_gate_index <= '0;
       vec_ring <= '0;
@@ -521,7 +514,6 @@ module lane_sequencer #(
       vec_exponent <= '0;
       keep_flag <= 1'b0;
     end else begin
-      vec_slot_q <= vector_chosen;
       vec_slot <= vector_chosen;
       vec_gate_index <= gate[vector_chosen][8:2];
       vec_ring <= ring[vector_chosen];
@@ -530,22 +522,18 @@ module lane_sequencer #(
       case (phase[vector_chosen])
         LOAD: begin
           vec_op <= OP_LOAD;
-          vec_op_q <= OP_LOAD;
           keep_flag <= warm_en[vector_chosen] && !quiet[vector_chosen];
         end
         UPDATE: begin
           vec_op <= OP_UPDATE;
-          vec_op_q <= OP_UPDATE;
           keep_flag <= 1'b0;
         end
         DIRECTION: begin
           vec_op <= OP_DIRECTION;
-          vec_op_q <= OP_DIRECTION;
           keep_flag <= 1'b0;
         end
         default: begin
           vec_op <= OP_SAMPLE;
-          vec_op_q <= OP_SAMPLE;
           keep_flag <= !quiet[vector_chosen];
         end
       endcase
@@ -582,14 +570,14 @@ module lane_sequencer #(
       end
     end else if (issue_alpha) begin
       sreq_kind <= 1'b0;
-      sreq_slot <= mac_slot_q;
-      sreq_num <= 32'(num[mac_slot_q]);
+      sreq_slot <= mac_slot;
+      sreq_num <= 32'(num[mac_slot]);
       sreq_den <= 32'(mac_inner_product);
     end else begin
       sreq_kind <= 1'b1;
-      sreq_slot <= vec_slot_q;
+      sreq_slot <= vec_slot;
       sreq_num <= 32'(vec_energy);
-      sreq_den <= 32'(num[vec_slot_q]);
+      sreq_den <= 32'(num[vec_slot]);
     end
   end
 
@@ -628,12 +616,12 @@ module lane_sequencer #(
       end
 
       if (mac_finished) begin
-        if (iteration[mac_slot_q] == 2'd0) begin
-          iteration[mac_slot_q] <= 2'd1;
-          phase[mac_slot_q] <= PASS;
+        if (iteration[mac_slot] == 2'd0) begin
+          iteration[mac_slot] <= 2'd1;
+          phase[mac_slot] <= PASS;
         end else begin
-          phase[mac_slot_q] <= ALPHA;
-          request_pending[mac_slot_q] <= !issue_alpha;
+          phase[mac_slot] <= ALPHA;
+          request_pending[mac_slot] <= !issue_alpha;
         end
       end
 
@@ -645,30 +633,30 @@ module lane_sequencer #(
       end
 
       if (vec_done) begin
-        case (vec_op_q)
+        case (vec_op)
           OP_LOAD: begin
-            phase[vec_slot_q] <= quiet[vec_slot_q] ? SAMPLE : PASS;
+            phase[vec_slot] <= quiet[vec_slot] ? SAMPLE : PASS;
           end
           OP_UPDATE: begin
-            if (iteration[vec_slot_q] == 2'(ITERATIONS)) begin
-              phase[vec_slot_q] <= SAMPLE;
+            if (iteration[vec_slot] == 2'(ITERATIONS)) begin
+              phase[vec_slot] <= SAMPLE;
             end else begin
-              phase[vec_slot_q] <= BETA;
-              request_pending[vec_slot_q] <= !issue_beta;
+              phase[vec_slot] <= BETA;
+              request_pending[vec_slot] <= !issue_beta;
             end
           end
           OP_DIRECTION: begin
-            phase[vec_slot_q] <= PASS;
-            iteration[vec_slot_q] <= iteration[vec_slot_q] + 2'd1;
+            phase[vec_slot] <= PASS;
+            iteration[vec_slot] <= iteration[vec_slot] + 2'd1;
           end
           default: begin
-            phase[vec_slot_q] <= FREE;
+            phase[vec_slot] <= FREE;
           end
         endcase
       end
 
       // head and count
-      if (vec_done && vec_op_q == OP_SAMPLE) begin
+      if (vec_done && vec_op == OP_SAMPLE) begin
         head <= head + 2'd1;
         count <= count - 3'd1 + 3'(start_gate);
       end else begin

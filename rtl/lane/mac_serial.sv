@@ -57,11 +57,6 @@ module mac_serial (
 
   state_t state;
 
-  logic [1:0] slot;
-  logic       warm;
-  logic [4:0] below;
-  logic [3:0] diag_load;
-
   // operand load
   logic [2:0] operand_count;
   logic       operand_tag1;
@@ -106,6 +101,8 @@ module mac_serial (
 
   assign busy = (state != IDLE);
 
+  // The sequencer holds the start command while the array is busy, so the pass reads it as it comes.
+
   // Control
 
   assign reduce_active = (state == REDUCE && state_grant) || state == FLUSH;
@@ -117,10 +114,6 @@ module mac_serial (
       state <= IDLE;
       state_request <= 1'b0;
       finished <= 1'b0;
-      slot <= '0;
-      warm <= 1'b0;
-      below <= '0;
-      diag_load <= '0;
       operand_count <= '0;
       operand_tag1 <= 1'b0;
       operand_tag2 <= 1'b0;
@@ -156,10 +149,6 @@ module mac_serial (
           if (start) begin
             state <= OPERAND;
             state_request <= 1'b1;
-            slot <= start_slot;
-            warm <= start_warm;
-            below <= start_below;
-            diag_load <= start_diag_load;
             operand_count <= '0;
             read_count <= '0;
             read_word <= '0;
@@ -191,7 +180,7 @@ module mac_serial (
             read_word <= read_word + 2'd1;
             if (read_word == 2'd3) begin
               read_snapshot <= read_snapshot + 4'd1;
-              if (5'(read_snapshot) + 5'd1 == below) begin
+              if (5'(read_snapshot) + 5'd1 == start_below) begin
                 read_slot <= read_slot + 6'd4;
               end else begin
                 read_slot <= read_slot + 6'd1;
@@ -240,18 +229,18 @@ module mac_serial (
   always_comb begin
     state_read = 1'b0;
     state_write = 1'b0;
-    state_address = {slot, VECTOR_W, 2'd0};
+    state_address = {start_slot, VECTOR_W, 2'd0};
     state_write_data = reduced;
     if (state == OPERAND && state_grant && !operand_count[2]) begin
       state_read = 1'b1;
-      state_address = {slot, warm ? VECTOR_W : VECTOR_P, operand_count[1:0]};
+      state_address = {start_slot, start_warm ? VECTOR_W : VECTOR_P, operand_count[1:0]};
     end else if (state == REDUCE && state_grant) begin
       if (reduce_step[0]) begin
         state_write = 1'b1;
-        state_address = {slot, warm ? VECTOR_R : VECTOR_Q, reduce_step[2:1]};
-      end else if (warm && reduce_step != 4'd0) begin
+        state_address = {start_slot, start_warm ? VECTOR_R : VECTOR_Q, reduce_step[2:1]};
+      end else if (start_warm && reduce_step != 4'd0) begin
         state_write = 1'b1;
-        state_address = {slot, VECTOR_P, 2'(reduce_step[3:1] - 3'd1)};
+        state_address = {start_slot, VECTOR_P, 2'(reduce_step[3:1] - 3'd1)};
       end
     end
   end
@@ -338,7 +327,7 @@ module mac_serial (
       // warm: |R12|^2, cold: P12 . Q12
       s_b_real = $signed(reduced_element[23:12]);
       s_b_imag = $signed(reduced_element[11:0]);
-      if (warm) begin
+      if (start_warm) begin
         s_a_real = $signed(reduced_element[23:12]);
         s_a_imag = $signed(reduced_element[11:0]);
       end else begin
@@ -396,7 +385,7 @@ module mac_serial (
   logic        reduce_saturated;
   logic        warm_pass;
 
-  assign warm_pass = warm && !s2_tag[4];
+  assign warm_pass = start_warm && !s2_tag[4];
 
   always_comb begin
     if (s2_tag[2:0] != 3'd0) begin
@@ -419,8 +408,8 @@ module mac_serial (
     end
   end
 
-  assign s_real_scaled = warm ? (s_real >>> 9) : (s_real >>> 12);
-  assign s_imag_scaled = warm ? (s_imag >>> 9) : (s_imag >>> 12);
+  assign s_real_scaled = start_warm ? (s_real >>> 9) : (s_real >>> 12);
+  assign s_imag_scaled = start_warm ? (s_imag >>> 9) : (s_imag >>> 12);
   assign s12_saturated = s3_tag[5] && !s3_tag[4] && s3_tag[2:0] == 3'd6
                          && (s_real_scaled != S_WIDTH'(sat12(s_real_scaled))
                              || s_imag_scaled != S_WIDTH'(sat12(s_imag_scaled)));
@@ -583,10 +572,10 @@ module mac_serial (
   logic [16:0] second_imag_reduced;
 
   assign operand_word = operand[reduce_word];
-  assign first_real_reduced = reduce_element(first_real_current, operand_word[63:48], warm, diag_load);
-  assign first_imag_reduced = reduce_element(first_imag_current, operand_word[47:32], warm, diag_load);
-  assign second_real_reduced = reduce_element(second_real_current, operand_word[31:16], warm, diag_load);
-  assign second_imag_reduced = reduce_element(second_imag_current, operand_word[15:0], warm, diag_load);
+  assign first_real_reduced = reduce_element(first_real_current, operand_word[63:48], start_warm, start_diag_load);
+  assign first_imag_reduced = reduce_element(first_imag_current, operand_word[47:32], start_warm, start_diag_load);
+  assign second_real_reduced = reduce_element(second_real_current, operand_word[31:16], start_warm, start_diag_load);
+  assign second_imag_reduced = reduce_element(second_imag_current, operand_word[15:0], start_warm, start_diag_load);
 
   assign reduce_saturated = reduce_active && !reduce_step[0] && reduce_step < 4'd8
                             && ((reduce_word != 2'd0 && (first_real_reduced[16] || first_imag_reduced[16]))

@@ -25,8 +25,6 @@ module output_unit (
 
   logic        active;
   logic        pending;
-  logic [8:0]  gate;
-  logic        last;
   logic [2:0]  credits;
   logic        issue_active;
   logic [2:0]  issue_step;
@@ -50,8 +48,6 @@ module output_unit (
     if (!rst_n) begin
       active <= 1'b0;
       pending <= 1'b0;
-      gate <= '0;
-      last <= 1'b0;
       credits <= 3'd4;
       issue_active <= 1'b0;
       issue_step <= '0;
@@ -60,8 +56,6 @@ module output_unit (
     end else begin
       if (start) begin
         active <= 1'b1;
-        gate <= start_gate;
-        last <= start_last;
       end
 
       if (word_valid) begin
@@ -94,6 +88,7 @@ module output_unit (
   end
 
   // Result registers, loaded only when a sample is sent
+  // The sequencer holds the gate number and last flag until the unit is ready again.
   logic result_clk;
 
   clock_gate u_result_gate (
@@ -109,8 +104,8 @@ module output_unit (
       res_last <= 1'b0;
       res_data <= '0;
     end else begin
-      res_gate <= gate;
-      res_last <= last;
+      res_gate <= start_gate;
+      res_last <= start_last;
       res_data <= {sample_real, sample_imag};
     end
   end

@@ -64,13 +64,6 @@ module vector_unit (
   localparam int RESIDUAL_SHIFT = 11;
   localparam int DIRECTION_SHIFT = 11;
 
-  logic [1:0]  op_q;
-  logic [1:0]  slot_q;
-  logic [5:0]  ring_q;
-  logic [11:0] mantissa_q;
-  logic [5:0]  exponent_q;
-  logic        keep_q;
-
   logic [5:0]  step;
   logic [2:0]  period;
   logic [2:0]  phase;
@@ -93,12 +86,12 @@ module vector_unit (
   logic [1:0]  last_word;
   logic        last_step;
 
-  assign is_update = (op_q == OP_UPDATE);
+  assign is_update = (op == OP_UPDATE);
   assign period_word = period[1:0];
   assign last_word = 2'(period - 3'd1);
 
   always_comb begin
-    case (op_q)
+    case (op)
       OP_LOAD:      last_step = (step == 6'd6);
       OP_UPDATE:    last_step = (step == 6'd32);
       OP_DIRECTION: last_step = (step == 6'd29);
@@ -109,17 +102,12 @@ module vector_unit (
   assign done = busy && last_step;
 
   // Sequencing
+  // The sequencer holds the command from start to done, so it is used as it comes.
+  assign weight_index = gate_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      op_q <= OP_LOAD;
-      slot_q <= '0;
-      weight_index <= '0;
-      ring_q <= '0;
-      mantissa_q <= '0;
-      exponent_q <= '0;
-      keep_q <= 1'b0;
       step <= '0;
       period <= '0;
       phase <= '0;
@@ -133,13 +121,6 @@ module vector_unit (
       if (!busy) begin
         if (start) begin
           busy <= 1'b1;
-          op_q <= op;
-          slot_q <= slot;
-          weight_index <= gate_index;
-          ring_q <= ring;
-          mantissa_q <= mantissa;
-          exponent_q <= exponent;
-          keep_q <= keep;
           step <= '0;
           period <= '0;
           phase <= '0;
@@ -175,23 +156,23 @@ module vector_unit (
   always_comb begin
     own_read = 1'b0;
     own_write = 1'b0;
-    own_address = {slot_q, VECTOR_W, 2'd0};
+    own_address = {slot, VECTOR_W, 2'd0};
     own_write_data = {first_upper, first_lower};
     weight_read = 1'b0;
     weight_write = 1'b0;
     weight_word = '0;
     sample_request = 1'b0;
     if (busy) begin
-      case (op_q)
+      case (op)
         OP_LOAD: begin
           if (step >= 6'd1 && step <= 6'd4) begin
-            weight_read = keep_q;
+            weight_read = keep;
             weight_word = 2'(step - 6'd1);
           end
           if (step >= 6'd3) begin
             own_write = 1'b1;
-            own_address = {slot_q, VECTOR_W, 2'(step - 6'd3)};
-            own_write_data = keep_q ? weight_read_data : '0;
+            own_address = {slot, VECTOR_W, 2'(step - 6'd3)};
+            own_write_data = keep ? weight_read_data : '0;
           end
         end
 
@@ -200,19 +181,19 @@ module vector_unit (
             case (phase)
               3'd0: begin
                 own_read = is_update;
-                own_address = {slot_q, VECTOR_W, period_word};
+                own_address = {slot, VECTOR_W, period_word};
               end
               3'd1: begin
                 own_read = 1'b1;
-                own_address = {slot_q, VECTOR_P, period_word};
+                own_address = {slot, VECTOR_P, period_word};
               end
               3'd2: begin
                 own_read = 1'b1;
-                own_address = {slot_q, VECTOR_R, period_word};
+                own_address = {slot, VECTOR_R, period_word};
               end
               3'd3: begin
                 own_read = is_update;
-                own_address = {slot_q, VECTOR_Q, period_word};
+                own_address = {slot, VECTOR_Q, period_word};
               end
               default: begin
               end
@@ -221,11 +202,11 @@ module vector_unit (
           if (period >= 3'd1) begin
             if (phase == 3'd4) begin
               own_write = 1'b1;
-              own_address = {slot_q, is_update ? VECTOR_W : VECTOR_P, last_word};
+              own_address = {slot, is_update ? VECTOR_W : VECTOR_P, last_word};
               own_write_data = {first_upper, first_lower};
             end else if (phase == 3'd5 && is_update) begin
               own_write = 1'b1;
-              own_address = {slot_q, VECTOR_R, last_word};
+              own_address = {slot, VECTOR_R, last_word};
               own_write_data = {second_upper, second_lower};
             end
           end
@@ -234,7 +215,7 @@ module vector_unit (
         default: begin
           sample_request = !sample_count[2] && sample_spacing == 3'd0;
           own_read = sample_request && sample_grant;
-          own_address = {slot_q, VECTOR_W, sample_count[1:0]};
+          own_address = {slot, VECTOR_W, sample_count[1:0]};
           weight_write = sample_tag2[2];
           weight_word = sample_tag2[1:0];
         end
@@ -243,7 +224,7 @@ module vector_unit (
   end
 
   assign weight_write_data = state_read_data;
-  assign sample_address = {ring_q, sample_count[1:0]};
+  assign sample_address = {ring, sample_count[1:0]};
   assign sample_word_valid = sample_tag2[2];
   assign sample_word = sample_tag2[1:0];
 
@@ -274,7 +255,7 @@ module vector_unit (
   logic vector_clk;
   logic updating;
 
-  assign updating = busy && op_q != OP_LOAD && op_q != OP_SAMPLE;
+  assign updating = busy && op != OP_LOAD && op != OP_SAMPLE;
 
   clock_gate u_vector_gate (
     .clk         (clk),
@@ -293,7 +274,7 @@ module vector_unit (
 
   for (genvar k = 0; k < 4; k++) begin : row_gate
     // w and q rows are read by the alpha update only
-    assign row_load[k] = busy && (is_update || (op_q == OP_DIRECTION && (k == 1 || k == 2)))
+    assign row_load[k] = busy && (is_update || (op == OP_DIRECTION && (k == 1 || k == 2)))
                          && period <= 3'd3 && phase == 3'(k + 2);
   end
 
@@ -335,14 +316,14 @@ module vector_unit (
   split_multiply #(.A_WIDTH(16), .B_WIDTH(13)) u_multiply_real (
     .clk     (vector_clk),
     .a       ($signed(issue_value[31:16])),
-    .b       ($signed({1'b0, mantissa_q})),
+    .b       ($signed({1'b0, mantissa})),
     .product (product_real)
   );
 
   split_multiply #(.A_WIDTH(16), .B_WIDTH(13)) u_multiply_imag (
     .clk     (vector_clk),
     .a       ($signed(issue_value[15:0])),
-    .b       ($signed({1'b0, mantissa_q})),
+    .b       ($signed({1'b0, mantissa})),
     .product (product_imag)
   );
 
@@ -368,11 +349,11 @@ module vector_unit (
 
   always_comb begin
     if (tag2[1]) begin
-      shift = 7'(RESIDUAL_SHIFT) - 7'($signed(exponent_q));
+      shift = 7'(RESIDUAL_SHIFT) - 7'($signed(exponent));
     end else if (is_update) begin
-      shift = 7'(WEIGHT_SHIFT) - 7'($signed(exponent_q));
+      shift = 7'(WEIGHT_SHIFT) - 7'($signed(exponent));
     end else begin
-      shift = 7'(DIRECTION_SHIFT) - 7'($signed(exponent_q));
+      shift = 7'(DIRECTION_SHIFT) - 7'($signed(exponent));
     end
   end
 
@@ -455,7 +436,7 @@ module vector_unit (
     if (!rst_n) begin
       saturated <= 1'b0;
     end else begin
-      saturated <= busy && op_q != OP_LOAD && op_q != OP_SAMPLE
+      saturated <= busy && op != OP_LOAD && op != OP_SAMPLE
                    && (delta_clamped || (tag3[2] && (sum_real[16] || sum_imag[16])));
     end
   end
