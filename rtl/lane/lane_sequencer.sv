@@ -381,6 +381,8 @@ module lane_sequencer #(
   logic [1:0] vector_chosen;
   logic       sample_dispatch;
   logic       request_load;
+  logic [26:0] request_num;
+  logic [26:0] request_den;
 
   assign mac_first_pass = mac_finished && iteration[mac_slot] == 2'd0;
   assign vector_chosen = vector_choice[1:0];
@@ -556,30 +558,34 @@ module lane_sequencer #(
     if (!rst_n) begin
       sreq_kind <= 1'b0;
       sreq_slot <= '0;
-      sreq_num <= '0;
-      sreq_den <= '0;
+      request_num <= '0;
+      request_den <= '0;
     end else if (issue_pending) begin
       sreq_kind <= request_kind[request_choice[1:0]];
       sreq_slot <= request_choice[1:0];
       if (request_kind[request_choice[1:0]]) begin
-        sreq_num <= 32'(request_value[request_choice[1:0]]);
-        sreq_den <= 32'(num[request_choice[1:0]]);
+        request_num <= request_value[request_choice[1:0]];
+        request_den <= num[request_choice[1:0]];
       end else begin
-        sreq_num <= 32'(num[request_choice[1:0]]);
-        sreq_den <= 32'(request_value[request_choice[1:0]]);
+        request_num <= num[request_choice[1:0]];
+        request_den <= request_value[request_choice[1:0]];
       end
     end else if (issue_alpha) begin
       sreq_kind <= 1'b0;
       sreq_slot <= mac_slot;
-      sreq_num <= 32'(num[mac_slot]);
-      sreq_den <= 32'(mac_inner_product);
+      request_num <= num[mac_slot];
+      request_den <= mac_inner_product;
     end else begin
       sreq_kind <= 1'b1;
       sreq_slot <= vec_slot;
-      sreq_num <= 32'(vec_energy);
-      sreq_den <= 32'(num[vec_slot]);
+      request_num <= vec_energy;
+      request_den <= num[vec_slot];
     end
   end
+
+  // Inner products and energies take 27 bits.
+  assign sreq_num = 32'(request_num);
+  assign sreq_den = 32'(request_den);
 
   // Phases and strobes
 

@@ -38,8 +38,10 @@ module mac_serial (
   output logic        saturated
 );
 
-  localparam int S_WIDTH = 28;
-  localparam int ACC_WIDTH = 31;
+  // Widths from the largest sums: seven products of at most 2^23 and the beam
+  // term 2^20 for s, sixteen such products for an accumulator.
+  localparam int S_WIDTH = 27;
+  localparam int ACC_WIDTH = 29;
   localparam int DELAY = 10;
 
   localparam logic [1:0] VECTOR_W = 2'd0;
@@ -100,6 +102,7 @@ module mac_serial (
   logic [63:0] operand [4];
 
   assign busy = (state != IDLE);
+  assign read_word = read_count[1:0];
 
   // The sequencer holds the start command while the array is busy, so the pass reads it as it comes.
 
@@ -121,7 +124,6 @@ module mac_serial (
       operand_word2 <= '0;
       read_count <= '0;
       read_slot <= '0;
-      read_word <= '0;
       read_snapshot <= '0;
       read_gap <= 1'b0;
       read_tag1 <= '0;
@@ -151,7 +153,6 @@ module mac_serial (
             state_request <= 1'b1;
             operand_count <= '0;
             read_count <= '0;
-            read_word <= '0;
             read_snapshot <= '0;
             // first training slot is g - 1 - nlo, past the guard gates when nlo is 0
             if (start_below == 5'd0) begin
@@ -177,7 +178,6 @@ module mac_serial (
         RUN: begin
           if (snap_request && snap_grant) begin
             read_count <= read_count + 7'd1;
-            read_word <= read_word + 2'd1;
             if (read_word == 2'd3) begin
               read_snapshot <= read_snapshot + 4'd1;
               if (5'(read_snapshot) + 5'd1 == start_below) begin
@@ -426,13 +426,16 @@ module mac_serial (
     .value       ({s_real, s_imag})
   );
 
-  gated_register #(.WIDTH(27)) u_inner_product (
+  // Negative inner products clamp to zero, so the top bit stays clear.
+  gated_register #(.WIDTH(S_WIDTH-1)) u_inner_product (
     .clk         (clk),
     .enable      (s_final && s3_tag[4]),
     .test_enable (scan_en),
-    .data        (s_real[S_WIDTH-1] ? '0 : 27'(s_real)),
-    .value       (inner_product)
+    .data        (s_real[S_WIDTH-1] ? '0 : s_real[S_WIDTH-2:0]),
+    .value       (inner_product[S_WIDTH-2:0])
   );
+
+  assign inner_product[26:S_WIDTH-1] = '0;
 
   gated_register #(.WIDTH(24)) u_s12 (
     .clk         (clk),

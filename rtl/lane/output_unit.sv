@@ -36,8 +36,10 @@ module output_unit (
   logic [3:0]  tag1;
   logic [3:0]  tag2;
   logic        finish;
-  logic [31:0] sample_real;
-  logic [31:0] sample_imag;
+  logic [29:0] sample_real;
+  logic [29:0] sample_imag;
+  logic [29:0] result_real;
+  logic [29:0] result_imag;
   logic        send;
 
   assign ready = !active && !pending;
@@ -102,13 +104,17 @@ module output_unit (
     if (!rst_n) begin
       res_gate <= '0;
       res_last <= 1'b0;
-      res_data <= '0;
+      result_real <= '0;
+      result_imag <= '0;
     end else begin
       res_gate <= start_gate;
       res_last <= start_last;
-      res_data <= {sample_real, sample_imag};
+      result_real <= sample_real;
+      result_imag <= sample_imag;
     end
   end
+
+  assign res_data = {{2{result_real[29]}}, result_real, {2{result_imag[29]}}, result_imag};
 
   // Datapath
   logic datapath_clk;
@@ -186,36 +192,38 @@ module output_unit (
   end
 
   // t accumulation, starting from the beam
-  logic signed [35:0] total_real;
-  logic signed [35:0] total_imag;
-  logic signed [35:0] rounded_real;
-  logic signed [35:0] rounded_imag;
+  // Seven weighted elements of at most 2^31 and the beam term 2^28 keep t
+  // within 35 bits, so y takes 30 and its sign fills the two top bits.
+  logic signed [34:0] total_real;
+  logic signed [34:0] total_imag;
+  logic signed [34:0] rounded_real;
+  logic signed [34:0] rounded_imag;
 
   logic beam_load;
 
   assign beam_load = active && word_valid && word_index == 2'd0;
 
-  gated_register #(.WIDTH(36)) u_total_real (
+  gated_register #(.WIDTH(35)) u_total_real (
     .clk         (clk),
     .enable      (beam_load || (active && tag2[3] && !tag2[2])),
     .test_enable (scan_en),
-    .data        (beam_load ? 36'($signed(snapshot_word[63:48])) <<< 13 : total_real - 36'(product)),
+    .data        (beam_load ? 35'($signed(snapshot_word[63:48])) <<< 13 : total_real - 35'(product)),
     .value       (total_real)
   );
 
-  gated_register #(.WIDTH(36)) u_total_imag (
+  gated_register #(.WIDTH(35)) u_total_imag (
     .clk         (clk),
     .enable      (beam_load || (active && tag2[3] && tag2[2])),
     .test_enable (scan_en),
-    .data        (beam_load ? 36'($signed(snapshot_word[47:32])) <<< 13
-                  : (tag2[1] ? total_imag + 36'(product) : total_imag - 36'(product))),
+    .data        (beam_load ? 35'($signed(snapshot_word[47:32])) <<< 13
+                  : (tag2[1] ? total_imag + 35'(product) : total_imag - 35'(product))),
     .value       (total_imag)
   );
 
-  assign rounded_real = (total_real + 36'sd16) >>> 5;
-  assign rounded_imag = (total_imag + 36'sd16) >>> 5;
-  assign sample_real = rounded_real[31:0];
-  assign sample_imag = rounded_imag[31:0];
+  assign rounded_real = (total_real + 35'sd16) >>> 5;
+  assign rounded_imag = (total_imag + 35'sd16) >>> 5;
+  assign sample_real = rounded_real[29:0];
+  assign sample_imag = rounded_imag[29:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
