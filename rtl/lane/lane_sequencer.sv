@@ -86,7 +86,7 @@ module lane_sequencer #(
 
   // Slots
   phase_t      phase [4];
-  logic [8:0]  gate [4];
+  logic [6:0]  gate_index [4];
   logic [5:0]  ring [4];
   logic [4:0]  below [4];
   logic        quiet [4];
@@ -140,6 +140,7 @@ module lane_sequencer #(
 
   walk_t       walk;
   logic [6:0]  base;
+  logic [6:0]  next_index;
   logic [8:0]  next_gate;
   logic        pulse_known;
   logic        walk_new_dir;
@@ -164,6 +165,8 @@ module lane_sequencer #(
   assign base_distance = arrival_count - base;
   assign available_base_negative = base_distance[6];
 
+  // The lane's gates are 4 i + lane_id, so only i is kept.
+  assign next_gate = {next_index, lane_id};
   assign position = base + 7'(next_gate);
   assign doubled_flags = {first_flags, first_flags};
   assign rotated_flags = doubled_flags >> (6'(position[5:0] - 6'd3));
@@ -282,14 +285,14 @@ module lane_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk <= CAPTURE;
-      next_gate <= '0;
+      next_index <= '0;
       pulse_known <= 1'b0;
       walk_new_dir <= 1'b0;
     end else begin
       case (walk)
         CAPTURE: begin
           if (!pulse_known) begin
-            next_gate <= 9'(lane_id);
+            next_index <= '0;
             if (!available_base_negative && arrival_count != base) begin
               walk_new_dir <= new_dir_flags[base[5:0]];
               pulse_known <= 1'b1;
@@ -308,7 +311,7 @@ module lane_sequencer #(
           if (pulse_done) begin
             pulse_known <= 1'b0;
           end else if (start_gate) begin
-            next_gate <= next_gate + 9'd4;
+            next_index <= next_index + 7'd1;
           end
         end
       endcase
@@ -336,7 +339,7 @@ module lane_sequencer #(
       blocked = 1'b0;
       // A gate loads its stored weights only after the same gate of an older pulse has written them.
       for (int t = 0; t < 4; t++) begin
-        if (t != s && phase[t] != FREE && gate[t][8:2] == gate[s][8:2]
+        if (t != s && phase[t] != FREE && gate_index[t] == gate_index[s]
             && age(2'(t), head) < age(2'(s), head)) begin
           blocked = 1'b1;
         end
@@ -418,7 +421,7 @@ module lane_sequencer #(
     // gate start
     always_ff @(posedge start_clk or negedge rst_n) begin
       if (!rst_n) begin
-        gate[s] <= '0;
+        gate_index[s] <= '0;
         ring[s] <= '0;
         below[s] <= '0;
         quiet[s] <= 1'b1;
@@ -426,7 +429,7 @@ module lane_sequencer #(
         diag_load[s] <= '0;
         last[s] <= 1'b0;
       end else begin
-        gate[s] <= next_gate;
+        gate_index[s] <= next_index;
         ring[s] <= position[5:0];
         below[s] <= start_below;
         quiet[s] <= start_quiet;
@@ -517,7 +520,7 @@ module lane_sequencer #(
       keep_flag <= 1'b0;
     end else begin
       vec_slot <= vector_chosen;
-      vec_gate_index <= gate[vector_chosen][8:2];
+      vec_gate_index <= gate_index[vector_chosen];
       vec_ring <= ring[vector_chosen];
       vec_mantissa <= mantissa[vector_chosen];
       vec_exponent <= exponent[vector_chosen];
@@ -543,15 +546,19 @@ module lane_sequencer #(
   end
 
   // output unit
+  logic [6:0] out_index;
+
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_gate <= '0;
+      out_index <= '0;
       out_last <= 1'b0;
     end else begin
-      out_gate <= gate[vector_chosen];
+      out_index <= gate_index[vector_chosen];
       out_last <= last[vector_chosen];
     end
   end
+
+  assign out_gate = {out_index, lane_id};
 
   // scalar request
   always_ff @(posedge request_clk or negedge rst_n) begin
