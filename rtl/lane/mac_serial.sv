@@ -257,14 +257,20 @@ module mac_serial (
   );
 
   // Operand registers hold v at full width for the reduction, one gate per word.
+  // Bit 0 of each 16-bit part is not kept: the diagonal loading shifts it out
+  // and the 12-bit elements start at bit 4.
   for (genvar j = 0; j < 4; j++) begin : operand_bank
-    gated_register #(.WIDTH(64)) u_word (
+    logic [59:0] kept;
+
+    gated_register #(.WIDTH(60)) u_word (
       .clk         (clk),
       .enable      (operand_tag2 && operand_word2 == 2'(j)),
       .test_enable (scan_en),
-      .data        (state_read_data),
-      .value       (operand[j])
+      .data        ({state_read_data[63:49], state_read_data[47:33], state_read_data[31:17], state_read_data[15:1]}),
+      .value       (kept)
     );
+
+    assign operand[j] = {kept[59:45], 1'b0, kept[44:30], 1'b0, kept[29:15], 1'b0, kept[14:0], 1'b0};
   end
 
   // Element stream
