@@ -392,28 +392,36 @@ module vector_unit (
   gated_register #(.WIDTH(32)) u_second_lower (.clk(clk), .enable(busy && tag3 == 3'b111), .test_enable(scan_en), .data(sum_word), .value(second_lower));
 
   // Energy of the new residual, |R12|^2 summed over the vector
-  logic [31:0] square_source;
-  logic        square_issue;
-  logic [1:0]  square_tag;
-  logic signed [23:0] square_real;
-  logic signed [23:0] square_imag;
+  // With x = 64 h + l (h signed, l unsigned, six bits each), x^2 = 4096 h^2 + 128 h l + l^2.
+  // The first stage sums each term over I and Q, the second adds the three.
+  logic [31:0]        square_source;
+  logic               square_issue;
+  logic [1:0]         square_tag;
+  logic signed [5:0]  high_real;
+  logic signed [5:0]  high_imag;
+  logic [5:0]         low_real;
+  logic [5:0]         low_imag;
+  logic [11:0]        high_squares;
+  logic signed [12:0] cross_products;
+  logic [12:0]        low_squares;
+  logic [23:0]        square_sum;
 
   assign square_issue = busy && is_update && period >= 3'd1 && (phase == 3'd4 || phase == 3'd5);
   assign square_source = (phase == 3'd4) ? second_upper : second_lower;
+  assign high_real = $signed(square_source[31:26]);
+  assign low_real = square_source[25:20];
+  assign high_imag = $signed(square_source[15:10]);
+  assign low_imag = square_source[9:4];
 
-  split_multiply #(.A_WIDTH(12), .B_WIDTH(12)) u_square_real (
-    .clk     (vector_clk),
-    .a       ($signed(square_source[31:20])),
-    .b       ($signed(square_source[31:20])),
-    .product (square_real)
-  );
+  always_ff @(posedge vector_clk) begin
+    high_squares <= 12'(high_real * high_real) + 12'(high_imag * high_imag);
+    cross_products <= 13'(high_real * $signed({1'b0, low_real})) + 13'(high_imag * $signed({1'b0, low_imag}));
+    low_squares <= 13'(low_real * low_real) + 13'(low_imag * low_imag);
+  end
 
-  split_multiply #(.A_WIDTH(12), .B_WIDTH(12)) u_square_imag (
-    .clk     (vector_clk),
-    .a       ($signed(square_source[15:4])),
-    .b       ($signed(square_source[15:4])),
-    .product (square_imag)
-  );
+  always_ff @(posedge vector_clk) begin
+    square_sum <= 24'((25'(high_squares) <<< 12) + (25'(cross_products) <<< 7) + 25'(low_squares));
+  end
 
   always_ff @(posedge vector_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -428,7 +436,7 @@ module vector_unit (
     .clk         (clk),
     .enable      (updating && (step == 6'd0 || square_tag[1])),
     .test_enable (scan_en),
-    .data        (step == 6'd0 ? 27'd0 : energy + 27'(square_real) + 27'(square_imag)),
+    .data        (step == 6'd0 ? 27'd0 : energy + 27'(square_sum)),
     .value       (energy)
   );
 
