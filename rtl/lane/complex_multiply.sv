@@ -15,37 +15,33 @@ module complex_multiply #(
   logic signed [12:0] a_mixed;
   logic signed [12:0] b_difference;
   logic signed [12:0] b_sum;
+  logic        [12:1] b_sum_upper;
+  logic signed [11:0] a_real_q;
+  logic signed [11:0] a_imag_q;
+  logic signed [11:0] b_real_q;
 
-  assign a_mixed = CONJUGATE ? 13'(a_real) - 13'(a_imag) : 13'(a_real) + 13'(a_imag);
-  assign b_difference = 13'(b_imag) - 13'(b_real);
-  assign b_sum = 13'(b_real) + 13'(b_imag);
-
-  logic signed [18:0] first_high;
-  logic signed [19:0] first_low;
-  logic signed [18:0] second_high;
-  logic signed [19:0] second_low;
-  logic signed [18:0] third_high;
-  logic signed [19:0] third_low;
-
-  // partial products on the halves of the raw operand
+  // pre-added operands
   always_ff @(posedge clk) begin
-    first_high <= a_mixed * $signed(b_real[11:6]);
-    first_low <= a_mixed * $signed({1'b0, b_real[5:0]});
-    second_high <= b_difference * $signed(a_real[11:6]);
-    second_low <= b_difference * $signed({1'b0, a_real[5:0]});
-    third_high <= b_sum * $signed(a_imag[11:6]);
-    third_low <= b_sum * $signed({1'b0, a_imag[5:0]});
+    a_mixed <= CONJUGATE ? 13'(a_real) - 13'(a_imag) : 13'(a_real) + 13'(a_imag);
+    b_difference <= 13'(b_imag) - 13'(b_real);
+    b_sum_upper <= 12'((13'(b_real) + 13'(b_imag)) >> 1);
+    a_real_q <= a_real;
+    a_imag_q <= a_imag;
+    b_real_q <= b_real;
   end
+
+  // A sum and a difference of the same two values have the same bit 0.
+  assign b_sum = $signed({b_sum_upper, b_difference[0]});
 
   logic signed [25:0] first;
   logic signed [25:0] second;
   logic signed [25:0] third;
 
-  assign first = (26'(first_high) <<< 6) + 26'(first_low);
-  assign second = (26'(second_high) <<< 6) + 26'(second_low);
-  assign third = (26'(third_high) <<< 6) + 26'(third_low);
+  // products
+  assign first = 26'(a_mixed) * 26'(b_real_q);
+  assign second = 26'(b_difference) * 26'(a_real_q);
+  assign third = 26'(b_sum) * 26'(a_imag_q);
 
-  // combine
   always_ff @(posedge clk) begin
     if (CONJUGATE) begin
       product_real <= 25'(first + third);

@@ -1,30 +1,39 @@
-// Signed multiplier split over two register stages
+// Multiplier of a signed a and a signed or unsigned b, with its operands registered ahead of the product
 module split_multiply #(
   parameter int A_WIDTH = 16,
-  parameter int B_WIDTH = 16
+  parameter int B_WIDTH = 16,
+  parameter bit B_SIGNED = 1'b1,
+  parameter bit B_HELD = 1'b0
 ) (
   input  logic                              clk,
   input  logic signed [A_WIDTH-1:0]         a,
-  input  logic signed [B_WIDTH-1:0]         b,
+  input  logic        [B_WIDTH-1:0]         b,
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
-  localparam int LOW_WIDTH = B_WIDTH / 2;
-  localparam int HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
   localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
 
-  logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_partial;
-  logic signed [A_WIDTH+LOW_WIDTH:0]    low_partial;
+  logic signed [A_WIDTH-1:0] a_operand;
+  logic        [B_WIDTH-1:0] b_operand;
+  logic signed [B_WIDTH:0]   b_extended;
 
-  // partial products
   always_ff @(posedge clk) begin
-    high_partial <= a * $signed(b[B_WIDTH-1:LOW_WIDTH]);
-    low_partial <= a * $signed({1'b0, b[LOW_WIDTH-1:0]});
+    a_operand <= a;
   end
 
-  // final sum
+  // A b that holds from before the first operand to after the last product needs no register.
+  if (B_HELD) begin : held_b
+    assign b_operand = b;
+  end else begin : registered_b
+    always_ff @(posedge clk) begin
+      b_operand <= b;
+    end
+  end
+
+  assign b_extended = B_SIGNED ? $signed({b_operand[B_WIDTH-1], b_operand}) : $signed({1'b0, b_operand});
+
   always_ff @(posedge clk) begin
-    product <= (PRODUCT_WIDTH'(high_partial) <<< LOW_WIDTH) + PRODUCT_WIDTH'(low_partial);
+    product <= PRODUCT_WIDTH'(a_operand * b_extended);
   end
 
 endmodule

@@ -310,20 +310,21 @@ module vector_unit (
     endcase
   end
 
-  logic signed [28:0] product_real;
-  logic signed [28:0] product_imag;
+  // The mantissa holds for the whole update.
+  logic signed [27:0] product_real;
+  logic signed [27:0] product_imag;
 
-  split_multiply #(.A_WIDTH(16), .B_WIDTH(13)) u_multiply_real (
+  split_multiply #(.A_WIDTH(16), .B_WIDTH(12), .B_SIGNED(1'b0), .B_HELD(1'b1)) u_multiply_real (
     .clk     (vector_clk),
     .a       ($signed(issue_value[31:16])),
-    .b       ($signed({1'b0, mantissa})),
+    .b       (mantissa),
     .product (product_real)
   );
 
-  split_multiply #(.A_WIDTH(16), .B_WIDTH(13)) u_multiply_imag (
+  split_multiply #(.A_WIDTH(16), .B_WIDTH(12), .B_SIGNED(1'b0), .B_HELD(1'b1)) u_multiply_imag (
     .clk     (vector_clk),
     .a       ($signed(issue_value[15:0])),
-    .b       ($signed({1'b0, mantissa})),
+    .b       (mantissa),
     .product (product_imag)
   );
 
@@ -357,8 +358,8 @@ module vector_unit (
     end
   end
 
-  assign scaled_real = apply_scale(product_real, shift);
-  assign scaled_imag = apply_scale(product_imag, shift);
+  assign scaled_real = apply_scale(29'(product_real), shift);
+  assign scaled_imag = apply_scale(29'(product_imag), shift);
 
   always_ff @(posedge vector_clk) begin
     delta_real <= $signed(scaled_real[17:0]);
