@@ -464,12 +464,31 @@ module mac_serial (
   end
 
   // Delay line from the snapshot element to its s12
-  always_ff @(posedge pipe_clk) begin
-    delay_element[0] <= feed_element;
-    for (int i = 1; i < DELAY; i++) begin
-      delay_element[i] <= delay_element[i - 1];
+  // A ring of ten words: each advance writes one word behind its own clock
+  // gate, and the word about to be written holds the element of ten advances ago.
+  logic [3:0] delay_pointer;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_pointer <= '0;
+    end else begin
+      delay_pointer <= (delay_pointer == 4'(DELAY - 1)) ? 4'd0 : delay_pointer + 4'd1;
     end
   end
+
+  for (genvar i = 0; i < DELAY; i++) begin : delay_word
+    gated_register #(.WIDTH(24)) u_word (
+      .clk         (clk),
+      .enable      (advance && delay_pointer == 4'(i)),
+      .test_enable (scan_en),
+      .data        (feed_element),
+      .value       (delay_element[i])
+    );
+  end
+
+  logic [23:0] delayed_element;
+
+  assign delayed_element = delay_element[delay_pointer];
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -494,8 +513,8 @@ module mac_serial (
 
   complex_multiply #(.CONJUGATE(1'b0)) u_a (
     .clk          (pipe_clk),
-    .a_real       ($signed(delay_element[DELAY - 1][23:12])),
-    .a_imag       ($signed(delay_element[DELAY - 1][11:0])),
+    .a_real       ($signed(delayed_element[23:12])),
+    .a_imag       ($signed(delayed_element[11:0])),
     .b_real       (s12_real),
     .b_imag       (s12_imag),
     .product_real (a_product_real),
