@@ -125,6 +125,7 @@ module gsc_lane #(
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .snap_valid     (snap_valid_q),
     .snap_word      (snap_word_q),
     .snap_start     (snap_start_q),
@@ -167,7 +168,6 @@ module gsc_lane #(
   logic [5:0]  vec_ring;
   logic [11:0] vec_mantissa;
   logic [5:0]  vec_exponent;
-  logic        vec_epoch;
   logic        vec_keep;
   logic        vec_busy;
   logic        vec_done;
@@ -186,6 +186,7 @@ module gsc_lane #(
   ) u_lane_sequencer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .lane_id           (lane_id),
     .cfg_adapt_en      (cfg_adapt_en_q),
     .cfg_warm_en       (cfg_warm_en_q),
@@ -211,7 +212,6 @@ module gsc_lane #(
     .vec_ring          (vec_ring),
     .vec_mantissa      (vec_mantissa),
     .vec_exponent      (vec_exponent),
-    .vec_epoch         (vec_epoch),
     .vec_keep          (vec_keep),
     .vec_busy          (vec_busy),
     .vec_done          (vec_done),
@@ -294,11 +294,6 @@ module gsc_lane #(
   logic [1:0]  weight_word;
   logic [63:0] weight_write_data;
   logic [63:0] weight_read_data;
-  logic        stored_valid;
-  logic        stored_epoch;
-  logic        flag_write;
-  logic        flag_valid;
-  logic        flag_epoch;
 
   vector_unit u_vector_unit (
     .clk               (clk),
@@ -312,7 +307,6 @@ module gsc_lane #(
     .ring              (vec_ring),
     .mantissa          (vec_mantissa),
     .exponent          (vec_exponent),
-    .epoch             (vec_epoch),
     .keep              (vec_keep),
     .busy              (vec_busy),
     .done              (vec_done),
@@ -329,11 +323,6 @@ module gsc_lane #(
     .weight_word       (weight_word),
     .weight_write_data (weight_write_data),
     .weight_read_data  (weight_read_data),
-    .stored_valid      (stored_valid),
-    .stored_epoch      (stored_epoch),
-    .flag_write        (flag_write),
-    .flag_valid        (flag_valid),
-    .flag_epoch        (flag_epoch),
     .sample_request    (sample_request),
     .sample_address    (sample_address),
     .sample_grant      (sample_grant),
@@ -344,19 +333,14 @@ module gsc_lane #(
 
   weight_store u_weight_store (
     .clk          (clk),
-    .rst_n        (rst_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .read_enable  (weight_read),
     .write_enable (weight_write),
     .index        (weight_index),
     .word         (weight_word),
     .write_data   (weight_write_data),
-    .read_data    (weight_read_data),
-    .stored_valid (stored_valid),
-    .stored_epoch (stored_epoch),
-    .flag_write   (flag_write),
-    .flag_valid   (flag_valid),
-    .flag_epoch   (flag_epoch)
+    .read_data    (weight_read_data)
   );
 
   output_unit u_output_unit (

@@ -9,6 +9,7 @@ module lane_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  lane_id,
 
   input  logic        cfg_adapt_en,
@@ -41,7 +42,6 @@ module lane_sequencer #(
   output logic [5:0]  vec_ring,
   output logic [11:0] vec_mantissa,
   output logic [5:0]  vec_exponent,
-  output logic        vec_epoch,
   output logic        vec_keep,
   input  logic        vec_busy,
   input  logic        vec_done,
@@ -86,13 +86,12 @@ module lane_sequencer #(
 
   // Slots
   phase_t      phase [4];
-  logic [8:0]  gate [4];
+  logic [6:0]  gate_index [4];
   logic [5:0]  ring [4];
   logic [4:0]  below [4];
   logic        quiet [4];
   logic        warm_en [4];
   logic [3:0]  diag_load [4];
-  logic        epoch [4];
   logic        last [4];
   logic [1:0]  iteration [4];
   logic [26:0] num [4];
@@ -105,9 +104,6 @@ module lane_sequencer #(
   logic [1:0]  head;
   logic [2:0]  count;
   logic        outstanding;
-  logic [1:0]  vec_op_q;
-  logic [1:0]  vec_slot_q;
-  logic [1:0]  mac_slot_q;
   logic        keep_flag;
 
   logic        mac_engaged;
@@ -144,9 +140,10 @@ module lane_sequencer #(
 
   walk_t       walk;
   logic [6:0]  base;
+  logic [6:0]  next_index;
   logic [8:0]  next_gate;
   logic        pulse_known;
-  logic        walk_epoch;
+  logic        walk_new_dir;
   logic [9:0]  previous_gates;
   logic [20:0] window;
   logic [6:0]  available;
@@ -168,6 +165,8 @@ module lane_sequencer #(
   assign base_distance = arrival_count - base;
   assign available_base_negative = base_distance[6];
 
+  // The lane's gates are 4 i + lane_id, so only i is kept.
+  assign next_gate = {next_index, lane_id};
   assign position = base + 7'(next_gate);
   assign doubled_flags = {first_flags, first_flags};
   assign rotated_flags = doubled_flags >> (6'(position[5:0] - 6'd3));
@@ -233,56 +232,86 @@ module lane_sequencer #(
                  && (found || target_arrived) && count != 3'd4;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The window, the search result and the pulse base each load in one step
+  // of the walk, behind a clock gate of their own that also opens during reset.
+  logic window_load;
+  logic find_load;
+  logic pulse_done;
+  logic window_clk;
+  logic find_clk;
+  logic pulse_clk;
+
+  assign window_load = walk == CAPTURE && pulse_known;
+  assign find_load = walk == FIND;
+  assign pulse_done = walk == DECIDE && found
+                      && (found_last < 10'(next_gate) || (start_gate && 10'(next_gate) + 10'd4 > found_last));
+
+  clock_gate u_window_gate (.clk(clk), .enable(window_load || !rst_n), .test_enable(scan_en), .gated_clk(window_clk));
+  clock_gate u_find_gate (.clk(clk), .enable(find_load || !rst_n), .test_enable(scan_en), .gated_clk(find_clk));
+  clock_gate u_pulse_gate (.clk(clk), .enable(pulse_done || !rst_n), .test_enable(scan_en), .gated_clk(pulse_clk));
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk <= CAPTURE;
-      base <= '0;
-      next_gate <= '0;
-      pulse_known <= 1'b0;
-      walk_epoch <= 1'b0;
-      previous_gates <= '0;
       window <= '0;
       available <= '0;
+    end else begin
+      window <= rotated_flags[20:0];
+      available <= arrival_count - position;
+    end
+  end
+
+  always_ff @(posedge find_clk or negedge rst_n) begin
+    if (!rst_n) begin
       found <= 1'b0;
       found_last <= '0;
       target_arrived <= 1'b0;
     end else begin
+      found <= |ends;
+      found_last <= end_last;
+      target_arrived <= $signed({3'b000, lookahead}) < available_wide;
+    end
+  end
+
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= '0;
+      previous_gates <= '0;
+    end else begin
+      base <= base + 7'(found_last) + 7'd1;
+      previous_gates <= found_last + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk <= CAPTURE;
+      next_index <= '0;
+      pulse_known <= 1'b0;
+      walk_new_dir <= 1'b0;
+    end else begin
       case (walk)
         CAPTURE: begin
           if (!pulse_known) begin
-            next_gate <= 9'(lane_id);
+            next_index <= '0;
             if (!available_base_negative && arrival_count != base) begin
-              walk_epoch <= walk_epoch ^ new_dir_flags[base[5:0]];
+              walk_new_dir <= new_dir_flags[base[5:0]];
               pulse_known <= 1'b1;
             end
           end else begin
-            window <= rotated_flags[20:0];
-            available <= arrival_count - position;
             walk <= FIND;
           end
         end
 
         FIND: begin
-          found <= |ends;
-          found_last <= end_last;
-          target_arrived <= $signed({3'b000, lookahead}) < available_wide;
           walk <= DECIDE;
         end
 
         default: begin
           walk <= CAPTURE;
-          if (found && found_last < 10'(next_gate)) begin
-            base <= base + 7'(found_last) + 7'd1;
+          if (pulse_done) begin
             pulse_known <= 1'b0;
-            previous_gates <= found_last + 10'd1;
           end else if (start_gate) begin
-            if (found && 10'(next_gate) + 10'd4 > found_last) begin
-              base <= base + 7'(found_last) + 7'd1;
-              pulse_known <= 1'b0;
-              previous_gates <= found_last + 10'd1;
-            end else begin
-              next_gate <= next_gate + 9'd4;
-            end
+            next_index <= next_index + 7'd1;
           end
         end
       endcase
@@ -310,7 +339,7 @@ module lane_sequencer #(
       blocked = 1'b0;
       // A gate loads its stored weights only after the same gate of an older pulse has written them.
       for (int t = 0; t < 4; t++) begin
-        if (t != s && phase[t] != FREE && gate[t][8:2] == gate[s][8:2]
+        if (t != s && phase[t] != FREE && gate_index[t] == gate_index[s]
             && age(2'(t), head) < age(2'(s), head)) begin
           blocked = 1'b1;
         end
@@ -339,64 +368,248 @@ module lane_sequencer #(
   logic       issue_alpha;
   logic       issue_beta;
 
-  assign fresh_alpha = mac_finished && iteration[mac_slot_q] != 2'd0;
-  assign fresh_beta = vec_done && vec_op_q == OP_UPDATE && iteration[vec_slot_q] != 2'(ITERATIONS);
+  assign fresh_alpha = mac_finished && iteration[mac_slot] != 2'd0;
+  assign fresh_beta = vec_done && vec_op == OP_UPDATE && iteration[vec_slot] != 2'(ITERATIONS);
   assign request_port_free = !outstanding || srsp_valid;
   assign issue_pending = request_port_free && request_choice[2];
   assign issue_alpha = request_port_free && !request_choice[2] && fresh_alpha;
   assign issue_beta = request_port_free && !request_choice[2] && !fresh_alpha && fresh_beta;
 
-  // Slot and command registers
+  // Slot registers
+  // Each field group of a slot has its own clock gate, opened only in the
+  // cycle that loads it. Like the other gates of reset registers, each one
+  // also opens during reset, so the slots clear even when the reset input
+  // starts low and never has an edge.
+  logic       mac_first_pass;
+  logic [1:0] vector_chosen;
+  logic       sample_dispatch;
+  logic       request_load;
+  logic [26:0] request_num;
+  logic [26:0] request_den;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
-        phase[s] <= FREE;
-        gate[s] <= '0;
+  assign mac_first_pass = mac_finished && iteration[mac_slot] == 2'd0;
+  assign vector_chosen = vector_choice[1:0];
+  assign sample_dispatch = vector_dispatch && phase[vector_chosen] == SAMPLE;
+  assign request_load = issue_pending || issue_alpha || issue_beta;
+
+  for (genvar s = 0; s < 4; s++) begin : slot_registers
+    logic start_load;
+    logic response_load;
+    logic mac_value;
+    logic vec_value;
+    logic pending_value;
+    logic value_load;
+    logic num_load;
+    logic start_clk;
+    logic response_clk;
+    logic value_clk;
+    logic num_clk;
+
+    assign start_load = start_gate && tail == 2'(s);
+    assign response_load = srsp_valid && srsp_slot == 2'(s);
+    assign mac_value = mac_finished && mac_slot == 2'(s);
+    assign vec_value = vec_slot == 2'(s) && fresh_beta;
+    assign pending_value = issue_pending && request_choice[1:0] == 2'(s) && request_kind[s];
+    assign value_load = (mac_value && fresh_alpha) || vec_value;
+    assign num_load = (mac_value && mac_first_pass) || (vec_value && issue_beta) || pending_value;
+
+    clock_gate u_start_gate (.clk(clk), .enable(start_load || !rst_n), .test_enable(scan_en), .gated_clk(start_clk));
+    clock_gate u_response_gate (.clk(clk), .enable(response_load || !rst_n), .test_enable(scan_en), .gated_clk(response_clk));
+    clock_gate u_value_gate (.clk(clk), .enable(value_load || !rst_n), .test_enable(scan_en), .gated_clk(value_clk));
+    clock_gate u_num_gate (.clk(clk), .enable(num_load || !rst_n), .test_enable(scan_en), .gated_clk(num_clk));
+
+    // gate start
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gate_index[s] <= '0;
         ring[s] <= '0;
         below[s] <= '0;
         quiet[s] <= 1'b1;
         warm_en[s] <= 1'b0;
         diag_load[s] <= '0;
-        epoch[s] <= 1'b0;
         last[s] <= 1'b0;
-        iteration[s] <= '0;
-        num[s] <= '0;
-        request_value[s] <= '0;
-        request_kind[s] <= 1'b0;
-        request_pending[s] <= 1'b0;
+      end else begin
+        gate_index[s] <= next_index;
+        ring[s] <= position[5:0];
+        below[s] <= start_below;
+        quiet[s] <= start_quiet;
+        // A gate warm-starts only from the same gate of the pulse just before,
+        // and only if its own pulse keeps the direction.
+        warm_en[s] <= cfg_warm_en && 10'(next_gate) < previous_gates && !walk_new_dir;
+        diag_load[s] <= cfg_diag_load;
+        last[s] <= start_last;
+      end
+    end
+
+    // scalar response
+    always_ff @(posedge response_clk or negedge rst_n) begin
+      if (!rst_n) begin
         mantissa[s] <= '0;
         exponent[s] <= '0;
+      end else begin
+        mantissa[s] <= srsp_mant;
+        exponent[s] <= srsp_exp;
       end
-      head <= '0;
-      count <= '0;
-      outstanding <= 1'b0;
-      vec_op_q <= OP_LOAD;
-      vec_slot_q <= '0;
-      mac_slot_q <= '0;
-      mac_start <= 1'b0;
+    end
+
+    // request value of an inner product or an energy
+    always_ff @(posedge value_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_value[s] <= '0;
+        request_kind[s] <= 1'b0;
+      end else if (vec_value) begin
+        request_value[s] <= vec_energy;
+        request_kind[s] <= 1'b1;
+      end else begin
+        request_value[s] <= mac_inner_product;
+        request_kind[s] <= 1'b0;
+      end
+    end
+
+    // numerator of the next step
+    always_ff @(posedge num_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        num[s] <= '0;
+      end else if (pending_value) begin
+        num[s] <= request_value[s];
+      end else if (vec_value) begin
+        num[s] <= vec_energy;
+      end else begin
+        num[s] <= mac_inner_product;
+      end
+    end
+  end
+
+  // Command registers, each set behind the gate of its dispatch
+  logic pass_clk;
+  logic vector_clk;
+  logic sample_clk;
+  logic request_clk;
+
+  clock_gate u_pass_gate (.clk(clk), .enable(pass_dispatch || !rst_n), .test_enable(scan_en), .gated_clk(pass_clk));
+  clock_gate u_vector_gate (.clk(clk), .enable(vector_dispatch || !rst_n), .test_enable(scan_en), .gated_clk(vector_clk));
+  clock_gate u_sample_gate (.clk(clk), .enable(sample_dispatch || !rst_n), .test_enable(scan_en), .gated_clk(sample_clk));
+  clock_gate u_request_gate (.clk(clk), .enable(request_load || !rst_n), .test_enable(scan_en), .gated_clk(request_clk));
+
+  // MAC pass
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mac_slot <= '0;
       mac_warm <= 1'b0;
       mac_ring <= '0;
       mac_below <= '0;
       mac_diag_load <= '0;
-      vec_start <= 1'b0;
+    end else begin
+      mac_slot <= pass_choice[1:0];
+      mac_warm <= iteration[pass_choice[1:0]] == 2'd0;
+      mac_ring <= ring[pass_choice[1:0]];
+      mac_below <= below[pass_choice[1:0]];
+      mac_diag_load <= diag_load[pass_choice[1:0]];
+    end
+  end
+
+  // vector unit
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
       vec_op <= OP_LOAD;
       vec_slot <= '0;
       vec_gate_index <= '0;
       vec_ring <= '0;
       vec_mantissa <= '0;
       vec_exponent <= '0;
-      vec_epoch <= 1'b0;
       keep_flag <= 1'b0;
-      out_start <= 1'b0;
-      out_gate <= '0;
+    end else begin
+      vec_slot <= vector_chosen;
+      vec_gate_index <= gate_index[vector_chosen];
+      vec_ring <= ring[vector_chosen];
+      vec_mantissa <= mantissa[vector_chosen];
+      vec_exponent <= exponent[vector_chosen];
+      case (phase[vector_chosen])
+        LOAD: begin
+          vec_op <= OP_LOAD;
+          keep_flag <= warm_en[vector_chosen] && !quiet[vector_chosen];
+        end
+        UPDATE: begin
+          vec_op <= OP_UPDATE;
+          keep_flag <= 1'b0;
+        end
+        DIRECTION: begin
+          vec_op <= OP_DIRECTION;
+          keep_flag <= 1'b0;
+        end
+        default: begin
+          vec_op <= OP_SAMPLE;
+          keep_flag <= !quiet[vector_chosen];
+        end
+      endcase
+    end
+  end
+
+  // output unit
+  logic [6:0] out_index;
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_index <= '0;
       out_last <= 1'b0;
-      sreq_valid <= 1'b0;
+    end else begin
+      out_index <= gate_index[vector_chosen];
+      out_last <= last[vector_chosen];
+    end
+  end
+
+  assign out_gate = {out_index, lane_id};
+
+  // scalar request
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sreq_kind <= 1'b0;
       sreq_slot <= '0;
-      sreq_num <= '0;
-      sreq_den <= '0;
+      request_num <= '0;
+      request_den <= '0;
+    end else if (issue_pending) begin
+      sreq_kind <= request_kind[request_choice[1:0]];
+      sreq_slot <= request_choice[1:0];
+      if (request_kind[request_choice[1:0]]) begin
+        request_num <= request_value[request_choice[1:0]];
+        request_den <= num[request_choice[1:0]];
+      end else begin
+        request_num <= num[request_choice[1:0]];
+        request_den <= request_value[request_choice[1:0]];
+      end
+    end else if (issue_alpha) begin
+      sreq_kind <= 1'b0;
+      sreq_slot <= mac_slot;
+      request_num <= num[mac_slot];
+      request_den <= mac_inner_product;
+    end else begin
+      sreq_kind <= 1'b1;
+      sreq_slot <= vec_slot;
+      request_num <= vec_energy;
+      request_den <= num[vec_slot];
+    end
+  end
+
+  // Inner products and energies take 27 bits.
+  assign sreq_num = 32'(request_num);
+  assign sreq_den = 32'(request_den);
+
+  // Phases and strobes
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        phase[s] <= FREE;
+        iteration[s] <= '0;
+        request_pending[s] <= 1'b0;
+      end
+      head <= '0;
+      count <= '0;
+      outstanding <= 1'b0;
+      mac_start <= 1'b0;
+      vec_start <= 1'b0;
+      out_start <= 1'b0;
+      sreq_valid <= 1'b0;
     end else begin
       mac_start <= 1'b0;
       vec_start <= 1'b0;
@@ -406,113 +619,57 @@ module lane_sequencer #(
       // gate start
       if (start_gate) begin
         phase[tail] <= LOAD;
-        gate[tail] <= next_gate;
-        ring[tail] <= position[5:0];
-        below[tail] <= start_below;
-        quiet[tail] <= start_quiet;
-        // A gate warm-starts only from the same gate of the pulse just before.
-        warm_en[tail] <= cfg_warm_en && 10'(next_gate) < previous_gates;
-        diag_load[tail] <= cfg_diag_load;
-        epoch[tail] <= walk_epoch;
-        last[tail] <= start_last;
         iteration[tail] <= '0;
       end
 
       // MAC pass
       if (pass_dispatch) begin
         phase[pass_choice[1:0]] <= MAC;
-        mac_slot_q <= pass_choice[1:0];
         mac_start <= 1'b1;
-        mac_slot <= pass_choice[1:0];
-        mac_warm <= iteration[pass_choice[1:0]] == 2'd0;
-        mac_ring <= ring[pass_choice[1:0]];
-        mac_below <= below[pass_choice[1:0]];
-        mac_diag_load <= diag_load[pass_choice[1:0]];
       end
 
       if (mac_finished) begin
-        if (iteration[mac_slot_q] == 2'd0) begin
-          num[mac_slot_q] <= mac_inner_product;
-          iteration[mac_slot_q] <= 2'd1;
-          phase[mac_slot_q] <= PASS;
+        if (iteration[mac_slot] == 2'd0) begin
+          iteration[mac_slot] <= 2'd1;
+          phase[mac_slot] <= PASS;
         end else begin
-          phase[mac_slot_q] <= ALPHA;
-          request_value[mac_slot_q] <= mac_inner_product;
-          request_kind[mac_slot_q] <= 1'b0;
-          request_pending[mac_slot_q] <= !issue_alpha;
+          phase[mac_slot] <= ALPHA;
+          request_pending[mac_slot] <= !issue_alpha;
         end
       end
 
       // vector unit
       if (vector_dispatch) begin
-        logic [1:0] chosen;
-        chosen = vector_choice[1:0];
-        phase[chosen] <= VECTOR;
-        vec_slot_q <= chosen;
+        phase[vector_chosen] <= VECTOR;
         vec_start <= 1'b1;
-        vec_slot <= chosen;
-        vec_gate_index <= gate[chosen][8:2];
-        vec_ring <= ring[chosen];
-        vec_mantissa <= mantissa[chosen];
-        vec_exponent <= exponent[chosen];
-        vec_epoch <= epoch[chosen];
-        case (phase[chosen])
-          LOAD: begin
-            vec_op <= OP_LOAD;
-            vec_op_q <= OP_LOAD;
-            keep_flag <= warm_en[chosen] && !quiet[chosen];
-          end
-          UPDATE: begin
-            vec_op <= OP_UPDATE;
-            vec_op_q <= OP_UPDATE;
-            keep_flag <= 1'b0;
-          end
-          DIRECTION: begin
-            vec_op <= OP_DIRECTION;
-            vec_op_q <= OP_DIRECTION;
-            keep_flag <= 1'b0;
-          end
-          default: begin
-            vec_op <= OP_SAMPLE;
-            vec_op_q <= OP_SAMPLE;
-            keep_flag <= !quiet[chosen];
-            out_start <= 1'b1;
-            out_gate <= gate[chosen];
-            out_last <= last[chosen];
-          end
-        endcase
+        out_start <= phase[vector_chosen] == SAMPLE;
       end
 
       if (vec_done) begin
-        case (vec_op_q)
+        case (vec_op)
           OP_LOAD: begin
-            phase[vec_slot_q] <= quiet[vec_slot_q] ? SAMPLE : PASS;
+            phase[vec_slot] <= quiet[vec_slot] ? SAMPLE : PASS;
           end
           OP_UPDATE: begin
-            if (iteration[vec_slot_q] == 2'(ITERATIONS)) begin
-              phase[vec_slot_q] <= SAMPLE;
+            if (iteration[vec_slot] == 2'(ITERATIONS)) begin
+              phase[vec_slot] <= SAMPLE;
             end else begin
-              phase[vec_slot_q] <= BETA;
-              request_value[vec_slot_q] <= vec_energy;
-              request_kind[vec_slot_q] <= 1'b1;
-              request_pending[vec_slot_q] <= !issue_beta;
-              if (issue_beta) begin
-                num[vec_slot_q] <= vec_energy;
-              end
+              phase[vec_slot] <= BETA;
+              request_pending[vec_slot] <= !issue_beta;
             end
           end
           OP_DIRECTION: begin
-            phase[vec_slot_q] <= PASS;
-            iteration[vec_slot_q] <= iteration[vec_slot_q] + 2'd1;
+            phase[vec_slot] <= PASS;
+            iteration[vec_slot] <= iteration[vec_slot] + 2'd1;
           end
           default: begin
-            phase[vec_slot_q] <= FREE;
+            phase[vec_slot] <= FREE;
           end
         endcase
       end
 
       // head and count
-      if (vec_done && vec_op_q == OP_SAMPLE) begin
+      if (vec_done && vec_op == OP_SAMPLE) begin
         head <= head + 2'd1;
         count <= count - 3'd1 + 3'(start_gate);
       end else begin
@@ -521,35 +678,10 @@ module lane_sequencer #(
 
       // scalar request
       if (issue_pending) begin
-        logic [1:0] chosen;
-        chosen = request_choice[1:0];
-        request_pending[chosen] <= 1'b0;
-        sreq_valid <= 1'b1;
-        sreq_kind <= request_kind[chosen];
-        sreq_slot <= chosen;
-        if (request_kind[chosen]) begin
-          sreq_num <= 32'(request_value[chosen]);
-          sreq_den <= 32'(num[chosen]);
-          num[chosen] <= request_value[chosen];
-        end else begin
-          sreq_num <= 32'(num[chosen]);
-          sreq_den <= 32'(request_value[chosen]);
-        end
-      end else if (issue_alpha) begin
-        sreq_valid <= 1'b1;
-        sreq_kind <= 1'b0;
-        sreq_slot <= mac_slot_q;
-        sreq_num <= 32'(num[mac_slot_q]);
-        sreq_den <= 32'(mac_inner_product);
-      end else if (issue_beta) begin
-        sreq_valid <= 1'b1;
-        sreq_kind <= 1'b1;
-        sreq_slot <= vec_slot_q;
-        sreq_num <= 32'(vec_energy);
-        sreq_den <= 32'(num[vec_slot_q]);
+        request_pending[request_choice[1:0]] <= 1'b0;
       end
-
-      if (issue_pending || issue_alpha || issue_beta) begin
+      if (request_load) begin
+        sreq_valid <= 1'b1;
         outstanding <= 1'b1;
       end else if (srsp_valid) begin
         outstanding <= 1'b0;
@@ -557,8 +689,6 @@ module lane_sequencer #(
 
       // scalar response
       if (srsp_valid) begin
-        mantissa[srsp_slot] <= srsp_mant;
-        exponent[srsp_slot] <= srsp_exp;
         if (phase[srsp_slot] == ALPHA && !srsp_kind) begin
           phase[srsp_slot] <= UPDATE;
         end else if (phase[srsp_slot] == BETA && srsp_kind) begin

@@ -38,8 +38,10 @@ module mac_serial (
   output logic        saturated
 );
 
-  localparam int S_WIDTH = 28;
-  localparam int ACC_WIDTH = 31;
+  // Widths from the largest sums: seven products of at most 2^23 and the beam
+  // term 2^20 for s, sixteen such products for an accumulator.
+  localparam int S_WIDTH = 27;
+  localparam int ACC_WIDTH = 29;
   localparam int DELAY = 10;
 
   localparam logic [1:0] VECTOR_W = 2'd0;
@@ -56,11 +58,6 @@ module mac_serial (
   } state_t;
 
   state_t state;
-
-  logic [1:0] slot;
-  logic       warm;
-  logic [4:0] below;
-  logic [3:0] diag_load;
 
   // operand load
   logic [2:0] operand_count;
@@ -105,6 +102,9 @@ module mac_serial (
   logic [63:0] operand [4];
 
   assign busy = (state != IDLE);
+  assign read_word = read_count[1:0];
+
+  // The sequencer holds the start command while the array is busy, so the pass reads it as it comes.
 
   // Control
 
@@ -117,10 +117,6 @@ module mac_serial (
       state <= IDLE;
       state_request <= 1'b0;
       finished <= 1'b0;
-      slot <= '0;
-      warm <= 1'b0;
-      below <= '0;
-      diag_load <= '0;
       operand_count <= '0;
       operand_tag1 <= 1'b0;
       operand_tag2 <= 1'b0;
@@ -128,7 +124,6 @@ module mac_serial (
       operand_word2 <= '0;
       read_count <= '0;
       read_slot <= '0;
-      read_word <= '0;
       read_snapshot <= '0;
       read_gap <= 1'b0;
       read_tag1 <= '0;
@@ -156,13 +151,8 @@ module mac_serial (
           if (start) begin
             state <= OPERAND;
             state_request <= 1'b1;
-            slot <= start_slot;
-            warm <= start_warm;
-            below <= start_below;
-            diag_load <= start_diag_load;
             operand_count <= '0;
             read_count <= '0;
-            read_word <= '0;
             read_snapshot <= '0;
             // first training slot is g - 1 - nlo, past the guard gates when nlo is 0
             if (start_below == 5'd0) begin
@@ -188,10 +178,9 @@ module mac_serial (
         RUN: begin
           if (snap_request && snap_grant) begin
             read_count <= read_count + 7'd1;
-            read_word <= read_word + 2'd1;
             if (read_word == 2'd3) begin
               read_snapshot <= read_snapshot + 4'd1;
-              if (5'(read_snapshot) + 5'd1 == below) begin
+              if (5'(read_snapshot) + 5'd1 == start_below) begin
                 read_slot <= read_slot + 6'd4;
               end else begin
                 read_slot <= read_slot + 6'd1;
@@ -240,18 +229,18 @@ module mac_serial (
   always_comb begin
     state_read = 1'b0;
     state_write = 1'b0;
-    state_address = {slot, VECTOR_W, 2'd0};
+    state_address = {start_slot, VECTOR_W, 2'd0};
     state_write_data = reduced;
     if (state == OPERAND && state_grant && !operand_count[2]) begin
       state_read = 1'b1;
-      state_address = {slot, warm ? VECTOR_W : VECTOR_P, operand_count[1:0]};
+      state_address = {start_slot, start_warm ? VECTOR_W : VECTOR_P, operand_count[1:0]};
     end else if (state == REDUCE && state_grant) begin
       if (reduce_step[0]) begin
         state_write = 1'b1;
-        state_address = {slot, warm ? VECTOR_R : VECTOR_Q, reduce_step[2:1]};
-      end else if (warm && reduce_step != 4'd0) begin
+        state_address = {start_slot, start_warm ? VECTOR_R : VECTOR_Q, reduce_step[2:1]};
+      end else if (start_warm && reduce_step != 4'd0) begin
         state_write = 1'b1;
-        state_address = {slot, VECTOR_P, 2'(reduce_step[3:1] - 3'd1)};
+        state_address = {start_slot, VECTOR_P, 2'(reduce_step[3:1] - 3'd1)};
       end
     end
   end
@@ -268,14 +257,20 @@ module mac_serial (
   );
 
   // Operand registers hold v at full width for the reduction, one gate per word.
+  // Bit 0 of each 16-bit part is not kept: the diagonal loading shifts it out
+  // and the 12-bit elements start at bit 4.
   for (genvar j = 0; j < 4; j++) begin : operand_bank
-    gated_register #(.WIDTH(64)) u_word (
+    logic [59:0] kept;
+
+    gated_register #(.WIDTH(60)) u_word (
       .clk         (clk),
       .enable      (operand_tag2 && operand_word2 == 2'(j)),
       .test_enable (scan_en),
-      .data        (state_read_data),
-      .value       (operand[j])
+      .data        ({state_read_data[63:49], state_read_data[47:33], state_read_data[31:17], state_read_data[15:1]}),
+      .value       (kept)
     );
+
+    assign operand[j] = {kept[59:45], 1'b0, kept[44:30], 1'b0, kept[29:15], 1'b0, kept[14:0], 1'b0};
   end
 
   // Element stream
@@ -288,11 +283,13 @@ module mac_serial (
                         snap_read_data[31:20], snap_read_data[15:4]};
   assign beam_element = snap_word12[47:24];
 
-  always_ff @(posedge clk) begin
-    if (read_tag2[4]) begin
-      held_element <= snap_word12[23:0];
-    end
-  end
+  gated_register #(.WIDTH(24)) u_held_element (
+    .clk         (clk),
+    .enable      (read_tag2[4]),
+    .test_enable (scan_en),
+    .data        (snap_word12[23:0]),
+    .value       (held_element)
+  );
 
   always_comb begin
     feed_delay_tag = '0;
@@ -336,7 +333,7 @@ module mac_serial (
       // warm: |R12|^2, cold: P12 . Q12
       s_b_real = $signed(reduced_element[23:12]);
       s_b_imag = $signed(reduced_element[11:0]);
-      if (warm) begin
+      if (start_warm) begin
         s_a_real = $signed(reduced_element[23:12]);
         s_a_imag = $signed(reduced_element[11:0]);
       end else begin
@@ -371,12 +368,13 @@ module mac_serial (
   logic signed [11:0] beam_real;
   logic signed [11:0] beam_imag;
 
-  always_ff @(posedge pipe_clk) begin
-    if (feed_tag[5] && !feed_tag[4] && feed_tag[2:0] == 3'd0) begin
-      beam_real <= $signed(beam_element[23:12]);
-      beam_imag <= $signed(beam_element[11:0]);
-    end
-  end
+  gated_register #(.WIDTH(24)) u_beam (
+    .clk         (clk),
+    .enable      (advance && feed_tag[5] && !feed_tag[4] && feed_tag[2:0] == 3'd0),
+    .test_enable (scan_en),
+    .data        (beam_element),
+    .value       ({beam_real, beam_imag})
+  );
 
   // s accumulation and s12
   logic signed [S_WIDTH-1:0] s_real;
@@ -393,7 +391,7 @@ module mac_serial (
   logic        reduce_saturated;
   logic        warm_pass;
 
-  assign warm_pass = warm && !s2_tag[4];
+  assign warm_pass = start_warm && !s2_tag[4];
 
   always_comb begin
     if (s2_tag[2:0] != 3'd0) begin
@@ -416,26 +414,42 @@ module mac_serial (
     end
   end
 
-  assign s_real_scaled = warm ? (s_real >>> 9) : (s_real >>> 12);
-  assign s_imag_scaled = warm ? (s_imag >>> 9) : (s_imag >>> 12);
+  assign s_real_scaled = start_warm ? (s_real >>> 9) : (s_real >>> 12);
+  assign s_imag_scaled = start_warm ? (s_imag >>> 9) : (s_imag >>> 12);
   assign s12_saturated = s3_tag[5] && !s3_tag[4] && s3_tag[2:0] == 3'd6
                          && (s_real_scaled != S_WIDTH'(sat12(s_real_scaled))
                              || s_imag_scaled != S_WIDTH'(sat12(s_imag_scaled)));
 
-  always_ff @(posedge pipe_clk) begin
-    if (s2_tag[5]) begin
-      s_real <= s_real_next;
-      s_imag <= s_imag_next;
-    end
-    if (s3_tag[5] && s3_tag[2:0] == 3'd6) begin
-      if (s3_tag[4]) begin
-        inner_product <= s_real[S_WIDTH-1] ? '0 : 27'(s_real);
-      end else begin
-        s12_real <= sat12(s_real_scaled);
-        s12_imag <= sat12(s_imag_scaled);
-      end
-    end
-  end
+  logic s_final;
+
+  assign s_final = advance && s3_tag[5] && s3_tag[2:0] == 3'd6;
+
+  gated_register #(.WIDTH(2 * S_WIDTH)) u_s_sum (
+    .clk         (clk),
+    .enable      (advance && s2_tag[5]),
+    .test_enable (scan_en),
+    .data        ({s_real_next, s_imag_next}),
+    .value       ({s_real, s_imag})
+  );
+
+  // Negative inner products clamp to zero, so the top bit stays clear.
+  gated_register #(.WIDTH(S_WIDTH-1)) u_inner_product (
+    .clk         (clk),
+    .enable      (s_final && s3_tag[4]),
+    .test_enable (scan_en),
+    .data        (s_real[S_WIDTH-1] ? '0 : s_real[S_WIDTH-2:0]),
+    .value       (inner_product[S_WIDTH-2:0])
+  );
+
+  assign inner_product[26:S_WIDTH-1] = '0;
+
+  gated_register #(.WIDTH(24)) u_s12 (
+    .clk         (clk),
+    .enable      (s_final && !s3_tag[4]),
+    .test_enable (scan_en),
+    .data        ({sat12(s_real_scaled), sat12(s_imag_scaled)}),
+    .value       ({s12_real, s12_imag})
+  );
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -450,12 +464,31 @@ module mac_serial (
   end
 
   // Delay line from the snapshot element to its s12
-  always_ff @(posedge pipe_clk) begin
-    delay_element[0] <= feed_element;
-    for (int i = 1; i < DELAY; i++) begin
-      delay_element[i] <= delay_element[i - 1];
+  // A ring of ten words: each advance writes one word behind its own clock
+  // gate, and the word about to be written holds the element of ten advances ago.
+  logic [3:0] delay_pointer;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_pointer <= '0;
+    end else begin
+      delay_pointer <= (delay_pointer == 4'(DELAY - 1)) ? 4'd0 : delay_pointer + 4'd1;
     end
   end
+
+  for (genvar i = 0; i < DELAY; i++) begin : delay_word
+    gated_register #(.WIDTH(24)) u_word (
+      .clk         (clk),
+      .enable      (advance && delay_pointer == 4'(i)),
+      .test_enable (scan_en),
+      .data        (feed_element),
+      .value       (delay_element[i])
+    );
+  end
+
+  logic [23:0] delayed_element;
+
+  assign delayed_element = delay_element[delay_pointer];
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -480,8 +513,8 @@ module mac_serial (
 
   complex_multiply #(.CONJUGATE(1'b0)) u_a (
     .clk          (pipe_clk),
-    .a_real       ($signed(delay_element[DELAY - 1][23:12])),
-    .a_imag       ($signed(delay_element[DELAY - 1][11:0])),
+    .a_real       ($signed(delayed_element[23:12])),
+    .a_imag       ($signed(delayed_element[11:0])),
     .b_real       (s12_real),
     .b_imag       (s12_imag),
     .product_real (a_product_real),
@@ -567,25 +600,23 @@ module mac_serial (
   logic [16:0] second_imag_reduced;
 
   assign operand_word = operand[reduce_word];
-  assign first_real_reduced = reduce_element(first_real_current, operand_word[63:48], warm, diag_load);
-  assign first_imag_reduced = reduce_element(first_imag_current, operand_word[47:32], warm, diag_load);
-  assign second_real_reduced = reduce_element(second_real_current, operand_word[31:16], warm, diag_load);
-  assign second_imag_reduced = reduce_element(second_imag_current, operand_word[15:0], warm, diag_load);
+  assign first_real_reduced = reduce_element(first_real_current, operand_word[63:48], start_warm, start_diag_load);
+  assign first_imag_reduced = reduce_element(first_imag_current, operand_word[47:32], start_warm, start_diag_load);
+  assign second_real_reduced = reduce_element(second_real_current, operand_word[31:16], start_warm, start_diag_load);
+  assign second_imag_reduced = reduce_element(second_imag_current, operand_word[15:0], start_warm, start_diag_load);
 
   assign reduce_saturated = reduce_active && !reduce_step[0] && reduce_step < 4'd8
                             && ((reduce_word != 2'd0 && (first_real_reduced[16] || first_imag_reduced[16]))
                                 || second_real_reduced[16] || second_imag_reduced[16]);
 
-  always_ff @(posedge pipe_clk) begin
-    if (reduce_active && !reduce_step[0]) begin
-      if (reduce_word == 2'd0) begin
-        reduced[63:32] <= '0;
-      end else begin
-        reduced[63:32] <= {first_real_reduced[15:0], first_imag_reduced[15:0]};
-      end
-      reduced[31:0] <= {second_real_reduced[15:0], second_imag_reduced[15:0]};
-    end
-  end
+  gated_register #(.WIDTH(64)) u_reduced (
+    .clk         (clk),
+    .enable      (reduce_active && !reduce_step[0]),
+    .test_enable (scan_en),
+    .data        ({reduce_word == 2'd0 ? 32'd0 : {first_real_reduced[15:0], first_imag_reduced[15:0]},
+                   second_real_reduced[15:0], second_imag_reduced[15:0]}),
+    .value       (reduced)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -25,8 +25,6 @@ module output_unit (
 
   logic        active;
   logic        pending;
-  logic [8:0]  gate;
-  logic        last;
   logic [2:0]  credits;
   logic        issue_active;
   logic [2:0]  issue_step;
@@ -38,31 +36,28 @@ module output_unit (
   logic [3:0]  tag1;
   logic [3:0]  tag2;
   logic        finish;
-  logic [31:0] sample_real;
-  logic [31:0] sample_imag;
+  logic [29:0] sample_real;
+  logic [29:0] sample_imag;
+  logic [29:0] result_real;
+  logic [29:0] result_imag;
+  logic        send;
 
   assign ready = !active && !pending;
+  assign send = pending && credits != 3'd0;
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       pending <= 1'b0;
-      gate <= '0;
-      last <= 1'b0;
       credits <= 3'd4;
       issue_active <= 1'b0;
       issue_step <= '0;
       captured_final <= 1'b0;
       res_valid <= 1'b0;
-      res_gate <= '0;
-      res_last <= 1'b0;
-      res_data <= '0;
     end else begin
       if (start) begin
         active <= 1'b1;
-        gate <= start_gate;
-        last <= start_last;
       end
 
       if (word_valid) begin
@@ -81,22 +76,45 @@ module output_unit (
         pending <= 1'b1;
       end
 
-      res_valid <= 1'b0;
-      if (pending && credits != 3'd0) begin
+      res_valid <= send;
+      if (send) begin
         pending <= 1'b0;
-        res_valid <= 1'b1;
-        res_gate <= gate;
-        res_last <= last;
-        res_data <= {sample_real, sample_imag};
       end
 
-      case ({pending && credits != 3'd0, credit_return})
+      case ({send, credit_return})
         2'b10:   credits <= credits - 3'd1;
         2'b01:   credits <= credits + 3'd1;
         default: credits <= credits;
       endcase
     end
   end
+
+  // Result registers, loaded only when a sample is sent
+  // The sequencer holds the gate number and last flag until the unit is ready again.
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (send || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_gate <= '0;
+      res_last <= 1'b0;
+      result_real <= '0;
+      result_imag <= '0;
+    end else begin
+      res_gate <= start_gate;
+      res_last <= start_last;
+      result_real <= sample_real;
+      result_imag <= sample_imag;
+    end
+  end
+
+  assign res_data = {{2{result_real[29]}}, result_real, {2{result_imag[29]}}, result_imag};
 
   // Datapath
   logic datapath_clk;
@@ -174,30 +192,38 @@ module output_unit (
   end
 
   // t accumulation, starting from the beam
-  logic signed [35:0] total_real;
-  logic signed [35:0] total_imag;
-  logic signed [35:0] rounded_real;
-  logic signed [35:0] rounded_imag;
+  // Seven weighted elements of at most 2^31 and the beam term 2^28 keep t
+  // within 35 bits, so y takes 30 and its sign fills the two top bits.
+  logic signed [34:0] total_real;
+  logic signed [34:0] total_imag;
+  logic signed [34:0] rounded_real;
+  logic signed [34:0] rounded_imag;
 
-  always_ff @(posedge datapath_clk) begin
-    if (word_valid && word_index == 2'd0) begin
-      total_real <= 36'($signed(snapshot_word[63:48])) <<< 13;
-      total_imag <= 36'($signed(snapshot_word[47:32])) <<< 13;
-    end else if (tag2[3]) begin
-      if (!tag2[2]) begin
-        total_real <= total_real - 36'(product);
-      end else if (tag2[1]) begin
-        total_imag <= total_imag + 36'(product);
-      end else begin
-        total_imag <= total_imag - 36'(product);
-      end
-    end
-  end
+  logic beam_load;
 
-  assign rounded_real = (total_real + 36'sd16) >>> 5;
-  assign rounded_imag = (total_imag + 36'sd16) >>> 5;
-  assign sample_real = rounded_real[31:0];
-  assign sample_imag = rounded_imag[31:0];
+  assign beam_load = active && word_valid && word_index == 2'd0;
+
+  gated_register #(.WIDTH(35)) u_total_real (
+    .clk         (clk),
+    .enable      (beam_load || (active && tag2[3] && !tag2[2])),
+    .test_enable (scan_en),
+    .data        (beam_load ? 35'($signed(snapshot_word[63:48])) <<< 13 : total_real - 35'(product)),
+    .value       (total_real)
+  );
+
+  gated_register #(.WIDTH(35)) u_total_imag (
+    .clk         (clk),
+    .enable      (beam_load || (active && tag2[3] && tag2[2])),
+    .test_enable (scan_en),
+    .data        (beam_load ? 35'($signed(snapshot_word[47:32])) <<< 13
+                  : (tag2[1] ? total_imag + 35'(product) : total_imag - 35'(product))),
+    .value       (total_imag)
+  );
+
+  assign rounded_real = (total_real + 35'sd16) >>> 5;
+  assign rounded_imag = (total_imag + 35'sd16) >>> 5;
+  assign sample_real = rounded_real[29:0];
+  assign sample_imag = rounded_imag[29:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -18,7 +18,6 @@ module vector_unit (
   input  logic [5:0]  ring,
   input  logic [11:0] mantissa,
   input  logic [5:0]  exponent,
-  input  logic        epoch,
   input  logic        keep,
   output logic        busy,
   output logic        done,
@@ -39,11 +38,6 @@ module vector_unit (
   output logic [1:0]  weight_word,
   output logic [63:0] weight_write_data,
   input  logic [63:0] weight_read_data,
-  input  logic        stored_valid,
-  input  logic        stored_epoch,
-  output logic        flag_write,
-  output logic        flag_valid,
-  output logic        flag_epoch,
 
   // own snapshot for the sample
   output logic        sample_request,
@@ -70,15 +64,6 @@ module vector_unit (
   localparam int RESIDUAL_SHIFT = 11;
   localparam int DIRECTION_SHIFT = 11;
 
-  logic [1:0]  op_q;
-  logic [1:0]  slot_q;
-  logic [5:0]  ring_q;
-  logic [11:0] mantissa_q;
-  logic [5:0]  exponent_q;
-  logic        epoch_q;
-  logic        keep_q;
-  logic        warm_load;
-
   logic [5:0]  step;
   logic [2:0]  period;
   logic [2:0]  phase;
@@ -101,12 +86,12 @@ module vector_unit (
   logic [1:0]  last_word;
   logic        last_step;
 
-  assign is_update = (op_q == OP_UPDATE);
+  assign is_update = (op == OP_UPDATE);
   assign period_word = period[1:0];
   assign last_word = 2'(period - 3'd1);
 
   always_comb begin
-    case (op_q)
+    case (op)
       OP_LOAD:      last_step = (step == 6'd6);
       OP_UPDATE:    last_step = (step == 6'd32);
       OP_DIRECTION: last_step = (step == 6'd29);
@@ -117,19 +102,12 @@ module vector_unit (
   assign done = busy && last_step;
 
   // Sequencing
+  // The sequencer holds the command from start to done, so it is used as it comes.
+  assign weight_index = gate_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      op_q <= OP_LOAD;
-      slot_q <= '0;
-      weight_index <= '0;
-      ring_q <= '0;
-      mantissa_q <= '0;
-      exponent_q <= '0;
-      epoch_q <= 1'b0;
-      keep_q <= 1'b0;
-      warm_load <= 1'b0;
       step <= '0;
       period <= '0;
       phase <= '0;
@@ -143,14 +121,6 @@ module vector_unit (
       if (!busy) begin
         if (start) begin
           busy <= 1'b1;
-          op_q <= op;
-          slot_q <= slot;
-          weight_index <= gate_index;
-          ring_q <= ring;
-          mantissa_q <= mantissa;
-          exponent_q <= exponent;
-          epoch_q <= epoch;
-          keep_q <= keep;
           step <= '0;
           period <= '0;
           phase <= '0;
@@ -166,9 +136,6 @@ module vector_unit (
           period <= period + 3'd1;
         end else begin
           phase <= phase + 3'd1;
-        end
-        if (step == 6'd0) begin
-          warm_load <= keep_q && stored_valid && stored_epoch == epoch_q;
         end
         if (sample_request) begin
           if (sample_grant) begin
@@ -189,24 +156,23 @@ module vector_unit (
   always_comb begin
     own_read = 1'b0;
     own_write = 1'b0;
-    own_address = {slot_q, VECTOR_W, 2'd0};
+    own_address = {slot, VECTOR_W, 2'd0};
     own_write_data = {first_upper, first_lower};
     weight_read = 1'b0;
     weight_write = 1'b0;
     weight_word = '0;
-    flag_write = 1'b0;
     sample_request = 1'b0;
     if (busy) begin
-      case (op_q)
+      case (op)
         OP_LOAD: begin
           if (step >= 6'd1 && step <= 6'd4) begin
-            weight_read = warm_load;
+            weight_read = keep;
             weight_word = 2'(step - 6'd1);
           end
           if (step >= 6'd3) begin
             own_write = 1'b1;
-            own_address = {slot_q, VECTOR_W, 2'(step - 6'd3)};
-            own_write_data = warm_load ? weight_read_data : '0;
+            own_address = {slot, VECTOR_W, 2'(step - 6'd3)};
+            own_write_data = keep ? weight_read_data : '0;
           end
         end
 
@@ -215,19 +181,19 @@ module vector_unit (
             case (phase)
               3'd0: begin
                 own_read = is_update;
-                own_address = {slot_q, VECTOR_W, period_word};
+                own_address = {slot, VECTOR_W, period_word};
               end
               3'd1: begin
                 own_read = 1'b1;
-                own_address = {slot_q, VECTOR_P, period_word};
+                own_address = {slot, VECTOR_P, period_word};
               end
               3'd2: begin
                 own_read = 1'b1;
-                own_address = {slot_q, VECTOR_R, period_word};
+                own_address = {slot, VECTOR_R, period_word};
               end
               3'd3: begin
                 own_read = is_update;
-                own_address = {slot_q, VECTOR_Q, period_word};
+                own_address = {slot, VECTOR_Q, period_word};
               end
               default: begin
               end
@@ -236,21 +202,20 @@ module vector_unit (
           if (period >= 3'd1) begin
             if (phase == 3'd4) begin
               own_write = 1'b1;
-              own_address = {slot_q, is_update ? VECTOR_W : VECTOR_P, last_word};
+              own_address = {slot, is_update ? VECTOR_W : VECTOR_P, last_word};
               own_write_data = {first_upper, first_lower};
             end else if (phase == 3'd5 && is_update) begin
               own_write = 1'b1;
-              own_address = {slot_q, VECTOR_R, last_word};
+              own_address = {slot, VECTOR_R, last_word};
               own_write_data = {second_upper, second_lower};
             end
           end
         end
 
         default: begin
-          flag_write = (step == 6'd0);
           sample_request = !sample_count[2] && sample_spacing == 3'd0;
           own_read = sample_request && sample_grant;
-          own_address = {slot_q, VECTOR_W, sample_count[1:0]};
+          own_address = {slot, VECTOR_W, sample_count[1:0]};
           weight_write = sample_tag2[2];
           weight_word = sample_tag2[1:0];
         end
@@ -258,10 +223,8 @@ module vector_unit (
     end
   end
 
-  assign flag_valid = keep_q;
-  assign flag_epoch = epoch_q;
   assign weight_write_data = state_read_data;
-  assign sample_address = {ring_q, sample_count[1:0]};
+  assign sample_address = {ring, sample_count[1:0]};
   assign sample_word_valid = sample_tag2[2];
   assign sample_word = sample_tag2[1:0];
 
@@ -279,6 +242,7 @@ module vector_unit (
   sram_64x64 u_sram (
     .clk          (clk),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .read_enable  (state_read),
     .write_enable (state_write),
     .address      (state_address),
@@ -289,10 +253,13 @@ module vector_unit (
   // Update datapath
 
   logic vector_clk;
+  logic updating;
+
+  assign updating = busy && op != OP_LOAD && op != OP_SAMPLE;
 
   clock_gate u_vector_gate (
     .clk         (clk),
-    .enable      ((busy && op_q != OP_LOAD && op_q != OP_SAMPLE) || !rst_n),
+    .enable      (updating || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (vector_clk)
   );
@@ -307,7 +274,7 @@ module vector_unit (
 
   for (genvar k = 0; k < 4; k++) begin : row_gate
     // w and q rows are read by the alpha update only
-    assign row_load[k] = busy && (is_update || (op_q == OP_DIRECTION && (k == 1 || k == 2)))
+    assign row_load[k] = busy && (is_update || (op == OP_DIRECTION && (k == 1 || k == 2)))
                          && period <= 3'd3 && phase == 3'(k + 2);
   end
 
@@ -343,20 +310,21 @@ module vector_unit (
     endcase
   end
 
-  logic signed [28:0] product_real;
-  logic signed [28:0] product_imag;
+  // The mantissa holds for the whole update.
+  logic signed [27:0] product_real;
+  logic signed [27:0] product_imag;
 
-  split_multiply #(.A_WIDTH(16), .B_WIDTH(13)) u_multiply_real (
+  split_multiply #(.A_WIDTH(16), .B_WIDTH(12), .B_SIGNED(1'b0), .B_HELD(1'b1)) u_multiply_real (
     .clk     (vector_clk),
     .a       ($signed(issue_value[31:16])),
-    .b       ($signed({1'b0, mantissa_q})),
+    .b       (mantissa),
     .product (product_real)
   );
 
-  split_multiply #(.A_WIDTH(16), .B_WIDTH(13)) u_multiply_imag (
+  split_multiply #(.A_WIDTH(16), .B_WIDTH(12), .B_SIGNED(1'b0), .B_HELD(1'b1)) u_multiply_imag (
     .clk     (vector_clk),
     .a       ($signed(issue_value[15:0])),
-    .b       ($signed({1'b0, mantissa_q})),
+    .b       (mantissa),
     .product (product_imag)
   );
 
@@ -382,16 +350,16 @@ module vector_unit (
 
   always_comb begin
     if (tag2[1]) begin
-      shift = 7'(RESIDUAL_SHIFT) - 7'($signed(exponent_q));
+      shift = 7'(RESIDUAL_SHIFT) - 7'($signed(exponent));
     end else if (is_update) begin
-      shift = 7'(WEIGHT_SHIFT) - 7'($signed(exponent_q));
+      shift = 7'(WEIGHT_SHIFT) - 7'($signed(exponent));
     end else begin
-      shift = 7'(DIRECTION_SHIFT) - 7'($signed(exponent_q));
+      shift = 7'(DIRECTION_SHIFT) - 7'($signed(exponent));
     end
   end
 
-  assign scaled_real = apply_scale(product_real, shift);
-  assign scaled_imag = apply_scale(product_imag, shift);
+  assign scaled_real = apply_scale(29'(product_real), shift);
+  assign scaled_imag = apply_scale(29'(product_imag), shift);
 
   always_ff @(posedge vector_clk) begin
     delta_real <= $signed(scaled_real[17:0]);
@@ -425,28 +393,36 @@ module vector_unit (
   gated_register #(.WIDTH(32)) u_second_lower (.clk(clk), .enable(busy && tag3 == 3'b111), .test_enable(scan_en), .data(sum_word), .value(second_lower));
 
   // Energy of the new residual, |R12|^2 summed over the vector
-  logic [31:0] square_source;
-  logic        square_issue;
-  logic [1:0]  square_tag;
-  logic signed [23:0] square_real;
-  logic signed [23:0] square_imag;
+  // With x = 64 h + l (h signed, l unsigned, six bits each), x^2 = 4096 h^2 + 128 h l + l^2.
+  // The first stage sums each term over I and Q, the second adds the three.
+  logic [31:0]        square_source;
+  logic               square_issue;
+  logic [1:0]         square_tag;
+  logic signed [5:0]  high_real;
+  logic signed [5:0]  high_imag;
+  logic [5:0]         low_real;
+  logic [5:0]         low_imag;
+  logic [11:0]        high_squares;
+  logic signed [12:0] cross_products;
+  logic [12:0]        low_squares;
+  logic [23:0]        square_sum;
 
   assign square_issue = busy && is_update && period >= 3'd1 && (phase == 3'd4 || phase == 3'd5);
   assign square_source = (phase == 3'd4) ? second_upper : second_lower;
+  assign high_real = $signed(square_source[31:26]);
+  assign low_real = square_source[25:20];
+  assign high_imag = $signed(square_source[15:10]);
+  assign low_imag = square_source[9:4];
 
-  split_multiply #(.A_WIDTH(12), .B_WIDTH(12)) u_square_real (
-    .clk     (vector_clk),
-    .a       ($signed(square_source[31:20])),
-    .b       ($signed(square_source[31:20])),
-    .product (square_real)
-  );
+  always_ff @(posedge vector_clk) begin
+    high_squares <= 12'(high_real * high_real) + 12'(high_imag * high_imag);
+    cross_products <= 13'(high_real * $signed({1'b0, low_real})) + 13'(high_imag * $signed({1'b0, low_imag}));
+    low_squares <= 13'(low_real * low_real) + 13'(low_imag * low_imag);
+  end
 
-  split_multiply #(.A_WIDTH(12), .B_WIDTH(12)) u_square_imag (
-    .clk     (vector_clk),
-    .a       ($signed(square_source[15:4])),
-    .b       ($signed(square_source[15:4])),
-    .product (square_imag)
-  );
+  always_ff @(posedge vector_clk) begin
+    square_sum <= 24'((25'(high_squares) <<< 12) + (25'(cross_products) <<< 7) + 25'(low_squares));
+  end
 
   always_ff @(posedge vector_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -456,19 +432,20 @@ module vector_unit (
     end
   end
 
-  always_ff @(posedge vector_clk) begin
-    if (step == 6'd0) begin
-      energy <= '0;
-    end else if (square_tag[1]) begin
-      energy <= energy + 27'(square_real) + 27'(square_imag);
-    end
-  end
+  // The clear at step 0 opens the gate as well.
+  gated_register #(.WIDTH(27)) u_energy (
+    .clk         (clk),
+    .enable      (updating && (step == 6'd0 || square_tag[1])),
+    .test_enable (scan_en),
+    .data        (step == 6'd0 ? 27'd0 : energy + 27'(square_sum)),
+    .value       (energy)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       saturated <= 1'b0;
     end else begin
-      saturated <= busy && op_q != OP_LOAD && op_q != OP_SAMPLE
+      saturated <= busy && op != OP_LOAD && op != OP_SAMPLE
                    && (delta_clamped || (tag3[2] && (sum_real[16] || sum_imag[16])));
     end
   end
