@@ -18,10 +18,10 @@ set block_views [dict create \
 # Floorplan
 # The die is twice as wide as high. Two lanes sit below and two above the
 # spine, and the north pair is mirrored so that every lane faces the spine.
-# The outline is fixed at the RTL freeze: two frozen lanes and the channel
-# wide, half as high (plan, Floorplan).
-set die_area {0 0 3751.68 1874.88}
-set core_area {4.80 3.78 3746.88 1871.10}
+# The outline is fixed at the RTL freeze: two lanes and the channel wide,
+# half as high (make derive-outline, plan, Floorplan).
+set die_area {0 0 3485.76 1742.58}
+set core_area {4.80 3.78 3480.96 1738.80}
 set lane_channel 24.0
 set core_margin {bottom 3.78 top 3.78 left 4.80 right 4.80}
 set macro_halo {x 12.0 y 3.78}

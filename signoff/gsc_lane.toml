@@ -68,3 +68,9 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by p
 [[goal]]
 figure = "cell_area_um2"
 max = 540900
+
+# Release 2.0 outline (plan, Floorplan): 1,726.08 x 706.86 um, derived from
+# the 2.0 netlist at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1220100

@@ -104,3 +104,9 @@ max = 518800
 [[goal]]
 figure = "power_mw"
 max = 122.3
+
+# Release 2.0 outline (plan, Floorplan): 3,485.76 x 1,742.58 um, two 2.0
+# lanes and the 24 um channel wide, half as high
+[[goal]]
+figure = "die_area_um2"
+max = 6074300
