@@ -320,8 +320,8 @@ Port                Dir   Width  Function
 ``sreq_valid``      out   1      scalar request, one cycle
 ``sreq_kind``       out   1      0 alpha, 1 beta
 ``sreq_slot``       out   2      gate slot that asks
-``sreq_num``        out   32     numerator, 0 to 2^27 - 1
-``sreq_den``        out   32     denominator, 0 to 2^27 - 1
+``sreq_num``        out   27     numerator
+``sreq_den``        out   27     denominator
 ``srsp_valid``      in    1      scalar response, one cycle
 ``srsp_kind``       in    1      kind of the request answered
 ``srsp_slot``       in    2      slot of the request answered

@@ -15,8 +15,8 @@ module gsc_lane #(
   output logic        sreq_valid,
   output logic        sreq_kind,
   output logic [1:0]  sreq_slot,
-  output logic [31:0] sreq_num,
-  output logic [31:0] sreq_den,
+  output logic [26:0] sreq_num,
+  output logic [26:0] sreq_den,
 
   input  logic        srsp_valid,
   input  logic        srsp_kind,

@@ -57,8 +57,8 @@ module lane_sequencer #(
   output logic        sreq_valid,
   output logic        sreq_kind,
   output logic [1:0]  sreq_slot,
-  output logic [31:0] sreq_num,
-  output logic [31:0] sreq_den,
+  output logic [26:0] sreq_num,
+  output logic [26:0] sreq_den,
   input  logic        srsp_valid,
   input  logic        srsp_kind,
   input  logic [1:0]  srsp_slot,
@@ -591,8 +591,8 @@ module lane_sequencer #(
   end
 
   // Inner products and energies take 27 bits.
-  assign sreq_num = 32'(request_num);
-  assign sreq_den = 32'(request_den);
+  assign sreq_num = request_num;
+  assign sreq_den = request_den;
 
   // Phases and strobes
 

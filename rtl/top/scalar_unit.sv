@@ -11,8 +11,8 @@ module scalar_unit (
   input  logic [3:0]       sreq_valid,
   input  logic [3:0]       sreq_kind,
   input  logic [3:0][1:0]  sreq_slot,
-  input  logic [3:0][31:0] sreq_num,
-  input  logic [3:0][31:0] sreq_den,
+  input  logic [3:0][26:0] sreq_num,
+  input  logic [3:0][26:0] sreq_den,
   output logic [3:0]       srsp_valid,
   output logic             srsp_kind,
   output logic [1:0]       srsp_slot,
@@ -136,8 +136,8 @@ module scalar_unit (
     always_ff @(posedge request_clk) begin
       kind <= sreq_kind[lane];
       slot <= sreq_slot[lane];
-      num <= sreq_num[lane][26:0];
-      den <= sreq_den[lane][26:0];
+      num <= sreq_num[lane];
+      den <= sreq_den[lane];
     end
 
     assign request_kind[lane] = kind;
@@ -338,12 +338,6 @@ module scalar_unit (
       srsp_mant <= quotient[11:0];
       srsp_exp <= divide_exp - 6'd1;
     end
-  end
-
-  // Bits 31 to 27 of a request are zero
-  for (genvar lane = 0; lane < 4; lane++) begin : g_request_range
-    assert property (@(posedge clk) disable iff (!rst_n) sreq_valid[lane] |-> sreq_num[lane][31:27] == 5'd0);
-    assert property (@(posedge clk) disable iff (!rst_n) sreq_valid[lane] |-> sreq_den[lane][31:27] == 5'd0);
   end
 
 endmodule

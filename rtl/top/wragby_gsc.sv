@@ -65,8 +65,8 @@ module wragby_gsc (
   logic [3:0]       sreq_valid;
   logic [3:0]       sreq_kind;
   logic [3:0][1:0]  sreq_slot;
-  logic [3:0][31:0] sreq_num;
-  logic [3:0][31:0] sreq_den;
+  logic [3:0][26:0] sreq_num;
+  logic [3:0][26:0] sreq_den;
   logic [3:0]       srsp_valid;
   logic             srsp_kind;
   logic [1:0]       srsp_slot;
