@@ -11,7 +11,8 @@ set_propagated_clock [all_clocks]
 file delete $reports/congestion.rpt $reports/congestion_repair.rpt $reports/congestion_final.rpt
 # The router can only take capacity away in a region. Where the south
 # channel keeps the full capacity of some layers, those layers get their
-# adjustment as a region on each side of the channel and above it.
+# adjustment as a region on each side of the channel and above it. The
+# channel's mouth, a strip of the spine above it, keeps them whole too.
 set full_layers {}
 if {[info exists channel_full_layers]} {
   set full_layers $channel_full_layers
@@ -31,19 +32,24 @@ if {$full_layers ne {}} {
     if {[um [$box yMin]] > [um [$core yMin]] + 1.0} {
       continue
     }
-    set channel_top [um [$box yMax]]
+    set channel_top [expr {[um [$box yMax]] + $channel_mouth}]
     if {[um [$box xMin]] < [um [$core xMin]] + 1.0} {
       set channel_west [um [$box xMax]]
     } else {
       set channel_east [um [$box xMin]]
     }
   }
+  # A region's adjustment reaches every gcell that it touches, so the
+  # regions stop at the last whole gcell outside the channel.
   set die_width [um [$die xMax]]
   set die_height [um [$die yMax]]
+  set west [expr {floor($channel_west / $gcell_size) * $gcell_size - 0.01}]
+  set east [expr {ceil($channel_east / $gcell_size) * $gcell_size + 0.01}]
+  set top [expr {ceil($channel_top / $gcell_size) * $gcell_size + 0.01}]
   set regions [list \
-    [list 0 0 $channel_west $die_height] \
-    [list $channel_east 0 $die_width $die_height] \
-    [list $channel_west $channel_top $channel_east $die_height]]
+    [list 0 0 $west $die_height] \
+    [list $east 0 $die_width $die_height] \
+    [list $west $top $east $die_height]]
   foreach {layer adjustment} $layer_adjustments {
     if {$layer in $full_layers} {
       foreach region $regions {

@@ -129,8 +129,12 @@ set route_input edges
 # and west at the channel's north mouth, left three Metal3 edges over.
 set layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # No cells stand in the south channel, so its vertical layers need no
-# room for pin access there and keep their whole capacity.
+# room for pin access there and keep their whole capacity. So do two gcell
+# rows of the spine above it, where the 81 register port nets fan out.
+# The router's gcells are 15 Metal2 tracks square.
 set channel_full_layers {Metal2 Metal4}
+set channel_mouth 14.4
+set gcell_size 7.2
 # The buses between the lanes' spine edges and the far end of the spine
 # took Metal3 along the lane edges, where the cells' own wiring needs it.
 # Nets that span more than 500 um east to west go on Metal4 and Metal5.

@@ -65,7 +65,7 @@ def main():
         first_tracks, first_edges = call["first"]
         name = "first global route" if number == 1 else f"global route {number}"
         report.append(f"{name}: {edges} edges over by {tracks} tracks; {call['short']} edges short of tracks "
-                      f"in the last round; pattern routes {first_tracks} tracks on {first_edges} edges")
+                      f"in the last round it reported; pattern routes {first_tracks} tracks on {first_edges} edges")
     for edges, tracks in updates:
         report.append(f"incremental update: {edges} edges over by {tracks} tracks")
 
