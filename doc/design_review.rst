@@ -255,6 +255,64 @@ stored its weights.
      - Structure check of the release 1.1 lane sign-off (passes with the
        listed inputs).
 
+Review of the release 2.0 change
+--------------------------------
+
+The area and power recovery of release 2.0 (plan, Area and power recovery)
+was reviewed from the requirements, the plan and the change to the RTL,
+constraints and flow alone, against the budgets that it could break. The
+review found no fault. What it worked through:
+
+* Multiplier paths at the slow corner, from the flow's reports and its own
+  timing run of the lane's final netlist: lane MAC multiplier ``u_s``
+  +0.529 ns (1.0 had +0.64), ``u_a`` +0.690, vector unit +0.676, output
+  unit +0.696, top steering with pre-adders +0.318, top worst +0.278 ns.
+  400,000 random and corner operand sets through ``complex_multiply`` in
+  both forms matched the exact product.
+* Hold at the SRAM pins: worst +0.059 ns at the fast corner (snapshot
+  store), with the SRAMs clocked 0.5 ns ahead of the registers. The read
+  data registers, now loaded only the cycle after a read, hold what 1.1
+  held, because the SRAM's output changes only on a read.
+* Clock gates in scan shift and at reset: the scan flush passes on every
+  chain of both levels, the four-state run passes, every gated register
+  with an asynchronous reset keeps it and its gate opens during reset, and
+  the synchronous clears of 1.1 lie inside the new enables.
+* Round trip and gate interval: alpha 22 and beta 21 cycles (limit 24),
+  samples 119.46 cycles apart on the workload, as in 1.1.
+* The removals the plan argues (valid and epoch flags, widths, gate
+  numbers without lane bits, egress gate bits, one broadcast copy per lane
+  pair): port traces of 1.1 and 2.0, recorded every cycle on all 11
+  testbench runs, are byte for byte identical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - V1
+     - No fault. A mutant that removes the reset of one group of the
+       snapshot store's pulse-start flags survived the review's own mutant
+       draw, because no case holds a stale pulse-start flag across a core
+       reset.
+     - risk (test)
+     - The RTL resets the flags. A case with a core reset after a pulse
+       whose start lies in ring slots 48 to 55 would cover it. Not added,
+       because the cases are those of release 1.1.
+     - The sign-off mutant draws of both levels pass without it (lane 26
+       of 30, top 27 of 30 at the 2.0 RTL).
+   * - V2
+     - No fault. A mutant that inverts one bit of the new-direction ring
+       flags survived in the review's draw, because only some ring slots
+       start a new-direction pulse in the cases.
+     - risk (test)
+     - As V1: a direction case with a new-direction start in every ring
+       slot would cover it.
+     - As V1.
+
 Open findings
 -------------
 
