@@ -418,10 +418,13 @@ The outline was sized from the frozen netlist: the free area is the cell
 area over 52%, the SRAMs and halos are added, and the width follows from a
 2.5:1 aspect, but at least 1,589 um for the two south SRAMs side by side
 and 1,647 um for the north edge's pins beside the 64x64. Rows were then
-added until utilization was at most 52%. Since the RTL freeze the die and
-core of both levels are fixed in the layout settings (lane 1,859.04 x
-759.78 um with a 1,849.44 x 752.22 um core, top 3,751.68 x 1,874.88 um),
-so a later netlist cannot move them. The floorplan check fails when the
+added until utilization was at most 52%. ``make derive-outline`` does
+this from the lane netlist. At each RTL freeze the die and core of both
+levels are fixed in the layout settings, so a later netlist cannot move
+them. Release 2.0 derived a lane of 1,726.08 x 706.86 um (1,716.48 x
+699.30 um core, 452,277 um2 of cells with scan flops, 51.94%) and a die of
+3,485.76 x 1,742.58 um from its netlist at commit 8625790; 1.0 and 1.1
+had 1,859.04 x 759.78 um and 3,751.68 x 1,874.88 um. The floorplan check fails when the
 netlist after the scan swap would fill more than 52% of the lane's rows.
 
 ========================================  ======================
@@ -442,17 +445,35 @@ netlist.
 Top
 ~~~
 
-The die is two lanes and a channel wide and half as high,
-3,748.8 x 1,874.9 um. The spine takes the 347.8 um that the lanes leave.
-Its 431,550 um2 of cells fill 33.9% of its rows. ``clk`` and the ingress
+The die is two lanes and a channel wide and half as high, in 2.0
+3,485.76 x 1,742.58 um. The spine takes the 321.3 um that the lanes leave.
+Its 320,811 um2 of synthesized cells fill 30% of its rows (1.0: 347.8 um
+and 33.9%). ``clk`` and the ingress
 pins are on the west edge within the spine, with the ingress capture
 registers fenced into a strip 90 um from the west edge so that they lie
 within 100 um of their pins. The egress and scan outputs are on the east
-edge. The register port pins are spread over two stretches of the south
-edge, one each side of the centre line, on TopMetal1, because their nets
-run north over the south lanes. The 25 um channel has about 110 vertical
-tracks on Metal2, Metal4 and TopMetal1 for 81 signals, which would leave
-too little after the router's derating.
+edge. Since release 2.0 the register port's 81 pins stand in the south
+mouth of the 24 um channel between ``u_lane0`` and ``u_lane2``, on Metal2
+and Metal4, and their nets run north through the channel into the spine,
+so none crosses a lane. The channel's track budget:
+
+========================================  ======
+Vertical tracks in the 24 um channel      Tracks
+========================================  ======
+Metal2 (0.48 um pitch)                    50
+Metal4 (0.48 um pitch)                    50
+TopMetal1 (taken by the spine's straps)   0
+register port nets                        81
+share used                                81%
+========================================  ======
+
+No cells stand in the channel, so the router keeps Metal2 and Metal4
+whole there and in two gcell rows of the spine above it, where the nets
+fan out; elsewhere in the spine Metal2 keeps 35% of its tracks and
+Metal3 60%. The first global route of both levels then has no edge over
+capacity (run record Top global route). Versions 1.0 and 1.1 spread the
+pins along the south edge and ran the nets over the south lanes on
+TopMetal1, which left 15 edges over.
 
 Power grid
 ~~~~~~~~~~
