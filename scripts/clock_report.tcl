@@ -16,42 +16,14 @@ foreach file [concat $::env(DATABASE) $::env(LIBERTY) $::env(SDC_FILE) $spef] {
 foreach library $::env(LIBERTY) {
   read_liberty $library
 }
+source [file join [file dirname [info script]] annotation.tcl]
 read_db $::env(DATABASE)
 set unannotated 0
 if {$spef ne ""} {
   read_spef $spef
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
-    error "clock_report: cannot read the parasitic annotation report"
-  }
-  # A driver whose net has no load has no wire to annotate, such as a lane
-  # output that the top leaves open.
-  set in_list 0
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^Found \d+ unannotated drivers} $line]} {
-      set in_list 1
-      continue
-    }
-    if {[regexp {^Found } $line]} {
-      set in_list 0
-      continue
-    }
-    set name [string trim $line]
-    if {!$in_list || $name eq ""} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-      error "clock_report: unannotated driver $name is neither a pin nor a port"
-    }
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==input"]
-    if {[llength $loads] > 0} {
-      puts "clock_report: $name drives loads without parasitics"
-      incr unannotated
-    }
+  foreach name [loaded_unannotated_drivers] {
+    puts "clock_report: $name drives loads without parasitics"
+    incr unannotated
   }
 }
 # Functional mode proper, with scan_en held at 0 as in sign-off's runs

@@ -51,13 +51,10 @@ if {$view eq "block"} {
 }
 
 if {$view ne "model"} {
-  with_output_to_variable annotation {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "port_timing: cannot read the parasitic annotation report"
-  }
-  if {$unannotated > 0} {
-    puts $annotation
-    error "port_timing: $unannotated drivers have no parasitics"
+  source [file join [file dirname [info script]] annotation.tcl]
+  set unannotated [loaded_unannotated_drivers]
+  if {[llength $unannotated] > 0} {
+    error "port_timing: [llength $unannotated] drivers have no parasitics: [lrange $unannotated 0 9]"
   }
 }
 
