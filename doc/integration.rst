@@ -3,18 +3,36 @@ Wragby-GSC integration notes
 
 Wragby-GSC is delivered as a hard macro, ``wragby_gsc``, for the receiver
 ASIC, which carries two of them, one per polarization. The block is
-3,751.68 x 1,874.88 um and holds its own clock trees, four ``gsc_lane``
+3,485.76 x 1,742.58 um and holds its own clock trees, four ``gsc_lane``
 partitions, their twelve SRAMs and metal fill on every layer. These notes
 are for the chip team that places it, powers it, times its ports and writes
 the software that drives it.
 
+Changes in release 2.0
+----------------------
+
+The ports' function, the register map and the timing budgets are those of
+release 1.1. For a chip team these changed:
+
+==================  ==============================  ==============================
+Item                1.1                             2.0
+==================  ==============================  ==============================
+block outline       3,751.68 x 1,874.88 um          3,485.76 x 1,742.58 um
+lane outline        1,859.04 x 759.78 um            1,726.08 x 706.86 um
+register port pins  south edge, TopMetal1, 1,317    south edge, Metal2 and Metal4,
+                    to 2,377 um                     1,732 to 1,754 um
+``in_ready``        west edge by placement          west edge by constraint
+supply stripes      37, x 4.80 to 3,746.88 um       35, x 4.80 to 3,480.96 um
+workload power      135.9 mW (typical)              @POWER@ mW (typical)
+timing models       functional                      functional and shift mode
+==================  ==============================  ==============================
+
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 1.1 from the ECO databases
-into ``build/handoff/``, and ``make handoff-1.0`` those of release 1.0 from
-the databases it was signed off with into ``build/handoff-1.0/``. Neither
-rebuilds anything that is up to date. The top's abstract, timing models and
+``make handoff`` collects the views of the release from the databases it
+was signed off with into ``build/handoff/``, and rebuilds nothing that is
+up to date. The top's abstract, timing models and
 SDCs are written from the final layout, each corner in a session of its
 own. The lane's files are for reference and for flat timing of the whole
 block.
@@ -133,15 +151,15 @@ West edge:
 ==============  =========  ==============  =================
 Pins            Direction  Layers          y (um)
 ==============  =========  ==============  =================
-scan_in[51:0]   input      Metal3, Metal5  771.54 to 1102.92
-in_data[127:0]  input      Metal3, Metal5  784.14 to 1090.32
-rst_n           input      Metal3          877.38
-test_mode       input      Metal3          906.36
-clk             input      Metal3          937.44
-scan_en         input      Metal3          975.66
-in_valid        input      Metal3          1015.98
-pulse_strobe    input      Metal3          1017.24
-in_ready        output     Metal3          1018.50
+scan_in[51:0]   input      Metal3, Metal5  718.62 to 1024.38
+in_data[127:0]  input      Metal3, Metal5  727.86 to 1014.72
+in_valid        input      Metal3          789.18
+pulse_strobe    input      Metal3          789.60
+in_ready        output     Metal3          792.96
+scan_en         input      Metal3          834.12
+test_mode       input      Metal3          858.90
+clk             input      Metal3          871.50
+rst_n           input      Metal3          881.58
 ==============  =========  ==============  =================
 
 East edge:
@@ -149,26 +167,31 @@ East edge:
 ==============  =========  ==============  =================
 Pins            Direction  Layers          y (um)
 ==============  =========  ==============  =================
-scan_out[51:0]  output     Metal3, Metal5  771.54 to 1102.92
-out_gate[8:0]   output     Metal3, Metal5  787.92 to 862.26
-out_data[63:0]  output     Metal3, Metal5  809.34 to 1034.88
-out_valid       output     Metal3          1013.46
+scan_out[51:0]  output     Metal3, Metal5  718.20 to 1023.96
+out_data[63:0]  output     Metal3, Metal5  774.06 to 1011.78
+out_gate[8:0]   output     Metal3          789.60 to 804.72
+out_valid       output     Metal3          803.04
 ==============  =========  ==============  =================
 
 South edge:
 
-===============  =========  =========  ==================
-Pins             Direction  Layers     x (um)
-===============  =========  =========  ==================
-reg_addr[11:0]   input      TopMetal1  1317.02 to 1782.14
-reg_rdata[31:0]  output     TopMetal1  1392.26 to 2001.02
-reg_clk          input      TopMetal1  1583.78
-reg_ack          output     TopMetal1  1788.98
-reg_req          input      TopMetal1  2007.86
-reg_rst_n        input      TopMetal1  2028.38
-reg_wdata[31:0]  input      TopMetal1  2035.22 to 2370.38
-reg_we           input      TopMetal1  2377.22
-===============  =========  =========  ==================
+===============  =========  ==============  ==================
+Pins             Direction  Layers          x (um)
+===============  =========  ==============  ==================
+reg_addr[11:0]   input      Metal2, Metal4  1732.32 to 1749.60
+reg_rdata[31:0]  output     Metal2, Metal4  1733.28 to 1752.96
+reg_wdata[31:0]  input      Metal2, Metal4  1739.52 to 1748.16
+reg_we           input      Metal4          1748.64
+reg_rst_n        input      Metal4          1752.00
+reg_req          input      Metal2          1752.48
+reg_ack          output     Metal4          1753.44
+reg_clk          input      Metal2          1753.44
+===============  =========  ==============  ==================
+
+The register port's pins stand within 1,730.88 to 1,754.88 um, the mouth
+of the channel between the block's two south lanes, one Metal2 or Metal4
+track apart. Before release 2.0 they were spread over two stretches of the
+south edge on TopMetal1 (1,317 to 2,377 um on the 1.1 outline).
 
 Keep-outs
 ~~~~~~~~~
@@ -202,9 +225,9 @@ as well as the right block's inputs.
 Power
 -----
 
-The supply pins are 37 TopMetal2 stripes, each 4.0 um high and running from
-x = 4.80 to 3,746.88 um. The lowest VSS stripe starts at y = 21.78 um and the
-lowest VDD stripe at y = 71.78 um, each repeating every 100 um, which gives 19 VSS and 18 VDD
+The supply pins are 35 TopMetal2 stripes, each 4.0 um high and running from
+x = 4.80 to 3,480.96 um. The lowest VSS stripe starts at y = 21.78 um and the
+lowest VDD stripe at y = 71.78 um, each repeating every 100 um, which gives 18 VSS and 17 VDD
 stripes. In MX the pattern mirrors about the block's centre line. TopMetal2
 is the kit's top layer, so the chip grid joins the block on TopMetal2
 itself, by straps that lie on the stripes or run into them from the west or
@@ -230,10 +253,10 @@ asserted at any time and are released inside through two-flop
 synchronizers on their own clock. Hold ``test_mode`` and ``scan_en`` at 0 in
 normal operation.
 
-The block's own trees put ``clk`` at its registers 2.605 ns after the pin at
-the slow corner and 1.084 ns after it at the fast corner (mean arrival), and
-``reg_clk`` 0.828 and 0.329 ns after its pin (clock report of the release
-builds, the same in 1.0 and 1.1). The timing models carry these
+The block's own trees put ``clk`` at its registers 2.470 ns after the pin at
+the slow corner and 1.013 ns after it at the fast corner (mean arrival), and
+``reg_clk`` 1.003 and 0.398 ns after its pin (clock report of the 2.0
+build; 1.1 had 2.605, 1.084, 0.828 and 0.329 ns). The timing models carry these
 delays as their clock tree paths, so the chip's tree must treat the clock
 pins as sinks with that insertion delay, or the port paths will miss hold.
 

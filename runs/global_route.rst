@@ -153,3 +153,37 @@ off the full edges. What we count, as the own check does
 (``make global-route-lane global-route-top``), is what the first global
 route hands on: the edges over capacity at its end (GRT-9010), before the
 repair and before any later full route rips the nets up again.
+
+Release 2.0 layouts
+~~~~~~~~~~~~~~~~~~~
+
+On the 2.0 netlists and outline the channel is 1,730.88 to 1,754.88 um,
+and the pins of the first layout stood one track apart on both layers over
+it. Each row below is a layout run of the 2.0 sources (first global route
+of each level, edges over capacity by GRT-9010, read by
+``make global-route-lane global-route-top``):
+
+========================================================  =====  ===========================
+Top run                                                   Lane   Top
+========================================================  =====  ===========================
+trial netlists (lane and top branches merged), Metal3     0      3 (Metal3 at the channel's
+adjustment 0.5                                                   north mouth)
+same, register port registers fenced over the mouth       0      33 (at the fence's sides)
+same, Metal3 adjustment 0.4, no fence                     0      0
+2.0 netlists at 8625790                                   0      9 (register nets at the
+                                                                 channel's top and bottom)
+regions snapped to whole gcells, two gcell rows of the    0      0
+spine above the channel kept whole
+========================================================  =====  ===========================
+
+The fourth row came from the partial gcells at the channel's sides. A
+region's adjustment reaches every gcell that it touches, so the gcells
+that straddle a lane's edge and the channel got the spine's Metal2
+adjustment and kept 3 to 6 tracks. The regions now stop at the last whole
+gcell outside the channel (``gcell_size`` in ``flow/top.cfg.tcl``), and the
+nets, which fan out east and west as they enter the spine, keep Metal2 and
+Metal4 whole for two gcell rows above the channel (``channel_mouth``).
+Trials with that strip at 20, 40 and 60 um before the snapping gave 7, 9
+and 6 edges. The release build's figures are those of the last row; the
+full route after repair then has 2 edges over, and detailed routing ends
+with no DRC marker.
