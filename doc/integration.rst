@@ -235,12 +235,13 @@ east edge.
 
 The specification's IR-drop limit is 1.5% per rail inside a lane, from its
 TopMetal1 pins, and 1.5% at the top, from the block's TopMetal2 pins to the
-cells and lane pins. Sign-off measured 0.06% in a lane and 0.08% at the top
-(0.93 mV) on the release build of commit 7bf9b42, with every TopMetal2 pin
+cells and lane pins. Sign-off measured 0.06% in a lane and 0.05% at the top
+on the 2.0 build (0.08% at the top in 1.0 and 1.1), with every TopMetal2 pin
 held at 1.2 V along its whole length. The chip grid must keep its own drop
 to the stripes out of that budget, and a stripe that is fed only at its ends
 adds drop along its 3.7 mm that the figure above does not include. The block
-took 136.5 mW at the typical corner in the sign-off workload, about 114 mA.
+took 63.5 mW at the typical corner in the sign-off workload in 2.0, about 53 mA
+(136.5 mW in 1.0).
 
 Clocks and resets
 -----------------
