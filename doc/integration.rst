@@ -23,7 +23,7 @@ register port pins  south edge, TopMetal1, 1,317    south edge, Metal2 and Metal
                     to 2,377 um                     1,732 to 1,754 um
 ``in_ready``        west edge by placement          west edge by constraint
 supply stripes      37, x 4.80 to 3,746.88 um       35, x 4.80 to 3,480.96 um
-workload power      135.9 mW (typical)              @POWER@ mW (typical)
+workload power      135.9 mW (typical)              63.5 mW (typical)
 timing models       functional                      functional and shift mode
 ==================  ==============================  ==============================
 

@@ -30,6 +30,8 @@ Commit      Level      Stage       WNS ns   TNS ns   Hold ns   Overflow  DRC  Ar
 9ccd625     top        sign-off    +0.615   0.000    +0.105    4 edges   0    576,444     release_1.0.rst
 423ea08     gsc_lane   sign-off    +0.640   0.000    +0.052    0         0    601,038     eco_1.1.rst (ECO)
 423ea08     top        sign-off    +0.615   0.000    +0.105    4 edges   0    576,444     eco_1.1.rst (1.0 layout)
+8625790     gsc_lane   sign-off    +0.613   0.000    +0.060    0         0    495,491     area_power_2.0.rst (2.0)
+8625790     top        sign-off    +0.350   0.000    +0.094    0         0    450,688     area_power_2.0.rst (2.0)
 ==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
 
 Sign-off rows come from the whole runs of ``make -k signoff
@@ -77,3 +79,8 @@ of the block's 135.9 mW.
 The shift-mode models of the top, and the model check of both modes at
 all three corners, were run on the 1.0 layouts of the 423ea08 build
 (Model against layout, section Shift mode and the typical corner).
+
+The 2.0 rows come from the signed-off 2.0 build (RTL at 8625790), brought up
+stage by stage in one build folder rather than from a clean checkout; the
+overflow column is the first global route's. ``rebuild_1.1.rst`` records
+the rebuild of releases 1.0 and 1.1 from commit 423ea08.

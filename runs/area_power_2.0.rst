@@ -267,3 +267,147 @@ layout is not measured for the same reason. The three lanes other than
 was looked at. Release 1.0 was not broken down. The second copy of the
 release build (``make rebuild-1.1``) was not compared, because it had not
 finished.
+
+
+Release 2.0
+-----------
+
+The 2.0 figures come from the build that was signed off (RTL at 8625790,
+``make signoff-lane signoff-top SIGNOFF_FLAGS=--record``; SIGNOFF PASS at
+both levels), with ``make breakdown-synth breakdown-registers
+breakdown-power`` on the same build folder. The build was brought up stage
+by stage in one folder, not from a clean checkout.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=========================================  ==================  ==================
+Figure                                     1.1 (423ea08)       2.0
+=========================================  ==================  ==================
+lane synthesis: cells / registers          27,459 / 4,137      21,801 / 3,527
+top synthesis: cells / registers           19,301 / 4,745      13,782 / 4,098
+lane standard-cell area after layout       601,038 um2         495,491 um2 (-17.6%)
+top standard-cell area (sign-off figure)   576,444 um2         450,688 um2 (-21.8%)
+lane clock gates / top clock gates         24 / 6              78 / 60
+lane die                                   1,859.04 x 759.78   1,726.08 x 706.86
+die                                        3,751.7 x 1,874.9   3,485.8 x 1,742.6
+lane utilization (own, at the start)       51.94%              51.94%
+workload power, lane, typical              26.95 mW            14.82 mW
+workload power, block, typical             135.95 mW           63.47 mW (-53%)
+setup slack, lane / top (sign-off)         +0.640 / +0.615 ns  +0.613 / +0.350 ns
+hold slack, lane / top (sign-off)          +0.052 / +0.105 ns  +0.060 / +0.094 ns
+hold buffers, lane / top                   0.74% / 1.81%       0.83% / 2.80%
+IR drop, lane / top                        0.12% / 0.08%       0.06% / 0.05%
+clock insertion, lane / top, slow (mean)   1.438 / 2.605 ns    1.225 / 2.470 ns
+clock spread, lane / top, slow             0.228 / 0.342 ns    0.210 / 0.350 ns
+longest scan chain                         424                 365
+first global route, lane / top             2 / 15 edges        0 / 0 edges
+DRC, LVS                                   clean               clean
+census of final netlists and layouts       clean               clean
+=========================================  ==================  ==================
+
+The largest cuts came from clock gates in place of load-enable
+multiplexers, from registers that the function no longer needs (the
+weight store's 256 flags, the lanes' pulse-end pins and their drivers,
+partial products held where operands do), from bits that the values never
+reach, and at the top from the three-multiplier steering product. Power
+fell most in the registers, whose clock pins are now toggled only when
+they load: 14.17 to 6.29 mW in a lane.
+
+Synthesis by unit
+~~~~~~~~~~~~~~~~~
+
+===============================  ==============  ======  ========  ======  =========  ===========  ========
+Unit                             Module           Cells  Area um2   Share  Registers  Clock gates  SRAM um2
+===============================  ==============  ======  ========  ======  =========  ===========  ========
+gsc_lane (own cells)             gsc_lane           198     5,728    1.4%         99            0
+u_weight_store                   weight_store         0         0    0.0%          0            0
+u_weight_store/u_sram            sram_512x64        100     3,529    0.9%         65            1   150,102
+serial_macs.u_mac_array          mac_serial      10,010   178,277   44.7%      1,493           28
+  of which 2 x complex_multiply                   4,771    67,701   17.0%        248            0
+u_lane_sequencer                 lane_sequencer   3,346    65,609   16.5%        617           23
+u_snap_store                     snap_store         418    10,106    2.5%        135            8
+u_snap_store/u_sram              sram_256x64        100     3,531    0.9%         65            1    93,181
+u_vector_unit                    vector_unit      5,178    87,761   22.0%        635           10
+  of which 2 x split_multiply                     1,698    24,008    6.0%         88            0
+u_vector_unit/u_sram             sram_64x64          99     3,629    0.9%         65            1    50,489
+u_output_unit                    output_unit      2,245    40,537   10.2%        353            6
+  of which 1 x split_multiply                     1,100    15,898    4.0%         64            0
+Total                                            21,694   398,707  100.0%      3,527           78   293,772
+===============================  ==============  ======  ========  ======  =========  ===========  ========
+
+Standard cells only.
+3 SRAM macros of 293,772 um2 are shown apart.
+
+======================  =============  ======  ========  ======  =========  ===========  ========
+Unit                    Module          Cells  Area um2   Share  Registers  Clock gates  SRAM um2
+======================  =============  ======  ========  ======  =========  ===========  ========
+wragby_gsc (own cells)  wragby_gsc         23       198    0.1%          0            0
+u_steering              steering        5,298    74,839   23.2%        305            1
+u_ingress               ingress         1,154    41,973   13.0%        701            5
+u_reg_port              reg_port           92     4,218    1.3%         83            2
+u_blocking              blocking        1,207    27,245    8.4%        334           10
+u_reset_control         reset_control      16       530    0.2%          8            0
+u_reg_file              reg_file        1,742    51,993   16.1%        839           13
+u_broadcast             broadcast         140     6,822    2.1%        138            2
+u_scalar_unit           scalar_unit     1,234    31,146    9.6%        423           10
+u_egress                egress          2,945    83,878   26.0%      1,267           17
+Total                                  13,851   322,842  100.0%      4,098           60         0
+======================  =============  ======  ========  ======  =========  ===========  ========
+
+Standard cells only.
+4 instances of gsc_lane are black boxes, not counted.
+
+Layout area and power by group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Standard-cell area after layout (um2)
+
+=======================  ================  ================
+Group (instances)                gsc_lane        wragby_gsc
+=======================  ================  ================
+logic                    226,446 (18,429)   120,238 (9,841)
+repair and port buffers    21,238 (2,100)    28,484 (2,860)
+hold buffers                  4,106 (428)    12,385 (1,361)
+clock buffers                16,636 (673)      19,512 (758)
+registers                 224,064 (3,527)   260,321 (4,098)
+clock gates                    2,406 (78)        1,851 (60)
+ties                             595 (82)          123 (17)
+standard cells           495,491 (25,317)  442,915 (18,995)
+SRAM macros                   293,772 (3)             0 (0)
+fill                      32,037 (11,924)  639,923 (56,013)
+decap                    343,306 (29,255)             0 (0)
+antenna diodes                      0 (0)     7,773 (1,428)
+cell area (report)                495,491           450,688
+core (report)                   1,200,334         1,090,610
+die (report)                    1,220,097         6,074,216
+utilization (report)               65.75%           488.82%
+=======================  ================  ================
+
+Workload power at the typical corner (mW), each level's own cells
+
+======================  ========  ==========  ======  ======
+Group                   gsc_lane  wragby_gsc   Block   Share
+======================  ========  ==========  ======  ======
+clock network              2.988       2.283  14.237   22.4%
+registers                  6.290       1.404  26.563   41.9%
+combinational              4.050       0.501  16.702   26.3%
+SRAMs                      1.471       0.000   5.886    9.3%
+fill, decap and diodes     0.021       0.000   0.084    0.1%
+own total                 14.821       4.188  63.471  100.0%
+copies in the block            4           1
+report power_mw           14.821      63.471
+of which held blocks       0.000      59.283
+======================  ========  ==========  ======  ======
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+Removing the lanes' ``res_gate`` bits 1 and 0, which the top no longer
+reads, moved the lane's mutant draw from 26 to 25 of 30, so it was undone
+for this release and the open pins stay. A fence for the register port's
+registers over the channel's mouth made the top's first global route worse
+(run record Top global route). Synthesis at a free period with an area
+trade-off gave a larger lane (805,000 um2 with SRAMs against 767,000) and
+was dropped. Power was not measured per unit for logic, because layout
+cells carry no RTL name.
