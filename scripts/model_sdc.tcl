@@ -83,6 +83,28 @@ foreach entry $listed {
     error "model_sdc: BOUNDS lists $entry, which has no bounded path"
   }
 }
+
+# Bounded ends that no clock captures
+# A bound also ends at pins past which the path is blocked, such as the
+# unselected input of a test-mode reset bypass under case analysis. A timing
+# model has no check there, so these ends are folded into their port's
+# clocked arrival below, and a port that has them must be listed.
+proc unclocked_slacks {port} {
+  set found {}
+  dict for {key slack} [endpoint_slacks $port ""] {
+    if {[lindex $key 0] eq ""} {
+      dict set found [lindex $key 1] $slack
+    }
+  }
+  return $found
+}
+set listed_ports [lsort -unique [lmap entry $listed {lindex [split $entry :] 0}]]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni $clock_ports && $name ni $listed_ports && [dict size [unclocked_slacks $name]] > 0} {
+    error "model_sdc: $name has bounded paths to unclocked ends, and BOUNDS leaves it out"
+  }
+}
 set crossing {}
 foreach port [all_outputs] {
   foreach clock [all_clocks] {
@@ -112,6 +134,7 @@ set early -100.0
 foreach entry $::env(BOUNDS) {
   lassign [split $entry :] port clock
   set bounded [endpoint_slacks $port $clock]
+  set unclocked [unclocked_slacks $port]
   set launches [lsort -unique [lmap key [dict keys $bounded] {lindex $key 0}]]
   if {$clock in $launches} {
     error "model_sdc: $port already has an input delay on $clock"
@@ -149,6 +172,18 @@ foreach entry $::env(BOUNDS) {
   }
   set delay [expr {$early + [tcl::mathfunc::max {*}$gains]}]
   set_input_delay -clock [get_clocks $clock] -max $delay -add_delay [get_ports $port]
+  # An unclocked end that is worse than every clocked one raises the arrival
+  # further, until the worst clocked end has the unclocked end's slack.
+  set fold 0.0
+  if {[dict size $unclocked] > 0} {
+    set worst_clocked [tcl::mathfunc::min {*}[dict values [endpoint_slacks $port $clock]]]
+    set worst_unclocked [tcl::mathfunc::min {*}[dict values $unclocked]]
+    if {$worst_clocked > $worst_unclocked} {
+      set fold [expr {$worst_clocked - $worst_unclocked}]
+      set delay [expr {$delay + $fold}]
+      set_input_delay -clock [get_clocks $clock] -max $delay -add_delay [get_ports $port]
+    }
+  }
   # The timer's single-precision slacks leave some femtoseconds of noise.
   set restated [endpoint_slacks $port $clock]
   dict for {key slack} $bounded {
@@ -156,9 +191,17 @@ foreach entry $::env(BOUNDS) {
       error "model_sdc: [lindex $key 1] reads better from $port than under the bound"
     }
   }
+  if {[dict size $unclocked] > 0 && \
+      [tcl::mathfunc::min {*}[dict values $restated]] > [tcl::mathfunc::min {*}[dict values $unclocked]] + 1e-4} {
+    error "model_sdc: $port reads better on $clock than at its unclocked ends under the bound"
+  }
   puts [format "model_sdc: %s on %s, input delay %.3f ns, %d endpoints up to %.1f ps tighter than the bound" \
     $port $clock $delay [dict size $bounded] \
-    [expr {1000.0 * ([tcl::mathfunc::max {*}$gains] - [tcl::mathfunc::min {*}$gains])}]]
+    [expr {1000.0 * ([tcl::mathfunc::max {*}$gains] - [tcl::mathfunc::min {*}$gains]) + 1000.0 * $fold}]]
+  if {[dict size $unclocked] > 0} {
+    puts [format "model_sdc: %s, %d unclocked ends under the bound, worst %.3f ns; arrival raised %.1f ps" \
+      $port [dict size $unclocked] [tcl::mathfunc::min {*}[dict values $unclocked]] [expr {1000.0 * $fold}]]
+  }
 }
 
 write_sdc -digits 6 $::env(OUT)

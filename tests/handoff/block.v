@@ -1,5 +1,6 @@
-// Small block for the hand-off SDC checks, with one port of each of the top's port groups and two
-// registers on clock branches of unequal delay
+// Small block for the hand-off SDC checks, with one port of each of the top's port groups, two
+// registers on clock branches of unequal delay, and a reset bypass whose unselected input is reached
+// later than the registers' reset pins
 module block (clk, rst_n, in_valid, reg_req, scan_en, out_valid);
   input clk;
   input rst_n;
@@ -18,6 +19,9 @@ module block (clk, rst_n, in_valid, reg_req, scan_en, out_valid);
   wire stage;
   wire mixed;
   wire result;
+  wire bypass_select;
+  wire reset_late;
+  wire launch_reset;
 
   sg13g2_buf_4 clock_root (.A(clk), .X(clk_root));
   sg13g2_buf_4 clock_near (.A(clk_root), .X(clk_near));
@@ -29,6 +33,9 @@ module block (clk, rst_n, in_valid, reg_req, scan_en, out_valid);
   sg13g2_and2_1 qualify (.A(valid_pin), .B(request_pin), .X(captured));
   sg13g2_dfrbpq_1 capture (.CLK(clk_near), .D(captured), .RESET_B(reset_pin), .Q(stage));
   sg13g2_xor2_1 mix (.A(stage), .B(enable_pin), .X(mixed));
-  sg13g2_dfrbpq_1 launch (.CLK(clk_far), .D(mixed), .RESET_B(reset_pin), .Q(result));
+  sg13g2_tielo bypass_tie (.L_LO(bypass_select));
+  sg13g2_buf_1 bypass_buffer (.A(rst_n), .X(reset_late));
+  sg13g2_mux2_1 bypass (.A0(reset_pin), .A1(reset_late), .S(bypass_select), .X(launch_reset));
+  sg13g2_dfrbpq_1 launch (.CLK(clk_far), .D(mixed), .RESET_B(launch_reset), .Q(result));
   sg13g2_buf_4 output_buffer (.A(result), .X(out_valid));
 endmodule

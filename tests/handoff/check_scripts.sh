@@ -141,8 +141,11 @@ net() {
     net clk_root 0.030 '*I clock_root:X O' '*I clock_near:A I' '*I clock_far:A I'
     net clk_near 0.005 '*I clock_near:X O' '*I capture:CLK I'
     net clk_far 0.060 '*I clock_far:X O' '*I launch:CLK I'
-    net rst_n 0.005 '*P rst_n I' '*I reset_buffer:A I'
-    net reset_pin 0.025 '*I reset_buffer:X O' '*I capture:RESET_B I' '*I launch:RESET_B I'
+    net rst_n 0.005 '*P rst_n I' '*I reset_buffer:A I' '*I bypass_buffer:A I'
+    net reset_pin 0.025 '*I reset_buffer:X O' '*I capture:RESET_B I' '*I bypass:A0 I'
+    net bypass_select 0.002 '*I bypass_tie:L_LO O' '*I bypass:S I'
+    net reset_late 0.300 '*I bypass_buffer:X O' '*I bypass:A1 I'
+    net launch_reset 0.005 '*I bypass:X O' '*I launch:RESET_B I'
     net in_valid 0.005 '*P in_valid I' '*I valid_buffer:A I'
     net valid_pin 0.005 '*I valid_buffer:X O' '*I qualify:A I'
     net reg_req 0.005 '*P reg_req I' '*I request_buffer:A I'
@@ -200,8 +203,10 @@ stops_with() {
 }
 expect 0 model_sdc model_constraints "$work/handoff.sdc" rst_n:clk "$work/model.sdc"
 block_timing "$work/model.sdc" "$work/model.txt" STANDALONE=1 > /dev/null 2>&1
+# The model constraints have no check at the bypass input, an unclocked end, and fold it into rst_n.
+grep -v ' end:none ' "$work/project.txt" > "$work/project_clocked.txt"
 expect 0 model_sdc_never_looser $python scripts/compare_ports.py --tolerance-ps 0.1 --optimistic-only \
-    --corner slow "$work/model.txt" "$work/project.txt" --out "$work/model_comparison.txt"
+    --corner slow "$work/model.txt" "$work/project_clocked.txt" --out "$work/model_comparison.txt"
 expect 1 model_sdc_bound_changed grep -q "set_max_delay" "$work/model.sdc"
 expect 1 model_sdc_bound_left_out stops_with "rst_n:clk is a bounded port path" \
     model_constraints "$work/handoff.sdc" "" "$work/left_out.sdc"
