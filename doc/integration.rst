@@ -319,15 +319,20 @@ must be timed with, their own constraints (``wragby_gsc_model_*.sdc``).
 These are the functional hand-off SDC with each bounded port path restated
 as an input delay on the clock of the registers it reaches. Each delay is
 set so that the latest-clocked of those registers sees exactly the bound
-and the others a little less, never more. On the release 1.0 databases
-(``make handoff-1.0`` at commit d0ac81c) the delays are:
+and the others a little less, never more. The bound on ``rst_n`` also ends
+at the unselected inputs of the test-mode reset bypass multiplexers, where
+no clock captures and a model has no check. Where such an end has less
+slack than every register, the port's delay is raised until the registers
+see that slack. In release 2.0 that decides ``rst_n`` at every corner, by
+333 ps at the slow one. On the release 2.0 databases (``make handoff`` at
+commit f1399f7) the delays are:
 
 =============  ===========  ==========  ==========  ==========
 Port           Clock        Slow (ns)   Typ (ns)    Fast (ns)
 =============  ===========  ==========  ==========  ==========
-``rst_n``      clk          2.122       1.222       0.728
-``reg_rst_n``  reg_clk      17.166      16.877      16.715
-``scan_en``    reg_clk      23.939      22.666      21.966
+``rst_n``      clk          2.332       1.339       0.780
+``reg_rst_n``  reg_clk      17.301      16.960      16.772
+``scan_en``    reg_clk      23.978      22.688      21.964
 =============  ===========  ==========  ==========  ==========
 
 ``scan_en`` keeps its ``clk`` budget for the ``clk`` registers beside this
@@ -349,10 +354,14 @@ half of the 50 ps hold uncertainty, so a model error within it leaves the
 chip at least half of its hold margin. The wrapper run applies the SDC's 5%
 derates to the model as to any other cell, and the chip should do the same.
 
-On the release 1.0 databases (``make model-vs-layout-1.0`` at commit
-d0ac81c) every port group agrees within 3.1 ps at both corners, the resets
-and ``scan_en`` included, and no single port reads more than 2.6 ps better
-on the model. The figures are in the run record Model against layout.
+On the release 2.0 databases (``make model-vs-layout`` at commit f1399f7)
+no port group of either mode reads more than 1.9 ps better on the model
+than flat at any corner, and no single port more than 14.7 ps (the hold of
+``reg_rdata[18]`` at the slow corner); the resets read 0.6 ps better at
+most. The test
+group's setup reads up to 204 ps worse on the model in the functional
+mode, where ``scan_en``'s delay on ``reg_clk`` is set by its latest
+register. The figures are in the run record Model against layout.
 
 The models, like the layout flow and sign-off, use the standard-cell
 Liberty that the layout platform carries, revision 0.1.3 of the kit's

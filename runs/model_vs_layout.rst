@@ -327,5 +327,74 @@ shift and capture stays unconstrained, since the capture cycle has no
 SDC in this release. The lanes' own models were still not compared with
 the lanes' layout. The targets as they stand were run only with ``-o``
 on this copied build, and were checked on an empty build folder with
-``make -n`` alone. The figures of the 2.0 layouts will be added here once
-they are built.
+``make -n`` alone. The figures of the 2.0 layouts follow.
+
+Release 2.0
+-----------
+
+``make handoff model-vs-layout`` on the 2.0 build (RTL at 8625790, the
+layouts signed off in that build folder) first failed on the functional
+models' reset group, which read better than flat timing by more than the
+25 ps allowed::
+
+    MISS func-slow resets setup: model 7.450 ns, flat 7.139 ns
+    MISS func-typ resets setup: model 7.806 ns, flat 7.619 ns
+    MISS func-fast resets setup: model 7.999 ns, flat 7.888 ns
+    model against layout: FAIL (3 misses)
+
+The flat run's worst ``rst_n`` path does not end at a synchronizer. The
+bound of one core period from ``rst_n`` also ends at the unselected input
+(``A1``) of the test-mode reset bypass multiplexers, where the functional
+mode's case analysis on ``test_mode`` stops the path and no clock
+captures it. In 2.0 repair buffered that branch::
+
+    max_delay/setup group asynchronous
+    u_reset_control.u_core_reset_sync.data_out$_DFF_PN0_/RESET_B   8.08  0.59  7.49 (MET)
+    max_delay/setup group path delay
+    _10252_/A1 (sg13g2_mux2_2)                                     8.33  1.19  7.14 (MET)
+
+The model constraints script restated only the ends that a clock
+captures, so the model had no check standing for the bypass inputs. It
+now also collects each listed port's bounded ends that no clock captures,
+and where the worst of them has less slack than every register, raises
+the port's input delay until the registers see that slack. A port with
+such ends must be in its list. On the 2.0 databases (commit f1399f7)::
+
+    model_sdc: rst_n on clk, input delay 2.332 ns, 2 endpoints up to 350.3 ps tighter than the bound
+    model_sdc: rst_n, 5 unclocked ends under the bound, worst 7.139 ns; arrival raised 332.7 ps
+    model_sdc: reg_rst_n, 1 unclocked ends under the bound, worst 7.668 ns; arrival raised 0.0 ps
+
+The shift mode selects the bypass, so ``rst_n`` has no unclocked end there
+and its shift constraints did not change. The small block of ``make
+test-handoff`` now has a bypass multiplexer, held by a tie cell, whose
+unselected input is reached later than the registers' reset pins. With the
+script as it stood, the check that no port reads better on the model
+constraints than on the project's SDC failed on it
+(``MISS slow resets setup: model 4.377 ns, flat 3.511 ns``, 33 passed,
+1 failed); with the change all 34 cases pass.
+
+With the change the check passed with 0 misses. Each figure is the
+model's worst slack of the group less the flat run's, in ps:
+
+=============  =====  ======  ======  ======  ======  ======  ======
+Group          Check  func                    shift
+-------------  -----  ----------------------  ----------------------
+\              \      slow    typ     fast    slow    typ     fast
+=============  =====  ======  ======  ======  ======  ======  ======
+resets         setup  +0.6    +0.5    +0.4    -37.4   -24.0   -19.6
+ingress        setup  +0.5    +0.4    +0.2    +0.5    +0.4    +0.3
+ingress        hold   -1.0    -0.7    -0.5    -1.0    -0.7    -0.5
+egress         setup  -2.9    -2.0    -1.3    -2.9    -2.0    -1.3
+egress         hold   +1.9    +1.2    +0.7    +1.9    +1.2    +0.7
+register port  setup  -17.9   -12.1   -9.1    -17.9   -12.1   -9.1
+register port  hold   -3.4    -2.5    -1.3    -3.4    -2.5    -1.3
+test           setup  -204.3  -153.0  -41.4   +0.6    +0.6    +0.4
+test           hold   -0.5    -0.3    -0.1    -0.5    -0.3    -0.1
+=============  =====  ======  ======  ======  ======  ======  ======
+
+Over single ports the model reads 14.7 ps better than the layout at most
+(the hold of ``reg_rdata[18]`` at the slow corner, in both modes). The
+functional test group's setup reads up to 204 ps worse on the model,
+because ``scan_en``'s 82 ``reg_clk`` registers are clocked up to 552 ps
+apart and its restated delay matches the latest. The lanes' own models
+were still not compared with the lanes' layout.
