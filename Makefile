@@ -135,6 +135,7 @@ ci: check-tools cells
 	$(MAKE) bench bound-bench meetings
 	$(MAKE) place-lane check-floorplan-lane census-lane-place
 	$(MAKE) early-lane early-top
+	$(MAKE) equivalence-lane
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/$(LANE) $(BUILD)/$(TOP) $(BUILD)/signoff

@@ -276,7 +276,11 @@ The 2.0 figures come from the build that was signed off (RTL at 8625790,
 ``make signoff-lane signoff-top SIGNOFF_FLAGS=--record``; SIGNOFF PASS at
 both levels), with ``make breakdown-synth breakdown-registers
 breakdown-power`` on the same build folder. The build was brought up stage
-by stage in one folder, not from a clean checkout.
+by stage in one folder. A fresh clone of commit a4d9bbe, built and signed
+off from an empty build folder by ``make -k signoff SIGNOFF_FLAGS="--record
+-j 10"`` (44 minutes, SIGNOFF PASS at both levels, every own check passed),
+wrote the same figures to ``runs/signoff.csv``, and its hand-off GDS and
+timing models are byte for byte those of this build.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -411,3 +415,13 @@ registers over the channel's mouth made the top's first global route worse
 trade-off gave a larger lane (805,000 um2 with SRAMs against 767,000) and
 was dropped. Power was not measured per unit for logic, because layout
 cells carry no RTL name.
+
+Two own checks failed on the 2.0 layouts and were mended after sign-off,
+without a change to the design or its layout. ``make model-vs-layout``
+read the functional models' resets 311 ps too good at the slow corner,
+because the model constraints had nothing standing for the reset bound's
+ends at the test-mode bypass inputs, which repair had buffered to 1.19 ns
+(run record Model against layout, Release 2.0). ``make equivalence-lane``
+found no answer within its hour, because the MAC pair's ten-word delay
+ring reads X beyond its words and the job treated X as a free value; it
+now treats X as don't-care (``tools/README.rst``, Equivalence).
