@@ -174,6 +174,8 @@ same, Metal3 adjustment 0.4, no fence                     0      0
                                                                  channel's top and bottom)
 regions snapped to whole gcells, two gcell rows of the    0      0
 spine above the channel kept whole
+release 2.0, fresh clone of a4d9bbe, ``make signoff``     0      0 (global route 2 after
+                                                                 repair: 2 edges)
 ========================================================  =====  ===========================
 
 The fourth row came from the partial gcells at the channel's sides. A
