@@ -136,7 +136,7 @@ core reset, and an empty pulse does not count. Gate g of a pulse starts from
 the weights with which gate g of the pulse just before finished when all of
 these hold, and from W = 0 otherwise:
 
-* CONTROL.WARM_EN is 1 when the gate starts,
+* WARM_EN is 1 in the CONTROL value that the gate's pulse took,
 * a pulse before it exists and has a gate g (its last gate is g or higher),
 * gate g of that pulse had a training set and ADAPT_EN was 1 when it
   started, and
@@ -153,13 +153,35 @@ and gates 1 to 16 and 18 start cold, because the 18-gate pulse trained none
 of them and has no gate 18. The reference model computes every sample, and
 the testbench compares each one exactly (test case ``late_gates``).
 
-CONTROL is read when each gate starts, and a gate can wait several hundred
-cycles for a free slot in its lane. The rule therefore assumes that
-CONTROL does not change while a gate may be waiting to start. Software
-must write CONTROL only after the last sample of the previous pulse has
-left and before the next pulse has 18 snapshots or ends, or while the
-block is idle. A write at another time applies to the gates that start
-after it, and which gates those are depends on the lanes' timing.
+CONTROL once per pulse
+----------------------
+
+From release 2.1 on a pulse takes CONTROL once, and every gate of the
+pulse uses that value, however long it waits for a slot in its lane. The
+pulse takes it when its gate 17 (its 18th snapshot) is accepted, at the
+second rising ``clk`` edge after the edge at which the pins transfer beat 1
+of that snapshot. The value taken is the one CONTROL held before that
+edge. A pulse of 17 gates or fewer takes nothing, because none of its
+gates has a training set and CONTROL changes none of its samples.
+
+Software may therefore write CONTROL at any time. A write reaches every
+pulse whose gate 17 is accepted after the write is served. For example,
+with pulses of 36 gates and WARM_EN cleared while the first gates of the
+third pulse arrive, every gate of the second pulse starts warm from the
+first and every gate of the third starts cold, whichever gates are still
+waiting in the lanes when the write is served.
+
+Release 2.0 read CONTROL when each gate started and asked software to
+write it only after the last sample of the previous pulse had left and
+before the next pulse had 18 snapshots or ended, or while the block was
+idle. A write kept to that rule is served before the pulse it was meant
+for takes CONTROL and after the pulse before took its own, so software
+that kept the 2.0 rule sees exactly the outputs of 2.0.
+
+A core reset sets CONTROL to 0x00000003 and drops every pulse in flight
+with the value it took. The first pulse after the reset takes CONTROL at
+its own gate 17. A reset of the register port alone changes neither
+CONTROL nor a value that a pulse has taken.
 
 Version 1.0 clears the stored weights above the last gate of the ending
 pulse at each pulse start, and stores a gate's weights as valid only if at
@@ -219,8 +241,9 @@ CONTROL.ADAPT_EN enables adaptation. With it cleared every gate emits its
 quiescent beam and marks its stored weights invalid. CONTROL.WARM_EN lets a
 gate start from the weights of the same gate in the previous pulse; with it
 cleared every gate starts from zero weights. CONTROL.DIAG_LOAD (0 to 15)
-sets the diagonal loading, 0 being none (see the plan). CONTROL is read by
-each gate when it starts, so a change applies to gates started after it.
+sets the diagonal loading, 0 being none (see the plan). A pulse takes
+CONTROL when its gate 17 is accepted (CONTROL once per pulse), so a change
+applies to the pulses whose gate 17 is accepted after it.
 
 The steering coefficients are Q1.14 (0x4000 is 1.0). A write to COMMIT,
 with any data, copies all eight COEF_SHADOW registers into a pending bank in
@@ -266,10 +289,12 @@ a COMMIT                      at a time. The commit copies the shadow bank as
                               every earlier write left it.
 COEF_SHADOW write against     No effect on the pulse. Only a commit moves       ``direction``
 a pulse start                 shadow values towards the active bank.
-CONTROL write against gate    Each gate takes the value in force when its lane  ``control``
-starts                        starts it, and which gates start after the write
-                              depends on lane timing. The order is free, so
-                              CONTROL is written only when no gate waits.
+CONTROL write served in the   The pulse takes the value before the write. The   ``control_take``
+cycle a pulse takes CONTROL   write applies from the next pulse that takes
+                              CONTROL.
+CONTROL write against gate    No effect on the gates of pulses that have taken  ``control_random``
+starts                        CONTROL. Which gates wait in the lanes does not
+                              matter.
 Read in the cycle a           Returns the value before that cycle's change      ``meetings``
 register changes              (PULSE_COUNT, LAST_GATE, COMMIT_PENDING,
                               COEF_ACTIVE, STATUS).

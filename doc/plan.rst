@@ -100,9 +100,10 @@ Gate processing
 The numbers below are exact, so the order in which a lane accumulates does
 not change the result. U_k,i is element i of the blocked snapshot of training
 gate k (u0..u6), D_k its beam, and sums over k run over the 16 training
-gates. ``Ld`` is CONTROL.DIAG_LOAD as read when the gate starts.
+gates. ``Ld`` is CONTROL.DIAG_LOAD as the gate's pulse took it (Per-pulse
+CONTROL).
 
-1. Start weights. If CONTROL.WARM_EN is 1 and the gate's stored weights are
+1. Start weights. If the pulse's WARM_EN is 1 and the gate's stored weights are
    valid with the direction epoch of the gate's pulse, W is the stored
    vector. Otherwise W = 0.
 
@@ -571,7 +572,7 @@ ends, or while the block is idle. The reference model has always
 refused a change at any other time. Taking CONTROL once per pulse in the
 lane would lift that restriction. It was built and tried as part of this
 ECO (design review, W1) and did not fit, as the ECO record shows, so it is
-left for a full rebuild of the lane.
+left for a full rebuild of the lane. Release 2.1 is that rebuild (Per-pulse CONTROL).
 
 For example, a 36-gate pulse followed by a one-gate pulse and then a
 36-gate pulse: gates 0 to 35 of the second 36-gate pulse all start cold,
@@ -742,7 +743,7 @@ Left out
 * Shorter words: the formats are the specification's, and the widths of
   the accumulators and products follow from them.
 * Per-pulse CONTROL (design review, W1), which is not part of this
-  release.
+  release (built in 2.1, Per-pulse CONTROL).
 
 Goals
 ~~~~~
@@ -766,3 +767,131 @@ The area figures are 90% of 1.1's, and the power figure 90% of the
 block's. The sign-off command counts SRAMs, fill, taps and decaps apart
 from ``cell_area_um2`` at the lane. At the top it counts the tap and
 antenna cells in (9,300 um2 in 1.1), which only makes that goal harder.
+
+Per-pulse CONTROL (release 2.1)
+-------------------------------
+
+Up to 2.0 every gate read CONTROL when its lane started it, and a gate can
+wait several hundred cycles for a slot. Software therefore had to change
+CONTROL only while no gate waited to start, which it cannot know without
+tracking the block's queue (design review, W1). From 2.1 on a pulse takes
+CONTROL once, and every gate of the pulse uses the value it took.
+
+Rule
+~~~~
+
+A pulse takes CONTROL when its gate 17, its 18th snapshot, is accepted.
+In the register file that is the second rising ``clk`` edge after the edge
+at which the pins transfer beat 1 of that snapshot, and the value taken is
+the one CONTROL held before that edge. A write served in the same cycle
+therefore reaches the next pulse, not this one, just as a read in that
+cycle returns the old value. A pulse of 17 gates or fewer takes nothing,
+because none of its gates has a training set and CONTROL changes none of
+its samples.
+
+Gate 17 is the earliest snapshot that lets any gate start before the pulse
+has ended (gate 0 trains on gates 2 to 17), and a pulse that ends earlier
+has no gate with a training set. So no gate can start before its pulse has
+taken CONTROL, and the 2.0 rule (write only after the last sample of the
+previous pulse has left and before the next pulse has 18 snapshots or
+ends, or while idle) always puts a write before the pulse it was meant
+for takes CONTROL, and after the previous pulse took its own. Software
+that kept the 2.0 rule sees exactly 2.0's outputs, and the model with the
+new rule writes the 34 cases of release 2.0 byte for byte.
+
+A core reset sets CONTROL to 0x3 and drops every pulse in flight, with
+any value it took, so the next pulse takes its value afresh. A reset of
+the register port alone changes neither CONTROL nor a value that a pulse
+has taken. A write that the port reset cuts off either was served before
+it or never reaches the core, as for any register.
+
+How many values are live
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 trial kept six bits for each of the ring's 64 slots, 384
+registers a lane, and did not route as an ECO. Far fewer values can be in
+use at once. The ingress holds the source once 32 accepted snapshots wait
+for their samples, and samples leave in gate order. A taken value is in
+use until the last gate of its pulse has started, so while it is in use
+that gate and every later accepted snapshot count against the 32. For two
+taken values to be in use with a third pulse taking its own, the oldest
+pulse would hold at least one waiting gate and the next two at least 18
+snapshots each, 37 in all. At most two values are therefore in use in the
+block, which would need one entry for each.
+
+A lane needs less. Its walk starts its first gate of a pulse (gate n of
+lane n, n at most 3) only after gate 17 has arrived, so after the pulse
+took CONTROL. At that moment the pulse's gates n to L (at least 15 when
+the pulse has a training set) and the first 18 snapshots of any later
+pulse that has taken CONTROL would count against the 32, 33 in all. So
+when a lane starts its first gate of a pulse, the newest taken value is
+always that pulse's own.
+
+The register file therefore keeps one taken copy of CONTROL and drives it
+to the lanes on the existing ``cfg_`` pins. Each lane keeps the copy that
+its pin registers hold when it starts its first gate of a pulse, and holds
+it until its walk moves to the next pulse. The pin registers load only
+while the walk has not yet started a gate of its pulse, so they are the
+held value. The forms weighed:
+
+==========================================  =========  ==================
+Form                                        Registers  Lane pins
+==========================================  =========  ==================
+six bits for each ring slot (1.1 trial)     390 a      unchanged
+                                            lane
+one entry for each pulse that can be in     12 + 1     six more
+use, selected by pulse parity in the lane   at the
+                                            top, 1 a
+                                            lane
+one taken copy at the top, held by the      7 at the   unchanged
+lanes' pin registers                        top, 0 a
+                                            lane
+==========================================  =========  ==================
+
+The last form is built. The lane's outline, pins and timing budgets stay
+as in 2.0.
+
+Cost estimate
+~~~~~~~~~~~~~
+
+Made before the RTL, from the 2.0 synthesis and the kit's cell areas.
+
+=====  =====================================  =========  ==========  ========
+Level  Change                                 Registers  Area (um2)  Power
+=====  =====================================  =========  ==========  ========
+top    taken copy of CONTROL, 6 scan flops    +7         +500        +0.01 mW
+       behind a clock gate, and the
+       ingress flag of gate 17
+top    gate-17 compare on the gate counter    0          +30         0
+lane   clock gate on the six ``cfg_`` pin     0          +60         -0.01 mW
+       registers and the walk's
+       first-gate decode
+lane   delay ring read kept in range          0          +40         0
+       (below)
+=====  =====================================  =========  ==========  ========
+
+In all about +100 um2 of cells a lane and +530 um2 at the top after
+synthesis, and some 10% more after layout (buffers and clock tree, as
+in 2.0), so +110 um2 a lane and +600 um2 at the top. Power changes by less
+than 0.05 mW for the block. The lane's starting utilization stays below
+52% in the 2.0 outline (51.94% with 452,277 um2 of scan cells, room for
+about 520 um2), so the outline and pins stay.
+
+Delay ring
+~~~~~~~~~~
+
+The MAC pair's delay line is a ring of ten words read at a 4-bit pointer
+that wraps at 9. The RTL read pointer values 10 to 15 as unknown, which
+reset never reaches but the equivalence check must consider. The read now
+takes words 8 and 9 for pointer values 8 to 15 by the pointer's low bit,
+so every read stays in range, at the cost of at most a few gates.
+
+Goals
+~~~~~
+
+Set before the first 2.1 layout as ``[[goal]]`` entries: cell area after
+layout at most 495,601 um2 a lane (2.0's 495,491 and 110) and 451,288
+um2 at the top (2.0's 450,688 and 600), block workload power at the
+typical corner at most 63.52 mW (2.0's 63.47 and 0.05), and the 2.0
+outline of both levels. The first global route of both levels has no edge
+over capacity.

@@ -338,6 +338,10 @@ WORD_MASK = 0xFFFFFFFF
 # weight write that may follow the sample.
 FINISHED_AFTER = 40
 
+# A pulse takes CONTROL when its gate TAKE_AT is accepted, the earliest
+# snapshot that lets any gate of the pulse start (start_needs(0)).
+TAKE_AT = 17
+
 
 class ModelError(Exception):
     """The stimulus makes the outcome depend on timing the model cannot know."""
@@ -351,6 +355,10 @@ class Pulse:
         self.words = []
         self.last = None
         self.done = 0
+        # CONTROL as the pulse took it with its gate 17 (its 18th snapshot);
+        # a pulse of 17 gates or fewer takes none, since none of its gates
+        # has a training set
+        self.control = None
 
 
 class GscBlock:
@@ -438,6 +446,8 @@ class GscBlock:
 
         pulse = self.pulse
         pulse.words.append(steer_block(beats, self.active))
+        if len(pulse.words) == TAKE_AT + 1:
+            pulse.control = self.control
         if len(pulse.words) == GATES:
             self.pulse_open = False
             self.last_gate = GATES - 1
@@ -484,9 +494,10 @@ class GscBlock:
             pulse.done += 1
 
     def _run_gate(self, pulse, g):
-        adapt = self.control & 1
-        warm = (self.control >> 1) & 1
-        load = (self.control >> 4) & 15
+        control = self.control if pulse.control is None else pulse.control
+        adapt = control & 1
+        warm = (control >> 1) & 1
+        load = (control >> 4) & 15
         last = GATES - 1 if pulse.last is None else pulse.last
         window = training_set(g, last)
         own = pulse.words[g]
@@ -545,10 +556,9 @@ class GscBlock:
         addr &= 0xFFC
         data &= WORD_MASK
         if addr == ADDR_CONTROL:
-            value = data & CONTROL_BITS
-            if value != self.control and self.in_flight:
-                raise ModelError("CONTROL changes while gates may be starting")
-            self.control = value
+            # A pulse takes CONTROL once, with its gate 17, so a write
+            # reaches the pulses whose gate 17 is accepted after it.
+            self.control = data & CONTROL_BITS
         elif addr == ADDR_COMMIT:
             self.pending = list(self.shadow)
         elif addr == ADDR_STATUS:
@@ -634,6 +644,7 @@ def self_test():
     assert training_set(0, 17) == list(range(2, 18))
     assert training_set(17, 17) == list(range(16))
     assert training_set(5, 17) is None and training_set(9, 18) is not None
+    assert start_needs(0) == TAKE_AT and training_set(0, TAKE_AT - 1) is None
     for last in range(GATES):
         for g in range(last + 1):
             training_set(g, last)
