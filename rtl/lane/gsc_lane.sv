@@ -84,9 +84,6 @@ module gsc_lane #(
       srsp_kind_q <= 1'b0;
       srsp_slot_q <= '0;
       res_credit_q <= 1'b0;
-      cfg_adapt_en_q <= 1'b1;
-      cfg_warm_en_q <= 1'b1;
-      cfg_diag_load_q <= '0;
     end else begin
       snap_valid_q <= snap_valid;
       snap_word_q <= snap_word;
@@ -96,6 +93,31 @@ module gsc_lane #(
       srsp_kind_q <= srsp_kind;
       srsp_slot_q <= srsp_slot;
       res_credit_q <= res_credit;
+    end
+  end
+
+  // CONTROL of the walk's pulse
+  // The top drives the copy of CONTROL that the newest pulse took. These
+  // registers follow it only until the walk starts its first gate of a
+  // pulse, and then hold that pulse's copy for the rest of its gates,
+  // however late they start. The newest copy is always the walk's own
+  // pulse's at that first start (plan, Per-pulse CONTROL).
+  logic        control_open;
+  logic        control_clk;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_open || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_adapt_en_q <= 1'b1;
+      cfg_warm_en_q <= 1'b1;
+      cfg_diag_load_q <= '0;
+    end else begin
       cfg_adapt_en_q <= cfg_adapt_en;
       cfg_warm_en_q <= cfg_warm_en;
       cfg_diag_load_q <= cfg_diag_load;
@@ -191,6 +213,7 @@ module gsc_lane #(
     .cfg_adapt_en      (cfg_adapt_en_q),
     .cfg_warm_en       (cfg_warm_en_q),
     .cfg_diag_load     (cfg_diag_load_q),
+    .control_open      (control_open),
     .arrival_count     (arrival_count),
     .first_flags       (first_flags),
     .new_dir_flags     (new_dir_flags),

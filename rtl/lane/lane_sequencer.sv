@@ -15,6 +15,7 @@ module lane_sequencer #(
   input  logic        cfg_adapt_en,
   input  logic        cfg_warm_en,
   input  logic [3:0]  cfg_diag_load,
+  output logic        control_open,
 
   // arrivals
   input  logic [6:0]  arrival_count,
@@ -167,6 +168,7 @@ module lane_sequencer #(
 
   // The lane's gates are 4 i + lane_id, so only i is kept.
   assign next_gate = {next_index, lane_id};
+  assign control_open = next_index == '0;
   assign position = base + 7'(next_gate);
   assign doubled_flags = {first_flags, first_flags};
   assign rotated_flags = doubled_flags >> (6'(position[5:0] - 6'd3));

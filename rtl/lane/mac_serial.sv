@@ -488,7 +488,10 @@ module mac_serial (
 
   logic [23:0] delayed_element;
 
-  assign delayed_element = delay_element[delay_pointer];
+  // The pointer wraps at 9, so values 10 to 15 never occur. Reading words
+  // 8 and 9 for all of 8 to 15 keeps every read inside the ring.
+  assign delayed_element = delay_pointer[3] ? delay_element[{3'b100, delay_pointer[0]}]
+                                            : delay_element[delay_pointer[2:0]];
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -19,13 +19,15 @@ module ingress (
   output logic         beat_dropped,
   output logic         gate_overflow,
   output logic         pulse_end,
-  output logic [8:0]   pulse_last_gate
+  output logic [8:0]   pulse_last_gate,
+  output logic         control_take
 );
 
   localparam int SNAPSHOT_INTERVAL = 120;
   localparam int CREDIT_LIMIT = 2;
   localparam int FLIGHT_LIMIT = 32;
   localparam int PULSE_GATES = 512;
+  localparam int TAKE_GATE = 17;
 
   logic         valid_pin;
   logic         strobe_pin;
@@ -190,11 +192,13 @@ module ingress (
       gate_overflow <= 1'b0;
       pulse_end <= 1'b0;
       pulse_last_gate <= 9'd0;
+      control_take <= 1'b0;
     end else begin
       beat_dropped <= strobe_drop & started;
       gate_overflow <= beat1_seen & started & gate_count[9];
       pulse_end <= (strobe_pin && gate_count != 10'd0) || (keep && gate_count == 10'(PULSE_GATES - 1));
       pulse_last_gate <= strobe_pin ? newest_gate : 9'(PULSE_GATES - 1);
+      control_take <= keep && gate_count == 10'(TAKE_GATE);
     end
   end
 

@@ -20,6 +20,7 @@ module reg_file (
   input  logic         pulse_end,
   input  logic [8:0]   pulse_last_gate,
   input  logic [3:0]   stat_sat,
+  input  logic         control_take,
   output logic         cfg_adapt_en,
   output logic         cfg_warm_en,
   output logic [3:0]   cfg_diag_load
@@ -46,6 +47,9 @@ module reg_file (
   logic [3:0]  saturation_seen;
   logic [15:0] pulse_count;
   logic [8:0]  last_gate;
+  logic        control_adapt_en;
+  logic        control_warm_en;
+  logic [3:0]  control_diag_load;
 
   logic        write;
   logic        commit_write;
@@ -59,6 +63,7 @@ module reg_file (
   logic        count_clk;
   logic        last_gate_clk;
   logic        read_clk;
+  logic        taken_clk;
 
   assign write = access & access_we;
   assign commit_write = write && access_index == INDEX_COMMIT;
@@ -70,13 +75,35 @@ module reg_file (
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      control_adapt_en <= 1'b1;
+      control_warm_en <= 1'b1;
+      control_diag_load <= 4'd0;
+    end else if (write && access_index == INDEX_CONTROL) begin
+      control_adapt_en <= access_wdata[0];
+      control_warm_en <= access_wdata[1];
+      control_diag_load <= access_wdata[7:4];
+    end
+  end
+
+  // CONTROL as the newest pulse took it
+  // A pulse takes CONTROL with its gate 17, and every gate of the pulse
+  // uses that copy. A write in the same cycle reaches the next pulse.
+  clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (control_take),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_adapt_en <= 1'b1;
       cfg_warm_en <= 1'b1;
       cfg_diag_load <= 4'd0;
-    end else if (write && access_index == INDEX_CONTROL) begin
-      cfg_adapt_en <= access_wdata[0];
-      cfg_warm_en <= access_wdata[1];
-      cfg_diag_load <= access_wdata[7:4];
+    end else begin
+      cfg_adapt_en <= control_adapt_en;
+      cfg_warm_en <= control_warm_en;
+      cfg_diag_load <= control_diag_load;
     end
   end
 
@@ -210,7 +237,7 @@ module reg_file (
     read_value = 32'd0;
     case (access_index)
       INDEX_ID: read_value = BLOCK_ID;
-      INDEX_CONTROL: read_value = {24'd0, cfg_diag_load, 2'b00, cfg_warm_en, cfg_adapt_en};
+      INDEX_CONTROL: read_value = {24'd0, control_diag_load, 2'b00, control_warm_en, control_adapt_en};
       INDEX_COMMIT: read_value = {31'd0, commit_pending};
       INDEX_STATUS: read_value = {29'd0, saturated_flag, gate_overflow_flag, beat_dropped_flag};
       INDEX_PULSE_COUNT: read_value = {16'd0, pulse_count};

@@ -39,6 +39,7 @@ module wragby_gsc (
   logic         gate_overflow;
   logic         pulse_end;
   logic [8:0]   pulse_last_gate;
+  logic         control_take;
 
   logic [255:0] coef_active;
   logic         commit_pending;
@@ -118,7 +119,8 @@ module wragby_gsc (
     .beat_dropped     (beat_dropped),
     .gate_overflow    (gate_overflow),
     .pulse_end        (pulse_end),
-    .pulse_last_gate  (pulse_last_gate)
+    .pulse_last_gate  (pulse_last_gate),
+    .control_take     (control_take)
   );
 
   // Spine
@@ -242,6 +244,7 @@ module wragby_gsc (
     .pulse_end       (pulse_end),
     .pulse_last_gate (pulse_last_gate),
     .stat_sat        (stat_sat),
+    .control_take    (control_take),
     .cfg_adapt_en    (cfg_adapt_en),
     .cfg_warm_en     (cfg_warm_en),
     .cfg_diag_load   (cfg_diag_load)
