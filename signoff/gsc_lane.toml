@@ -63,14 +63,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by placement; the RTL ties scan_out low"
 
-# Release 2.0 goals (plan, Area and power recovery): 90% of the 1.1 lane's
-# standard-cell area after layout
+# Release 2.1 goals (plan, Per-pulse CONTROL): the 2.0 lane's standard-cell
+# area after layout, 495,491 um2, and the estimate of the change, 110 um2
 [[goal]]
 figure = "cell_area_um2"
-max = 540900
+max = 495601
 
-# Release 2.0 outline (plan, Floorplan): 1,726.08 x 706.86 um, derived from
-# the 2.0 netlist at 52% starting utilization
+# The 2.0 outline, kept in 2.1 (plan, Floorplan): 1,726.08 x 706.86 um,
+# derived from the 2.0 netlist at 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
 max = 1220100

@@ -94,19 +94,20 @@ reason = "registers sit at word-aligned byte addresses and the interface ignores
 [decks]
 density = true
 
-# Release 2.0 goals (plan, Area and power recovery): 90% of the 1.1 top's
-# standard-cell area after layout, and 90% of the whole block's workload
-# power at the typical corner, the lanes included
+# Release 2.1 goals (plan, Per-pulse CONTROL): the 2.0 top's standard-cell
+# area after layout, 450,688 um2, and the estimate of the change, 600 um2,
+# and the whole block's workload power at the typical corner, 2.0's
+# 63.47 mW and 0.05 mW, the lanes included
 [[goal]]
 figure = "cell_area_um2"
-max = 518800
+max = 451288
 
 [[goal]]
 figure = "power_mw"
-max = 122.3
+max = 63.52
 
-# Release 2.0 outline (plan, Floorplan): 3,485.76 x 1,742.58 um, two 2.0
-# lanes and the 24 um channel wide, half as high
+# The 2.0 outline, kept in 2.1 (plan, Floorplan): 3,485.76 x 1,742.58 um,
+# two 2.0 lanes and the 24 um channel wide, half as high
 [[goal]]
 figure = "die_area_um2"
 max = 6074300
