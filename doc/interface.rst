@@ -138,8 +138,8 @@ these hold, and from W = 0 otherwise:
 
 * WARM_EN is 1 in the CONTROL value that the gate's pulse took,
 * a pulse before it exists and has a gate g (its last gate is g or higher),
-* gate g of that pulse had a training set and ADAPT_EN was 1 when it
-  started, and
+* gate g of that pulse had a training set and ADAPT_EN was 1 in the
+  CONTROL value that pulse took, and
 * the pulse of the gate carries no new direction (no COMMIT took effect at
   its start).
 
@@ -174,9 +174,12 @@ waiting in the lanes when the write is served.
 Release 2.0 read CONTROL when each gate started and asked software to
 write it only after the last sample of the previous pulse had left and
 before the next pulse had 18 snapshots or ended, or while the block was
-idle. A write kept to that rule is served before the pulse it was meant
-for takes CONTROL and after the pulse before took its own, so software
-that kept the 2.0 rule sees exactly the outputs of 2.0.
+idle. A write kept to that rule, with ``reg_ack`` seen high before beat 1
+of the pulse's gate 17 is transferred, is served before the pulse it was
+meant for takes CONTROL and after the pulse before took its own, so
+software that kept the 2.0 rule sees exactly the outputs of 2.0. A request
+still waiting for ``reg_ack`` when that beat is transferred may be served
+on either side of the take.
 
 A core reset sets CONTROL to 0x00000003 and drops every pulse in flight
 with the value it took. The first pulse after the reset takes CONTROL at

@@ -552,7 +552,8 @@ finished when all of these hold, and from W = 0 otherwise:
 
 * WARM_EN is 1,
 * pulse p-1 exists and has a gate g (its last gate is g or higher),
-* gate g of pulse p-1 had a training set, with ADAPT_EN at 1, and
+* gate g of pulse p-1 had a training set, with ADAPT_EN at 1 (from 2.1 in
+  the CONTROL value that pulse p-1 took), and
 * pulse p carries no new direction.
 
 Gate g of pulse p-1 then depends only on the inputs, so every sample
@@ -802,8 +803,9 @@ new rule writes the 34 cases of release 2.0 byte for byte.
 A core reset sets CONTROL to 0x3 and drops every pulse in flight, with
 any value it took, so the next pulse takes its value afresh. A reset of
 the register port alone changes neither CONTROL nor a value that a pulse
-has taken. A write that the port reset cuts off either was served before
-it or never reaches the core, as for any register.
+has taken. A write that the port reset cuts off may still be served in
+the core without an acknowledge, as for any register (interface, Meeting
+requests).
 
 How many values are live
 ~~~~~~~~~~~~~~~~~~~~~~~~

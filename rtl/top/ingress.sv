@@ -29,6 +29,16 @@ module ingress (
   localparam int PULSE_GATES = 512;
   localparam int TAKE_GATE = 17;
 
+  // A lane keeps a pulse's CONTROL only from the copy that is newest when
+  // it starts its first gate of the pulse, gate 3 at the latest. That copy
+  // is the pulse's own only while its gates 3 to 17 and the first 18 of
+  // the next pulse cannot all be in flight at once.
+  generate
+    if (FLIGHT_LIMIT >= (TAKE_GATE - 2) + (TAKE_GATE + 1)) begin : flight_limit_too_high
+      ingress_flight_limit_breaks_the_control_copy u_stop ();
+    end
+  endgenerate
+
   logic         valid_pin;
   logic         strobe_pin;
   logic         ready_pin;
@@ -250,6 +260,7 @@ module ingress (
   assign snapshot_start = tag_start[read_select];
 
   // Pacing leaves a free buffer for every snapshot
+  assert property (@(posedge clk) disable iff (!rst_n) in_flight <= 6'(FLIGHT_LIMIT));
   assert property (@(posedge clk) disable iff (!rst_n) beat0_seen |-> !buffer_full[write_select]);
   assert property (@(posedge clk) disable iff (!rst_n) beat0_seen |-> (credits > 3'sd0 || strobe_drop));
   assert property (@(posedge clk) disable iff (!rst_n) beat1_seen |-> half_pending);
