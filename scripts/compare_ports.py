@@ -6,14 +6,26 @@ import re
 import sys
 from pathlib import Path
 
-# Groups in order. The first pattern that matches a port decides.
-GROUPS = (
-    ("resets", r"rst_n|reg_rst_n"),
-    ("ingress", r"in_valid|in_data\[\d+\]|in_ready|pulse_strobe"),
-    ("egress", r"out_valid|out_gate\[\d+\]|out_data\[\d+\]"),
-    ("register port", r"reg_\w+(\[\d+\])?"),
-    ("test", r"scan_in\[\d+\]|scan_out\[\d+\]|scan_en|test_mode"),
-)
+# Groups of each level in order. The first pattern that matches a port decides.
+LEVEL_GROUPS = {
+    "top": (
+        ("resets", r"rst_n|reg_rst_n"),
+        ("ingress", r"in_valid|in_data\[\d+\]|in_ready|pulse_strobe"),
+        ("egress", r"out_valid|out_gate\[\d+\]|out_data\[\d+\]"),
+        ("register port", r"reg_\w+(\[\d+\])?"),
+        ("test", r"scan_in\[\d+\]|scan_out\[\d+\]|scan_en|test_mode"),
+    ),
+    "lane": (
+        ("resets", r"rst_n"),
+        ("lane number", r"lane_id\[\d+\]"),
+        ("snapshot", r"snap_valid|snap_word\[\d+\]|snap_start|snap_new_dir|snap_data\[\d+\]"),
+        ("scalar", r"(sreq|srsp)_\w+(\[\d+\])?"),
+        ("results", r"res_valid|res_gate\[\d+\]|res_last|res_data\[\d+\]|res_credit"),
+        ("control", r"cfg_\w+(\[\d+\])?|stat_sat"),
+        ("test", r"scan_in\[\d+\]|scan_out\[\d+\]|scan_en|test_mode"),
+    ),
+}
+GROUPS = LEVEL_GROUPS["top"]
 
 
 class InputError(Exception):
@@ -71,10 +83,14 @@ def main():
     parser.add_argument("--optimistic-only", action="store_true",
                         help="fail only where the run under test reads better than the reference")
     parser.add_argument("--each", action="store_true", help="hold every port and endpoint to the tolerance too")
+    parser.add_argument("--groups", choices=sorted(LEVEL_GROUPS), default="top",
+                        help="the level whose port groups the ports fall into")
     parser.add_argument("--title", default="model against layout")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     left_name, right_name = options.names.split(",")
+    global GROUPS
+    GROUPS = LEVEL_GROUPS[options.groups]
 
     def outside(difference_ps):
         if options.optimistic_only:

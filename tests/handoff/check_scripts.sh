@@ -63,6 +63,34 @@ cp "$work/model_extra.txt" "$work/flat_extra.txt"
 expect 2 compare_port_in_no_group compare "$work/model_extra.txt" "$work/flat_extra.txt"
 expect 2 compare_missing_file compare "$work/none.txt" "$work/flat.txt"
 
+# Lane port tables, one port of each lane group, under the lane check's rule:
+# no group may read better on the model at all.
+lane_table() {
+    cat > "$1" <<TABLE
+# view $2 corner slow sdc lane.sdc
+port             dir      setup_ns    hold_ns
+rst_n            in         0.5804     0.3705
+lane_id[0]       in        10.1810       none
+snap_data[0]     in         2.1577     0.4472
+srsp_valid       in         2.2914     0.3677
+res_valid        out        2.2948     0.4344
+cfg_warm_en      in         2.2888     0.3528
+scan_in[0]       in         2.2177     0.4197
+TABLE
+}
+lane_table "$work/lane_flat.txt" flat
+lane_table "$work/lane_model.txt" model
+lane_compare() {
+    $python scripts/compare_ports.py --groups lane --tolerance-ps 0 --optimistic-only \
+        --out "$work/lane_comparison.txt" --corner func-slow "$@"
+}
+expect 0 lane_compare_equal lane_compare "$work/lane_model.txt" "$work/lane_flat.txt"
+sed 's/2.1577/2.1613/' "$work/lane_model.txt" > "$work/lane_model_optimistic.txt"
+expect 1 lane_compare_snapshot_optimistic lane_compare "$work/lane_model_optimistic.txt" "$work/lane_flat.txt"
+sed 's/0.4344/0.4310/' "$work/lane_model.txt" > "$work/lane_model_pessimistic.txt"
+expect 0 lane_compare_results_pessimistic lane_compare "$work/lane_model_pessimistic.txt" "$work/lane_flat.txt"
+expect 2 lane_compare_top_table lane_compare "$work/model.txt" "$work/flat.txt"
+
 # Pin tables against a document
 cat > "$work/block.lef" <<LEF
 MACRO block
