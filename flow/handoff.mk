@@ -128,6 +128,83 @@ $(foreach corner,$(VIEW_CORNERS),$(call model_liberty,$(1),$(corner))): $(TOP_VI
 endef
 $(foreach mode,$(MODEL_MODES),$(eval $(call model_views,$(mode))))
 
+# Lane models
+# The lane's functional models are the layout flow's views (flow/pnr.mk),
+# which the top was laid out and signed off with, and keep their names. The
+# shift-mode models are written here as the top's are: from the lane's
+# hand-off SDC of the mode and corner, written by the timer from the lane's
+# own SDC and checked against it as the top's are, with each bound that
+# ignores clock latency restated as a clocked arrival, each corner in a
+# session of its own and without the ports' driving cells. Both lane SDCs
+# bound lane_id alone, by two core periods, so each of its bits is restated
+# on clk. The lane's SDCs stay among the checks: the chip never times a lane
+# by itself.
+LANE_CHECKS := $(HANDOFF_CHECKS)/$(LANE)
+LANE_SDC_func := constraints/$(LANE).sdc
+LANE_SDC_shift := constraints/$(LANE)_shift.sdc
+LANE_MODEL_BOUNDS_func := lane_id[0]:clk lane_id[1]:clk
+LANE_MODEL_BOUNDS_shift := lane_id[0]:clk lane_id[1]:clk
+LANE_MODEL_NAME_func := $(LANE)
+LANE_MODEL_NAME_shift := $(LANE)_shift
+lane_handoff_sdc = $(LANE_CHECKS)/$(LANE)_$(1)_$(2).sdc
+lane_model_sdc = $(LANE_CHECKS)/$(LANE_MODEL_NAME_$(1))_model_$(2).sdc
+lane_model_liberty = $(HANDOFF_LANE_VIEWS)/$(LANE_MODEL_NAME_$(1))_$(2).lib
+lane_inputs = $(HANDOFF_LANE_PNR)/final.v $(HANDOFF_LANE_PNR)/final_$(1).spef
+LANE_SHIFT_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(call lane_model_liberty,shift,$(corner)))
+HANDOFF_LANE_ENV = $(LANE_ENV) RESULTS_DIR=$(HANDOFF_LANE_PNR) REPORTS_DIR=$(HANDOFF_LANE_PNR)/reports \
+	VIEWS_DIR=$(HANDOFF_LANE_VIEWS)
+
+.PHONY: views-lane-shift
+
+define lane_constraints
+$(LANE_CHECKS)/project_$(1)_$(2).txt: $(call lane_inputs,$(2)) $(LANE_SDC_$(1)) scripts/port_timing.tcl
+	@mkdir -p $$(@D)
+	VIEW=block TOP=$(LANE) LIBERTY="$(LIBERTY_$(2))" TOP_NETLIST=$(HANDOFF_LANE_PNR)/final.v \
+	TOP_SPEF=$(HANDOFF_LANE_PNR)/final_$(2).spef SDC_FILE=$(LANE_SDC_$(1)) CLOCK_TREE_BUILT=1 ENDPOINTS=1 \
+	CORNER=$(2) REPORT=$$@ $$(call run_pnr,scripts/port_timing.tcl,$$(@:.txt=.log))
+
+$(call lane_handoff_sdc,$(1),$(2)): $(LANE_CHECKS)/project_$(1)_$(2).txt scripts/handoff_sdc.tcl
+	TOP=$(LANE) LIBERTY="$(LIBERTY_$(2))" NETLIST=$(HANDOFF_LANE_PNR)/final.v \
+	SPEF=$(HANDOFF_LANE_PNR)/final_$(2).spef SDC_FILE=$(LANE_SDC_$(1)) CORNER=$(2) REFERENCE=$$< OUT=$$@ \
+	$$(call run_pnr,scripts/handoff_sdc.tcl,$(LANE_CHECKS)/write_$(1)_$(2).log)
+
+$(LANE_CHECKS)/handoff_$(1)_$(2).txt: $(call lane_handoff_sdc,$(1),$(2)) $(call lane_inputs,$(2)) scripts/port_timing.tcl
+	VIEW=block TOP=$(LANE) LIBERTY="$(LIBERTY_$(2))" TOP_NETLIST=$(HANDOFF_LANE_PNR)/final.v \
+	TOP_SPEF=$(HANDOFF_LANE_PNR)/final_$(2).spef SDC_FILE=$$< STANDALONE=1 ENDPOINTS=1 \
+	CORNER=$(2) REPORT=$$@ $$(call run_pnr,scripts/port_timing.tcl,$$(@:.txt=.log))
+
+$(call lane_model_sdc,$(1),$(2)): $(call lane_handoff_sdc,$(1),$(2)) scripts/model_sdc.tcl
+	TOP=$(LANE) LIBERTY="$(LIBERTY_$(2))" NETLIST=$(HANDOFF_LANE_PNR)/final.v \
+	SPEF=$(HANDOFF_LANE_PNR)/final_$(2).spef SDC_FILE=$$< CORNER=$(2) BOUNDS="$(LANE_MODEL_BOUNDS_$(1))" OUT=$$@ \
+	$$(call run_pnr,scripts/model_sdc.tcl,$(LANE_CHECKS)/model_sdc_$(1)_$(2).log)
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call lane_constraints,$(mode),$(corner)))))
+
+# Each lane hand-off SDC must give every port and endpoint the slack of the
+# lane's own SDC within 1 ps, as the top's must.
+$(LANE_CHECKS)/sdc.pass: $(SDC_RUNS:%=$(LANE_CHECKS)/handoff_%.txt) scripts/compare_ports.py
+	rm -f $@
+	$(PYTHON) scripts/compare_ports.py --groups lane --tolerance-ps $(SDC_TOLERANCE_PS) --each \
+		--names handoff,project --title "lane hand-off SDC against the lane's" \
+		--out $(LANE_CHECKS)/sdc_comparison.txt \
+		$(foreach run,$(SDC_RUNS),--corner $(subst _,-,$(run)) $(LANE_CHECKS)/handoff_$(run).txt \
+		$(LANE_CHECKS)/project_$(run).txt) > /dev/null || { tail -4 $(LANE_CHECKS)/sdc_comparison.txt; exit 1; }
+	tail -1 $(LANE_CHECKS)/sdc_comparison.txt | tee $@
+
+LANE_SHIFT_INPUTS = $(HANDOFF_LANE_PNR)/final.odb $(VIEW_CORNERS:%=$(HANDOFF_LANE_PNR)/final_%.spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(call lane_model_sdc,shift,$(corner)))
+
+views-lane-shift: $(LANE_SHIFT_VIEWS)
+
+$(HANDOFF_LANE_VIEWS)/timing_shift.sha: $(LANE_SHIFT_INPUTS) FORCE
+	@scripts/stamp.sh $@ "$(TOOL_VERSIONS)" $(LANE_SHIFT_INPUTS) flow/timing_view.tcl flow/common.tcl \
+		flow/lane.cfg.tcl
+
+$(LANE_SHIFT_VIEWS): $(HANDOFF_LANE_VIEWS)/$(LANE)_shift_%.lib: $(HANDOFF_LANE_VIEWS)/timing_shift.sha
+	@mkdir -p $(HANDOFF_LANE_PNR)/logs
+	$(HANDOFF_LANE_ENV) SDC_FILE=$(call lane_model_sdc,shift,$*) VIEW_STAGE=final CORNER=$* \
+		VIEW_NAME=$(LANE)_shift_$* $(call run_pnr,flow/timing_view.tcl,$(HANDOFF_LANE_PNR)/logs/view_shift_$*.log)
+
 # Copies, as NAME=SOURCE
 HANDOFF_COPIES := \
 	$(TOP)/$(TOP).gds=$(HANDOFF_TOP_PNR)/final.gds \
@@ -139,6 +216,7 @@ HANDOFF_COPIES := \
 	$(LANE)/$(LANE).gds=$(HANDOFF_LANE_PNR)/final.gds \
 	$(LANE)/$(LANE).lef=$(HANDOFF_LANE_VIEWS)/$(LANE).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(LANE)/$(LANE)_$(corner).lib=$(HANDOFF_LANE_VIEWS)/$(LANE)_$(corner).lib) \
+	$(foreach corner,$(VIEW_CORNERS),$(LANE)/$(LANE)_shift_$(corner).lib=$(call lane_model_liberty,shift,$(corner))) \
 	$(LANE)/$(LANE).v=$(HANDOFF_LANE_PNR)/final.v \
 	$(foreach corner,$(VIEW_CORNERS),$(LANE)/$(LANE)_$(corner).spef=$(HANDOFF_LANE_PNR)/final_$(corner).spef)
 
@@ -194,10 +272,11 @@ $(HANDOFF)/$(TOP)/pins.rst: $(HANDOFF)/$(TOP)/$(TOP).lef doc/integration.rst scr
 	$(PYTHON) scripts/pin_table.py $< --macro $(TOP) --out $@ --check doc/integration.rst
 
 # Manifest, checked against the sign-off records of both levels, once the
-# SDCs have passed their check
+# SDCs of both levels have passed their check
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),$(HANDOFF)/$(call handoff_name,$(entry)))
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_CHECKS)/sdc.pass scripts/manifest.py FORCE
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_CHECKS)/sdc.pass $(LANE_CHECKS)/sdc.pass scripts/manifest.py \
+		FORCE
 	$(PYTHON) scripts/manifest.py $(HANDOFF) --out $@ \
 		$(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),--file $(entry)) \
 		$(HANDOFF_SIGNOFF:%=--signoff %) $(HANDOFF_OPEN:%=--open %)
@@ -242,6 +321,7 @@ $(MODEL_CHECKS)/flat_$(1)_$(2).txt: $(HANDOFF_TOP_PNR)/final.v $(HANDOFF_LANE_PN
 	$$(call run_pnr,scripts/port_timing.tcl,$(MODEL_CHECKS)/flat_$(1)_$(2).log)
 endef
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call model_check,$(mode),$(corner)))))
+
 
 # The hand-off checks on bad inputs
 test-handoff:
