@@ -287,13 +287,18 @@ handoff: $(HANDOFF)/manifest.txt
 # Port slack of each of the top's timing models in a wrapper, with the
 # model's constraints, against the routed top with its lanes flat, with the
 # hand-off SDC of the same mode and corner. The model may read any port
-# group worse than the layout, and better by 25 ps at most.
+# group worse than the layout, and better by 25 ps at most. make
+# model-vs-layout checks the lane's models too.
 MODEL_CHECKS := $(CHECKS)/model_vs_layout$(HANDOFF_CHECK_SUFFIX)
 MODEL_CORNERS := slow typ fast
 MODEL_TOLERANCE_PS := 25
 MODEL_RUNS := $(foreach mode,$(MODEL_MODES),$(MODEL_CORNERS:%=$(mode)_%))
 
-model-vs-layout: $(MODEL_RUNS:%=$(MODEL_CHECKS)/model_%.txt) $(MODEL_RUNS:%=$(MODEL_CHECKS)/flat_%.txt)
+.PHONY: model-vs-layout-top model-vs-layout-lane
+
+model-vs-layout: model-vs-layout-top model-vs-layout-lane
+
+model-vs-layout-top: $(MODEL_RUNS:%=$(MODEL_CHECKS)/model_%.txt) $(MODEL_RUNS:%=$(MODEL_CHECKS)/flat_%.txt)
 	$(PYTHON) scripts/compare_ports.py --tolerance-ps $(MODEL_TOLERANCE_PS) --optimistic-only \
 		--out $(MODEL_CHECKS)/comparison.txt \
 		$(foreach run,$(MODEL_RUNS),--corner $(subst _,-,$(run)) $(MODEL_CHECKS)/model_$(run).txt \
@@ -322,6 +327,39 @@ $(MODEL_CHECKS)/flat_$(1)_$(2).txt: $(HANDOFF_TOP_PNR)/final.v $(HANDOFF_LANE_PN
 endef
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call model_check,$(mode),$(corner)))))
 
+# The lane's models, each in a wrapper with its model constraints, against
+# the lane's routed netlist on its own SPEF with the lane's hand-off SDC of
+# the same mode and corner, once that SDC has passed its check. No port
+# group may read better on a lane model than on the layout.
+LANE_MODEL_CHECKS := $(MODEL_CHECKS)/$(LANE)
+LANE_MODEL_TOLERANCE_PS := 0
+
+model-vs-layout-lane: $(MODEL_RUNS:%=$(LANE_MODEL_CHECKS)/model_%.txt) $(MODEL_RUNS:%=$(LANE_MODEL_CHECKS)/flat_%.txt) \
+		$(LANE_CHECKS)/sdc.pass
+	$(PYTHON) scripts/compare_ports.py --groups lane --tolerance-ps $(LANE_MODEL_TOLERANCE_PS) --optimistic-only \
+		--title "lane model against layout" --out $(LANE_MODEL_CHECKS)/comparison.txt \
+		$(foreach run,$(MODEL_RUNS),--corner $(subst _,-,$(run)) $(LANE_MODEL_CHECKS)/model_$(run).txt \
+		$(LANE_MODEL_CHECKS)/flat_$(run).txt)
+
+$(LANE_MODEL_CHECKS)/wrapper.v: $(HANDOFF_LANE_PNR)/final.v scripts/model_wrapper.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/model_wrapper.py $< $@ --top $(LANE)
+
+define lane_model_check
+$(LANE_MODEL_CHECKS)/model_$(1)_$(2).txt: $(call lane_model_liberty,$(1),$(2)) $(LANE_MODEL_CHECKS)/wrapper.v \
+		$(call lane_model_sdc,$(1),$(2)) scripts/port_timing.tcl
+	VIEW=model TOP=$(LANE) LIBERTY="$(LIBERTY_$(2))" MODEL_LIBERTY=$$< WRAPPER=$(LANE_MODEL_CHECKS)/wrapper.v \
+	SDC_FILE=$(call lane_model_sdc,$(1),$(2)) CORNER=$(2) REPORT=$$@ \
+	$$(call run_pnr,scripts/port_timing.tcl,$(LANE_MODEL_CHECKS)/model_$(1)_$(2).log)
+
+$(LANE_MODEL_CHECKS)/flat_$(1)_$(2).txt: $(call lane_inputs,$(2)) $(call lane_handoff_sdc,$(1),$(2)) \
+		scripts/port_timing.tcl
+	@mkdir -p $$(@D)
+	VIEW=block TOP=$(LANE) LIBERTY="$(LIBERTY_$(2))" TOP_NETLIST=$(HANDOFF_LANE_PNR)/final.v \
+	TOP_SPEF=$(HANDOFF_LANE_PNR)/final_$(2).spef SDC_FILE=$(call lane_handoff_sdc,$(1),$(2)) CORNER=$(2) \
+	REPORT=$$@ $$(call run_pnr,scripts/port_timing.tcl,$(LANE_MODEL_CHECKS)/flat_$(1)_$(2).log)
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call lane_model_check,$(mode),$(corner)))))
 
 # The hand-off checks on bad inputs
 test-handoff:
