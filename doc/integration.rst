@@ -78,6 +78,12 @@ File in ``build/handoff/``                        Content
 ``gsc_lane/gsc_lane_slow.lib``                    lane timing models at each corner
 ``gsc_lane/gsc_lane_typ.lib``
 ``gsc_lane/gsc_lane_fast.lib``
+``gsc_lane/gsc_lane_shift_slow.lib``              lane timing models of the scan shift mode at each
+                                                  corner, ``scan_en`` and ``test_mode`` held at 1; both
+                                                  modes' lane models are compared with the lane's layout
+                                                  by ``make model-vs-layout-lane``
+``gsc_lane/gsc_lane_shift_typ.lib``
+``gsc_lane/gsc_lane_shift_fast.lib``
 ``gsc_lane/gsc_lane.v``                           lane final netlist with every instance
 ``gsc_lane/gsc_lane_functional.v``                lane final netlist without physical-only cells
 ``gsc_lane/gsc_lane_slow.spef``                   lane parasitics at each corner

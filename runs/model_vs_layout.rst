@@ -398,3 +398,168 @@ functional test group's setup reads up to 204 ps worse on the model,
 because ``scan_en``'s 82 ``reg_clk`` registers are clocked up to 552 ps
 apart and its restated delay matches the latest. The lanes' own models
 were still not compared with the lanes' layout.
+
+Lane models against the lane's layout
+-------------------------------------
+
+The lane's own timing models had never been compared with the lane's
+layout. ``make model-vs-layout-lane`` now does so, and ``make
+model-vs-layout`` runs it after the top's check, which is unchanged
+(``model-vs-layout-top``). It times each lane model in a one-instance
+wrapper with its model constraints, and the lane's routed netlist
+(``final.v``) flat on its own SPEF with the lane's hand-off SDC of the same
+mode and corner, in both modes at the slow, typical and fast corners, and
+compares the worst setup and hold slack of each lane port group with
+``scripts/compare_ports.py --groups lane --optimistic-only``. The groups are
+the resets (``rst_n``), the lane number (``lane_id``), the snapshot input,
+the scalar request and response, the results with ``res_credit``, the
+control pins (``cfg_*``, ``stat_sat``) and the test pins. The rule is that
+no group may read better on the model than on the layout, so the lane's
+tolerance is 0 ps (``LANE_MODEL_TOLERANCE_PS``), where the top's stays
+25 ps.
+
+The lane had no hand-off SDC and no shift-mode model. ``make handoff`` now
+writes lane hand-off SDCs of both modes and corners from
+``constraints/gsc_lane.sdc`` and ``gsc_lane_shift.sdc`` with
+``scripts/handoff_sdc.tcl``, and checks each against the lane's own SDC, as
+the top's are checked: every port and endpoint within 1 ps (``lane hand-off
+SDC against the lane's: pass (0 misses)``, 12,144 endpoints in each
+functional run and 8,312 in each shift run). Both lane
+SDCs bound only ``lane_id``, by two core periods without clock latency, so
+the model constraints restate each of its bits on ``clk``
+(``scripts/model_sdc.tcl``, BOUNDS ``lane_id[0]:clk lane_id[1]:clk`` in both
+modes; its check found exactly these paths, and without the list it stopped
+with ``lane_id[0]:clk is a bounded port path that BOUNDS leaves out``). At
+the slow corner::
+
+    model_sdc: lane_id[0] on clk, input delay -7.444 ns, 137 endpoints up to 475.9 ps tighter than the bound
+    model_sdc: lane_id[0] on clk, input delay 24.223 ns, 137 endpoints up to 475.9 ps tighter than the bound   (shift)
+
+The shift models ``gsc_lane_shift_<corner>.lib`` are written from the shift
+model constraints, each corner in a session of its own and without the
+ports' driving cells, as the top's are, and handed off beside the
+functional ones. They have no arcs on ``scan_en`` and ``test_mode``. The
+functional lane models stay the layout flow's views, which the top was laid
+out and signed off with. Written from the functional model constraints in
+the same way, they came out identical to the flow's at all three corners,
+so their names and content did not change.
+
+The runs used the release 2.0 layouts, SPEF and views of the lane and the
+top, copied into a build folder of their own (``make
+BUILD=... HANDOFF_SOURCE=...``, the copies in a folder of the build that no
+rule of the flow writes). ``make handoff`` took 36 seconds and made 43
+files, the 40 of the 2.0 hand-off and the three lane shift models. The 40
+came out byte for byte as the 2.0 hand-off's, but for the first line of the
+four census files, which names the source's path, and the manifest's
+sign-off check passed. The lane's check took 23 seconds from nothing. The top's
+comparison came out line for line as the 2.0 record's (0 misses).
+
+Result: the lane check fails
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane models read better than the lane's layout in several groups at
+every corner, by 3.7 ps at most (one port: the hold of ``res_data[43]``
+at the slow corner), and the check failed with 33 misses::
+
+    MISS func-slow snapshot setup: model 2.161 ns, flat 2.158 ns
+    MISS func-slow results hold: model 0.297 ns, flat 0.294 ns
+    ...
+    lane model against layout: FAIL (33 misses)
+
+Each figure is the model's worst slack of the group less the flat run's,
+in ps; a positive figure is an optimistic model. ``lane_id`` has no hold
+check in either run.
+
+=============  =====  ======  ======  ======  ======  ======  ======
+Group          Check  func                    shift
+-------------  -----  ----------------------  ----------------------
+\              \      slow    typ     fast    slow    typ     fast
+=============  =====  ======  ======  ======  ======  ======  ======
+resets         setup  +2.0    +1.9    +1.6    +2.0    +1.9    +1.6
+resets         hold   -2.5    -2.3    -1.8    -2.5    -2.3    -1.8
+lane number    setup  -9.1    -5.2    -2.9    -9.1    -5.2    -2.9
+snapshot       setup  +3.6    +3.0    +2.3    +3.6    +3.0    +2.3
+snapshot       hold   -4.0    -3.3    -2.5    -4.0    -3.3    -2.5
+scalar         setup  -4.8    -3.5    +0.6    -4.8    -3.5    +0.6
+scalar         hold   -3.8    -3.2    -2.4    -3.8    -3.2    -2.4
+results        setup  +2.4    +2.8    -2.9    +2.5    +2.8    -2.9
+results        hold   +3.6    +2.7    +2.0    +3.6    +2.7    +2.0
+control        setup  +3.4    +2.9    +2.2    +3.4    +2.9    +2.2
+control        hold   -3.9    -3.3    -2.5    -3.9    -3.3    -2.5
+test           setup  +3.6    +3.0    +2.2    -4.6    -3.5    -2.9
+test           hold   -3.9    -3.2    -2.4    -3.9    -3.2    -2.4
+=============  =====  ======  ======  ======  ======  ======  ======
+
+The worst optimistic figure is +3.6 ps at the slow corner, +3.0 ps at the
+typical and +2.3 ps at the fast one, in both modes.
+
+Cause
+~~~~~
+
+The pattern is a clock that arrives later on the model than on the
+layout: inputs read better for setup and worse for hold, outputs better
+for hold and worse for setup. The model itself is not at fault. With the
+driving cells taken out of both the model constraints and the hand-off
+SDC, the two runs agree within 0.006 ps at every port at the slow corner,
+and with an ideal 101 ps ramp on ``clk`` in place of its driving cell,
+within 0.1 ps on every clock-side figure.
+
+The difference lies in what a driver sees at the lane's ``clk`` pin. The
+pin reaches the clock tree's root buffer (``clkbuf_0_clk``, 15.6 fF of
+input) over 33.6 fF of wire. A Liberty pin has one lumped capacitance,
+49.9 fF here, so on the model the SDC's ``sg13g2_buf_4`` drives all of it
+at once: 60.2 ps and a 101.3 ps slew at the slow corner. On the layout
+the wire's resistance shields part of it, and the same driver switches in
+58.3 ps with a 99.8 ps slew. The later and slower edge at the model's pin
+accounts for the 3.6 ps. The data inputs show the same effect, smaller,
+through their own wire: up to +1.6 ps on the hold of ``rst_n`` (6.6 fF of
+wire to four loads, since repair replaced its pin buffer) and +0.1 to
++0.7 ps on others, which the clock's effect hides in most groups. Every
+Liberty model of a pin with wire behind it does this under a driver; the
+top's models show it too (+1.9 ps on the egress hold in the 2.0 record),
+within their 25 ps.
+
+The model writer (``write_timing_model``) has no setting for it. A
+capacitance range on ``clk`` with the root buffer's input alone as its
+least value, tried on a copy of the slow model, swung the other way, 66 ps
+pessimistic. The cause can be reduced in the layout: a buffer at the
+``clk`` pin, as every other switching port of the lane has. On a scratch
+run of the lane from its 2.0 placement with such a buffer (an
+``sg13g2_buf_16`` inserted at the pin right after the clock tree in
+``flow/lane_cts.tcl``, not committed), the wire behind ``clk`` fell from
+33.6 to 2.4 fF and the worst optimistic group from +3.6 to +1.0 ps at the
+slow corner (+0.7 typical, +0.4 fast; the lane check still failed, 31
+misses, since the data-pin effect remains). The same run moved the lane's
+mean register clock arrival from 1.225 to 1.269 ns at the slow corner,
+its setup slack from 0.529 to 0.509 ns, its hold slack from 0.244 to
+0.208 ns and its hold buffers from 428 to 440. That layout change is left
+for release 2.1, to be decided with its layout, and the 2.0 functional
+models stay as signed off. No Liberty model can meet a 0 ps rule exactly
+under a driving cell, so the lane check will keep failing until its
+tolerance is set to such an effect or the rule changes; that decision is
+left open rather than made by widening the tolerance here.
+
+The check fails on a bad model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch copy of the slow functional lane model, with every setup table
+of the ``snap_data`` bus lowered by 30 ps, read 33.6 ps too good on the
+snapshot setup. Under the top's 25 ps, where the real models pass
+(``LANE_MODEL_TOLERANCE_PS=25``: 0 misses), it failed on that group alone::
+
+    func-slow   snapshot     69     setup  2.191     2.158    +33.6    +33.6        MISS
+    lane model against layout: FAIL (1 misses)
+
+``make test-handoff`` gains four lane cases for the comparison (equal
+tables, an optimistic snapshot port at 0 ps, a pessimistic results port,
+and a top table under the lane groups, which stops with exit 2), and
+passes 38 of 38.
+
+Not checked
+~~~~~~~~~~~
+
+The targets ran on copies of the 2.0 databases; on an empty build folder
+they were checked with ``make -n`` only.
+The lane shift models were not read by the top's layout or sign-off, which
+still read only the functional lane models, and the top's shift models are
+written with the functional lane views as before.
