@@ -447,11 +447,12 @@ so their names and content did not change.
 The runs used the release 2.0 layouts, SPEF and views of the lane and the
 top, copied into a build folder of their own (``make
 BUILD=... HANDOFF_SOURCE=...``, the copies in a folder of the build that no
-rule of the flow writes). ``make handoff`` took 36 seconds and made 43
+rule of the flow writes). ``make handoff`` took 50 seconds from an empty
+hand-off and checks folder, at commit 7f5cd7b with a clean tree, and made 43
 files, the 40 of the 2.0 hand-off and the three lane shift models. The 40
 came out byte for byte as the 2.0 hand-off's, but for the first line of the
 four census files, which names the source's path, and the manifest's
-sign-off check passed. The lane's check took 23 seconds from nothing. The top's
+sign-off check passed. ``make -k model-vs-layout`` then took 16 seconds. The top's
 comparison came out line for line as the 2.0 record's (0 misses).
 
 Result: the lane check fails
