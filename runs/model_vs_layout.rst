@@ -452,7 +452,7 @@ hand-off and checks folder, at commit 7f5cd7b with a clean tree, and made 43
 files, the 40 of the 2.0 hand-off and the three lane shift models. The 40
 came out byte for byte as the 2.0 hand-off's, but for the first line of the
 four census files, which names the source's path, and the manifest's
-sign-off check passed. ``make -k model-vs-layout`` then took 16 seconds. The top's
+sign-off check passed. ``make -k model-vs-layout`` then took 18 seconds. The top's
 comparison came out line for line as the 2.0 record's (0 misses).
 
 Result: the lane check fails
