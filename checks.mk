@@ -76,7 +76,7 @@ roundtrip:
 
 # Sign-off's bench runs on the RTL, with the assertions bound into each lane's output unit.
 # Sign-off refuses a bind into the design and simulates its mutants flat, so these runs are ours.
-BOUND_CHECKS := tb/output_unit_bind.sv
+BOUND_CHECKS := tb/output_unit_bind.sv tb/control_copy_bind.sv
 BOUND_LANES := u_lane0 u_lane1 u_lane2 u_lane3
 bench_entry = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(item.replace(" ", ",") for item in json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(1) $(2))
 BENCH_FILES := $(call bench_entry,designs/$(TOP).json,files)
@@ -93,8 +93,11 @@ bound-bench-%:
 		grep -qx "bound $(TOP)_tb.dut.$$lane.u_output_unit.u_credit_check" $(CHECKS)/bench/run$*.log || \
 		{ echo "$(call bench_run,$*): no credit check in $$lane"; exit 1; }; \
 	done
-	@tail -n 1 $(CHECKS)/bench/run$*.log | grep -qx "BENCH PASS" || { echo "$(call bench_run,$*): no BENCH PASS"; exit 1; }
-	@echo "$(call bench_run,$*): BENCH PASS with the bound checks"
+	@grep -qx "bound $(TOP)_tb.dut.u_control_copy_check" $(CHECKS)/bench/run$*.log || \
+		{ echo "$(call bench_run,$*): no control copy check"; exit 1; }
+	@grep -v "^control copy check:" $(CHECKS)/bench/run$*.log | tail -n 1 | grep -qx "BENCH PASS" || \
+		{ echo "$(call bench_run,$*): no BENCH PASS"; exit 1; }
+	@echo "$(call bench_run,$*): BENCH PASS with the bound checks, $$(grep -o "[0-9]* gate starts checked" $(CHECKS)/bench/run$*.log)"
 
 # Same-cycle register meetings, asserted inside the register file
 meetings:
