@@ -214,6 +214,8 @@ the cycles in which each is seen there. An access takes about 8 ``reg_clk``
 cycles from the rise of ``reg_req`` to the fall of ``reg_ack``.
 
 A request that is held across a core reset is served once the reset ends.
+A CONTROL write held in this way is therefore served after the reset, and
+the first pulse after it takes the written value.
 If the reset falls between the service and the acknowledge, the request may
 be served twice. No register has a side effect on read, and a second write
 of the same value has no further effect, so this is harmless.

@@ -832,9 +832,11 @@ always that pulse's own.
 The register file therefore keeps one taken copy of CONTROL and drives it
 to the lanes on the existing ``cfg_`` pins. Each lane keeps the copy that
 its pin registers hold when it starts its first gate of a pulse, and holds
-it until its walk moves to the next pulse. The pin registers load only
-while the walk has not yet started a gate of its pulse, so they are the
-held value. The forms weighed:
+it until its walk moves to the next pulse. The pin registers load while
+the walk has not yet started a gate of its pulse, the last time at the
+edge that starts its first gate, so they are the held value. No pulse can
+take CONTROL at that edge (above), so the first gate and the later ones
+see the same copy. The forms weighed:
 
 ==========================================  =========  ==================
 Form                                        Registers  Lane pins
