@@ -160,6 +160,15 @@ module wragby_gsc_tb;
   // Flag of an expected sample that a core reset may have lost
   localparam int FLAG_OPTIONAL = 88;
 
+  // Flags of a pulse with two outcomes: its samples with FLAG_CHOICE, then
+  // the other outcome of the same gates with FLAG_OTHER. All gates of the
+  // pulse must take one of the two.
+  localparam int FLAG_CHOICE = 89;
+  localparam int FLAG_OTHER = 90;
+  int choice_length [0:EXPECTED_DEPTH-1];
+  int choice_start [0:EXPECTED_DEPTH-1];
+  int choice_blocks = 0;
+
   function automatic bit file_exists(string path);
     int descriptor = $fopen(path, "r");
     if (descriptor == 0)
@@ -210,16 +219,47 @@ module wragby_gsc_tb;
 
     expected_count = 0;
     last_required = -1;
+    choice_blocks = 0;
     while (expected_count < EXPECTED_DEPTH && expected[expected_count] !== '1) begin
-      if ($isunknown(expected[expected_count]) || expected[expected_count][87:73] != 0 || expected[expected_count][95:89] != 0) begin
+      if ($isunknown(expected[expected_count]) || expected[expected_count][87:73] != 0 || expected[expected_count][95:91] != 0
+          || expected[expected_count][90:88] inside {3'b011, 3'b101, 3'b110, 3'b111}) begin
         report_error($sformatf("bad record %0d in %s", expected_count, expected_path));
         return 1'b0;
       end
-      if (!expected[expected_count][FLAG_OPTIONAL])
+      if (!expected[expected_count][FLAG_OPTIONAL] && !expected[expected_count][FLAG_OTHER])
         last_required = expected_count;
+      choice_length[expected_count] = 0;
       expected_count++;
     end
-    $display("case %s: %0d expected samples, %0d required", name, expected_count, last_required + 1);
+
+    // Each run of FLAG_CHOICE records must be followed by as many FLAG_OTHER records of the same gates.
+    for (int i = 0; i < expected_count; ) begin
+      if (expected[i][FLAG_CHOICE]) begin
+        int length = 0;
+        while (i + length < expected_count && expected[i + length][FLAG_CHOICE])
+          length++;
+        for (int k = 0; k < length; k++) begin
+          if (i + length + k >= expected_count || !expected[i + length + k][FLAG_OTHER]
+              || expected[i + length + k][72:64] !== expected[i + k][72:64]) begin
+            report_error($sformatf("record %0d in %s: a choice of %0d samples without its other outcome", i, expected_path, length));
+            return 1'b0;
+          end
+          choice_length[i + k] = length;
+          choice_start[i + k] = i;
+        end
+        choice_blocks++;
+        i += 2 * length;
+      end else if (expected[i][FLAG_OTHER]) begin
+        report_error($sformatf("record %0d in %s: other outcome without a choice", i, expected_path));
+        return 1'b0;
+      end else begin
+        i++;
+      end
+    end
+    if (choice_blocks == 0)
+      $display("case %s: %0d expected samples, %0d required", name, expected_count, last_required + 1);
+    else
+      $display("case %s: %0d expected records, %0d pulses with two outcomes", name, expected_count, choice_blocks);
     return 1'b1;
   endfunction
 
@@ -239,6 +279,38 @@ module wragby_gsc_tb;
 
   function automatic bit sample_matches(int index, logic [8:0] gate, logic [63:0] data);
     return expected[index][72:64] === gate && expected[index][63:0] === data;
+  endfunction
+
+  // Outcome of the current pulse with two: 0 not yet decided, 1 the first, 2 the other
+  int choice_taken = 0;
+  int other_outcomes = 0;
+
+  function automatic void check_choice(logic [8:0] gate, logic [63:0] data);
+    int length = choice_length[expected_index];
+    int start = choice_start[expected_index];
+    bit first = sample_matches(expected_index, gate, data);
+    bit other = sample_matches(expected_index + length, gate, data);
+    if (expected_index == start)
+      choice_taken = 0;
+    if (!first && !other) begin
+      report_error($sformatf("sample %0d: expected gate %0d I %h Q %h or I %h Q %h, got gate %0d I %h Q %h",
+                             expected_index, expected[expected_index][72:64], expected[expected_index][63:32],
+                             expected[expected_index][31:0], expected[expected_index + length][63:32],
+                             expected[expected_index + length][31:0], gate, data[63:32], data[31:0]));
+    end else if ((choice_taken == 1 && !first) || (choice_taken == 2 && !other)) begin
+      report_error($sformatf("sample %0d: gate %0d takes outcome %0d of its pulse, an earlier gate outcome %0d",
+                             expected_index, gate, 3 - choice_taken, choice_taken));
+    end else begin
+      samples_matched++;
+      if (first != other)
+        choice_taken = first ? 1 : 2;
+    end
+    expected_index++;
+    if (expected_index == start + length) begin
+      if (choice_taken == 2)
+        other_outcomes++;
+      expected_index += length;
+    end
   endfunction
 
   function automatic void check_sample(logic [8:0] gate, logic [63:0] data);
@@ -269,7 +341,9 @@ module wragby_gsc_tb;
         expected_index++;
     end
 
-    if (expected_index >= expected_count) begin
+    if (expected_index < expected_count && expected[expected_index][FLAG_CHOICE]) begin
+      check_choice(gate, data);
+    end else if (expected_index >= expected_count) begin
       report_error($sformatf("unexpected sample %0d: gate %0d I %h Q %h", samples_seen - 1, gate, data[63:32], data[31:0]));
     end else if (!sample_matches(expected_index, gate, data)) begin
       report_error($sformatf("sample %0d: expected gate %0d I %h Q %h, got gate %0d I %h Q %h",
@@ -803,8 +877,32 @@ module wragby_gsc_tb;
       report_error($sformatf("read of 0x%h raised during core reset: expected %h under mask %h, got %h", address, expected, mask, value));
   endtask
 
-  // Read across a register port reset, then a fresh read in the first cycle after it
-  task automatic reg_reset(int cycles);
+  // Access raised at the first reg_clk edge after a register port reset, with reg_busy set by the caller
+  task automatic background_access(logic [255:0] payload);
+    logic [31:0] value;
+    bit completed;
+    logic [31:0] mask = payload[95:64];
+    @(negedge reg_clk);
+    reg_transfer(payload[128], payload[43:32], payload[31:0], value, completed);
+    if (!completed) begin
+      report_error($sformatf("access to 0x%h after a reset was dropped", payload[43:32]));
+    end else if (!payload[128]) begin
+      reads_checked++;
+      if ((value & mask) !== (payload[31:0] & mask))
+        report_error($sformatf("read 0x%h after a reset: expected %h under mask %h, got %h", payload[43:32], payload[31:0], mask, value));
+    end
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic write_during_core_reset(int cycles, logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    access_during_core_reset(cycles, 1'b1, address, data, unused, completed);
+  endtask
+
+  // Read across a register port reset, then a fresh read in the first cycle after it.
+  // With payload[130] set, the fresh access is the one the payload gives.
+  task automatic reg_reset(int cycles, logic [255:0] payload);
     wait_port_idle();
     reg_busy = 1'b1;
     reg_resets++;
@@ -819,7 +917,10 @@ module wragby_gsc_tb;
     #5.0;
     reg_rst_n = 1'b1;
     wait (abandoned_done);
-    background_read_id();
+    if (payload[130])
+      background_access(payload);
+    else
+      background_read_id();
   endtask
 
   task automatic reset_both();
@@ -846,7 +947,7 @@ module wragby_gsc_tb;
   task automatic wait_required(int count);
     int last = -1;
     for (int i = 0; i < count && i < expected_count; i++)
-      if (!expected[i][88])
+      if (!expected[i][88] && !expected[i][FLAG_OTHER])
         last = i;
     last_sample_cycle = cycle;
     while (expected_index <= last && cycle - last_sample_cycle < SAMPLE_TIMEOUT)
@@ -873,8 +974,12 @@ module wragby_gsc_tb;
     wait_required(expected_count);
     wait_quiet(QUIET_CYCLES);
     wait_port_idle();
-    $display("case %s: %0d samples matched, %0d optional absent, %0d reads checked, %0d cycles",
-             case_name, samples_matched, expected_count - samples_matched, reads_checked, cycle - case_start_cycle);
+    if (choice_blocks == 0)
+      $display("case %s: %0d samples matched, %0d optional absent, %0d reads checked, %0d cycles",
+               case_name, samples_matched, expected_count - samples_matched, reads_checked, cycle - case_start_cycle);
+    else
+      $display("case %s: %0d samples matched, %0d of %0d pulses with the other outcome, %0d reads checked, %0d cycles",
+               case_name, samples_matched, other_outcomes, choice_blocks, reads_checked, cycle - case_start_cycle);
   endtask
 
   // Player
@@ -914,11 +1019,14 @@ module wragby_gsc_tb;
         OP_CORE_RESET:
           core_reset(int'(arg));
         OP_REG_RESET: begin
-          reg_reset(int'(arg));
+          reg_reset(int'(arg), payload);
           @(negedge clk);
         end
         OP_READ_DURING_CORE_RESET:
-          read_during_core_reset(int'(arg), payload[43:32], payload[31:0], payload[95:64]);
+          if (payload[128])
+            write_during_core_reset(int'(arg), payload[43:32], payload[31:0]);
+          else
+            read_during_core_reset(int'(arg), payload[43:32], payload[31:0], payload[95:64]);
         OP_OVERLAP:
           overlap_access(int'(arg), payload);
         OP_RESET_STROBE:
@@ -942,11 +1050,11 @@ module wragby_gsc_tb;
     end
     case (test_name)
       "workload":     split_names("workload");
-      "core_reset":   split_names("core_reset");
+      "core_reset":   split_names("core_reset ring_reset");
       "reg_reset":    split_names("reg_reset");
-      "direction":    split_names("direction");
-      "regmap":       split_names("regmap meetings");
-      "control":      split_names("control");
+      "direction":    split_names("direction direction_slots");
+      "regmap":       split_names("regmap meetings control_take");
+      "control":      split_names("control control_w1 control_random control_resets control_direction");
       "ingress":      split_names("ingress permutation");
       "short_pulses": split_names("short_pulses backlog late_gates");
       "numeric":      split_names("saturation zero_den");
@@ -981,6 +1089,7 @@ module wragby_gsc_tb;
         break;
       set_budget();
       samples_matched = 0;
+      other_outcomes = 0;
       reads_checked = 0;
       expected_index = 0;
       output_pulses = 0;
