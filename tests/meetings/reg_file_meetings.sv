@@ -15,12 +15,26 @@ module reg_file_meetings (
   input logic [2:0]   status_clear,
   input logic [2:0]   status_flags,
   input logic [31:0]  read_value,
-  input logic [31:0]  read_data
+  input logic [31:0]  read_data,
+  input logic         control_take,
+  input logic         control_write,
+  input logic [5:0]   write_value,
+  input logic [5:0]   control_value,
+  input logic [5:0]   taken_value
 );
 
   int commit_meetings = 0;
   int status_meetings = 0;
   int read_meetings = 0;
+
+  // CONTROL write against the take of CONTROL by a pulse's gate 17: in the
+  // cycle before the take, in the take cycle and in the cycle after it
+  int take_meetings [3] = '{0, 0, 0};
+  logic       take_seen = 1'b0;
+  logic [1:0] write_seen = 2'b00;
+  logic [5:0] control_before;
+  logic [5:0] written_before [2];
+  logic [5:0] taken_before;
 
   logic         commit_met = 1'b0;
   logic [255:0] shadow_before;
@@ -28,6 +42,11 @@ module reg_file_meetings (
   logic [2:0]   status_met = '0;
   logic         read_met = 1'b0;
   logic [31:0]  read_before;
+
+  // CONTROL's register layout of the six bits {DIAG_LOAD, WARM_EN, ADAPT_EN}
+  function automatic logic [7:0] as_control(logic [5:0] value);
+    return {value[5:2], 2'b00, value[1:0]};
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -45,6 +64,43 @@ module reg_file_meetings (
       if (read_met && read_data !== read_before)
         $error("read in a pulse start cycle returned %h, not the value before the start %h", read_data, read_before);
     end
+
+    // The taken copy loads only at a take, and then with CONTROL as it was in
+    // the take cycle: the value before a write served in that cycle, and the
+    // new value of a write served in the cycle before. A write in the cycle
+    // after leaves it as taken.
+    if (rst_n && take_seen) begin
+      if (taken_value !== control_before)
+        $error("take of CONTROL: the taken copy is %h, CONTROL in the take cycle was %h",
+               as_control(taken_value), as_control(control_before));
+      if (write_seen[1] && taken_value !== written_before[1])
+        $error("CONTROL write in the cycle before a take: the taken copy is %h, not the written %h",
+               as_control(taken_value), as_control(written_before[1]));
+    end else if (rst_n && taken_value !== taken_before) begin
+      $error("taken copy of CONTROL changed from %h to %h without a take", as_control(taken_before), as_control(taken_value));
+    end
+
+    if (rst_n && control_take && control_write) begin
+      take_meetings[1]++;
+      $display("%0.3f ns: CONTROL write of %h met the take of CONTROL %h", $realtime,
+               as_control(write_value), as_control(control_value));
+      if (control_value == write_value)
+        $error("CONTROL write met a take with the value CONTROL already held, which shows nothing");
+    end
+    if (rst_n && control_take && write_seen[0]) begin
+      take_meetings[0]++;
+      $display("%0.3f ns: CONTROL write one cycle before the take of CONTROL", $realtime);
+    end
+    if (rst_n && take_seen && control_write) begin
+      take_meetings[2]++;
+      $display("%0.3f ns: CONTROL write one cycle after the take of CONTROL", $realtime);
+    end
+
+    take_seen <= rst_n && control_take;
+    write_seen <= {write_seen[0], rst_n && control_write};
+    written_before <= '{written_before[0], write_value};
+    control_before <= control_value;
+    taken_before <= taken_value;
 
     commit_met <= rst_n && commit_write && pulse_start;
     shadow_before <= shadow_bank;
@@ -73,9 +129,13 @@ module reg_file_meetings (
   initial
     void'($value$plusargs("test=%s", test_name));
 
-  final
+  final begin
     if (test_name == "regmap" && (commit_meetings == 0 || status_meetings == 0 || read_meetings == 0))
       $error("meeting sweeps missed a cycle: commit %0d, status %0d, read %0d", commit_meetings, status_meetings, read_meetings);
+    if (test_name == "regmap" && (take_meetings[0] == 0 || take_meetings[1] == 0 || take_meetings[2] == 0))
+      $error("CONTROL sweep missed a cycle: write before the take %0d, in its cycle %0d, after it %0d",
+             take_meetings[0], take_meetings[1], take_meetings[2]);
+  end
 
 endmodule
 
@@ -94,5 +154,10 @@ bind reg_file reg_file_meetings u_meetings (
   .status_clear   (status_clear),
   .status_flags   ({saturated_flag, gate_overflow_flag, beat_dropped_flag}),
   .read_value     (read_value),
-  .read_data      (read_data)
+  .read_data      (read_data),
+  .control_take   (control_take),
+  .control_write  (write && access_index == INDEX_CONTROL),
+  .write_value    ({access_wdata[7:4], access_wdata[1:0]}),
+  .control_value  ({control_diag_load, control_warm_en, control_adapt_en}),
+  .taken_value    ({cfg_diag_load, cfg_warm_en, cfg_adapt_en})
 );
