@@ -44,6 +44,7 @@
       "rtl/top/scalar_unit.sv",
       "rtl/top/steering.sv",
       "rtl/top/wragby_gsc.sv",
+      "tb/lane_hold.sv",
       "tb/wragby_gsc_tb.sv"
     ],
     "inc": [],
@@ -62,7 +63,8 @@
       "+test=short_pulses",
       "+test=numeric",
       "+test=gaps +seed=2",
-      "+test=weights"
+      "+test=weights",
+      "+test=lane_hold"
     ],
     "instance": "dut.u_lane0"
   },

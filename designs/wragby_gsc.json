@@ -56,6 +56,7 @@
   "bench": {
     "top": "wragby_gsc_tb",
     "files": [
+      "tb/lane_hold.sv",
       "tb/wragby_gsc_tb.sv"
     ],
     "inc": [],
@@ -74,7 +75,8 @@
       "+test=short_pulses",
       "+test=numeric",
       "+test=gaps +seed=2",
-      "+test=weights"
+      "+test=weights",
+      "+test=lane_hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -111,6 +111,20 @@ module wragby_gsc_tb;
     .scan_out     (scan_out)
   );
 
+  // A lane of its own for the lane hold run, with its clock off elsewhere
+  logic  lane_hold_run = 1'b0;
+  logic  lane_hold_done;
+  int    lane_hold_errors;
+  string lane_hold_first_error;
+
+  lane_hold_bench u_lane_hold (
+    .clk         (clk),
+    .run         (lane_hold_run),
+    .done        (lane_hold_done),
+    .errors      (lane_hold_errors),
+    .first_error (lane_hold_first_error)
+  );
+
   // Run state
   string test_name = "";
   string case_names[$];
@@ -1077,7 +1091,17 @@ module wragby_gsc_tb;
     if ($test$plusargs("gaps"))
       source_gaps = 1'b1;
     choose_cases();
-    if (case_names.size() == 0) begin
+    if (test_name == "lane_hold") begin
+      #2.0;
+      reset_both();
+      lane_hold_run = 1'b1;
+      wait (lane_hold_done);
+      if (lane_hold_errors > 0) begin
+        errors += lane_hold_errors;
+        if (first_error == "")
+          first_error = lane_hold_first_error;
+      end
+    end else if (case_names.size() == 0) begin
       report_error($sformatf("no cases for +test=%s", test_name));
       finish_run();
     end

@@ -1,0 +1,217 @@
+// Lane alone, held back by its result credits: a lane must keep the CONTROL
+// value of a pulse for every gate of it, however late a gate starts
+
+`timescale 1ns/1ps
+
+module lane_hold_bench (
+  input  logic clk,
+  input  logic run,
+  output logic done,
+  output int   errors,
+  output string first_error
+);
+
+  localparam int PULSE_GATES = 40;
+  localparam int NEXT_GATES = 20;
+  localparam int TAKE_GATE = 17;
+  localparam int SNAPSHOT_CYCLES = 120;
+  localparam int RESULT_TIMEOUT = 40000;
+  localparam int STEP_DELAY = 20;
+
+  // The lane gets a clock only in its own run.
+  logic lane_clk;
+  logic rst_n = 1'b1;
+
+  assign lane_clk = clk & run;
+
+  initial begin
+    #1.0;
+    rst_n = 1'b0;
+  end
+
+  logic        snap_valid = 1'b0;
+  logic [1:0]  snap_word = '0;
+  logic        snap_start = 1'b0;
+  logic [63:0] snap_data = '0;
+  logic        res_credit = 1'b0;
+  logic        cfg_adapt_en = 1'b0;
+  logic        cfg_warm_en = 1'b1;
+  logic [3:0]  cfg_diag_load = 4'd0;
+
+  logic        sreq_valid;
+  logic        sreq_kind;
+  logic [1:0]  sreq_slot;
+  logic [26:0] sreq_num;
+  logic [26:0] sreq_den;
+  logic        srsp_valid = 1'b0;
+  logic        srsp_kind = 1'b0;
+  logic [1:0]  srsp_slot = '0;
+  logic        res_valid;
+  logic [8:0]  res_gate;
+  logic        res_last;
+  logic [63:0] res_data;
+  logic        stat_sat;
+  logic [9:0]  scan_out;
+
+  gsc_lane u_lane (
+    .clk           (lane_clk),
+    .rst_n         (rst_n),
+    .lane_id       (2'd0),
+    .snap_valid    (snap_valid),
+    .snap_word     (snap_word),
+    .snap_start    (snap_start),
+    .snap_new_dir  (1'b0),
+    .snap_data     (snap_data),
+    .sreq_valid    (sreq_valid),
+    .sreq_kind     (sreq_kind),
+    .sreq_slot     (sreq_slot),
+    .sreq_num      (sreq_num),
+    .sreq_den      (sreq_den),
+    .srsp_valid    (srsp_valid),
+    .srsp_kind     (srsp_kind),
+    .srsp_slot     (srsp_slot),
+    .srsp_mant     (12'd2048),
+    .srsp_exp      (6'd0),
+    .res_valid     (res_valid),
+    .res_gate      (res_gate),
+    .res_last      (res_last),
+    .res_data      (res_data),
+    .res_credit    (res_credit),
+    .cfg_adapt_en  (cfg_adapt_en),
+    .cfg_warm_en   (cfg_warm_en),
+    .cfg_diag_load (cfg_diag_load),
+    .stat_sat      (stat_sat),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors == 1)
+      first_error = $sformatf("[%0.3f ns, lane hold] %s", $realtime, text);
+    $display("ERROR [%0.3f ns, lane hold] %s", $realtime, text);
+  endfunction
+
+  // Any step request gets a unit step after a while, so a gate that adapts
+  // moves off its quiescent beam.
+  typedef struct packed {
+    logic       kind;
+    logic [1:0] slot;
+    longint     due;
+  } step_request_t;
+
+  step_request_t step_queue [$];
+  longint        lane_cycle = 0;
+
+  always @(posedge lane_clk) begin
+    lane_cycle <= lane_cycle + 1;
+    srsp_valid <= 1'b0;
+    if (sreq_valid)
+      step_queue.push_back('{kind: sreq_kind, slot: sreq_slot, due: lane_cycle + STEP_DELAY});
+    if (step_queue.size() > 0 && step_queue[0].due <= lane_cycle) begin
+      srsp_valid <= 1'b1;
+      srsp_kind <= step_queue[0].kind;
+      srsp_slot <= step_queue[0].slot;
+      void'(step_queue.pop_front());
+    end
+  end
+
+  // Snapshots
+  logic [63:0] beam_word [PULSE_GATES];
+  bit          credits_held = 1'b1;
+  int          results = 0;
+
+  task automatic send_snapshot(bit next_pulse, int gate);
+    logic [63:0] word;
+    for (int index = 0; index < 4; index++) begin
+      word = {$urandom, $urandom};
+      if (index == 0 && !next_pulse)
+        beam_word[gate] = word;
+      @(posedge lane_clk);
+      snap_valid <= 1'b1;
+      snap_word <= 2'(index);
+      snap_start <= (gate == 0);
+      snap_data <= word;
+    end
+    @(posedge lane_clk);
+    snap_valid <= 1'b0;
+    repeat (SNAPSHOT_CYCLES - 5) @(posedge lane_clk);
+  endtask
+
+  // Results: every gate of the first pulse ran with ADAPT_EN at 0, so each
+  // must be the quiescent beam, D << 8 on I and Q.
+  function automatic logic [63:0] quiescent(logic [63:0] word);
+    logic signed [15:0] beam_real = word[63:48];
+    logic signed [15:0] beam_imag = word[47:32];
+    logic signed [31:0] real_part = 32'(beam_real) <<< 8;
+    logic signed [31:0] imag_part = 32'(beam_imag) <<< 8;
+    return {real_part, imag_part};
+  endfunction
+
+  // Credits go back one a cycle, once the lane is let go.
+  int credits_owed = 0;
+
+  always @(posedge lane_clk) begin
+    res_credit <= 1'b0;
+    if (run && res_valid && results < PULSE_GATES / 4) begin
+      if (res_gate != 9'(4 * results))
+        fail($sformatf("result of gate %0d where gate %0d was due", res_gate, 4 * results));
+      else if (res_data !== quiescent(beam_word[4 * results]))
+        fail($sformatf("gate %0d of a pulse that took ADAPT_EN 0 gave %h, not its quiescent beam %h",
+                       res_gate, res_data, quiescent(beam_word[4 * results])));
+      results <= results + 1;
+    end
+    if (!credits_held && credits_owed + int'(res_valid) > 0) begin
+      res_credit <= 1'b1;
+      credits_owed <= credits_owed + int'(res_valid) - 1;
+    end else begin
+      credits_owed <= credits_owed + int'(res_valid);
+    end
+  end
+
+  initial begin
+    done = 1'b0;
+    errors = 0;
+    first_error = "";
+    wait (run);
+    repeat (4) @(posedge clk);
+    // Released away from the clock edge, as the top's synchronizer does
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge lane_clk);
+
+    // A pulse that takes ADAPT_EN 0, whose results the lane may not send
+    // beyond its four credits
+    for (int gate = 0; gate < PULSE_GATES; gate++)
+      send_snapshot(1'b0, gate);
+
+    // The next pulse takes ADAPT_EN 1 and DIAG_LOAD 3 with its gate 17, as
+    // the top drives the pins, while the lane still holds gates of the first
+    for (int gate = 0; gate < NEXT_GATES; gate++) begin
+      if (gate == TAKE_GATE) begin
+        cfg_adapt_en <= 1'b1;
+        cfg_diag_load <= 4'd3;
+      end
+      send_snapshot(1'b1, gate);
+    end
+    if (results > 4)
+      fail($sformatf("the lane sent %0d results on four credits", results));
+
+    // Credits back for the results sent and for every later one
+    credits_held = 1'b0;
+    fork
+      wait (results == PULSE_GATES / 4);
+      begin
+        repeat (RESULT_TIMEOUT) @(posedge lane_clk);
+        fail($sformatf("%0d of %0d results of the first pulse after %0d cycles", results, PULSE_GATES / 4,
+                       RESULT_TIMEOUT));
+      end
+    join_any
+    disable fork;
+    $display("lane hold: %0d results of the first pulse checked", results);
+    done = 1'b1;
+  end
+
+endmodule
