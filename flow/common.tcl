@@ -321,13 +321,14 @@ proc remove_branch {buffers} {
 
 # A clock pin that was kept off the tree is tried on every tap that arrives
 # before the target, and the branch that lands nearest the target stays.
+# Taps whose net name matches skip are left out.
 # Returns the tap net and the buffers of the branch.
-proc hang_on_tap {pin buffer_master spacing target} {
+proc hang_on_tap {pin buffer_master spacing target {skip {}}} {
   set name [regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
   set best {}
   foreach tap [tree_taps] {
     lassign $tap net x y arrival
-    if {$arrival > $target} {
+    if {$arrival > $target || ($skip ne {} && [string match $skip [$net getName]])} {
       continue
     }
     set branch [clock_branch $net $x $y $pin $buffer_master $spacing $name]

@@ -103,6 +103,8 @@ set clock_branch_spacing 500
 set clock_delay_buffer sg13g2_buf_8
 set lane_clock_slew 0.08
 set lane_clock_tolerance 0.1
+set lane_trim_buffer sg13g2_buf_8
+set lane_trim_limit 4
 
 # Repair after the tree
 set port_buffer sg13g2_buf_4

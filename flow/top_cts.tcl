@@ -69,13 +69,80 @@ if {[llength $delay_line] > 0} {
 set lane_target [expr {[mean_register_arrival] - [lane_latency $lane_clock_slew]}]
 
 # Each lane gets a branch from the tap that brings its registers nearest the top's
+# No lane hangs on another lane's branch, so that each can be trimmed alone.
 set branches {}
+set firsts {}
 foreach pin $lane_pins {
-  lassign [hang_on_tap $pin $buffer_master $clock_branch_spacing $lane_target] net
+  lassign [hang_on_tap $pin $buffer_master $clock_branch_spacing $lane_target *_clock_*] net branch
   lappend branches [list [$pin getInst] $pin $net]
+  lappend firsts [lindex $branch 0]
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Lane trims
+# The taps lie a tree level apart, and legalizing a branch's buffers moved
+# its lane by up to 0.09 ns, so lanes landed up to 0.13 ns early in 2.1.
+# An early lane shifts the mean clock arrival of the flat block, against
+# which the port budgets count. A buffer ahead of the branch delays its
+# lane by about one trim step, and stays only if the lane then lands nearer
+# the top registers.
+proc lane_early {pin register_arrival} {
+  set inside [lane_latency [get_property [get_pins [$pin getName]] slew_max_rise]]
+  return [expr {$register_arrival - [iterm_arrival $pin] - $inside}]
+}
+
+proc trim_ahead {load master name} {
+  set input [$load findITerm A]
+  set net [$input getNet]
+  set buffer [odb::dbInst_create [block] $master $name]
+  $buffer setLocation {*}[$load getLocation]
+  $buffer setPlacementStatus PLACED
+  $load setDoNotTouch 0
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create [block] $name]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  $input connect $output
+  $load setDoNotTouch 1
+  $buffer setDoNotTouch 1
+  return $buffer
+}
+
+proc untrim {buffer load} {
+  set net [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  set input [$load findITerm A]
+  $load setDoNotTouch 0
+  $buffer setDoNotTouch 0
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $input connect $net
+  $load setDoNotTouch 1
+}
+
+set trim_master [[ord::get_db] findMaster $lane_trim_buffer]
+foreach pin $lane_pins first $firsts {
+  set name [regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
+  set early [lane_early $pin [mean_register_arrival]]
+  for {set trim 0} {$trim < $lane_trim_limit && $early > 0.0} {incr trim} {
+    set buffer [trim_ahead $first $trim_master ${name}_clock_trim_$trim]
+    detailed_placement
+    estimate_parasitics -placement
+    set now [lane_early $pin [mean_register_arrival]]
+    if {abs($now) >= abs($early)} {
+      untrim $buffer $first
+      detailed_placement
+      estimate_parasitics -placement
+      break
+    }
+    set first $buffer
+    set early $now
+  }
+  puts "lane trim [[$pin getInst] getName]: $trim buffers, [format %.3f $early] ns early"
+}
 
 # Clock arrivals after the tree
 proc clock_report {file} {
