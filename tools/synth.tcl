@@ -57,7 +57,11 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 # Synthesis
 # High effort also builds at medium and keeps the better: 2% less lane area and 0.17 ns
 # better estimated slack than medium on the 1.1 lane, for a minute more.
-synthesize -effort high -stages $out/stages
+set draws {}
+if {[info exists ::env(DRAWS)] && $::env(DRAWS) ne "" && $::env(DRAWS) > 1} {
+    set draws [list -tries $::env(DRAWS)]
+}
+synthesize -effort high {*}$draws -stages $out/stages
 write_netlist $out/$design.v
 
 # Reports

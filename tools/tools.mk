@@ -16,12 +16,13 @@ check-tools:
 PNR = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 run_pnr = $(PNR) -log $(2) $(1)
 
-# Synthesis: $(call synthesize,DESIGN,FOLDER,SDC,RTL,BLACKBOXES,PARAMETERS,RESETS[,KEEP_HIERARCHY])
+# Synthesis: $(call synthesize,DESIGN,FOLDER,SDC,RTL,BLACKBOXES,PARAMETERS,RESETS[,KEEP_HIERARCHY[,DRAWS]])
+# DRAWS builds the netlist from so many seeds and keeps the best by gatesyn's estimate.
 define synthesize
 	rm -rf $(2)/stages $(2)/reports
 	mkdir -p $(2)/reports
 	DESIGN=$(1) SYNTH_DIR=$(2) SDC_FILE=$(3) RTL_FILES="$(4)" BLACKBOXES="$(5)" PARAMETERS="$(6)" \
-	RESETS="$(7)" KEEP_HIERARCHY="$(8)" THREADS=$(THREADS) STDCELL_LIB=$(STDCELL_LIB) MACRO_LIBS="$(SRAM_SLOW_LIBS)" \
+	RESETS="$(7)" KEEP_HIERARCHY="$(8)" DRAWS="$(9)" THREADS=$(THREADS) STDCELL_LIB=$(STDCELL_LIB) MACRO_LIBS="$(SRAM_SLOW_LIBS)" \
 	TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(SRAM_LEFS)" DONT_USE=$(DONT_USE) \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) \
 	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
