@@ -81,11 +81,17 @@ $(LANE_SYNTH): $(BUILD)/$(LANE)/synth/inputs.sha
 
 synth-top: $(TOP_SYNTH)
 
+# The top's netlist hangs on the order in which synthesis meets its gates,
+# by about 1% of its area either way. In 2.1 one draw rebuilt unchanged
+# logic 3,800 um2 larger than 2.0, so the top keeps the best of four.
+TOP_SYNTH_DRAWS := 4
+
 $(BUILD)/$(TOP)/synth/inputs.sha: $(DONT_USE) FORCE
-	@scripts/stamp.sh $@ "$(TOOL_VERSIONS)" $(TOP_RTL) $(DONT_USE) constraints/$(TOP).sdc tools/synth.tcl
+	@scripts/stamp.sh $@ "$(TOOL_VERSIONS) draws $(TOP_SYNTH_DRAWS)" $(TOP_RTL) $(DONT_USE) constraints/$(TOP).sdc \
+		tools/synth.tcl
 
 $(TOP_SYNTH): $(BUILD)/$(TOP)/synth/inputs.sha
-	$(call synthesize,$(TOP),$(@D),constraints/$(TOP).sdc,$(TOP_RTL),$(LANE),,rst_n reg_rst_n)
+	$(call synthesize,$(TOP),$(@D),constraints/$(TOP).sdc,$(TOP_RTL),$(LANE),,rst_n reg_rst_n,,$(TOP_SYNTH_DRAWS))
 
 # Census against the approved list
 census = $(PYTHON) scripts/census.py $(1) --cells $(CELL_TABLE) $(SRAMS:%=--macro %) $(2) --out $(3)

@@ -126,10 +126,12 @@ set edge_antenna_cell sg13g2_antennanp
 
 # Global routing
 set route_input edges
-# The spine's rows are under a third full, so Metal3 keeps more of its
-# tracks than in the lanes. At 0.5 the register port's nets, turning east
-# and west at the channel's north mouth, left three Metal3 edges over.
-set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+# The spine's rows are under a third full, so Metal3 and Metal5 keep more
+# of their tracks than in the lanes. The register port's nets turn east and
+# west on them at the channel's north mouth: Metal3 at 0.5 left three edges
+# over in 2.0, and the 2.1 placements two to four on Metal3 and Metal5 at
+# 0.4 and 0.15.
+set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.05 TopMetal1 0.15}
 # No cells stand in the south channel, so its vertical layers need no
 # room for pin access there and keep their whole capacity. So do two gcell
 # rows of the spine above it, where the 81 register port nets fan out.
