@@ -18,15 +18,20 @@ module lane_hold_bench (
   localparam int RESULT_TIMEOUT = 40000;
   localparam int STEP_DELAY = 20;
 
-  // The lane gets a clock only in its own run.
+  // The lane runs in every run, reset and idle but in its own, so that it
+  // looks like the block's lanes to anything that probes every lane.
   logic lane_clk;
   logic rst_n = 1'b1;
 
-  assign lane_clk = clk & run;
+  assign lane_clk = clk;
 
   initial begin
     #1.0;
     rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    // Released away from the clock edge, as the top's synchronizer does
+    @(negedge clk);
+    rst_n = 1'b1;
   end
 
   logic        snap_valid = 1'b0;
@@ -175,11 +180,7 @@ module lane_hold_bench (
     done = 1'b0;
     errors = 0;
     first_error = "";
-    wait (run);
-    repeat (4) @(posedge clk);
-    // Released away from the clock edge, as the top's synchronizer does
-    @(negedge clk);
-    rst_n = 1'b1;
+    wait (run && rst_n);
     repeat (4) @(posedge lane_clk);
 
     // A pulse that takes ADAPT_EN 0, whose results the lane may not send
