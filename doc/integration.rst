@@ -8,6 +8,27 @@ partitions, their twelve SRAMs and metal fill on every layer. These notes
 are for the chip team that places it, powers it, times its ports and writes
 the software that drives it.
 
+Changes in release 2.1
+----------------------
+
+For software, CONTROL now has a simple rule. Each pulse takes CONTROL
+once, when its gate 17 is accepted, and all its gates use that value
+however long they wait in the lanes. Software may write CONTROL at any
+time: a write served before a pulse's gate 17 reaches that pulse, and one
+served later reaches the next pulse that takes CONTROL. A pulse of 17
+gates or fewer takes nothing, since none of its gates adapts. Software
+written for 2.0, which wrote CONTROL only while no gate waited to start,
+sees the same outputs as before. The interface document gives the exact
+cycle of the take and the outcomes of a write in that cycle and of each
+reset (interface, CONTROL once per pulse).
+
+Physically nothing changed for the chip team. The block and lane
+outlines, every pin's position, layer and size, the supply stripes and
+the timing budgets are those of 2.0. The abstracts differ only in the
+pins' antenna figures, and the timing models, GDS and netlists are new
+builds of the 2.1 layout. The hand-off adds the lane's shift-mode timing
+models (``gsc_lane_shift_<corner>.lib``) beside its functional ones.
+
 Changes in release 2.0
 ----------------------
 

@@ -899,3 +899,21 @@ um2 at the top (2.0's 450,688 and 600), block workload power at the
 typical corner at most 63.52 mW (2.0's 63.47 and 0.05), and the 2.0
 outline of both levels. The first global route of both levels has no edge
 over capacity.
+
+RTL freeze and outcome
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.1 RTL is frozen at commit e7b0cff. Placed at the slow corner, with
+scan flops, clock gates, OCV and uncertainty, the lane had +0.515 ns and
+the top +0.678 ns of slack, well inside 5% of the period. The lane came out
+at 51.71% starting utilization in the 2.0 outline, so the outline, its pins
+and the top floorplan stay as in 2.0. The change cost 7 registers at the
+top and none in the lanes, as estimated. Synthesis draws moved both levels
+by more than the change itself, and the top now keeps the best of four
+draws. The figures against the estimate are in the run record Per-pulse
+CONTROL.
+
+In the block a lane never falls far enough behind for its hold of a
+pulse's CONTROL to matter, so the hold is tested on a lane of its own that
+the testbench holds back by its result credits (run record Cases for
+per-pulse CONTROL, Lane hold run).

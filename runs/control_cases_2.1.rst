@@ -12,7 +12,8 @@ Cases
 
 All seven are written by ``model/make_cases.py``; ``--check`` confirms the
 34 locked files byte for byte and the 14 new ones (48 files). They play in
-existing runs, so the bench keeps its 11 runs.
+existing runs. A twelfth run, ``lane_hold``, tests the lane alone (Lane
+hold run, below).
 
 =====================  ==========  =========  =======  =========================================
 Case                   Run         Snapshots  Cycles   What it holds
@@ -203,16 +204,45 @@ Before the final cases, ``control_random`` (was 544 snapshots),
 cannot be much shorter: 64 new-direction starts need 64 pulses that train
 (18 gates or more) at 120 cycles a snapshot.
 
+Lane hold run
+-------------
+
+Survivors 7 and 99 open the lane's hold of its pulse's CONTROL, so that the
+pin registers follow the top's copy at every gate start. In the block no
+sequence at the ports shows that: with four slots a lane starts every gate
+of a pulse within about one gate time of its pulse's end, and the next
+pulse takes CONTROL only at its 18th snapshot, 1,920 cycles or more after
+its first. The lane's own contract is wider, so the testbench now holds a
+lane of its own (``tb/lane_hold.sv``, run ``+test=lane_hold``). It feeds a
+40-gate pulse while the pins carry ADAPT_EN 0, keeps the lane's result
+credits back so that its slots fill, then feeds 20 snapshots of a second
+pulse and, at its gate 17, sets the pins to ADAPT_EN 1 and DIAG_LOAD 3 as
+the top would. Only then do the credits come back. Gate 36 of the first
+pulse starts after that, and every one of the pulse's ten results must be
+the quiescent beam of its own snapshot (D shifted left by 8). Step requests
+get a unit step, so a gate that adapts moves off its beam. The run takes
+0.6 s of simulation.
+
+Copies of the RTL with the hold left open (``control_open`` stuck at 1,
+and the clock gate's enable ORed with ``rst_n`` instead of its inverse, as
+mutants 99 and 7 do) fail it at gate 36 (``gave ff587504007a9fa6, not its
+quiescent beam ffb1c900006b1400``). With the run in the bench the lane's
+draw is 26 of 30 and 15 of 20 (``signoff run signoff/gsc_lane.toml --only
+lock,design,bench,coverage,mutants -j 4``, on the working tree that became
+commit d9b1359, and again in the release build). The lane's survivors are 12, 13,
+17 and 24 of the all draw, the four of 2.0, and 102, 103, 104, 108 and 110
+of the control draw. Survivor 17 (the stored inner product of an alpha
+request never written) needs an alpha result to meet a busy request port,
+and a probe on the workload and weights runs counted 3,602 and 2,850 alpha
+results, none of them so.
+
 Not done
 --------
 
-* The lane's mutant draw is 25 of 30 against a bar of 26, and survivors 7
-  and 99 (the lane's hold of its pulse's CONTROL) have no test yet
-  (above). ``signoff/pending`` was not changed.
-* The bench total is not brought back under 40 s in the loaded
-  measurements. The choices are to move ``direction_slots`` out of the
-  sign-off bench (into ``make bound-bench`` alone) or to accept the
-  increase; not decided here.
+* The bench total is over 40 s in the loaded measurements (47 s in the
+  lane's run above), which the sign-off command notes and does not fail.
+  The cases stay in the sign-off bench, since the release bars count only
+  its runs.
 * ``direction_slots`` uses 18-gate pulses, where only gates 0 and 17
   train, so it covers the new-direction flags of lanes 0 and 1 only. Pulses
   of 19 gates (64 x 19 snapshots, 5% longer) would cover all four lanes.

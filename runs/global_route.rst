@@ -189,3 +189,29 @@ Trials with that strip at 20, 40 and 60 um before the snapping gave 7, 9
 and 6 edges. The release build's figures are those of the last row; the
 full route after repair then has 2 edges over, and detailed routing ends
 with no DRC marker.
+
+Release 2.1 layouts
+~~~~~~~~~~~~~~~~~~~
+
+The 2.1 lane kept the 2.0 outline and pins, and its first global route had
+no edge over in every run. At the top the register port's nets again
+overflowed where they turn east and west at the channel's north mouth, now
+on Metal3 and Metal5 as well, by one track in two to four gcells. The spine's
+rows are a third full, so both horizontal layers give up fewer tracks there
+(``layer_adjustments`` in ``flow/top.cfg.tcl``). Rows are layout runs of the
+2.1 sources in the build folder (first global route, edges over by
+GRT-9010, read by ``scripts/route_overflow.py``):
+
+=========================================================  =====  ==========================
+Top run                                                    Lane   Top
+=========================================================  =====  ==========================
+2.1 netlists, 2.0 settings (Metal3 0.4, Metal5 0.15)       0      4 (Metal3 and Metal5 at
+                                                                  the north mouth)
+same, Metal3 0.35, Metal5 0.1                              0      0
+top synthesis kept best of four draws, lanes trimmed       0      2 (Metal5, west of the
+onto the top registers                                            north mouth)
+same, Metal5 0.05                                          0      0, detailed routing 0 DRC
+=========================================================  =====  ==========================
+
+The release figures come from the clean-checkout build of the 2.1 commit
+(README, Status).
