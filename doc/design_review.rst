@@ -375,9 +375,11 @@ in the review, and the model beyond the patch was not read.
      - The ingress stops elaboration when the flight limit no longer
        leaves that margin and asserts the limit. A check bound into the
        top compares every gate start with the value its pulse took.
-     - ``make bound-bench``: 6,482 gate starts checked on the 34 cases,
-       all equal. With the lane's pin registers never reloading, the
-       control run fails it.
+     - ``make bound-bench``: every gate start checked in all runs (6,482
+       on the 34 cases alone), all equal; with the lane's pin registers
+       never reloading, the control run fails it. The hold itself is
+       tested on a lane of the testbench's own, held back by its result
+       credits (run ``lane_hold``), which fails with the hold left open.
    * - X5
      - No fault. The pin registers load once more at the edge that starts
        the first gate, which the plan did not say.
@@ -442,8 +444,12 @@ in the review, and the model beyond the patch was not read.
      - None.
      - Cases ``short_pulses`` and ``late_gates``.
 
-The 2.1 cases also cover the two test gaps V1 and V2 of the 2.0 review
-(cases ``ring_reset`` and ``direction_slots``).
+The 2.1 cases add the two tests that the 2.0 review asked for (V1 and V2,
+cases ``ring_reset`` and ``direction_slots``). ``direction_slots`` catches
+an inverted new-direction flag in a scratch lane. ``ring_reset`` cannot
+catch a lost reset of the flags, because a slot's flags are written by the
+snapshot that arrives in it before any read, so V1 stays without a port
+test (run record Cases for per-pulse CONTROL).
 
 Open findings
 -------------
