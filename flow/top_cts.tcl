@@ -101,7 +101,7 @@ proc trim_ahead {load master name} {
   $load setDoNotTouch 0
   $input disconnect
   [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create [block] $name]
+  set output [odb::dbNet_create [block] ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm X] connect $output
   $input connect $output
