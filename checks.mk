@@ -102,7 +102,7 @@ bound-bench-%:
 # Same-cycle register meetings, asserted inside the register file
 meetings:
 	@mkdir -p $(CHECKS)
-	$(call simulate,wragby_gsc_tb,tb/wragby_gsc_tb.sv tests/meetings/reg_file_meetings.sv $(TOP_RTL) $(CELL_MODELS),\
+	$(call simulate,wragby_gsc_tb,$(BENCH_FILES) tests/meetings/reg_file_meetings.sv $(TOP_RTL) $(CELL_MODELS),\
 		+test=regmap,$(CHECKS)/meetings.log)
 
 # Hold buffers against cell area, by the names that hold repair gives them
