@@ -22,11 +22,15 @@ sees the same outputs as before. The interface document gives the exact
 cycle of the take and the outcomes of a write in that cycle and of each
 reset (interface, CONTROL once per pulse).
 
-Physically nothing changed for the chip team. The block and lane
-outlines, every pin's position, layer and size, the supply stripes and
-the timing budgets are those of 2.0. The abstracts differ only in the
-pins' antenna figures, and the timing models, GDS and netlists are new
-builds of the 2.1 layout. The hand-off adds the lane's shift-mode timing
+The block and lane outlines, the supply stripes, the timing budgets, the
+lane's pins and each pin's edge and layers are those of 2.0. The top's pins
+moved along their edges, because the floorplan places them from the
+netlist. They stay within the stretches of 2.0 (west and east edges 718
+to 1,025 um, the register port in the channel mouth, 1,730.88 to 1,754.88
+um), but single pins and buses changed places within them (``in_valid``,
+for example, from 789.18 to 903.42 um). The pin tables under
+Placement give the new positions. The timing models, GDS and netlists are
+new builds of the 2.1 layout. The hand-off adds the lane's shift-mode timing
 models (``gsc_lane_shift_<corner>.lib``) beside its functional ones.
 
 Changes in release 2.0
@@ -179,14 +183,14 @@ West edge:
 Pins            Direction  Layers          y (um)
 ==============  =========  ==============  =================
 scan_in[51:0]   input      Metal3, Metal5  718.62 to 1024.38
-in_data[127:0]  input      Metal3, Metal5  727.86 to 1014.72
-in_valid        input      Metal3          789.18
-pulse_strobe    input      Metal3          789.60
-in_ready        output     Metal3          792.96
-scan_en         input      Metal3          834.12
-test_mode       input      Metal3          858.90
+in_data[127:0]  input      Metal3, Metal5  725.76 to 1013.88
+rst_n           input      Metal3          851.34
+test_mode       input      Metal3          851.76
 clk             input      Metal3          871.50
-rst_n           input      Metal3          881.58
+scan_en         input      Metal3          888.72
+pulse_strobe    input      Metal3          897.96
+in_valid        input      Metal3          903.42
+in_ready        output     Metal3          908.04
 ==============  =========  ==============  =================
 
 East edge:
@@ -195,9 +199,9 @@ East edge:
 Pins            Direction  Layers          y (um)
 ==============  =========  ==============  =================
 scan_out[51:0]  output     Metal3, Metal5  718.20 to 1023.96
-out_data[63:0]  output     Metal3, Metal5  774.06 to 1011.78
-out_gate[8:0]   output     Metal3          789.60 to 804.72
-out_valid       output     Metal3          803.04
+out_data[63:0]  output     Metal3, Metal5  746.34 to 1005.90
+out_valid       output     Metal3          923.58
+out_gate[8:0]   output     Metal3, Metal5  971.04 to 1008.42
 ==============  =========  ==============  =================
 
 South edge:
@@ -205,14 +209,14 @@ South edge:
 ===============  =========  ==============  ==================
 Pins             Direction  Layers          x (um)
 ===============  =========  ==============  ==================
-reg_addr[11:0]   input      Metal2, Metal4  1732.32 to 1749.60
-reg_rdata[31:0]  output     Metal2, Metal4  1733.28 to 1752.96
-reg_wdata[31:0]  input      Metal2, Metal4  1739.52 to 1748.16
-reg_we           input      Metal4          1748.64
-reg_rst_n        input      Metal4          1752.00
-reg_req          input      Metal2          1752.48
-reg_ack          output     Metal4          1753.44
-reg_clk          input      Metal2          1753.44
+reg_wdata[31:0]  input      Metal2, Metal4  1732.32 to 1748.64
+reg_rdata[31:0]  output     Metal2, Metal4  1736.16 to 1749.12
+reg_addr[11:0]   input      Metal2, Metal4  1739.04 to 1753.44
+reg_we           input      Metal2          1744.80
+reg_rst_n        input      Metal2          1749.12
+reg_clk          input      Metal4          1749.60
+reg_req          input      Metal2          1749.60
+reg_ack          output     Metal4          1750.08
 ===============  =========  ==============  ==================
 
 The register port's pins stand within 1,730.88 to 1,754.88 um, the mouth
