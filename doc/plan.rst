@@ -906,8 +906,9 @@ RTL freeze and outcome
 The 2.1 RTL is frozen at commit e7b0cff. Placed at the slow corner, with
 scan flops, clock gates, OCV and uncertainty, the lane had +0.515 ns and
 the top +0.678 ns of slack, well inside 5% of the period. The lane came out
-at 51.71% starting utilization in the 2.0 outline, so the outline, its pins
-and the top floorplan stay as in 2.0. The change cost 7 registers at the
+at 51.71% starting utilization in the 2.0 outline, so both outlines and
+the lane's pins stay as in 2.0. The top's pin placer, which works from the
+netlist, moved the top's pins along their 2.0 edges and stretches. The change cost 7 registers at the
 top and none in the lanes, as estimated. Synthesis draws moved both levels
 by more than the change itself, and the top now keeps the best of four
 draws. The figures against the estimate are in the run record Per-pulse
