@@ -87,6 +87,33 @@ mean clock arrival down and left a scan output 0.044 ns short in the
 functional mode (``make flat-timing``, func slow). The area itself came
 back only with the synthesis draws.
 
+Figures against 2.0
+-------------------
+
+From the sign-off reports of the two release builds (``runs/signoff_2.0.csv``
+for 2.0, the clean-checkout build of 2.1 in the README for 2.1):
+
+===========================================  ===================  ===================
+Figure                                       2.0 (a4d9bbe)        2.1
+===========================================  ===================  ===================
+lane cell area                               495,491 um2          494,585 um2
+top cell area                                450,688 um2          448,901 um2
+setup slack, slow corner, lane / top         +0.613 / +0.350 ns   +0.628 / +0.524 ns
+hold slack, lane / top                       +0.060 / +0.094 ns   +0.061 / +0.086 ns
+workload power, typical, lane / block        14.82 / 63.47 mW     14.62 / 62.61 mW
+IR drop, lane / top                          0.06% / 0.05%        0.06% / 0.05%
+hold buffers, lane / top                     0.83% / 2.80%        0.78% / 1.98%
+flat timing, setup / hold                    +0.263 / +0.059 ns   +0.377 / +0.062 ns
+longest scan chain                           365                  366
+lanes' registers against the top's           within 0.024 ns      within 0.031 ns
+mutants, lane (all, control)                 26, 14               26, 15
+mutants, top (all, control)                  26, 18               26, 19
+===========================================  ===================  ===================
+
+The change itself adds 7 flops and a few gates. The other differences
+come with the new layouts of both levels (synthesis draws, placement and
+the lanes' clock landing), and they were not traced to single causes.
+
 Other figures
 -------------
 

@@ -564,3 +564,17 @@ they were checked with ``make -n`` only.
 The lane shift models were not read by the top's layout or sign-off, which
 still read only the functional lane models, and the top's shift models are
 written with the functional lane views as before.
+
+Release 2.1
+-----------
+
+On the clean-checkout build of 2.1 (README, Status), ``make handoff model-
+vs-layout`` made 43 files (the 40 of 2.0 and the lane's three shift-mode
+models) and passed at both levels with 0 misses:
+``model against layout: pass (0 misses)`` for the top and ``lane model
+against layout: pass (0 misses)`` for the lane, in both modes at the slow,
+typical and fast corners. The worst group that reads better on a model
+than on the layout is the top's register port, hold at the fast corner, by
+9.9 ps at one port, and the lane's snapshot input, setup at the slow
+corner, by 2.4 ps. Both are inside the 25 ps tolerance and come from the
+lumped pin wire described above.
