@@ -568,9 +568,9 @@ written with the functional lane views as before.
 Release 2.1
 -----------
 
-On the clean-checkout build of 2.1 (README, Status), ``make handoff model-
-vs-layout`` made 43 files (the 40 of 2.0 and the lane's three shift-mode
-models) and passed at both levels with 0 misses:
+On the clean-checkout build of 2.1 (README, Status), ``make handoff
+model-vs-layout`` made 43 files (the 40 of 2.0 and the lane's three
+shift-mode models) and passed at both levels with 0 misses:
 ``model against layout: pass (0 misses)`` for the top and ``lane model
 against layout: pass (0 misses)`` for the lane, in both modes at the slow,
 typical and fast corners. The worst group that reads better on a model
