@@ -32,6 +32,8 @@ Commit      Level      Stage       WNS ns   TNS ns   Hold ns   Overflow  DRC  Ar
 423ea08     top        sign-off    +0.615   0.000    +0.105    4 edges   0    576,444     eco_1.1.rst (1.0 layout)
 8625790     gsc_lane   sign-off    +0.613   0.000    +0.060    0         0    495,491     area_power_2.0.rst (2.0)
 8625790     top        sign-off    +0.350   0.000    +0.094    0         0    450,688     area_power_2.0.rst (2.0)
+e177f72     gsc_lane   sign-off    +0.628   0.000    +0.061    0         0    494,585     control_2.1.rst (2.1)
+e177f72     top        sign-off    +0.524   0.000    +0.086    0         0    448,901     control_2.1.rst (2.1)
 ==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
 
 Sign-off rows come from the whole runs of ``make -k signoff
@@ -84,3 +86,7 @@ The 2.0 rows come from the signed-off 2.0 build (RTL at 8625790), brought up
 stage by stage in one build folder rather than from a clean checkout; the
 overflow column is the first global route's. ``rebuild_1.1.rst`` records
 the rebuild of releases 1.0 and 1.1 from commit 423ea08.
+
+Release 2.1 adds ``control_2.1.rst`` (the change, its cost against the
+estimate and the top's layout attempts), ``control_cases_2.1.rst`` (the new
+cases, which fail on 2.0, and the lane hold run) and ``rebuild_2.0.rst``.
