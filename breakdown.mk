@@ -60,3 +60,14 @@ breakdown-registers: $(LANE_SYNTH) $(TOP_SYNTH)
 	$(foreach level,$(LANE) $(TOP),$(PYTHON) scripts/register_groups.py \
 		$(BUILD)/$(level)/synth/reports/registers.tsv > $(BREAKDOWN)/$(level)/register_groups.txt &&) true
 	cat $(BREAKDOWN)/$(LANE)/register_groups.txt $(BREAKDOWN)/$(TOP)/register_groups.txt
+
+# Clock and data rates of every register bank on the workload, from the same sign-off runs
+.PHONY: breakdown-activity
+
+breakdown-activity:
+	@mkdir -p $(BREAKDOWN)
+	$(PYTHON) scripts/register_activity.py $(POWER_LANE_SIGNOFF)/activity/activity.tcl \
+		$(POWER_LANE_SIGNOFF)/power/instances.tsv --out $(BREAKDOWN)/$(LANE)_banks.txt > /dev/null
+	$(PYTHON) scripts/register_activity.py $(POWER_TOP_SIGNOFF)/activity/activity.tcl \
+		$(POWER_TOP_SIGNOFF)/power/instances.tsv --out $(BREAKDOWN)/$(TOP)_banks.txt > /dev/null
+	@echo "register banks: $(BREAKDOWN)/$(LANE)_banks.txt $(BREAKDOWN)/$(TOP)_banks.txt"

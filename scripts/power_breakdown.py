@@ -231,6 +231,7 @@ def breakdown(level, options, kinds, areas, pins):
         raise BreakdownError(f"{level['name']}: the power table and the layout list other instances "
                              f"(power only: {only_power}, layout only: {only_layout})")
     network = clock_network(components, nets, kinds, pins)
+    units = unit_by_cone(components, nets, pins, options.macro, kinds, level["name"])
 
     area = collections.Counter()
     count = collections.Counter()
@@ -238,6 +239,7 @@ def breakdown(level, options, kinds, areas, pins):
     blocks = collections.Counter()
     register_watts = collections.Counter()
     register_count = collections.Counter()
+    unit_watts = collections.defaultdict(collections.Counter)
     for name, master in components.items():
         if master in options.block:
             if power[name][1] != 0.0:
@@ -250,11 +252,74 @@ def breakdown(level, options, kinds, areas, pins):
         area[area_group] += areas[master]
         count[area_group] += 1
         watts[power_group] += power[name][1]
+        unit_watts[units[name]][UNIT_GROUPS[area_group]] += power[name][1]
         if area_group == "registers":
             register_watts[unit_of(name, level["name"])] += power[name][1]
             register_count[unit_of(name, level["name"])] += 1
     return {"area": area, "count": count, "watts": watts, "blocks": blocks,
-            "register_watts": register_watts, "register_count": register_count}
+            "register_watts": register_watts, "register_count": register_count, "unit_watts": unit_watts}
+
+
+# Unit of every instance
+# Registers, gates and macros keep their RTL path. A cell that synthesis or
+# layout named takes the unit that most of its loads belong to, so logic goes
+# with the registers it feeds and a clock buffer with the registers it clocks.
+UNIT_GROUPS = {"logic": "logic", "ties": "logic", "repair and port buffers": "repair and hold buffers",
+               "hold buffers": "repair and hold buffers", "clock buffers": "clock tree",
+               "clock gates": "clock tree", "registers": "registers", "SRAM macros": "SRAMs",
+               "fill": "physical", "decap": "physical", "antenna diodes": "physical", "taps": "physical",
+               "other physical": "physical"}
+UNIT_COLUMNS = ["clock tree", "registers", "logic", "repair and hold buffers", "SRAMs", "physical"]
+
+
+def unit_by_cone(components, nets, pins, macros, kinds, level):
+    loads = collections.defaultdict(list)
+    for terms in nets.values():
+        driver = None
+        sinks = []
+        for instance, pin in terms:
+            if instance == "PIN":
+                sinks.append(None)
+                continue
+            cell = pins.get(components[instance], {})
+            entry = cell.get(pin) or cell.get(re.sub(r"\[\d+\]$", "", pin))
+            if entry and entry[0] == "output":
+                driver = instance
+            else:
+                sinks.append(instance)
+        if driver is not None:
+            loads[driver] += sinks
+
+    def named(instance):
+        master = components[instance]
+        return ("." in instance and instance.split(".")[0] != instance
+                and (kinds.get(master) in ("sequential", "clock_gate") or master in macros
+                     or any(part.startswith("u_") for part in instance.split(".")[:-1])))
+
+    units = {}
+    for instance in components:
+        if named(instance) or kinds.get(components[instance]) == "sequential":
+            units[instance] = unit_of(instance, level)
+    own = f"{level} (own)"
+    pending = [instance for instance in components if instance not in units]
+    for start in pending:
+        if start in units:
+            continue
+        stack = [start]
+        visiting = {start}
+        while stack:
+            instance = stack[-1]
+            waiting = [load for load in loads.get(instance, []) if load is not None and load not in units
+                       and load not in visiting]
+            if waiting:
+                stack.extend(waiting)
+                visiting.update(waiting)
+                continue
+            stack.pop()
+            votes = collections.Counter(own if load is None else units.get(load, own)
+                                        for load in loads.get(instance, []))
+            units[instance] = votes.most_common(1)[0][0] if votes else own
+    return units
 
 
 def unit_of(instance, level):
@@ -376,6 +441,28 @@ def main():
                 for unit, watts in sorted(level["register_watts"].items(), key=lambda item: -item[1])]
         rows.append(["all registers", f"{sum(level['register_count'].values()):,}", f"{total * 1e3:.3f}", "100.0%"])
         lines += table(["Unit", "Registers", "Power", "Share"], rows)
+
+    for level in levels:
+        lines += ["", f"Workload power of {level['name']} by unit and group (mW)", ""]
+        rows = []
+        ranked = sorted(level["unit_watts"].items(), key=lambda item: -sum(item[1].values()))
+        for unit, groups in ranked:
+            rows.append([unit] + [f"{groups[column] * 1e3:.3f}" for column in UNIT_COLUMNS]
+                        + [f"{sum(groups.values()) * 1e3:.3f}"])
+        rows.append(["all units"] + [f"{sum(groups[column] for groups in level['unit_watts'].values()) * 1e3:.3f}"
+                                     for column in UNIT_COLUMNS]
+                    + [f"{sum(sum(groups.values()) for groups in level['unit_watts'].values()) * 1e3:.3f}"])
+        lines += table(["Unit"] + UNIT_COLUMNS + ["total"], rows)
+
+    cells = []
+    for level in levels:
+        for unit, groups in level["unit_watts"].items():
+            for column in UNIT_COLUMNS:
+                cells.append((level["copies"] * groups[column] * 1e3, level["name"], unit, column))
+    cells.sort(reverse=True)
+    lines += ["", "Costliest unit groups in the block (mW, all copies)", ""]
+    rows = [[name, unit, column, f"{watts:.3f}"] for watts, name, unit, column in cells[:10]]
+    lines += table(["Level", "Unit", "Group", "Block"], rows)
 
     text = "\n".join(lines) + "\n"
     print(text, end="")
