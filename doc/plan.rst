@@ -1135,3 +1135,130 @@ larger cells and clock tree that drive it, 0.59 mW a lane over 2.1 at
 144 MHz. Smaller clock buffers in the lanes would meet the power goal but
 cost the top more hold buffers than its area goal allows, so the power
 goal stays open (run record Speed grade 3.0, Power).
+
+Power recovery (release 3.1)
+----------------------------
+
+Release 3.1 is the 3.0 block at the same grade, with the same function,
+ports, clocks, modes, register map, outline and pin plan. It brings the
+workload power under the 3.0 goal of 75.93 mW by work at the causes that
+the breakdown of the 3.0 build names. Everything here is planned against
+that build (commit 2593d92, its clean-checkout sign-off runs).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The block draws 77.59 mW at the typical corner, 18.13 mW in each lane and
+5.06 mW in the top's own cells (``make breakdown-power``). Four lanes make
+up 93% of it, and within a lane the MAC array alone takes 11.4 mW. The
+ten costliest groups of the block, with every lane counted, are:
+
+==========================  ============  ========
+Unit (level)                Group         mW
+==========================  ============  ========
+MAC array (lane)            registers     20.96
+MAC array (lane)            logic         15.48
+MAC array (lane)            clock tree     7.83
+snapshot store (lane)       SRAMs          5.39
+vector unit (lane)          registers      2.98
+lane sequencer (lane)       clock tree     2.08
+lane pin registers (lane)   registers      1.93
+vector unit (lane)          clock tree     1.79
+snapshot store (lane)       registers      1.62
+lane sequencer (lane)       registers      1.52
+==========================  ============  ========
+
+A scan flop costs about 34 fJ for each clock edge at its pin and 20 fJ for
+each change at its data input in the typical Liberty, whether or not the
+edge loads a new value. From the workload's activity (``make
+breakdown-activity``), edges that load an unchanged value cost 3.20 mW a
+lane and input changes that no edge takes 1.33 mW. Most of the first is
+in the MAC pipeline, whose registers take every advance (82% of cycles)
+and carry new data on most of them. The rest is in banks that are clocked
+on every cycle, or every advance, while their value holds:
+
+=====================================  =====  ======  ======  ==========
+Bank (lane)                            Flops  Edges   Change  Idle edges
+                                              a cycle a cycle (mW)
+=====================================  =====  ======  ======  ==========
+snapshot data pin register             64     1.000   0.008   0.308
+scalar response pin registers          18     1.000   0.005   0.087
+sequencer slot phases, iterations,     38     1.000   0.002   0.170
+head, count, strobes
+snapshot arrival count                 7      1.000   0.001   0.034
+s12 operand registers of the second    37     0.818   0.022   0.142
+MAC
+=====================================  =====  ======  ======  ==========
+
+The accumulator banks and the delay ring of the MAC array take their
+shared data bus at every flop (0.71 mW of input changes a lane), but
+holding that bus per bank would cost about 3,700 um2 of gating a lane,
+more than the lane's area goal leaves. The top's banks that hold their
+value cost 1.02 mW in all, none over 0.06 mW.
+
+Changes
+~~~~~~~
+
+Every new gate is the clock-gate wrapper, held open by ``scan_en`` in
+shift and open while the reset is asserted, as the existing gates are.
+Estimates are for one lane, with the block figure for four. The idle
+edges saved are the table's, and the clock tree behind each new gate
+(about 10 fJ an edge for a leaf's pin and wire) adds about a fifth.
+
+==  ========================================  ===========  =========  =========
+#   Change                                    Area (um2)   Lane (mW)  Block (mW)
+==  ========================================  ===========  =========  =========
+1   snapshot data and scalar response pin     +60          -0.45      -1.8
+    registers load only with their valid
+    pin, which is the only time the lane
+    reads them
+2   the sequencer's phase block takes an      +80          -0.20      -0.8
+    edge only on an event (gate start,
+    dispatch, pass or vector done, request,
+    response, or a strobe to clear); the
+    arrival count only on a snapshot's
+    last word
+3   the second MAC's s12 operand registers    +100         -0.16      -0.6
+    load at the first advance after s12
+    changes, instead of at every advance
+4   the lane's clock tree from smaller        0            -0.47      -1.9
+    buffers, once the top's hold repair
+    does not grow with it (measured in 3.0)
+==  ========================================  ===========  =========  =========
+
+Changes 1 to 3 are RTL and together come to about -0.8 mW a lane and
+-3.2 mW for the block, 74.4 mW, for about +240 um2 a lane. Change 4 is
+measured (run record Speed grade 3.0, Power) and goes in only if the
+cause of the top's hold-buffer growth is found and fixed, since it cost
+the top up to 13,500 um2 of cells in 3.0. With it the estimate is about
+72.5 mW.
+
+Each change is exact at the lane's pins. The pin registers are read only
+under their valid (the snapshot store writes the SRAM with ``snap_valid``,
+the sequencer loads a response with ``srsp_valid``). The phase block's
+next state equals its present state whenever none of the listed events
+is true and every strobe is already clear. The s12 operand registers
+held between two loads of s12 already hold that value.
+
+Timing
+~~~~~~
+
+The new enables are short. Changes 1 and 2 put ``snap_valid`` and
+``srsp_valid`` (through the pin buffer) and the sequencer's arbitration
+in front of a clock gate, whose clock arrives about 0.2 ns ahead of the
+registers it drives. The pin enables have about 2.5 ns of their 40% share,
+and the sequencer's arbitration is under 2 ns deep, against the MAC
+multiplier paths that set the lane's +0.352 ns. So we expect the lane's
+setup slack to stay within 0.1 ns of 3.0's, and hold, the round trip and
+the port budgets to be unchanged.
+
+Goals
+~~~~~
+
+Set before the first 3.1 layout, none looser than 3.0's: block workload
+power at the typical corner at most 75.93 mW, planned at least 1 mW under
+it (74.93 mW), since synthesis draws and clock trees moved the 3.0 figure
+by about 0.5 mW; cell area after layout at most 502,185 um2 a lane and
+451,601 um2 at the top; the 3.0 outlines (1,232,080 and 6,127,460 um2);
+the 3.0 pin plan, held by the floorplan check; and positive setup slack
+in both modes at both levels.
