@@ -33,7 +33,7 @@ module sram_512x64 (
     .A_BIST_BM   ('0)
   );
 
-  // The array's access time at the slow corner (6.4 to 6.6 ns) leaves no room for a register in one
+  // The array's access time at the slow corner (6.42 to 6.73 ns) leaves no room for a register in one
   // 144 MHz cycle, so the register takes the data at the second edge after the read, and the user must
   // leave the array idle in the cycle after a read. The constraints give this path two cycles.
   logic read_issued;

@@ -1,8 +1,11 @@
 // Complex product of 12-bit operands (a or conj(a), times b) from three real products over two stages
 module complex_multiply #(
-  parameter bit CONJUGATE = 1'b0
+  parameter bit CONJUGATE = 1'b0,
+  parameter bit HOLD_B = 1'b0
 ) (
   input  logic               clk,
+  input  logic               test_enable,
+  input  logic               b_load,
   input  logic signed [11:0] a_real,
   input  logic signed [11:0] a_imag,
   input  logic signed [11:0] b_real,
@@ -23,10 +26,27 @@ module complex_multiply #(
   // pre-added operands
   always_ff @(posedge clk) begin
     a_mixed <= CONJUGATE ? 13'(a_real) - 13'(a_imag) : 13'(a_real) + 13'(a_imag);
-    b_difference <= 13'(b_imag) - 13'(b_real);
-    b_sum_upper <= 12'((13'(b_real) + 13'(b_imag)) >> 1);
     a_real_q <= a_real;
     a_imag_q <= a_imag;
+  end
+
+  // A b that changes seldom is loaded only when b_load says it has changed.
+  logic b_clk;
+
+  if (HOLD_B) begin : held_b
+    clock_gate u_b_gate (
+      .clk         (clk),
+      .enable      (b_load),
+      .test_enable (test_enable),
+      .gated_clk   (b_clk)
+    );
+  end else begin : free_b
+    assign b_clk = clk;
+  end
+
+  always_ff @(posedge b_clk) begin
+    b_difference <= 13'(b_imag) - 13'(b_real);
+    b_sum_upper <= 12'((13'(b_real) + 13'(b_imag)) >> 1);
     b_real_q <= b_real;
   end
 

@@ -124,11 +124,22 @@ module gsc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    snap_data_q <= snap_data;
-    srsp_mant_q <= srsp_mant;
-    srsp_exp_q <= srsp_exp;
-  end
+  // Data pins load only with their valid, the only cycle the lane reads them
+  gated_register #(.WIDTH(64)) u_snap_data (
+    .clk         (clk),
+    .enable      (snap_valid),
+    .test_enable (scan_en),
+    .data        (snap_data),
+    .value       (snap_data_q)
+  );
+
+  gated_register #(.WIDTH(18)) u_srsp_data (
+    .clk         (clk),
+    .enable      (srsp_valid),
+    .test_enable (scan_en),
+    .data        ({srsp_mant, srsp_exp}),
+    .value       ({srsp_mant_q, srsp_exp_q})
+  );
 
   // Units
 

@@ -597,8 +597,18 @@ module lane_sequencer #(
   assign sreq_den = request_den;
 
   // Phases and strobes
+  // The block below holds its state unless one of these events is true or a
+  // strobe is still set, so it takes a clock edge only then.
+  logic phase_event;
+  logic phase_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign phase_event = start_gate | pass_dispatch | mac_finished | vector_dispatch | vec_done
+                       | issue_pending | request_load | srsp_valid
+                       | mac_start | vec_start | out_start | sreq_valid;
+
+  clock_gate u_phase_gate (.clk(clk), .enable(phase_event || !rst_n), .test_enable(scan_en), .gated_clk(phase_clk));
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
         phase[s] <= FREE;

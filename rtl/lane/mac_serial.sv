@@ -355,6 +355,8 @@ module mac_serial (
 
   complex_multiply #(.CONJUGATE(1'b1)) u_s (
     .clk          (pipe_clk),
+    .test_enable  (scan_en),
+    .b_load       (1'b1),
     .a_real       (s_a_real),
     .a_imag       (s_a_imag),
     .b_real       (s_b_real),
@@ -511,11 +513,27 @@ module mac_serial (
   end
 
   // acc += U12 * s12
+  // s12 changes once a snapshot, so the multiplier takes it at the first
+  // advance after each load and holds it otherwise.
+  logic s12_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s12_fresh <= 1'b0;
+    end else if (s_final && !s3_tag[4]) begin
+      s12_fresh <= 1'b1;
+    end else if (advance) begin
+      s12_fresh <= 1'b0;
+    end
+  end
+
   logic signed [24:0] a_product_real;
   logic signed [24:0] a_product_imag;
 
-  complex_multiply #(.CONJUGATE(1'b0)) u_a (
+  complex_multiply #(.CONJUGATE(1'b0), .HOLD_B(1'b1)) u_a (
     .clk          (pipe_clk),
+    .test_enable  (scan_en),
+    .b_load       (s12_fresh),
     .a_real       ($signed(delayed_element[23:12])),
     .a_imag       ($signed(delayed_element[11:0])),
     .b_real       (s12_real),

@@ -62,10 +62,19 @@ module snap_store (
   );
 
   // arrival count
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic arrival_clk;
+
+  clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      ((snap_valid && snap_word == 2'd3) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival_count <= '0;
-    end else if (snap_valid && snap_word == 2'd3) begin
+    end else begin
       arrival_count <= arrival_count + 7'd1;
     end
   end
