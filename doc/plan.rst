@@ -1224,10 +1224,17 @@ edges saved are the table's, and the clock tree behind each new gate
 4   the lane's clock tree from smaller        0            -0.47      -1.9
     buffers, once the top's hold repair
     does not grow with it (measured in 3.0)
+5   the top's ingress numbering, snapshots    +0           --         -0.4
+    in flight and last gate, and the
+    egress pointers, fills and expected
+    gate take an edge only on their events
 ==  ========================================  ===========  =========  =========
 
 Changes 1 to 3 are RTL and together come to about -0.8 mW a lane and
--3.2 mW for the block, 74.4 mW, for about +240 um2 a lane. Change 4 is
+-3.2 mW for the block, 74.4 mW, for about +240 um2 a lane. Change 5 takes
+the top's five largest idle banks (71 flops, 0.36 mW of idle edges) for
+five gates, whose area the enable multiplexers they replace pay for, and
+brings the estimate to 74.0 mW. Change 4 is
 measured (run record Speed grade 3.0, Power) and goes in only if the
 cause of the top's hold-buffer growth is found and fixed, since it cost
 the top up to 13,500 um2 of cells in 3.0. With it the estimate is about
@@ -1238,7 +1245,12 @@ under their valid (the snapshot store writes the SRAM with ``snap_valid``,
 the sequencer loads a response with ``srsp_valid``). The phase block's
 next state equals its present state whenever none of the listed events
 is true and every strobe is already clear. The s12 operand registers
-held between two loads of s12 already hold that value.
+held between two loads of s12 already hold that value. At the top, each
+gated block changes only on its listed events (``res_valid`` or a take for
+the egress queues, a take for the expected gate, a beat or the strobe for
+the numbering, a beat 0, a sample or a discard for the snapshots in flight),
+and the last gate is loaded only while it differs from 511 or on the
+strobe.
 
 Timing
 ~~~~~~
