@@ -60,7 +60,17 @@ module egress (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Queue state changes only on a result or a take.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      ((|res_valid) || take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int source = 0; source < 4; source++) begin
         write_pointer[source] <= 2'd0;
@@ -85,15 +95,28 @@ module egress (
   assign head = read_pointer[lane];
   assign take = (fill[lane] != 3'd0) && (entry_gate[lane][head] == expected[8:2]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic expected_clk;
+
+  clock_gate u_expected_gate (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk or negedge rst_n) begin
     if (!rst_n) begin
       expected <= 9'd0;
+    end else begin
+      expected <= entry_last[lane][head] ? 9'd0 : expected + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_valid <= 1'b0;
       res_credit <= 4'b0000;
     end else begin
-      if (take) begin
-        expected <= entry_last[lane][head] ? 9'd0 : expected + 9'd1;
-      end
       out_valid <= take;
       for (int source = 0; source < 4; source++) begin
         res_credit[source] <= take && lane == 2'(source);

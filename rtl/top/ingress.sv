@@ -152,7 +152,16 @@ module ingress (
   // Snapshots in flight
   // A snapshot counts from its beat 0 until its sample leaves or it is
   // discarded.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic flight_clk;
+
+  clock_gate u_flight_gate (
+    .clk         (clk),
+    .enable      (beat0_seen || sample_emitted || discard || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flight_clk)
+  );
+
+  always_ff @(posedge flight_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= 6'd0;
     end else begin
@@ -167,7 +176,17 @@ module ingress (
   assign keep = beat1_seen & started & ~gate_count[9];
   assign discard = strobe_drop | (beat1_seen & ~keep);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Numbering changes only on a beat or the strobe.
+  logic numbering_clk;
+
+  clock_gate u_numbering_gate (
+    .clk         (clk),
+    .enable      (strobe_pin || beat0_seen || beat1_seen || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (numbering_clk)
+  );
+
+  always_ff @(posedge numbering_clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
       half_pending <= 1'b0;
@@ -201,14 +220,31 @@ module ingress (
       beat_dropped <= 1'b0;
       gate_overflow <= 1'b0;
       pulse_end <= 1'b0;
-      pulse_last_gate <= 9'd0;
       control_take <= 1'b0;
     end else begin
       beat_dropped <= strobe_drop & started;
       gate_overflow <= beat1_seen & started & gate_count[9];
       pulse_end <= (strobe_pin && gate_count != 10'd0) || (keep && gate_count == 10'(PULSE_GATES - 1));
-      pulse_last_gate <= strobe_pin ? newest_gate : 9'(PULSE_GATES - 1);
       control_take <= keep && gate_count == 10'(TAKE_GATE);
+    end
+  end
+
+  // The last gate rests at 511 between strobes, so it is loaded only on a
+  // strobe or while it still differs from 511.
+  logic last_gate_clk;
+
+  clock_gate u_last_gate_gate (
+    .clk         (clk),
+    .enable      (strobe_pin || pulse_last_gate != 9'(PULSE_GATES - 1) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (last_gate_clk)
+  );
+
+  always_ff @(posedge last_gate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_last_gate <= 9'd0;
+    end else begin
+      pulse_last_gate <= strobe_pin ? newest_gate : 9'(PULSE_GATES - 1);
     end
   end
 
