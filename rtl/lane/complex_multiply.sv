@@ -1,11 +1,9 @@
 // Complex product of 12-bit operands (a or conj(a), times b) from three real products over two stages
 module complex_multiply #(
-  parameter bit CONJUGATE = 1'b0,
-  parameter bit HOLD_B = 1'b0
+  parameter bit CONJUGATE = 1'b0
 ) (
   input  logic               clk,
-  input  logic               test_enable,
-  input  logic               b_load,
+  input  logic               b_clk,
   input  logic signed [11:0] a_real,
   input  logic signed [11:0] a_imag,
   input  logic signed [11:0] b_real,
@@ -30,20 +28,7 @@ module complex_multiply #(
     a_imag_q <= a_imag;
   end
 
-  // A b that changes seldom is loaded only when b_load says it has changed.
-  logic b_clk;
-
-  if (HOLD_B) begin : held_b
-    clock_gate u_b_gate (
-      .clk         (clk),
-      .enable      (b_load),
-      .test_enable (test_enable),
-      .gated_clk   (b_clk)
-    );
-  end else begin : free_b
-    assign b_clk = clk;
-  end
-
+  // b may have a clock of its own, gated where it changes seldom
   always_ff @(posedge b_clk) begin
     b_difference <= 13'(b_imag) - 13'(b_real);
     b_sum_upper <= 12'((13'(b_real) + 13'(b_imag)) >> 1);

@@ -333,8 +333,7 @@ module mac_array (
 
   complex_multiply #(.CONJUGATE(1'b1)) u_s_first (
     .clk          (pipe_clk),
-    .test_enable  (scan_en),
-    .b_load       (1'b1),
+    .b_clk        (pipe_clk),
     .a_real       (s_first_a_real),
     .a_imag       (s_first_a_imag),
     .b_real       (s_first_b_real),
@@ -345,8 +344,7 @@ module mac_array (
 
   complex_multiply #(.CONJUGATE(1'b1)) u_s_second (
     .clk          (pipe_clk),
-    .test_enable  (scan_en),
-    .b_load       (1'b1),
+    .b_clk        (pipe_clk),
     .a_real       (s_second_a_real),
     .a_imag       (s_second_a_imag),
     .b_real       (s_second_b_real),
@@ -456,8 +454,7 @@ module mac_array (
 
   complex_multiply #(.CONJUGATE(1'b0)) u_a_first (
     .clk          (pipe_clk),
-    .test_enable  (scan_en),
-    .b_load       (1'b1),
+    .b_clk        (pipe_clk),
     .a_real       ($signed(delay_word[6][47:36])),
     .a_imag       ($signed(delay_word[6][35:24])),
     .b_real       (s12_real),
@@ -468,8 +465,7 @@ module mac_array (
 
   complex_multiply #(.CONJUGATE(1'b0)) u_a_second (
     .clk          (pipe_clk),
-    .test_enable  (scan_en),
-    .b_load       (1'b1),
+    .b_clk        (pipe_clk),
     .a_real       ($signed(delay_word[6][23:12])),
     .a_imag       ($signed(delay_word[6][11:0])),
     .b_real       (s12_real),

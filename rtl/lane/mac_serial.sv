@@ -355,8 +355,7 @@ module mac_serial (
 
   complex_multiply #(.CONJUGATE(1'b1)) u_s (
     .clk          (pipe_clk),
-    .test_enable  (scan_en),
-    .b_load       (1'b1),
+    .b_clk        (pipe_clk),
     .a_real       (s_a_real),
     .a_imag       (s_a_imag),
     .b_real       (s_b_real),
@@ -514,26 +513,33 @@ module mac_serial (
 
   // acc += U12 * s12
   // s12 changes once a snapshot, so the multiplier takes it at the first
-  // advance after each load and holds it otherwise.
+  // advance after each load and holds it otherwise. Its gate hangs on clk
+  // beside the pipeline gate, not behind it, to keep the b registers at the
+  // same clock depth as the rest of the multiplier.
   logic s12_fresh;
+  logic s12_operand_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       s12_fresh <= 1'b0;
-    end else if (s_final && !s3_tag[4]) begin
-      s12_fresh <= 1'b1;
-    end else if (advance) begin
-      s12_fresh <= 1'b0;
+    end else begin
+      s12_fresh <= s_final && !s3_tag[4];
     end
   end
+
+  clock_gate u_s12_operand_gate (
+    .clk         (clk),
+    .enable      (advance && s12_fresh),
+    .test_enable (scan_en),
+    .gated_clk   (s12_operand_clk)
+  );
 
   logic signed [24:0] a_product_real;
   logic signed [24:0] a_product_imag;
 
-  complex_multiply #(.CONJUGATE(1'b0), .HOLD_B(1'b1)) u_a (
+  complex_multiply #(.CONJUGATE(1'b0)) u_a (
     .clk          (pipe_clk),
-    .test_enable  (scan_en),
-    .b_load       (s12_fresh),
+    .b_clk        (s12_operand_clk),
     .a_real       ($signed(delayed_element[23:12])),
     .a_imag       ($signed(delayed_element[11:0])),
     .b_real       (s12_real),
