@@ -1194,13 +1194,18 @@ The accumulator banks and the delay ring of the MAC array take their
 shared data bus at every flop (0.71 mW of input changes a lane), but
 holding that bus per bank would cost about 3,700 um2 of gating a lane,
 more than the lane's area goal leaves. The top's banks that hold their
-value cost 1.02 mW in all, none over 0.06 mW.
+value cost 1.02 mW in all, spread over some 60 banks of which the
+largest idles away 0.06 mW.
 
 Changes
 ~~~~~~~
 
 Every new gate is the clock-gate wrapper, held open by ``scan_en`` in
-shift and open while the reset is asserted, as the existing gates are.
+shift. The gates of state with a reset are also open while the reset is
+asserted, as the existing ones are, so that the state clears in
+simulation without a reset edge. The gates of the pin data and s12
+operand registers are not, since nothing reads those registers before
+their first load.
 Estimates are for one lane, with the block figure for four. The idle
 edges saved are the table's, and the clock tree behind each new gate
 (about 10 fJ an edge for a leaf's pin and wire) adds about a fifth.
@@ -1224,7 +1229,7 @@ edges saved are the table's, and the clock tree behind each new gate
 4   the lane's clock tree from smaller        0            -0.47      -1.9
     buffers, once the top's hold repair
     does not grow with it (measured in 3.0)
-5   the top's ingress numbering, snapshots    +0           --         -0.4
+5   the top's ingress numbering, snapshots    +120         --         -0.4
     in flight and last gate, and the
     egress pointers, fills and expected
     gate take an edge only on their events
@@ -1232,13 +1237,14 @@ edges saved are the table's, and the clock tree behind each new gate
 
 Changes 1 to 3 are RTL and together come to about -0.8 mW a lane and
 -3.2 mW for the block, 74.4 mW, for about +240 um2 a lane. Change 5 takes
-the top's five largest idle banks (71 flops, 0.36 mW of idle edges) for
-five gates, whose area the enable multiplexers they replace pay for, and
+the top's five largest idle banks (74 flops, 0.36 mW of idle edges) for
+five gates, less the enable multiplexer of the expected gate, and
 brings the estimate to 74.0 mW. Change 4 is
 measured (run record Speed grade 3.0, Power) and goes in only if the
 cause of the top's hold-buffer growth is found and fixed, since it cost
-the top up to 13,500 um2 of cells in 3.0. With it the estimate is about
-72.5 mW.
+the top up to 13,500 um2 of cells in 3.0. With changes 4 and 5 the estimate is
+about 72.1 mW. The lane is built with two MACs (``MACS_PER_LANE`` 2), the
+only build that change 3 touches.
 
 Each change is exact at the lane's pins. The pin registers are read only
 under their valid (the snapshot store writes the SRAM with ``snap_valid``,
@@ -1258,11 +1264,18 @@ Timing
 The new enables are short. Changes 1 and 2 put ``snap_valid`` and
 ``srsp_valid`` (through the pin buffer) and the sequencer's arbitration
 in front of a clock gate, whose clock arrives about 0.2 ns ahead of the
-registers it drives. The pin enables have about 2.5 ns of their 40% share,
-and the sequencer's arbitration is under 2 ns deep, against the MAC
-multiplier paths that set the lane's +0.352 ns. So we expect the lane's
-setup slack to stay within 0.1 ns of 3.0's, and hold, the round trip and
-the port budgets to be unchanged.
+registers it drives. The pin enables keep about 2.3 ns of their 40% share
+(2.78 ns) before the gate's setup, and the sequencer's arbitration is
+under 2 ns deep, against the MAC multiplier paths that set the lane's
++0.352 ns. The s12 operand gate hangs on the lane clock beside the MAC
+pipeline gate, with enable ``advance`` and the s12 flag, so the operand
+registers keep the multiplier's clock depth and its paths their launch
+time. At the top, the egress queue gate takes all four lanes'
+``res_valid`` pins, which arrive from registers in the lanes inside the
+60% share, and the ingress gates take the pin registers' outputs. So we
+expect setup slack at both levels to stay within 0.1 ns of 3.0's, and
+hold, the round trip and the port budgets outside those two lane pins to
+be unchanged.
 
 Goals
 ~~~~~
