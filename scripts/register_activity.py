@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Clock and data rates of each register bank on the sign-off workload.
 
-Clocks is the share of cycles with a clock edge at the bank, Change the value
-changes and Data the input changes a flop and cycle. Idle is an estimate of the
-power of edges that load an unchanged value, and Input that of input changes,
-at the scan flop's clock and data pin energies of the typical Liberty.
+Edges is the share of cycles with a clock edge at the bank, Change the value
+changes and Input the input changes a flop and cycle. Idle (mW) estimates the
+power of edges that load an unchanged value and Inputs (mW) that of input
+changes, at the scan flop's clock and data pin energies of the typical Liberty.
 """
 
 import argparse
@@ -100,7 +100,7 @@ def main():
     width = max(len('Bank'), *(len(row[1]) for row in rows))
     rule = '=' * width + '  =====  ======  ======  ======  ======  ======  ======'
     lines = [rule,
-             f'{"Bank":<{width}}  Flops  Clocks  Change    Data    Idle   Input      mW',
+             f'{"Bank":<{width}}  Flops   Edges  Change   Input    Idle  Inputs      mW',
              rule]
     for power, bank, flops, clock_rate, data_rate, input_rate, idle, inputs in rows:
         lines.append(f'{bank:<{width}}  {flops:5d}  {clock_rate:6.3f}  {data_rate:6.3f}  {input_rate:6.3f}  '
