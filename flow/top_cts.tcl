@@ -4,10 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage_corners placed $repair_corners
 
-# Clock latency inside the lane, from its slow timing view at the given slew
-proc lane_latency {slew} {
+# Clock latency inside the lane, from one corner's timing view at the given slew
+proc lane_latency {slew {corner slow}} {
   global block_views lane_clock_pin
-  set file [open [dict get $block_views slow]]
+  set file [open [dict get $block_views $corner]]
   set text [read $file]
   close $file
   set start [string first "pin(\"$lane_clock_pin\")" $text]
@@ -39,7 +39,22 @@ foreach inst [insts_of [list $lane_master]] {
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Lane balance on global routes
+# The delay line, taps and trims are judged on global routes. On placement
+# estimates the register tree came out 0.10 to 0.17 ns earlier than routed and
+# the lane branches, which the router lays on Metal3 to Metal5, slower, so every
+# lane landed early on the routes that hold repair and sign-off read.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc estimate_routed {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+estimate_routed
 
 # The east lanes lie about 3 mm from the clock pin, so even a branch of their
 # own straight from the port brings their registers later than the top's. The
@@ -50,18 +65,18 @@ lassign [lindex [tree_taps] 0] port_net port_x port_y
 set latest 0.0
 foreach pin $lane_pins {
   set branch [clock_branch $port_net $port_x $port_y $pin $buffer_master $clock_branch_spacing trial]
-  estimate_parasitics -placement
+  estimate_routed
   set total [expr {[iterm_arrival $pin] + [lane_latency [get_property [get_pins [$pin getName]] slew_max_rise]]}]
   set latest [expr {max($latest, $total)}]
   remove_branch $branch
 }
-estimate_parasitics -placement
+estimate_routed
 set tree_root [lindex [$port_net getITerms] 0]
 set delay_line {}
 while {[mean_register_arrival] < $latest - $lane_clock_tolerance / 2} {
   lappend delay_line [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$tree_root getName]] \
     -location [list [um $port_x] [um $port_y]] -buffer_name clock_delay]
-  estimate_parasitics -placement
+  estimate_routed
 }
 if {[llength $delay_line] > 0} {
   set_dont_touch $delay_line
@@ -70,15 +85,44 @@ set lane_target [expr {[mean_register_arrival] - [lane_latency $lane_clock_slew]
 
 # Each lane gets a branch from the tap that brings its registers nearest the top's
 # No lane hangs on another lane's branch, so that each can be trimmed alone.
+# The search is that of hang_on_tap, on global routes: the upper taps arrive
+# up to 0.1 ns later routed than on placement estimates.
+proc hang_on_routed_tap {pin buffer_master spacing target skip} {
+  set name [regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
+  set best {}
+  foreach tap [tree_taps] {
+    lassign $tap net x y arrival
+    if {$arrival > $target || [string match $skip [$net getName]]} {
+      continue
+    }
+    set branch [clock_branch $net $x $y $pin $buffer_master $spacing $name]
+    estimate_routed
+    set error [expr {abs([iterm_arrival $pin] - $target)}]
+    if {[llength $best] == 0 || $error < [lindex $best 1]} {
+      set best [list $net $error $x $y]
+    }
+    remove_branch $branch
+  }
+  if {[llength $best] == 0} {
+    error "no tap of the clock tree for [[$pin getInst] getName]"
+  }
+  lassign $best net error x y
+  set branch [clock_branch $net $x $y $pin $buffer_master $spacing $name]
+  foreach buffer $branch {
+    $buffer setDoNotTouch 1
+  }
+  return [list $net $branch]
+}
+
 set branches {}
 set firsts {}
 foreach pin $lane_pins {
-  lassign [hang_on_tap $pin $buffer_master $clock_branch_spacing $lane_target *_clock_*] net branch
+  lassign [hang_on_routed_tap $pin $buffer_master $clock_branch_spacing $lane_target *_clock_*] net branch
   lappend branches [list [$pin getInst] $pin $net]
   lappend firsts [lindex $branch 0]
 }
 detailed_placement
-estimate_parasitics -placement
+estimate_routed
 
 # Lane trims
 # The taps lie a tree level apart, and legalizing a branch's buffers moved
@@ -87,9 +131,50 @@ estimate_parasitics -placement
 # which the port budgets count. A buffer ahead of the branch delays its
 # lane by about one trim step, and stays only if the lane then lands nearer
 # the top registers.
-proc lane_early {pin register_arrival} {
-  set inside [lane_latency [get_property [get_pins [$pin getName]] slew_max_rise]]
-  return [expr {$register_arrival - [iterm_arrival $pin] - $inside}]
+# Hold is judged at the fast corner, where the lane's own tree shrinks by
+# a different share than the top's wires and delay line, so a lane that
+# lands on the top registers at the slow corner can land 0.05 to 0.15 ns
+# early at the fast one. Each lane is therefore judged at every repair
+# corner, from that corner's view and arrivals, by its worst offset.
+proc scene_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no clock arrival at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+
+proc scene_register_arrivals {} {
+  global repair_corners
+  set means {}
+  foreach scene $repair_corners {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+      set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set sum [expr {$sum + [scene_arrival $pin $scene]}]
+      incr count
+    }
+    dict set means $scene [expr {$sum / $count}]
+  }
+  return $means
+}
+
+proc lane_early {pin register_arrivals} {
+  set lane_pin [get_pins [$pin getName]]
+  set slew [get_property $lane_pin slew_max_rise]
+  set offsets {}
+  dict for {scene register_arrival} $register_arrivals {
+    lappend offsets [expr {$register_arrival - [scene_arrival $lane_pin $scene] - [lane_latency $slew $scene]}]
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
 }
 
 proc trim_ahead {load master name} {
@@ -124,24 +209,25 @@ proc untrim {buffer load} {
 }
 
 set trim_master [[ord::get_db] findMaster $lane_trim_buffer]
+set register_arrivals [scene_register_arrivals]
 foreach pin $lane_pins first $firsts {
   set name [regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
-  set early [lane_early $pin [mean_register_arrival]]
-  for {set trim 0} {$trim < $lane_trim_limit && $early > 0.0} {incr trim} {
+  set early [lane_early $pin $register_arrivals]
+  for {set trim 0} {$trim < $lane_trim_limit && [tcl::mathfunc::max {*}$early] > 0.0} {incr trim} {
     set buffer [trim_ahead $first $trim_master ${name}_clock_trim_$trim]
     detailed_placement
-    estimate_parasitics -placement
-    set now [lane_early $pin [mean_register_arrival]]
-    if {abs($now) >= abs($early)} {
+    estimate_routed
+    set now [lane_early $pin $register_arrivals]
+    if {[worst_offset $now] >= [worst_offset $early]} {
       untrim $buffer $first
       detailed_placement
-      estimate_parasitics -placement
+      estimate_routed
       break
     }
     set first $buffer
     set early $now
   }
-  puts "lane trim [[$pin getInst] getName]: $trim buffers, [format %.3f $early] ns early"
+  puts "lane trim [[$pin getInst] getName]: $trim buffers, [join [lmap offset $early {format %.3f $offset}] /] ns early ([join $repair_corners /])"
 }
 
 # Clock arrivals after the tree
@@ -184,11 +270,12 @@ detailed_placement
 check_placement -verbose
 
 # Reports
-estimate_parasitics -placement
+estimate_routed
 set offset [clock_report $reports/cts_clock.txt]
 if {$offset > $lane_clock_tolerance} {
   puts "WARNING: lane registers [format %.3f $offset] ns off the top registers"
 }
+estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/cts_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $reports/cts_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
