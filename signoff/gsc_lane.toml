@@ -63,8 +63,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by placement; the RTL ties scan_out low"
 
-# Release 3.0 goals (plan, Speed grade 3.0): the 2.1 lane's standard-cell
-# area after layout, 494,585 um2, and the estimate of the change, 7,600 um2
+# Release 3.1 keeps the 3.0 goals (plan, Power recovery (release 3.1),
+# Goals), set for 3.0 from the 2.1 lane's standard-cell area after layout,
+# 494,585 um2, and the estimate of the change, 7,600 um2.
 [[goal]]
 figure = "cell_area_um2"
 max = 502185

@@ -94,10 +94,11 @@ reason = "registers sit at word-aligned byte addresses and the interface ignores
 [decks]
 density = true
 
-# Release 3.0 goals (plan, Speed grade 3.0): the 2.1 top's standard-cell
-# area after layout, 448,901 um2, and the estimate of the change, 2,700 um2,
-# and the whole block's workload power at the typical corner, 2.1's
-# 62.61 mW at 144 MHz (75.13 mW) and 0.8 mW, the lanes included
+# Release 3.1 keeps the 3.0 goals (plan, Power recovery (release 3.1),
+# Goals). They were set for 3.0 (plan, Speed grade 3.0) from the 2.1 top's
+# standard-cell area after layout, 448,901 um2, and the estimate of the
+# change, 2,700 um2, and the whole block's workload power at the typical
+# corner, 2.1's 62.61 mW at 144 MHz (75.13 mW) and 0.8 mW, the lanes included.
 [[goal]]
 figure = "cell_area_um2"
 max = 451601
