@@ -529,7 +529,7 @@ module mac_serial (
 
   clock_gate u_s12_operand_gate (
     .clk         (clk),
-    .enable      (advance && s12_fresh),
+    .enable      ((advance && s12_fresh) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (s12_operand_clk)
   );
