@@ -36,7 +36,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 	$(SRAMS:%=$(KIT)/sg13g2_sram/verilog/%.v) $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
 
-.PHONY: checks scan-chains-lane scan-chains-top scan-shift-lane scan-shift-top control-x roundtrip bound-bench meetings \
+.PHONY: checks scan-chains-lane scan-chains-top scan-shift-lane scan-shift-top control-x roundtrip bound-bench gate-hold pin-data meetings \
 	hold-buffers-lane hold-buffers-top flat-timing clock-report-lane clock-report-top \
 	floorplan-final-lane floorplan-final-top global-route-lane global-route-top
 
@@ -109,9 +109,48 @@ bound-bench-%:
 	done
 	@grep -qx "bound $(TOP)_tb.dut.u_control_copy_check" $(CHECKS)/bench/run$*.log || \
 		{ echo "$(call bench_run,$*): no control copy check"; exit 1; }
-	@grep -v "^control copy check:\|^weight read check:\|^weight load check:" $(CHECKS)/bench/run$*.log | tail -n 1 | grep -qx "BENCH PASS" || \
+	@grep -v "^control copy check:\|^weight read check:\|^weight load check:\|^gate hold check:" $(CHECKS)/bench/run$*.log | \
+		tail -n 1 | grep -qx "BENCH PASS" || \
 		{ echo "$(call bench_run,$*): no BENCH PASS"; exit 1; }
 	@echo "$(call bench_run,$*): BENCH PASS with the bound checks, $$(grep -o "[0-9]* gate starts checked" $(CHECKS)/bench/run$*.log), $$(awk '/^weight read check:/ {n += $$4} END {print n + 0}' $(CHECKS)/bench/run$*.log) weight-store reads checked"
+
+# The clock-gate enables of release 3.1 as hold checks on the 3.0 RTL, which has no such gates.
+# The 3.1 RTL holds them by construction, so only the older copy can show an enable missing a term.
+GATE_HOLD_COMMIT := 2593d92
+GATE_HOLD_COPY := $(BUILD)/gate_hold/$(GATE_HOLD_COMMIT)
+
+$(GATE_HOLD_COPY)/designs/$(TOP).json:
+	rm -rf $(GATE_HOLD_COPY)
+	mkdir -p $(GATE_HOLD_COPY)
+	git archive $(GATE_HOLD_COMMIT) rtl designs | tar -x -C $(GATE_HOLD_COPY)
+
+# The copy's file list is read when this recipe starts, after the copy is made.
+gate-hold: $(GATE_HOLD_COPY)/designs/$(TOP).json
+	$(MAKE) bound-bench CHECKS=$(GATE_HOLD_COPY)/checks BOUND_CHECKS="$(BOUND_CHECKS) tb/gate_hold_bind.sv" \
+		TOP_RTL="$(addprefix $(GATE_HOLD_COPY)/,$(call design_files,$(GATE_HOLD_COPY)/designs/$(TOP).json))"
+	cat $(GATE_HOLD_COPY)/checks/bench/run*.log | awk -v scopes=25 -f scripts/gate_hold_summary.awk
+
+# Shadow lanes whose data pins are unknown while their valid is low must match the lanes in every bench run.
+# The simulator refuses a bind below a bound instance, so these runs take no other bound checks.
+# PIN_DATA_OPTIONS=+pin_data=random gives random values in place of X.
+PIN_DATA_OPTIONS ?=
+
+pin-data: $(addprefix pin-data-,$(shell seq $(words $(BENCH_RUNS))))
+	@for lane in 0 1 2 3; do \
+		compared=$$(cat $(CHECKS)/pin_data/run*.log | awk -v scope="$(TOP)_tb.dut.u_pin_data_shadow.shadow[$$lane]" \
+			'/^pin data check:/ && $$NF == scope {n += $$4} END {print n + 0}'); \
+		echo "lane $$lane: $$compared cycles compared with its data pins unknown while invalid"; \
+		[ "$$compared" -gt 0 ] || { echo "lane $$lane: pin data check met nothing to check"; exit 1; }; \
+	done
+
+pin-data-%:
+	@mkdir -p $(CHECKS)/pin_data
+	$(call simulate,$(TOP)_tb,$(TOP_RTL) $(CELL_MODELS) tb/pin_data_bind.sv $(BENCH_FILES),\
+		$(subst $(comma), ,$(call bench_run,$*)) $(PIN_DATA_OPTIONS),$(CHECKS)/pin_data/run$*.log)
+	@grep -qx "bound $(TOP)_tb.dut.u_pin_data_shadow" $(CHECKS)/pin_data/run$*.log || \
+		{ echo "$(call bench_run,$*): no pin data check"; exit 1; }
+	@grep -v "^pin data check:" $(CHECKS)/pin_data/run$*.log | tail -n 1 | grep -qx "BENCH PASS" || \
+		{ echo "$(call bench_run,$*): no BENCH PASS"; exit 1; }
 
 # Same-cycle register meetings, asserted inside the register file
 meetings:
