@@ -1201,11 +1201,10 @@ Changes
 ~~~~~~~
 
 Every new gate is the clock-gate wrapper, held open by ``scan_en`` in
-shift. The gates of state with a reset are also open while the reset is
-asserted, as the existing ones are, so that the state clears in
-simulation without a reset edge. The gates of the pin data and s12
-operand registers are not, since nothing reads those registers before
-their first load.
+shift. The gates of state with a reset, and the s12 operand gate, whose
+registers took s12 during a reset in 3.0, are also open while the reset
+is asserted, as the existing ones are. The gates of the pin data
+registers are not, since nothing reads them before their first load.
 Estimates are for one lane, with the block figure for four. The idle
 edges saved are the table's, and the clock tree behind each new gate
 (about 10 fJ an edge for a leaf's pin and wire) adds about a fifth.
