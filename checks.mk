@@ -40,7 +40,7 @@ CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
 	hold-buffers-lane hold-buffers-top flat-timing clock-report-lane clock-report-top \
 	floorplan-final-lane floorplan-final-top global-route-lane global-route-top
 
-checks: scan-shift-lane scan-shift-top control-x roundtrip bound-bench meetings hold-buffers-lane hold-buffers-top \
+checks: scan-shift-lane scan-shift-top control-x roundtrip bound-bench gate-hold pin-data meetings hold-buffers-lane hold-buffers-top \
 	flat-timing clock-report-lane clock-report-top floorplan-final-lane floorplan-final-top \
 	global-route-lane global-route-top
 
