@@ -620,3 +620,103 @@ and the interface gives its behaviour as it is. Release 1.1 fixes O1 and O2.
        passes). The 1.0 RTL misses the load gate of each sequence and no
        other sample of them (``make eco-bench-1.0``; run record
        Deterministic warm starts in the release 1.1 bench).
+
+Review of the release 3.1 change
+--------------------------------
+
+The power recovery (plan, Power recovery (release 3.1)) was reviewed from
+the requirements, the plan and the RTL patch from 3.0 alone. Nothing was
+simulated or timed in the review. It found no fault in the enables it
+could see, the ``s12_fresh`` flag, the pin registers' load edges, the
+round trip (no cycle is added) or the shift mode (every new gate is held
+open by ``scan_en``), and the plan's arithmetic for changes 1 to 3 held.
+The findings and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or disposition
+     - Covered by
+   * - Z1
+     - The first s12 operand gate sat behind the MAC pipeline gate, so
+       the operand registers were one gate deeper than the rest of the
+       multiplier. Every multiplier path of the second MAC would launch
+       late, and ``u_s12`` to ``b_real_q`` would lose the gate delay of
+       hold, with no delay cell to repair it.
+     - major
+     - Fixed before any layout: the gate hangs on ``clk`` beside the
+       pipeline gate with enable ``advance`` and the s12 flag, and the
+       flag moves to the pipeline clock.
+     - Lane sign-off timing in both modes (run record Power recovery
+       3.1) and the mutant runs H10 and H22.
+   * - Z2
+     - The exactness of each enable rests on the 3.0 next-state logic,
+       and no run compared the two. The lane equivalence check has the
+       same gate on both sides, and the top bench never moves
+       ``snap_data`` while ``snap_valid`` is low.
+     - minor
+     - ``make gate-hold`` binds every 3.1 enable as a hold condition
+       into the 3.0 RTL, and ``make pin-data`` runs shadow lanes whose
+       data pins are unknown while invalid. The first found that the
+       s12 operand gate, closed in reset, kept older operands than 3.0
+       across a core reset, so that gate now opens in reset.
+     - ``make gate-hold`` (nine checks, 12 runs) and ``make pin-data``
+       (12 runs, 1.44 million cycles a lane), each seen failing once
+       (run record Power recovery 3.1).
+   * - Z3
+     - The plan said every new gate opens in reset. The pin data gates
+       do not, so those registers are unknown until their first load.
+     - minor
+     - Plan corrected. Nothing reads them before their valid.
+     - ``make pin-data`` and the four-state run.
+   * - Z4
+     - ``snap_valid`` and ``srsp_valid`` now end at gate enables whose
+       clock arrives early, so about 2.3 ns of their 2.78 ns remain, and
+       the lane's timing view must carry the gating check.
+     - minor
+     - Plan corrected.
+     - Lane sign-off port budgets, ``make model-vs-layout`` and flat
+       timing.
+   * - Z5
+     - Change 5 was counted at 71 flops (74 in the patch), the plan
+       said no top bank idles over 0.06 mW beside a 0.36 mW sum, and the
+       estimate with change 4 was not updated for change 5.
+     - minor
+     - Plan corrected (74 flops, about 72.1 mW with both).
+     - ``make breakdown-power`` on 3.1.
+   * - Z6
+     - Change 5 claimed no area, but only the expected gate loses an
+       enable multiplexer.
+     - minor
+     - Estimate set to +120 um2.
+     - Top cell area after layout.
+   * - Z7
+     - The estimates left out the new gates' own clock load, and
+       ``s12_fresh`` was a new flop on the free clock.
+     - minor
+     - ``s12_fresh`` moved to the pipeline clock. Savings are measured
+       net of the gates.
+     - ``make breakdown-power`` on 3.1.
+   * - Z8
+     - The plan's timing section did not cover change 5, whose egress
+       gate takes all four lanes' ``res_valid``.
+     - minor
+     - Plan corrected.
+     - Top sign-off timing.
+   * - Z9
+     - Change 3 touches only the two-MAC build, and the plan did not
+       say which build is made.
+     - none
+     - Plan states ``MACS_PER_LANE`` 2.
+     - None needed.
+   * - Z10
+     - The weight-store comment fix came in the same commit as the
+       change, and the multiplier had unused ports in its first form.
+     - none
+     - The ports went with Z1. The comment fix is listed in the commit
+       message.
+     - None needed.
