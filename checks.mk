@@ -36,11 +36,13 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 	$(SRAMS:%=$(KIT)/sg13g2_sram/verilog/%.v) $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
 
-.PHONY: checks scan-chains-lane scan-chains-top scan-shift-lane scan-shift-top control-x roundtrip bound-bench gate-hold pin-data meetings \
+.PHONY: checks scan-chains-lane scan-chains-top scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data \
+	meetings \
 	hold-buffers-lane hold-buffers-top flat-timing clock-report-lane clock-report-top \
 	floorplan-final-lane floorplan-final-top global-route-lane global-route-top
 
-checks: scan-shift-lane scan-shift-top control-x roundtrip bound-bench gate-hold pin-data meetings hold-buffers-lane hold-buffers-top \
+checks: scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data meetings hold-buffers-lane \
+	hold-buffers-top \
 	flat-timing clock-report-lane clock-report-top floorplan-final-lane floorplan-final-top \
 	global-route-lane global-route-top
 
@@ -68,31 +70,45 @@ control-x:
 	@mkdir -p $(CHECKS)
 	$(call simulate,control_x_tb,tests/control_x/control_x_tb.sv $(CHECK_TOP_RTL) $(CELL_MODELS),,$(CHECKS)/control_x.log)
 
+# Lane reset held from time zero, with no falling edge, on registers that start at 0 as in a
+# two-state run. Starting from X would hide a gate that stays shut in reset, because an unknown
+# enable gives the registers behind it a clock edge.
+LANE_CHECK_RTL ?= $(LANE_RTL)
+
+reset-start:
+	@mkdir -p $(CHECKS)
+	$(call simulate,lane_reset_start_tb,tests/reset_start/lane_reset_start_tb.sv $(LANE_CHECK_RTL) $(CELL_MODELS),\
+		$(SIM_ZERO_START),$(CHECKS)/reset_start.log)
+	@tail -n 1 $(CHECKS)/reset_start.log | grep -qx "RESET START PASS" || { echo "reset-start: no RESET START PASS"; exit 1; }
+
 # Scalar round trip of lane 0 on the RTL
 roundtrip:
 	@mkdir -p $(CHECKS)
 	$(call simulate,roundtrip_tb,tests/roundtrip/roundtrip_tb.sv $(CHECK_TOP_RTL) $(CELL_MODELS),\
 		$(if $(filter MACS_PER_LANE=4,$(LANE_PARAMETERS)),-DFOUR_MACS),$(CHECKS)/roundtrip.log)
 
-# Sign-off's bench runs on the RTL, with the assertions bound into each lane's output unit, weight
-# store and vector unit.
+# Sign-off's bench runs on the RTL, with the assertions bound into each lane's scalar port, output
+# unit, weight store and vector unit.
 # Sign-off refuses a bind into the design and simulates its mutants flat, so these runs are ours.
-BOUND_CHECKS := tb/output_unit_bind.sv tb/control_copy_bind.sv tb/weight_read_bind.sv
+BOUND_CHECKS := tb/output_unit_bind.sv tb/control_copy_bind.sv tb/weight_read_bind.sv tb/scalar_port_bind.sv
 BOUND_LANES := u_lane0 u_lane1 u_lane2 u_lane3
 bench_entry = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(item.replace(" ", ",") for item in json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(1) $(2))
 BENCH_FILES := $(call bench_entry,designs/$(TOP).json,files)
 BENCH_RUNS := $(call bench_entry,designs/$(TOP).json,plusargs)
 bench_run = $(word $(1),$(BENCH_RUNS))
 
-# Every lane must meet the weight-store checks with something to check, over the runs together.
+# Every lane must meet the weight-store and scalar port checks with something to check, over the runs together.
 bound-bench: $(addprefix bound-bench-,$(shell seq $(words $(BENCH_RUNS))))
 	@for lane in $(BOUND_LANES); do \
 		reads=$$(cat $(CHECKS)/bench/run*.log | awk -v scope="$(TOP)_tb.dut.$$lane.u_weight_store.u_sram.u_weight_read_check" \
 			'/^weight read check:/ && $$NF == scope {n += $$4} END {print n + 0}'); \
 		loads=$$(cat $(CHECKS)/bench/run*.log | awk -v scope="$(TOP)_tb.dut.$$lane.u_vector_unit.u_weight_load_check" \
 			'/^weight load check:/ && $$NF == scope {n += $$4} END {print n + 0}'); \
-		echo "$$lane: $$reads weight-store reads and $$loads start weights checked"; \
+		requests=$$(cat $(CHECKS)/bench/run*.log | awk -v scope="$(TOP)_tb.dut.$$lane.u_scalar_port_check" \
+			'/^scalar port check:/ && $$NF == scope {n += $$4} END {print n + 0}'); \
+		echo "$$lane: $$reads weight-store reads, $$loads start weights and $$requests scalar requests checked"; \
 		[ "$$reads" -gt 0 ] && [ "$$loads" -gt 0 ] || { echo "$$lane: weight-store checks met nothing to check"; exit 1; }; \
+		[ "$$requests" -gt 0 ] || { echo "$$lane: scalar port check met no request"; exit 1; }; \
 	done
 
 bound-bench-%:
@@ -106,10 +122,12 @@ bound-bench-%:
 		{ echo "$(call bench_run,$*): no weight read check in $$lane"; exit 1; }; \
 		grep -qx "bound $(TOP)_tb.dut.$$lane.u_vector_unit.u_weight_load_check" $(CHECKS)/bench/run$*.log || \
 		{ echo "$(call bench_run,$*): no weight load check in $$lane"; exit 1; }; \
+		grep -qx "bound $(TOP)_tb.dut.$$lane.u_scalar_port_check" $(CHECKS)/bench/run$*.log || \
+		{ echo "$(call bench_run,$*): no scalar port check in $$lane"; exit 1; }; \
 	done
 	@grep -qx "bound $(TOP)_tb.dut.u_control_copy_check" $(CHECKS)/bench/run$*.log || \
 		{ echo "$(call bench_run,$*): no control copy check"; exit 1; }
-	@grep -v "^control copy check:\|^weight read check:\|^weight load check:\|^gate hold check:" $(CHECKS)/bench/run$*.log | \
+	@grep -v "^control copy check:\|^weight read check:\|^weight load check:\|^gate hold check:\|^scalar port check:" $(CHECKS)/bench/run$*.log | \
 		tail -n 1 | grep -qx "BENCH PASS" || \
 		{ echo "$(call bench_run,$*): no BENCH PASS"; exit 1; }
 	@echo "$(call bench_run,$*): BENCH PASS with the bound checks, $$(grep -o "[0-9]* gate starts checked" $(CHECKS)/bench/run$*.log), $$(awk '/^weight read check:/ {n += $$4} END {print n + 0}' $(CHECKS)/bench/run$*.log) weight-store reads checked"
