@@ -65,33 +65,64 @@ module lane_hold_bench (
   logic        stat_sat;
   logic [9:0]  scan_out;
 
+  // Pin drive
+  // The testbench's writes reach the lane 0.1 ns after the edge, as a
+  // register's output would. Written at the edge itself, they raced the
+  // lane's gated clocks in a two-state simulator, so a register behind a
+  // clock gate took the next cycle's value.
+  wire         snap_valid_pin;
+  wire  [1:0]  snap_word_pin;
+  wire         snap_start_pin;
+  wire  [63:0] snap_data_pin;
+  wire         srsp_valid_pin;
+  wire         srsp_kind_pin;
+  wire  [1:0]  srsp_slot_pin;
+  wire  [11:0] srsp_mant_pin;
+  wire         res_credit_pin;
+  wire         cfg_adapt_en_pin;
+  wire         cfg_warm_en_pin;
+  wire  [3:0]  cfg_diag_load_pin;
+
+  assign #0.1 snap_valid_pin = snap_valid;
+  assign #0.1 snap_word_pin = snap_word;
+  assign #0.1 snap_start_pin = snap_start;
+  assign #0.1 snap_data_pin = snap_data;
+  assign #0.1 srsp_valid_pin = srsp_valid;
+  assign #0.1 srsp_kind_pin = srsp_kind;
+  assign #0.1 srsp_slot_pin = srsp_slot;
+  assign #0.1 srsp_mant_pin = srsp_mant;
+  assign #0.1 res_credit_pin = res_credit;
+  assign #0.1 cfg_adapt_en_pin = cfg_adapt_en;
+  assign #0.1 cfg_warm_en_pin = cfg_warm_en;
+  assign #0.1 cfg_diag_load_pin = cfg_diag_load;
+
   gsc_lane u_lane (
     .clk           (lane_clk),
     .rst_n         (rst_n),
     .lane_id       (2'd0),
-    .snap_valid    (snap_valid),
-    .snap_word     (snap_word),
-    .snap_start    (snap_start),
+    .snap_valid    (snap_valid_pin),
+    .snap_word     (snap_word_pin),
+    .snap_start    (snap_start_pin),
     .snap_new_dir  (1'b0),
-    .snap_data     (snap_data),
+    .snap_data     (snap_data_pin),
     .sreq_valid    (sreq_valid),
     .sreq_kind     (sreq_kind),
     .sreq_slot     (sreq_slot),
     .sreq_num      (sreq_num),
     .sreq_den      (sreq_den),
-    .srsp_valid    (srsp_valid),
-    .srsp_kind     (srsp_kind),
-    .srsp_slot     (srsp_slot),
-    .srsp_mant     (srsp_mant),
+    .srsp_valid    (srsp_valid_pin),
+    .srsp_kind     (srsp_kind_pin),
+    .srsp_slot     (srsp_slot_pin),
+    .srsp_mant     (srsp_mant_pin),
     .srsp_exp      (6'd0),
     .res_valid     (res_valid),
     .res_gate      (res_gate),
     .res_last      (res_last),
     .res_data      (res_data),
-    .res_credit    (res_credit),
-    .cfg_adapt_en  (cfg_adapt_en),
-    .cfg_warm_en   (cfg_warm_en),
-    .cfg_diag_load (cfg_diag_load),
+    .res_credit    (res_credit_pin),
+    .cfg_adapt_en  (cfg_adapt_en_pin),
+    .cfg_warm_en   (cfg_warm_en_pin),
+    .cfg_diag_load (cfg_diag_load_pin),
     .stat_sat      (stat_sat),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
