@@ -298,4 +298,20 @@ if {$hold_share > $hold_buffer_limit_pct} {
   error "hold buffers take [format %.2f $hold_share]% of the cell area"
 }
 
+# The balance's global routes leave guides, a gcell grid and their layer
+# adjustments in the database. The routing stage sets its own, and keeps
+# some layers whole in the south channel, so these must not stay.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer 0
+}
+foreach net [[block] getNets] {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+set gcell_grid [[block] getGCellGrid]
+if {$gcell_grid ne "NULL"} {
+  $gcell_grid resetGrid
+}
+
 save_stage cts
