@@ -7,8 +7,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_SOURCE := $(BUILD)
 HANDOFF_SIGNOFF_SUFFIX :=
 HANDOFF_CHECK_SUFFIX :=
-# Release 3.0's top is OPEN on its power goal alone (signoff/pending).
-HANDOFF_OPEN ?= $(TOP)
+# Release 3.1 has no open item. Release 3.0's top was OPEN on its power
+# goal, and its hand-off was made with HANDOFF_OPEN=$(TOP).
+HANDOFF_OPEN ?=
 
 HANDOFF_LANE_PNR := $(HANDOFF_SOURCE)/$(LANE)/pnr
 HANDOFF_LANE_VIEWS := $(HANDOFF_SOURCE)/$(LANE)/views
