@@ -2,12 +2,38 @@ Wragby-GSC integration notes
 ============================
 
 Wragby-GSC is delivered as a hard macro, ``wragby_gsc``, for the receiver
-ASIC, which carries two of them, one per polarization. Release 3.0 runs at
+ASIC, which carries two of them, one per polarization. Release 3.1 runs at
 144 MHz and release 2.1 at 120 MHz, so each serves the receiver whose ADC
-samples at that clock. The 3.0 block is 3,501.12 x 1,750.14 um and holds its own clock trees, four ``gsc_lane``
+samples at that clock. The 3.1 block is 3,501.12 x 1,750.14 um and holds its own clock trees, four ``gsc_lane``
 partitions, their twelve SRAMs and metal fill on every layer. These notes
 are for the chip team that places it, powers it, times its ports and writes
 the software that drives it.
+
+Changes in release 3.1
+----------------------
+
+Release 3.1 replaces 3.0 for receivers with a 144 MHz ADC. It is the same
+block at the same clock, with the function at the ports, register map,
+modes, outline, pins, port budgets and supply stripes of 3.0, and draws
+less power: 72.98 mW on the workload at the typical corner against
+77.59 mW. Clock gates were added in front of registers that were clocked
+while they held their value (plan, Power recovery (release 3.1)). For a
+chip team only the clock tree's latency changed:
+
+============================================  ==============  ==============
+Mean ``clk`` arrival at the registers         3.0             3.1
+============================================  ==============  ==============
+top registers, slow / fast corner             2.533 / 1.012   2.409 / 0.954
+lane registers (inside a lane), slow / fast   1.279 / 0.512   1.289 / 0.514
+``reg_clk`` registers, slow / fast            0.933 / 0.370   0.952 / 0.377
+============================================  ==============  ==============
+
+The timing models of 3.1 carry the new latency, so a chip tree balanced to
+3.0's views must be balanced again. Inside the lanes, ``snap_valid`` and
+``srsp_valid`` now also enable the clock gates of the data pin registers,
+which the lane's own sign-off and the block's timing models include. The
+hand-off of 3.0 named the top as signed off OPEN on its power goal; 3.1 has
+no open item.
 
 Changes in release 3.0
 ----------------------
@@ -318,7 +344,7 @@ took 63.5 mW at the typical corner in the sign-off workload in 2.0, about 53 mA
 Clocks and resets
 -----------------
 
-``clk`` is the receiver's ADC clock at 144 MHz (6.944 ns) in release 3.0
+``clk`` is the receiver's ADC clock at 144 MHz (6.944 ns) in release 3.1
 and at 120 MHz (8.333 ns) in release 2.1, and must be the same clock as the
 channelizer's, because the snapshot port is synchronous
 and has 65% of the cycle outside the block. ``reg_clk`` at 40 MHz (25 ns)
@@ -327,10 +353,10 @@ asserted at any time and are released inside through two-flop
 synchronizers on their own clock. Hold ``test_mode`` and ``scan_en`` at 0 in
 normal operation.
 
-The block's own trees put ``clk`` at its registers 2.470 ns after the pin at
-the slow corner and 1.013 ns after it at the fast corner (mean arrival), and
-``reg_clk`` 1.003 and 0.398 ns after its pin (clock report of the 2.0
-build; 1.1 had 2.605, 1.084, 0.828 and 0.329 ns). The timing models carry these
+The block's own trees put ``clk`` at its registers 2.409 ns after the pin at
+the slow corner and 0.954 ns after it at the fast corner (mean arrival), and
+``reg_clk`` 0.952 and 0.377 ns after its pin (clock report of the 3.1
+working build; 3.0 had 2.533, 1.012, 0.933 and 0.370 ns). The timing models carry these
 delays as their clock tree paths, so the chip's tree must treat the clock
 pins as sinks with that insertion delay, or the port paths will miss hold.
 

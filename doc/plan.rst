@@ -1286,3 +1286,21 @@ by about 0.5 mW; cell area after layout at most 502,185 um2 a lane and
 451,601 um2 at the top; the 3.0 outlines (1,232,080 and 6,127,460 um2);
 the 3.0 pin plan, held by the floorplan check; and positive setup slack
 in both modes at both levels.
+
+RTL freeze and outcome
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 3.1 RTL is frozen at commit 81580db. The lane placed at +0.562 ns
+(3.0: +0.596 ns) with 530 um2 more cells. Change 4 was left out: changes
+1 to 3 and 5 met the plan's aim with room, and even with the top's hold
+fixed (run record Power recovery 3.1) the smaller lane buffers cost the
+top about 3,800 um2 of hold buffers on their first trial. The fix of the
+top's tree itself went in, since it is the cause of that growth.
+
+Measured on the working build's sign-off runs (run record Power recovery
+3.1), a lane draws 17.032 mW (3.0: 18.133 mW) and the top's own cells
+4.853 mW (5.060 mW), so the block draws 72.98 mW, 2.95 mW under the goal
+and 1.95 mW under the plan's aim. The register power of the gated banks
+fell by 0.380, 0.228 and 0.119 mW a lane for changes 1, 2 and 3 (estimated
+with their clock share at 0.45, 0.20 and 0.16), and the lane's clock
+network by 0.366 mW, about twice the share that the estimate gave it.
