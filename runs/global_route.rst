@@ -232,3 +232,18 @@ over capacity in its first global route. The own check of that build::
 
 Detailed routing ended with 0 DRC markers at both levels, and sign-off's
 DRC passed at both.
+
+Release 3.1 layouts
+~~~~~~~~~~~~~~~~~~~
+
+The settings of 3.0 were kept. The first 3.1 top went 373 edges over
+capacity in its first global route, because the tree stage's own global
+routes of the clock had left their layer adjustments, guides and gcell
+grid in its database, and the routing stage derated Metal2 and Metal4 a
+second time over the south channel's regions (run record Power recovery
+3.1, Layouts). With those cleared before the tree stage saves, both levels
+had no edge over capacity::
+
+    PASS: first global route of gsc_lane has 0 edges over capacity (target 0)
+    first global route: 0 edges over by 0 tracks; 0 edges short of tracks in the last round it reported; pattern routes 987 tracks on 553 edges
+    PASS: first global route of wragby_gsc has 0 edges over capacity (target 0)
