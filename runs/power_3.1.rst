@@ -256,3 +256,80 @@ the first complete build:
   show (+0.239 ns after routing), and the repair recovered less area than
   in 3.0 (764 cells sized down against 1,186). The top's cells came to
   449,135 um2 against 446,399 in 3.0, within the goal of 451,601.
+
+Changes against their estimates
+-------------------------------
+
+Measured on the sign-off power runs of the 3.1 build against those of
+3.0 (``make breakdown-power breakdown-activity`` on both). Register power
+is that of the gated banks themselves. The clock networks fell as a whole,
+and are not split between the changes.
+
+==  ====================================  =========  ================  ==========
+#   Change                                Estimate   Registers         Area
+                                          (mW)       measured (mW)     (um2)
+==  ====================================  =========  ================  ==========
+1   lane pin data registers on their      -0.45      -0.380 a lane     lane +718
+    valid                                 a lane     (0.414 to 0.034)  for 1 to 3
+2   sequencer phase block and arrival     -0.20      -0.228 a lane     (estimate
+    count on their events                 a lane     (0.240 to 0.012)  +240)
+3   second MAC's s12 operands after an    -0.16      -0.119 a lane
+    s12 load                              a lane     (0.171 to 0.052)
+5   top ingress and egress banks on       -0.40      -0.388            top +2,736
+    their events                                     (0.395 to 0.007)  (estimate
+                                                                       +120)
+==  ====================================  =========  ================  ==========
+
+==================  =========  =========  =========  =========
+Group (mW)          Lane 3.0   Lane 3.1   Top 3.0    Top 3.1
+==================  =========  =========  =========  =========
+clock network       3.605      3.239      2.789      2.954
+registers           7.540      6.812      1.691      1.298
+combinational       5.197      5.190      0.580      0.602
+SRAMs               1.770      1.769      0          0
+fill and diodes     0.022      0.022      0          0
+total               18.133     17.032     5.060      4.853
+==================  =========  =========  =========  =========
+
+The lane's clock network fell by 0.366 mW, twice the share the estimates
+gave it, because the gated banks' leaves no longer toggle and the pin
+registers' 64 and 18 flops sat on the free clock. At the top the clock
+network rose by 0.165 mW against the gates' saving: the tree balanced on
+routes has two delay-line buffers instead of four but larger buffers
+further down, and the tree-stage repair sized up clock and data cells
+(above), which also took the top's 2,736 um2. The block draws 72.98 mW:
+four lanes save 4.40 mW and the top 0.21 mW.
+
+3.1 against 3.0
+---------------
+
+===============================  ====================  ====================
+Figure                           3.0 (2593d92)         3.1
+===============================  ====================  ====================
+block workload power, typical    77.59 mW              72.98 mW
+cell area, lane / top            500,114 / 446,399     500,832 / 449,135
+setup slack, lane / top          +0.352 / +0.157 ns    +0.434 / +0.207 ns
+hold slack, lane / top           +0.064 / +0.072 ns    +0.070 / +0.097 ns
+flat timing, func slow setup     +0.166 ns             +0.017 ns
+top hold buffers                 535                   493
+IR drop, lane / top              0.09% / 0.09%         0.07% / 0.05%
+mutants, lane / top (all)        26 / 26 of 30         27 / 26 of 30
+===============================  ====================  ====================
+
+Setup at sign-off gained at both levels, so no change spent the margin
+that the plan allowed (0.1 ns). The flat timing across the hierarchy lost
+0.149 ns on a lane's scan output in the functional mode, because lane 1
+now lands 0.03 ns after the top's registers where it landed early in 3.0.
+
+What failed or went unchecked
+-----------------------------
+
+* Change 4 (smaller lane clock buffers) was not built on 3.1, and the
+  ingress depth effect that it met in 3.0 was not fixed.
+* The hold fix's trial runs on the 3.0 databases ran only to the route
+  stage's hold repair, once each, and before the fix of the leftover
+  routing data, so their counts are indicative.
+* The top's tree-stage repair was left on placement estimates.
+* The review's cover for Z4 (the lane view's gating check at the two pins)
+  rests on the lane's sign-off and the models' check against layout; no
+  separate look at the Liberty was made.
