@@ -294,10 +294,10 @@ total               18.133     17.032     5.060      4.853
 The lane's clock network fell by 0.366 mW, twice the share the estimates
 gave it, because the gated banks' leaves no longer toggle and the pin
 registers' 64 and 18 flops sat on the free clock. At the top the clock
-network rose by 0.165 mW against the gates' saving: the tree balanced on
-routes has two delay-line buffers instead of four but larger buffers
-further down, and the tree-stage repair sized up clock and data cells
-(above), which also took the top's 2,736 um2. The block draws 72.98 mW:
+network rose by 0.165 mW against the gates' saving, with 790 clock
+buffers against 804 and two delay-line buffers instead of four. We did
+not trace that rise. The tree-stage repair sized up more cells than in
+3.0 (above), which took the top's 2,736 um2. The block draws 72.98 mW:
 four lanes save 4.40 mW and the top 0.21 mW.
 
 3.1 against 3.0
