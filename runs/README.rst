@@ -101,3 +101,9 @@ plan in the layout settings instead of the pin placer),
 input against the 3.0 RTL) and ``rebuild_2.1.rst``. The layout figures of
 the first two come from runs in working build folders, not from a clean
 checkout.
+
+Release 3.1 adds ``power_3.1.rst`` (the 3.0 breakdown by unit, group and
+register bank, the cause and fix of the top's hold-buffer growth, the
+checks of the new gates, the layouts, and each change against its
+estimate) and ``rebuild_3.0.rst``. Its sign-off rows come from the
+clean-checkout build of its release commit.
