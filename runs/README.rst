@@ -36,6 +36,8 @@ e177f72     gsc_lane   sign-off    +0.628   0.000    +0.061    0         0    49
 e177f72     top        sign-off    +0.524   0.000    +0.086    0         0    448,901     control_2.1.rst (2.1)
 2593d92     gsc_lane   sign-off    +0.352   0.000    +0.064    0         0    500,114     speed_3.0.rst (3.0)
 2593d92     top        sign-off    +0.157   0.000    +0.072    0         0    446,399     speed_3.0.rst (3.0)
+3641fdf     gsc_lane   sign-off    +0.434   0.000    +0.070    0         0    500,832     power_3.1.rst (3.1)
+3641fdf     top        sign-off    +0.207   0.000    +0.097    0         0    449,135     power_3.1.rst (3.1)
 ==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
 
 Sign-off rows come from the whole runs of ``make -k signoff

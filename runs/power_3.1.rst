@@ -333,3 +333,14 @@ What failed or went unchecked
 * The review's cover for Z4 (the lane view's gating check at the two pins)
   rests on the lane's sign-off and the models' check against layout; no
   separate look at the Liberty was made.
+
+Release build
+-------------
+
+A fresh clone of commit 3641fdf with an empty build folder ran ``make -k
+signoff SIGNOFF_FLAGS="--record -j 12"`` (exit 0, every own check passed),
+and its lane and top came out the same as the working build's last
+layouts, figure for figure (72.98 mW, 500,832 and 449,135 um2, +0.434
+and +0.207 ns). ``signoff run --release`` then ran on each level with its
+own output folder, and ``make handoff model-vs-layout`` passed with 0
+misses. The README gives the verdicts.
