@@ -39,12 +39,12 @@ CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
 .PHONY: checks scan-chains-lane scan-chains-top scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data \
 	meetings \
 	hold-buffers-lane hold-buffers-top flat-timing clock-report-lane clock-report-top \
-	floorplan-final-lane floorplan-final-top global-route-lane global-route-top
+	floorplan-final-lane floorplan-final-top global-route-lane global-route-top spares-lane spares-top test-spares
 
 checks: scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data meetings hold-buffers-lane \
 	hold-buffers-top \
 	flat-timing clock-report-lane clock-report-top floorplan-final-lane floorplan-final-top \
-	global-route-lane global-route-top
+	global-route-lane global-route-top spares-lane spares-top
 
 # Scan chains, traced in the netlists and then shifted through
 scan-chains-lane: $(LANE_CHECK_NETLIST)
@@ -244,3 +244,21 @@ global-route-top: $(BUILD)/$(TOP)/pnr/routed.odb
 	@mkdir -p $(CHECKS)/$(TOP)
 	$(PYTHON) scripts/route_overflow.py $(BUILD)/$(TOP)/pnr/logs/routed.log --level $(TOP) \
 		--out $(CHECKS)/$(TOP)/global_route.txt
+
+# Spare islands: reach, state and the hand-off table
+SPARE_REACH_UM := 150
+spares = $(PYTHON) scripts/spares.py $(1) $(2:%=--lef %) --reach $(SPARE_REACH_UM) --state \
+	--table $(CHECKS)/$(3)/spares.csv --out $(CHECKS)/$(3)/spares.txt
+
+spares-lane: $(LANE_CHECK_DEF)
+	@mkdir -p $(CHECKS)/$(LANE)
+	$(call spares,$(LANE_CHECK_DEF),$(STDCELL_LEF) $(SRAM_LEFS),$(LANE))
+
+spares-top: $(TOP_CHECK_DEF) $(LANE_ABSTRACT)
+	@mkdir -p $(CHECKS)/$(TOP)
+	$(call spares,$(TOP_CHECK_DEF),$(STDCELL_LEF) $(LANE_ABSTRACT),$(TOP))
+
+# The spare check and the scan chain check on bad copies of the lane
+test-spares: $(LANE_CHECK_DEF) $(LANE_CHECK_NETLIST)
+	PYTHON=$(PYTHON) tests/spares/bad_copies.sh $(LANE_CHECK_DEF) $(LANE_CHECK_NETLIST) $(CHECKS)/test_spares \
+		"$(STDCELL_LEF) $(SRAM_LEFS)" "$(LIBERTY_typ)"

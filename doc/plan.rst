@@ -1304,3 +1304,134 @@ and 1.95 mW under the plan's aim. The register power of the gated banks
 fell by 0.380, 0.228 and 0.119 mW a lane for changes 1, 2 and 3 (estimated
 with their clock share at 0.45, 0.20 and 0.16), and the lane's clock
 network by 0.366 mW, about twice the share that the estimate gave it.
+
+Spare cells and metal-only ECOs (release 3.2)
+---------------------------------------------
+
+Release 3.2 is the 3.1 block with spare cells in both levels, so that a
+late fix can go in on the metal and via masks alone, and with the top's
+clock balance fixed at its cause. Function, ports, clocks, modes, register
+map, sizing, outline and pins stay as in 3.1 (commit 3641fdf, RTL
+81580db). The RTL does not change.
+
+Spare mix
+~~~~~~~~~
+
+Each island holds the same fourteen spares, chosen from the approved
+list by what late fixes in this design need. A fix at a pin or a status
+bit usually takes a register and a few gates of inversion, gating and
+merging. Datapath fixes need an exclusive-or and a multiplexer, and the
+and-or-invert forms cover the synthesized control logic (a21o and o21ai
+are the most used cells of both levels).
+
+=====================  =====  =================================================
+Cell                   Count  Reason
+=====================  =====  =================================================
+``sg13g2_sdfrbpq_1``   2      the scan flop of almost every register, with reset
+``sg13g2_nand2_2``     2      the most general gate
+``sg13g2_inv_2``       1      polarity
+``sg13g2_buf_2``       1      a repeater or a delay for hold
+``sg13g2_nor2_2``      1      gating and merging
+``sg13g2_and2_2``      1      qualifying a strobe with its valid
+``sg13g2_or2_2``       1      merging flags
+``sg13g2_xor2_1``      1      compares and parity
+``sg13g2_xnor2_1``     1      compares
+``sg13g2_mux2_2``      1      a select or a hold loop
+``sg13g2_a21oi_2``     1      and-or control terms
+``sg13g2_o21ai_1``     1      or-and control terms
+=====================  =====  =================================================
+
+Every input is tied low by ``sg13g2_tielo`` cells inside the island, at
+most eight inputs a tie (the kit's fanout limit), so five ties an island.
+Tying low holds a spare flop in reset with its clock, data and scan
+inputs still, so a spare never switches. Spare flops take no ``clk``.
+Clocking them would cost about 34 fJ an edge each (0.01 mW a lane for
+78 flops plus their share of the tree) and put them into the tree's
+balance, while an ECO that needs a flop can take a leaf of the right
+clock with room under the fanout limit, which most leaves have (the tree
+clusters up to eight sinks). The ECO cost is one more sink on that leaf,
+a few picoseconds of skew that the ECO's timing shows. Spares sit
+outside the scan chains, and a fix that adds a register leaves it
+outside them too unless the change says otherwise.
+
+Count and islands
+~~~~~~~~~~~~~~~~~
+
+The islands are placed after global placement, when the logic's extent
+and density are known. The extent is cut into tiles just small enough
+that every cell of a tile lies within 145 um of an island at the tile's
+centre, counting the island's half width and height (5 um are left for
+the legalizer). Where that gives fewer tiles with logic than 2% of the
+level's placed cells needs, the tiles are made finer. Each island goes to
+the centroid of its tile's cells, or as far towards it from the tile's
+centre as keeps every cell of the tile in reach, so the islands follow
+the data flow and sit in the densest logic, the MAC array and vector
+unit in the lane and the ingress, broadcast and egress band at the top.
+A cell still farther than 125 um from an island centre gets an island of
+its own. Each island is two rows, about 46 by 7.6 um, on free rows at
+least 4.8 um from another island.
+
+In a lane the reach sets the count. The logic spans about 1,713 by 583 um,
+cut into 12 by 3 tiles. At the top the logic is a band 3,486 um long and
+311 um high between the lane rows, so the tiles are 2 rows of 19, and
+the reach again needs more islands than the 2% share (25). A first cut
+of the tiles by the share alone, before this rule, gave 57 islands at
+the top in a trial placement, most of them added for the band's edges.
+
+The reach figure is that every standard cell of a level lies within
+150 um of an island that offers every spare type, measured from the
+cell's centre to the farthest of the island's nearest cell of each type.
+``scripts/spares.py`` measures it on the final DEF, checks that every
+spare is fixed, tied and without fanout, and writes the spare table of
+the hand-off.
+
+Spares are created fixed and don't-touch, with their tie nets
+don't-touch, so repair, sizing, buffer removal and the legalizer leave
+them alone. Equivalence ignores them, since they drive nothing, and the
+census and the scan chain check list them apart.
+
+Estimates
+~~~~~~~~~
+
+An island is 270.4 um2 of spares and 36.3 um2 of ties, 306.6 um2. The
+3.1 global placement, which 3.2 repeats, gives 36 tiles with logic in a
+lane and 37 at the top, and the reach can add one or two at the edges.
+The estimate is therefore 38 islands (11,651 um2) a lane and 40 islands
+(12,264 um2) at the top, 532 and 560 spares, or 2.1% and 3.1% of the
+3.1 placed cells. The spares' leakage is about 3 nW an island at the
+typical corner, so their power is nil. The placement around the islands
+moves the block's power by the same noise as a new draw, about 0.5 mW.
+
+ECO stage
+~~~~~~~~~
+
+A metal-only ECO starts from a level's routed release database and a
+change description committed in ``eco/``. The stage maps each new cell
+onto the nearest free spare of its master, frees the spare's tied
+inputs, connects the nets, routes only the touched nets again, redoes
+the metal fill, extracts and times. No instance is added, removed,
+moved, flipped or resized, fill and tap cells included. The base-layer
+check then compares the ECO's GDS with the release's on every layer
+below Metal1, and their DEFs instance by instance.
+
+Drill
+~~~~~
+
+The drill is a practice change and not part of the release. A snapshot
+beat that carries ``snap_new_dir`` without ``snap_start`` is a framing
+fault of the ingress, which the lane absorbs today. The drill registers
+``snap_valid & snap_new_dir & ~snap_start`` in a new flop and merges it
+into the next state of ``stat_sat``, so the top's STATUS.SATURATED
+reports it. That is one flop and four gates (an inverter, two and2 and an
+or2) at the lane's pins and its status register.
+
+Goals
+~~~~~
+
+Set before the first complete 3.2 build, from the estimates above: cell
+area after layout at most 512,483 um2 a lane (3.1's 500,832 and 11,651)
+and 461,399 um2 at the top (449,135 and 12,264); block workload power at
+the typical corner at most 73.98 mW (3.1's 72.98 mW and 1 mW); the 3.0
+outlines (1,232,080 and 6,127,460 um2); the 3.0 pin plan, held by the
+floorplan check; positive setup slack in both modes at both levels; and
+flat setup at func slow of at least +0.10 ns with positive hold.

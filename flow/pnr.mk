@@ -59,7 +59,8 @@ $(eval $(call stage,$(LANE_PNR),1_floorplan,flow/lane_floorplan.tcl,$(LANE_ENV),
 $(eval $(call stage,$(LANE_PNR),2_scan_swap,flow/scan_swap.tcl,$(LANE_ENV),$(LANE_PNR)/1_floorplan.odb $(LANE_SETTINGS)))
 $(eval $(call stage,$(LANE_PNR),3_grid,flow/lane_grid.tcl,$(LANE_ENV),$(LANE_PNR)/2_scan_swap.odb $(LANE_SETTINGS)))
 $(eval $(call stage,$(LANE_PNR),4_global_place,flow/place.tcl,$(LANE_ENV),$(LANE_PNR)/3_grid.odb $(LANE_SETTINGS)))
-$(eval $(call stage,$(LANE_PNR),5_scan_stitch,flow/scan_stitch.tcl,$(LANE_ENV),$(LANE_PNR)/4_global_place.odb $(LANE_SETTINGS)))
+$(eval $(call stage,$(LANE_PNR),4_spares,flow/spares.tcl,$(LANE_ENV),$(LANE_PNR)/4_global_place.odb $(LANE_SETTINGS)))
+$(eval $(call stage,$(LANE_PNR),5_scan_stitch,flow/scan_stitch.tcl,$(LANE_ENV),$(LANE_PNR)/4_spares.odb $(LANE_SETTINGS)))
 $(eval $(call stage,$(LANE_PNR),placed,flow/repair.tcl,$(LANE_ENV),$(LANE_PNR)/5_scan_stitch.odb $(LANE_SETTINGS)))
 
 $(LANE_PNR)/placed.def $(LANE_PNR)/placed.v $(LANE_PNR)/2_scan_swap.def: $(LANE_PNR)/placed.odb
@@ -138,7 +139,8 @@ $(eval $(call stage,$(TOP_PNR),1_floorplan,flow/top_floorplan.tcl,$(TOP_ENV),$(T
 $(eval $(call stage,$(TOP_PNR),2_scan_swap,flow/scan_swap.tcl,$(TOP_ENV),$(TOP_PNR)/1_floorplan.odb $(TOP_SETTINGS)))
 $(eval $(call stage,$(TOP_PNR),3_grid,flow/top_grid.tcl,$(TOP_ENV),$(TOP_PNR)/2_scan_swap.odb $(TOP_SETTINGS)))
 $(eval $(call stage,$(TOP_PNR),4_global_place,flow/place.tcl,$(TOP_ENV),$(TOP_PNR)/3_grid.odb $(TOP_SETTINGS)))
-$(eval $(call stage,$(TOP_PNR),5_scan_stitch,flow/scan_stitch.tcl,$(TOP_ENV),$(TOP_PNR)/4_global_place.odb $(TOP_SETTINGS)))
+$(eval $(call stage,$(TOP_PNR),4_spares,flow/spares.tcl,$(TOP_ENV),$(TOP_PNR)/4_global_place.odb $(TOP_SETTINGS)))
+$(eval $(call stage,$(TOP_PNR),5_scan_stitch,flow/scan_stitch.tcl,$(TOP_ENV),$(TOP_PNR)/4_spares.odb $(TOP_SETTINGS)))
 $(eval $(call stage,$(TOP_PNR),placed,flow/repair.tcl,$(TOP_ENV),$(TOP_PNR)/5_scan_stitch.odb $(TOP_SETTINGS)))
 
 $(TOP_PNR)/placed.def $(TOP_PNR)/placed.v $(TOP_PNR)/2_scan_swap.def: $(TOP_PNR)/placed.odb

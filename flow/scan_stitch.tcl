@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 4_global_place
+open_stage 4_spares
 
 proc port_net {name} {
   set term [[block] findBTerm $name]

@@ -104,13 +104,30 @@ set scan_chains {
   reg_clk {11}
 }
 set scan_max_length 500
-set scan_excluded {*reset_sync* *lane_reset*}
+set scan_excluded {*reset_sync* *lane_reset* spare_*}
 set sync_first_stage {*_sync.first_stage*}
 set clock_gates {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
 # Placement
 set place_density 0.50
 set place_timing_driven 1
+
+# Spare cells
+# Two percent of the placed cells, in islands of one mix, each within reach
+# of every cell (plan, Spare cells)
+set spare_prefix spare_
+set spare_share 0.02
+set spare_flops {sg13g2_sdfrbpq_1}
+set spare_gates {
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nand2_2
+  sg13g2_nor2_2 sg13g2_and2_2 sg13g2_or2_2 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_2
+  sg13g2_a21oi_2 sg13g2_o21ai_1
+}
+set spare_tie sg13g2_tielo
+set spare_reach 150.0
+set spare_island_size 46.0
+set spare_legal_margin 5.0
+set spare_reach_margin 25.0
 
 # Repair
 set setup_margin 0.0

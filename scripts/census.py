@@ -41,6 +41,14 @@ def split_statements(body):
     return statements
 
 
+# Spare cells are counted apart, under "spare CELL"
+SPARE_PREFIX = "spare_"
+
+
+def spare_key(instance, cell):
+    return f"spare {cell}" if instance.lstrip("\\").startswith(SPARE_PREFIX) else cell
+
+
 def read_verilog(path):
     text = strip_comments(Path(path).read_text())
     modules = {}
@@ -65,7 +73,7 @@ def read_verilog(path):
                         break
             if len(rest) < 2 or rest[1] not in ("(", "["):
                 raise CensusError(f"module {name}: cannot read statement '{' '.join(statement[:6])} ...'")
-            instances[cell] += 1
+            instances[spare_key(rest[0], cell)] += 1
         modules[name] = instances
     if not modules:
         raise CensusError("no module found")
@@ -108,7 +116,7 @@ def read_def(path):
     declared = int(section.group(1))
     totals = collections.Counter()
     for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), flags=re.M):
-        totals[match.group(2)] += 1
+        totals[spare_key(match.group(1), match.group(2))] += 1
     if sum(totals.values()) != declared:
         raise CensusError(f"COMPONENTS declares {declared} and lists {sum(totals.values())}")
     return design.group(1) if design else "?", totals
@@ -150,7 +158,9 @@ def main():
 
     kinds = {}
     for cell in totals:
-        if cell in approved:
+        if cell.startswith("spare "):
+            kinds[cell] = "spare" if cell.split()[1] in approved else "OFF-LIST"
+        elif cell in approved:
             kinds[cell] = approved[cell]
         elif cell in options.macro:
             kinds[cell] = "macro"
@@ -160,10 +170,15 @@ def main():
     by_kind = collections.Counter()
     for cell, count in totals.items():
         by_kind[kinds[cell]] += count
-    logic = sum(count for kind, count in by_kind.items() if kind not in ("buffer", "tie", "physical", "macro", "OFF-LIST"))
+    logic = sum(count for kind, count in by_kind.items() if kind not in ("buffer", "tie", "physical", "macro", "spare", "OFF-LIST"))
 
     lines = [f"census of {top} in {options.design}", ""]
-    lines += [f"{cell:40} {kinds[cell]:11} {count:8}" for cell, count in sorted(totals.items())]
+    lines += [f"{cell:40} {kinds[cell]:11} {count:8}" for cell, count in sorted(totals.items())
+              if kinds[cell] != "spare"]
+    spares = sorted((cell, count) for cell, count in totals.items() if kinds[cell] == "spare")
+    if spares:
+        lines += ["", "spare cells, fixed and tied, no fanout"]
+        lines += [f"{cell.split()[1]:40} {'spare':11} {count:8}" for cell, count in spares]
     lines += ["", f"{'instances':40} {'':11} {sum(totals.values()):8}"]
     lines += [f"{kind:40} {'':11} {count:8}" for kind, count in sorted(by_kind.items())]
     lines += [f"{'logic cells (no buffers, ties, macros)':40} {'':11} {logic:8}"]

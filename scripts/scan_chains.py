@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--spare-prefix", default="spare_", help="spare cells, which stay off the chains")
     parser.add_argument("--out", help="chain table for the shift testbench")
     args = parser.parse_args()
 
@@ -100,11 +101,19 @@ def main():
         print(f"chain {bit_index(bit):3d} -> {args.scan_out}[{bit_index(end)}]  {len(members):4d} flops"
               + ("  inverted" if inverted else "") + "".join(f"  FAIL {note}" for note in notes))
 
-    flops = {index for index, (cell, _, pins) in enumerate(design.instances) if "SCD" in pins}
+    def is_spare(index):
+        return design.instances[index][1].split(".")[-1].lstrip("\\").startswith(args.spare_prefix)
+
+    scan_flops = {index for index, (cell, _, pins) in enumerate(design.instances) if "SCD" in pins}
+    spares = {index for index in scan_flops if is_spare(index)}
+    flops = scan_flops - spares
     chained = {member for _, _, members, _ in chains for member in members}
     lengths = [len(members) for _, _, members, _ in chains]
     print(f"{len(chains)} chains, longest {max(lengths)}, shortest {min(lengths)}, "
-          f"{len(chained)} of {len(flops)} scan flops chained")
+          f"{len(chained & flops)} of {len(flops)} scan flops chained, {len(spares)} spare flops apart")
+    for index in sorted(spares & chained)[:10]:
+        print(f"FAIL spare flop in a chain: {design.instances[index][1]}")
+    failures += len(spares & chained)
     if flops - chained:
         failures += 1
         for index in sorted(flops - chained)[:10]:

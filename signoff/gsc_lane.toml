@@ -63,12 +63,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by placement; the RTL ties scan_out low"
 
-# Release 3.1 keeps the 3.0 goals (plan, Power recovery (release 3.1),
-# Goals), set for 3.0 from the 2.1 lane's standard-cell area after layout,
-# 494,585 um2, and the estimate of the change, 7,600 um2.
+# Release 3.2 goals (plan, Spare cells and metal-only ECOs (release 3.2),
+# Goals): the 3.1 lane's standard-cell area after layout, 500,832 um2, and
+# the spares' estimate, 11,651 um2.
 [[goal]]
 figure = "cell_area_um2"
-max = 502185
+max = 512483
 
 # The 3.0 outline (plan, Speed grade 3.0, Outline): 1,733.76 x 710.64 um,
 # derived from the 3.0 netlist at 52% starting utilization

@@ -94,18 +94,17 @@ reason = "registers sit at word-aligned byte addresses and the interface ignores
 [decks]
 density = true
 
-# Release 3.1 keeps the 3.0 goals (plan, Power recovery (release 3.1),
-# Goals). They were set for 3.0 (plan, Speed grade 3.0) from the 2.1 top's
-# standard-cell area after layout, 448,901 um2, and the estimate of the
-# change, 2,700 um2, and the whole block's workload power at the typical
-# corner, 2.1's 62.61 mW at 144 MHz (75.13 mW) and 0.8 mW, the lanes included.
+# Release 3.2 goals (plan, Spare cells and metal-only ECOs (release 3.2),
+# Goals): the 3.1 top's standard-cell area after layout, 449,135 um2, and
+# the spares' estimate, 12,264 um2, and the block's workload power at the
+# typical corner, 3.1's 72.98 mW and 1 mW, the lanes included.
 [[goal]]
 figure = "cell_area_um2"
-max = 451601
+max = 461399
 
 [[goal]]
 figure = "power_mw"
-max = 75.93
+max = 73.98
 
 # The 3.0 outline (plan, Speed grade 3.0, Outline): 3,501.12 x 1,750.14 um,
 # two 3.0 lanes and the 24 um channel wide, half as high
