@@ -58,6 +58,8 @@ include checks.mk
 include flow/handoff.mk
 include releases.mk
 include breakdown.mk
+include eco/drill.mk
+include tools/eco_tools.mk
 
 # Cell list
 cells: $(APPROVED)

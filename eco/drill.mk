@@ -1,0 +1,71 @@
+# ECO drill: a small change put onto the lane's spare cells by the metal-only
+# ECO stage, from the release lane's routed database. Not part of the release.
+
+DRILL := $(BUILD)/drill
+DRILL_SRC := $(DRILL)/src
+DRILL_PNR := $(DRILL)/$(LANE)/pnr
+DRILL_CHECKS := $(DRILL)/checks
+DRILL_CHANGE := eco/drill/change.txt
+DRILL_PATCHES := eco/drill/rtl.patch
+DRILL_LANE_RTL := $(LANE_RTL:%=$(DRILL_SRC)/%)
+
+.PHONY: drill drill-sources drill-layout drill-gatesim drill-gatesim-release drill-base-layers drill-signoff
+
+drill: drill-layout drill-equivalence drill-gatesim drill-gatesim-release drill-base-layers drill-signoff
+
+# Lane RTL with the drill's patch, in the build folder
+drill-sources: $(DRILL_SRC)/patched
+
+$(DRILL_SRC)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ "" $(LANE_RTL) $(DRILL_PATCHES)
+
+$(DRILL_SRC)/patched: $(DRILL_SRC)/inputs.sha
+	rm -rf $(DRILL_SRC)/rtl $@
+	cp -r rtl $(DRILL_SRC)/
+	for patch in $(DRILL_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(DRILL_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Metal-only ECO on the release lane's final database
+DRILL_ENV = $(LANE_ENV) RESULTS_DIR=$(DRILL_PNR) REPORTS_DIR=$(DRILL_PNR)/reports \
+	START_DB=$(LANE_PNR)/final.odb ECO_CHANGE=$(DRILL_CHANGE)
+
+$(eval $(call stage,$(DRILL_PNR),final,flow/metal_eco.tcl,$(DRILL_ENV),$(LANE_PNR)/final.odb $(DRILL_CHANGE) \
+	$(LANE_SETTINGS)))
+
+DRILL_SPEF := $(foreach corner,slow typ fast,$(DRILL_PNR)/final_$(corner).spef)
+$(DRILL_PNR)/final.def $(DRILL_PNR)/final.v $(DRILL_SPEF): $(DRILL_PNR)/final.odb
+
+$(DRILL_PNR)/gds.sha: $(DRILL_PNR)/final.def FORCE
+	@scripts/stamp.sh $@ "$$($(KLAYOUT) -v)" $< flow/gds.py $(KIT_LEFS) $(KIT_LAYOUTS)
+
+$(DRILL_PNR)/final.gds: $(DRILL_PNR)/gds.sha
+	$(call stream,$(DRILL_PNR)/final.def,,,$@,$(DRILL_PNR)/logs/gds.log)
+
+$(DRILL_PNR)/final.png: $(DRILL_PNR)/final.def flow/picture.tcl
+	$(call picture,$(DRILL_ENV),$<,$@,$(DRILL_PNR)/logs/final_picture.log)
+
+drill-layout: $(DRILL_PNR)/final.gds $(DRILL_PNR)/final.png
+
+# Directed test of the change on the ECO netlist. The release netlist must
+# fail it, which shows that the test sees the change.
+drill-gatesim: $(DRILL_PNR)/final.v
+	@mkdir -p $(DRILL_CHECKS)
+	$(call simulate,drill_tb,tests/drill/drill_tb.sv $(DRILL_PNR)/final.v $(CELL_MODELS),,$(DRILL_CHECKS)/gatesim.log)
+	grep -q "DRILL PASS" $(DRILL_CHECKS)/gatesim.log
+
+drill-gatesim-release: $(LANE_PNR)/final.v
+	@mkdir -p $(DRILL_CHECKS)
+	-$(call simulate,drill_tb,tests/drill/drill_tb.sv $(LANE_PNR)/final.v $(CELL_MODELS),,$(DRILL_CHECKS)/gatesim_release.log)
+	grep -q "DRILL FAIL" $(DRILL_CHECKS)/gatesim_release.log
+	@echo "the release netlist fails the drill's test, as it must"
+
+# Base layers of the ECO against the release
+drill-base-layers: $(DRILL_PNR)/final.gds $(LANE_PNR)/final.gds
+	$(MAKE) base-layers BASE_DEF=$(LANE_PNR)/final.def BASE_GDS=$(LANE_PNR)/final.gds \
+		ECO_DEF=$(DRILL_PNR)/final.def ECO_GDS=$(DRILL_PNR)/final.gds BASE_LAYERS_REPORT=$(DRILL_CHECKS)/base_layers.txt
+
+# Sign-off of the layout groups, in a folder of its own
+drill-signoff: drill-sources $(DRILL_PNR)/final.gds
+	$(SIGNOFF) run signoff/$(LANE)_drill.toml --only layout,decks,timing,frozen --out $(DRILL)/signoff $(SIGNOFF_FLAGS)
