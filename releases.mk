@@ -85,3 +85,23 @@ rebuild-3.0:
 	grep "^SIGNOFF " $(RELEASE_3_0_DIR)/signoff.log | tee $(RELEASE_3_0_DIR)/verdicts.txt
 	$(PYTHON) scripts/compare_record.py --record runs/signoff_3.0.csv --out $(RELEASE_3_0_DIR)/record.txt \
 		$(foreach config,$(RELEASE_3_0_CONFIGS),--report $(config)=$(RELEASE_3_0_DIR)/src/build/signoff/$(config)/report.json)
+
+# Commit 3641fdf is release 3.1, the power recovery at 144 MHz. It is rebuilt
+# the same way against its rows, kept in runs/signoff_3.1.csv. CI does not
+# run this: it takes about two hours.
+
+RELEASE_3_1 := 3641fdf
+RELEASE_3_1_DIR := $(BUILD)/release-3.1
+RELEASE_3_1_CONFIGS := $(LANE) $(TOP)
+
+.PHONY: rebuild-3.1
+
+rebuild-3.1:
+	rm -rf $(RELEASE_3_1_DIR)
+	mkdir -p $(RELEASE_3_1_DIR)/src
+	git archive $(RELEASE_3_1) | tar -x -C $(RELEASE_3_1_DIR)/src
+	cd $(RELEASE_3_1_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+		make -k signoff SIGNOFF_FLAGS="--record -j $(THREADS)" > ../signoff.log 2>&1; echo "make signoff exit $$?" > ../exit.txt
+	grep "^SIGNOFF " $(RELEASE_3_1_DIR)/signoff.log | tee $(RELEASE_3_1_DIR)/verdicts.txt
+	$(PYTHON) scripts/compare_record.py --record runs/signoff_3.1.csv --out $(RELEASE_3_1_DIR)/record.txt \
+		$(foreach config,$(RELEASE_3_1_CONFIGS),--report $(config)=$(RELEASE_3_1_DIR)/src/build/signoff/$(config)/report.json)
