@@ -39,7 +39,7 @@ CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
 .PHONY: checks scan-chains-lane scan-chains-top scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data \
 	meetings \
 	hold-buffers-lane hold-buffers-top flat-timing clock-report-lane clock-report-top \
-	floorplan-final-lane floorplan-final-top global-route-lane global-route-top
+	floorplan-final-lane floorplan-final-top global-route-lane global-route-top base-layers
 
 checks: scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data meetings hold-buffers-lane \
 	hold-buffers-top \
@@ -244,3 +244,20 @@ global-route-top: $(BUILD)/$(TOP)/pnr/routed.odb
 	@mkdir -p $(CHECKS)/$(TOP)
 	$(PYTHON) scripts/route_overflow.py $(BUILD)/$(TOP)/pnr/logs/routed.log --level $(TOP) \
 		--out $(CHECKS)/$(TOP)/global_route.txt
+
+# Base layers of a metal-only ECO against its base release layout: every GDS
+# layer that is not metal or via must XOR empty, and the DEF's instances must
+# keep their masters, places and orientations. Metal, via and net changes are
+# listed. Both copies of the layer map are read, and must agree.
+# make base-layers BASE_DEF=... BASE_GDS=... ECO_DEF=... ECO_GDS=...
+BASE_LAYERS_REPORT ?= $(CHECKS)/base_layers.txt
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+base-layers:
+	$(foreach name,BASE_DEF BASE_GDS ECO_DEF ECO_GDS,$(if $($(name)),,$(error base-layers needs $(name))))
+	@mkdir -p $(dir $(BASE_LAYERS_REPORT))
+	rm -f $(BASE_LAYERS_REPORT)
+	$(PYTHON) scripts/base_layers.py --base-def $(BASE_DEF) --base-gds $(BASE_GDS) \
+		--eco-def $(ECO_DEF) --eco-gds $(ECO_GDS) --map $(PLATFORM_DIR)/sg13g2.map --map $(KIT_LAYER_MAP) \
+		--layer-names $(PLATFORM_DIR)/sg13g2.lyp --threads $(THREADS) --out $(BASE_LAYERS_REPORT)
+
