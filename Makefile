@@ -140,7 +140,7 @@ signoff: signoff-lane census-lane-final signoff-top census-top-final checks
 
 # Continuous integration, in the order of its cost
 ci: check-tools cells
-	$(MAKE) test-handoff test-floorplan
+	$(MAKE) test-handoff test-floorplan test-base-layers
 	$(MAKE) synth-lane synth-top census-lane-synth census-top-synth
 	$(MAKE) bench bound-bench meetings
 	$(MAKE) place-lane check-floorplan-lane census-lane-place

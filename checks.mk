@@ -39,7 +39,7 @@ CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
 .PHONY: checks scan-chains-lane scan-chains-top scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data \
 	meetings \
 	hold-buffers-lane hold-buffers-top flat-timing clock-report-lane clock-report-top \
-	floorplan-final-lane floorplan-final-top global-route-lane global-route-top base-layers
+	floorplan-final-lane floorplan-final-top global-route-lane global-route-top base-layers test-base-layers
 
 checks: scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data meetings hold-buffers-lane \
 	hold-buffers-top \
@@ -261,3 +261,7 @@ base-layers:
 		--eco-def $(ECO_DEF) --eco-gds $(ECO_GDS) --map $(PLATFORM_DIR)/sg13g2.map --map $(KIT_LAYER_MAP) \
 		--layer-names $(PLATFORM_DIR)/sg13g2.lyp --threads $(THREADS) --out $(BASE_LAYERS_REPORT)
 
+# The base-layer check on a small layout of kit cells and on copies with one change each
+test-base-layers:
+	PYTHON=$(PYTHON) KLAYOUT=$(KLAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) \
+		tests/base_layers/run_tests.sh
