@@ -38,8 +38,35 @@ bound credit check          mutant 13 by hand in every lane; an egress  all 11 r
 ``flat_timing.tcl``         placed netlists without parasitics; the     "no parasitics"; 9,197 drivers without
                             lane SPEF given as the top's                parasitics, FAIL
 ``clock_report.tcl``        placed database without parasitics          "no parasitics", FAIL
+``base_layers.py``          a small layout of kit cells with one cell   exit 1 for each, "moved: 1", "flipped: 1",
+                            moved, flipped, removed (a fill cell) or    "removed: 1", "u_cell_1 sg13g2_nand2_1 ->
+                            its master swapped, in DEF and GDS; a       sg13g2_nor2_1", base layers differ; exit 2,
+                            GatPoly box in the GDS alone; a missing     "could not run", for the missing GDS, the
+                            GDS, an unknown DEF keyword, a DEF cut      unknown keyword, the cut DEF and the map
+                            short, a layer map without Metal3
 ==========================  ==========================================  ===============================================
 
 The hold-buffer check could not be shown failing on a real over-repair,
 because the router's hold repair stopped at its buffer limit first, so the
 demonstration counts every repair buffer instead.
+
+The base-layer check was also run on the release 3.1 layouts of the
+clean-checkout build of 3641fdf, with ``make base-layers THREADS=2``. Two
+byte-equal copies of that build passed at both levels (lane 67 s, top
+204 s, under 1 GB). For the lane we streamed its DEF again with
+``flow/gds.py`` and got a GDS equal byte for byte to the released one. A
+copy of the DEF with a 6 um Metal2 stub added to net ``_00002_``, streamed
+the same way, passed with this line (70 s)::
+
+    PASS base layers of gsc_lane: 9 base layers and 67430 instances equal; metal changes on Metal2, 1 nets rerouted, 0 reconnected
+
+A copy with ``_18903_`` turned from ``sg13g2_inv_2`` into
+``sg13g2_buf_2`` failed (82 s)::
+
+    FAIL base layers of gsc_lane: base layers differ: Activ.drawing GatPoly.drawing Cont.drawing; 1 instances differ in the DEF (0 added, 0 removed, 0 moved, 0 flipped, 0 resized, 1 swapped); metal changes on Metal1, 0 nets rerouted, 0 reconnected
+
+The check does not test that the ECO's GDS was streamed from the ECO's
+DEF. A metal shape in the GDS alone passes and is only listed. It compares
+a text's string and place, not its size or orientation. Changes of PINS,
+FILLS and VIAS are counted but do not fail. No metal-only ECO of the lane
+or the top has been run through it yet.
