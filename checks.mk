@@ -39,7 +39,8 @@ CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
 .PHONY: checks scan-chains-lane scan-chains-top scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data \
 	meetings \
 	hold-buffers-lane hold-buffers-top flat-timing clock-report-lane clock-report-top \
-	floorplan-final-lane floorplan-final-top global-route-lane global-route-top spares-lane spares-top test-spares
+	floorplan-final-lane floorplan-final-top global-route-lane global-route-top spares-lane spares-top test-spares \
+	base-layers test-base-layers
 
 checks: scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data meetings hold-buffers-lane \
 	hold-buffers-top \
@@ -262,3 +263,23 @@ spares-top: $(TOP_CHECK_DEF) $(LANE_ABSTRACT)
 test-spares: $(LANE_CHECK_DEF) $(LANE_CHECK_NETLIST)
 	PYTHON=$(PYTHON) tests/spares/bad_copies.sh $(LANE_CHECK_DEF) $(LANE_CHECK_NETLIST) $(CHECKS)/test_spares \
 		"$(STDCELL_LEF) $(SRAM_LEFS)" "$(LIBERTY_typ)"
+# Base layers of a metal-only ECO against its base release layout: every GDS
+# layer that is not metal or via must XOR empty, and the DEF's instances must
+# keep their masters, places and orientations. Metal, via and net changes are
+# listed. Both copies of the layer map are read, and must agree.
+# make base-layers BASE_DEF=... BASE_GDS=... ECO_DEF=... ECO_GDS=...
+BASE_LAYERS_REPORT ?= $(CHECKS)/base_layers.txt
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+base-layers:
+	$(foreach name,BASE_DEF BASE_GDS ECO_DEF ECO_GDS,$(if $($(name)),,$(error base-layers needs $(name))))
+	@mkdir -p $(dir $(BASE_LAYERS_REPORT))
+	rm -f $(BASE_LAYERS_REPORT)
+	$(PYTHON) scripts/base_layers.py --base-def $(BASE_DEF) --base-gds $(BASE_GDS) \
+		--eco-def $(ECO_DEF) --eco-gds $(ECO_GDS) --map $(PLATFORM_DIR)/sg13g2.map --map $(KIT_LAYER_MAP) \
+		--layer-names $(PLATFORM_DIR)/sg13g2.lyp --threads $(THREADS) --out $(BASE_LAYERS_REPORT)
+
+# The base-layer check on a small layout of kit cells and on copies with one change each
+test-base-layers:
+	PYTHON=$(PYTHON) KLAYOUT=$(KLAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) \
+		tests/base_layers/run_tests.sh
