@@ -138,7 +138,7 @@ signoff-lane: gds-lane views-lane
 signoff-top: signoff-lane gds-top
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-lane census-lane-final signoff-top census-top-final checks
+signoff: signoff-lane census-lane-final signoff-top census-top-final checks drill
 
 # Continuous integration, in the order of its cost
 ci: check-tools cells

@@ -68,4 +68,4 @@ drill-base-layers: $(DRILL_PNR)/final.gds $(LANE_PNR)/final.gds
 
 # Sign-off of the layout groups, in a folder of its own
 drill-signoff: drill-sources $(DRILL_PNR)/final.gds
-	$(SIGNOFF) run signoff/$(LANE)_drill.toml --only layout,decks,timing,frozen --out $(DRILL)/signoff $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(LANE)_drill.toml --only layout,decks,timing,frozen,goals --out $(DRILL)/signoff $(SIGNOFF_FLAGS)

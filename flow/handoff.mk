@@ -246,7 +246,9 @@ HANDOFF_MADE := \
 	$(TOP)/pins.rst=$(TOP_ABSTRACT) \
 	$(LANE)/$(LANE)_functional.v=$(HANDOFF_LANE_PNR)/final.v \
 	$(LANE)/census_netlist.txt=$(HANDOFF_LANE_PNR)/final.v \
-	$(LANE)/census_layout.txt=$(HANDOFF_LANE_PNR)/final.def
+	$(LANE)/census_layout.txt=$(HANDOFF_LANE_PNR)/final.def \
+	$(TOP)/spares.csv=$(HANDOFF_TOP_PNR)/final.def \
+	$(LANE)/spares.csv=$(HANDOFF_LANE_PNR)/final.def
 
 $(HANDOFF)/%_functional.v: $(CELL_TABLE) scripts/strip_physical.py
 	@mkdir -p $(@D)
@@ -270,6 +272,16 @@ $(HANDOFF)/$(LANE)/census_netlist.txt: $(HANDOFF_LANE_PNR)/final.v $(CELL_TABLE)
 $(HANDOFF)/$(LANE)/census_layout.txt: $(HANDOFF_LANE_PNR)/final.def $(CELL_TABLE)
 	@mkdir -p $(@D)
 	$(call census,$<,,$@) > /dev/null
+
+# Spare tables: instance, master, position and island of every spare, each
+# spare checked fixed, tied and free, and every cell in reach
+$(HANDOFF)/$(TOP)/spares.csv: $(HANDOFF_TOP_PNR)/final.def $(HANDOFF)/$(LANE)/$(LANE).lef scripts/spares.py
+	$(PYTHON) scripts/spares.py $< --lef $(STDCELL_LEF) --lef $(HANDOFF)/$(LANE)/$(LANE).lef \
+		--reach $(SPARE_REACH_UM) --state --table $@ > /dev/null
+
+$(HANDOFF)/$(LANE)/spares.csv: $(HANDOFF_LANE_PNR)/final.def scripts/spares.py
+	$(PYTHON) scripts/spares.py $< --lef $(STDCELL_LEF) $(SRAM_LEFS:%=--lef %) \
+		--reach $(SPARE_REACH_UM) --state --table $@ > /dev/null
 
 # The pin tables of the integration notes must match the abstract.
 $(HANDOFF)/$(TOP)/pins.rst: $(HANDOFF)/$(TOP)/$(TOP).lef doc/integration.rst scripts/pin_table.py

@@ -124,13 +124,31 @@ proc farthest_cell {points centres} {
   }
   return [list $worst $where]
 }
+# Cells that later stages put beside a block's pins (the top's diodes and
+# pin buffers at the lane edges) count from the pins' places.
+set reach_points $logic
+if {![info exists spare_pin_blocks]} {
+  set spare_pin_blocks {}
+}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] in $spare_pin_blocks} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend reach_points [list [um $x] [um $y]]
+        }
+      }
+    }
+  }
+}
 while {1} {
-  lassign [farthest_cell $logic $centres] worst where
+  lassign [farthest_cell $reach_points $centres] worst where
   if {$worst <= $reach_target} {
     break
   }
   lassign $where wx wy
-  set near [lmap point $logic {
+  set near [lmap point $reach_points {
     expr {hypot([lindex $point 0] - $wx, [lindex $point 1] - $wy) < $reach_target / 2 ? $point : [continue]}
   }]
   lappend centres [centroid $near]

@@ -128,6 +128,7 @@ set spare_reach 150.0
 set spare_island_size 46.0
 set spare_legal_margin 5.0
 set spare_reach_margin 25.0
+set spare_pin_blocks {gsc_lane}
 
 # Repair
 set setup_margin 0.0
