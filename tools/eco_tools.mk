@@ -4,10 +4,10 @@ DRILL_EQCHECK := $(DRILL)/eqcheck
 
 .PHONY: drill-equivalence
 
-# $(call drill_eqcheck,NAME,RTL,EXPECTED_EXIT)
+# $(call drill_eqcheck,NAME,RTL,EXPECTED_EXIT,EXPECTED_VERDICT)
 define drill_eqcheck
 	rm -rf $(DRILL_EQCHECK)/$(1)
-	mkdir -p $(DRILL_EQCHECK)/$(1)/ref
+	mkdir -p $(DRILL_EQCHECK)/$(1)/ref $(DRILL_EQCHECK)/$(1)/net
 	$(GATESYN) ref --top $(LANE) --lib $(STDCELL_LIB) $(SRAM_SLOW_LIBS:%=--lib %) \
 		$(LANE_PARAMETERS:%=-G %) --remove-port scan_out \
 		-o $(DRILL_EQCHECK)/$(1)/ref/$(LANE).v $(2) > $(DRILL_EQCHECK)/$(1)/ref.log 2>&1
@@ -20,9 +20,10 @@ define drill_eqcheck
 	tail -3 $(DRILL_EQCHECK)/$(1)/run.log
 	test "$$(cat $(DRILL_EQCHECK)/$(1)/exit)" = $(3) || \
 		{ echo "equivalence $(1): exit $$(cat $(DRILL_EQCHECK)/$(1)/exit), wanted $(3)"; exit 1; }
+	grep -q "Verdict: $(4) " $(DRILL_EQCHECK)/$(1)/run.log || { echo "equivalence $(1): no verdict $(4)"; exit 1; }
 endef
 
 drill-equivalence: $(DRILL_PNR)/final.v $(DRILL_SRC)/patched
-	$(call drill_eqcheck,drill_rtl,$(DRILL_LANE_RTL),0)
-	$(call drill_eqcheck,release_rtl,$(LANE_RTL),1)
+	$(call drill_eqcheck,drill_rtl,$(DRILL_LANE_RTL),0,EQUIVALENT)
+	$(call drill_eqcheck,release_rtl,$(LANE_RTL),1,NOT-EQUIVALENT)
 	@echo "the drill netlist equals the drill RTL and differs from the release RTL"
