@@ -58,7 +58,7 @@ drill-gatesim: $(DRILL_PNR)/final.v
 drill-gatesim-release: $(LANE_PNR)/final.v
 	@mkdir -p $(DRILL_CHECKS)
 	-$(call simulate,drill_tb,tests/drill/drill_tb.sv $(LANE_PNR)/final.v $(CELL_MODELS),,$(DRILL_CHECKS)/gatesim_release.log)
-	grep -q "DRILL FAIL" $(DRILL_CHECKS)/gatesim_release.log
+	grep -q "DRILL FAIL: 1 errors, 0 of 5 expected flags seen" $(DRILL_CHECKS)/gatesim_release.log
 	@echo "the release netlist fails the drill's test, as it must"
 
 # Base layers of the ECO against the release

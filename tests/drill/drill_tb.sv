@@ -96,11 +96,35 @@ module drill_tb;
     beat(1'b0, 1'b0, 2'd2);
     repeat (6) @(posedge clk);
 
-    // Framing faults, one alone and two back to back
+    // Framing faults, one alone and two a beat apart
     beat(1'b0, 1'b1, 2'd3);
     repeat (6) @(posedge clk);
     beat(1'b0, 1'b1, 2'd0);
     beat(1'b0, 1'b1, 2'd1);
+    repeat (8) @(posedge clk);
+
+    // A new direction without a valid beat is no fault
+    @(posedge clk);
+    #(PERIOD / 4);
+    snap_new_dir = 1'b1;
+    @(posedge clk);
+    #(PERIOD / 4);
+    snap_new_dir = 1'b0;
+    repeat (6) @(posedge clk);
+
+    // Two framing beats in consecutive cycles flag two cycles in a row
+    @(posedge clk);
+    #(PERIOD / 4);
+    snap_valid = 1'b1;
+    snap_new_dir = 1'b1;
+    expected.push_back(cycle + FLAG_DELAY);
+    @(posedge clk);
+    #(PERIOD / 4);
+    expected.push_back(cycle + FLAG_DELAY);
+    @(posedge clk);
+    #(PERIOD / 4);
+    snap_valid = 1'b0;
+    snap_new_dir = 1'b0;
     repeat (8) @(posedge clk);
 
     if (flags != expected) begin
@@ -110,7 +134,7 @@ module drill_tb;
     if (errors == 0) begin
       $display("DRILL PASS: stat_sat flagged %0d framing beats at cycles %p", expected.size(), flags);
     end else begin
-      $error("DRILL FAIL: %0d errors", errors);
+      $error("DRILL FAIL: %0d errors, %0d of %0d expected flags seen", errors, flags.size(), expected.size());
     end
     $finish;
   end
