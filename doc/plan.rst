@@ -1345,9 +1345,9 @@ Every input is tied low by ``sg13g2_tielo`` cells inside the island, at
 most eight inputs a tie (the kit's fanout limit), so five ties an island.
 Tying low holds a spare flop in reset with its clock, data and scan
 inputs still, so a spare never switches. Spare flops take no ``clk``.
-Clocking them would cost about 34 fJ an edge each (0.01 mW a lane for
-78 flops plus their share of the tree) and put them into the tree's
-balance, while an ECO that needs a flop can take a leaf of the right
+Clocking them would cost about 34 fJ an edge each, 4.9 uW at 144 MHz, or
+0.35 mW a lane for its 72 spare flops and 1.9 mW for the block, and put
+them into the tree's balance, while an ECO that needs a flop can take a leaf of the right
 clock with room under the fanout limit, which most leaves have (the tree
 clusters up to eight sinks). The ECO cost is one more sink on that leaf,
 a few picoseconds of skew that the ECO's timing shows. Spares sit
@@ -1360,8 +1360,8 @@ Count and islands
 The islands are placed after global placement, when the logic's extent
 and density are known. The extent is cut into tiles just small enough
 that every cell of a tile lies within 145 um of an island at the tile's
-centre, counting the island's half width and height (5 um are left for
-the legalizer). Where that gives fewer tiles with logic than 2% of the
+centre, counting half the island's width and its whole height (5 um are
+left for the legalizer). Where that gives fewer tiles with logic than 2% of the
 level's placed cells needs, the tiles are made finer. Each island goes to
 the centroid of its tile's cells, or as far towards it from the tile's
 centre as keeps every cell of the tile in reach, so the islands follow

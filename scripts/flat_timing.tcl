@@ -52,11 +52,34 @@ if {$parasitics} {
   foreach lane $lanes {
     read_spef -path $lane $lane_spef
   }
-  with_output_to_variable annotation {report_parasitic_annotation}
-  puts $annotation
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "flat_timing: cannot read the parasitic annotation report"
   }
+
+  # Spare outputs drive no net, so they have nothing to annotate
+  set listed {}
+  set spares 0
+  set in_list 0
+  foreach line [split $annotation \n] {
+    if {[regexp {Found \d+ unannotated drivers} $line]} {
+      set in_list 1
+      continue
+    }
+    if {$in_list && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+      lappend listed $pin
+      if {[regexp {(^|/)spare_\d+_} $pin]} {
+        incr spares
+      }
+    } elseif {$in_list} {
+      set in_list 0
+    }
+  }
+  if {[llength $listed] != $unannotated} {
+    error "flat_timing: the annotation report lists [llength $listed] of $unannotated unannotated drivers"
+  }
+  set unannotated [expr {$unannotated - $spares}]
+  puts "unannotated drivers: $spares spare outputs without a net, $unannotated others"
 }
 
 # Constraints of the mode, with propagated clocks once the tree is built.
