@@ -61,7 +61,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/extra"
     ],
     "seconds": 40,
     "plusargs": [

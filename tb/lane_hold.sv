@@ -1,7 +1,7 @@
 // Lane alone, held back by its result credits: a lane must keep the CONTROL
 // value of a pulse for every gate of it, however late a gate starts. The same
 // lane then runs one adapting pulse twice, with prompt and with late scalar
-// responses, and must give the same results both times.
+// responses, and must give the model's samples both times.
 
 `timescale 1ns/1ps
 
@@ -21,6 +21,8 @@ module lane_hold_bench (
   localparam int STEP_DELAY = 20;
   localparam int LATE_STEP_DELAY = 150;
   localparam int TIMING_GATES = 44;
+  localparam string TIMING_DATA = "tests/extra/lane_hold.hex";
+  localparam int TIMING_WORDS = 4 * TIMING_GATES;
 
   // The lane runs in every run, reset and idle but in its own, so that it
   // looks like the block's lanes to anything that probes every lane.
@@ -58,6 +60,7 @@ module lane_hold_bench (
   logic        srsp_kind = 1'b0;
   logic [1:0]  srsp_slot = '0;
   logic [11:0] srsp_mant = 12'd2048;
+  logic [5:0]  srsp_exp = 6'd0;
   logic        res_valid;
   logic [8:0]  res_gate;
   logic        res_last;
@@ -78,6 +81,7 @@ module lane_hold_bench (
   wire         srsp_kind_pin;
   wire  [1:0]  srsp_slot_pin;
   wire  [11:0] srsp_mant_pin;
+  wire  [5:0]  srsp_exp_pin;
   wire         res_credit_pin;
   wire         cfg_adapt_en_pin;
   wire         cfg_warm_en_pin;
@@ -91,6 +95,7 @@ module lane_hold_bench (
   assign #0.1 srsp_kind_pin = srsp_kind;
   assign #0.1 srsp_slot_pin = srsp_slot;
   assign #0.1 srsp_mant_pin = srsp_mant;
+  assign #0.1 srsp_exp_pin = srsp_exp;
   assign #0.1 res_credit_pin = res_credit;
   assign #0.1 cfg_adapt_en_pin = cfg_adapt_en;
   assign #0.1 cfg_warm_en_pin = cfg_warm_en;
@@ -114,7 +119,7 @@ module lane_hold_bench (
     .srsp_kind     (srsp_kind_pin),
     .srsp_slot     (srsp_slot_pin),
     .srsp_mant     (srsp_mant_pin),
-    .srsp_exp      (6'd0),
+    .srsp_exp      (srsp_exp_pin),
     .res_valid     (res_valid),
     .res_gate      (res_gate),
     .res_last      (res_last),
@@ -137,20 +142,40 @@ module lane_hold_bench (
     $display("ERROR [%0.3f ns, lane hold] %s", $realtime, text);
   endfunction
 
-  // Any step request gets a unit step after a while, so a gate that adapts
-  // moves off its quiescent beam. In the timing phases the step also follows
-  // the request's numerator and denominator, so that a request sent with a
-  // wrong value shows in the results.
+  // Step requests are answered after a while with the scalar unit's step,
+  // num / den as a 12-bit mantissa and an exponent, so every response carries
+  // its own value and the timing phases can be held to the model.
   typedef struct packed {
     logic        kind;
     logic [1:0]  slot;
     logic [11:0] mantissa;
+    logic [5:0]  exponent;
     longint      due;
   } step_request_t;
 
-  function automatic logic [11:0] step_mantissa(logic [26:0] numerator, logic [26:0] denominator);
-    logic [26:0] mix = numerator ^ denominator ^ (numerator >> 7) ^ (denominator >> 13);
-    return timing_phase ? 12'd2048 + 12'(mix[3:0]) : 12'd2048;
+  function automatic int leading_one(logic [26:0] value);
+    for (int bit_index = 26; bit_index > 0; bit_index--)
+      if (value[bit_index])
+        return bit_index;
+    return 0;
+  endfunction
+
+  function automatic logic [17:0] scalar_step(logic [26:0] numerator, logic [26:0] denominator);
+    int lead_numerator;
+    int lead_denominator;
+    logic [31:0] numerator_top;
+    logic [31:0] denominator_top;
+    int quotient;
+    if (numerator == '0 || denominator == '0)
+      return '0;
+    lead_numerator = leading_one(numerator);
+    lead_denominator = leading_one(denominator);
+    numerator_top = 32'(numerator) << (31 - lead_numerator);
+    denominator_top = 32'(denominator) << (31 - lead_denominator);
+    quotient = int'(numerator_top[31:20]) * 4096 / int'(denominator_top[31:20]);
+    if (quotient >= 4096)
+      return {12'(quotient >> 1), 6'(lead_numerator - lead_denominator)};
+    return {12'(quotient), 6'(lead_numerator - lead_denominator - 1)};
   endfunction
 
   step_request_t step_queue [$];
@@ -160,27 +185,28 @@ module lane_hold_bench (
     lane_cycle <= lane_cycle + 1;
     srsp_valid <= 1'b0;
     if (sreq_valid)
-      step_queue.push_back('{kind: sreq_kind, slot: sreq_slot, mantissa: step_mantissa(sreq_num, sreq_den),
-                             due: lane_cycle + step_delay});
+      step_queue.push_back('{kind: sreq_kind, slot: sreq_slot, mantissa: scalar_step(sreq_num, sreq_den) >> 6,
+                             exponent: 6'(scalar_step(sreq_num, sreq_den)), due: lane_cycle + step_delay});
     if (step_queue.size() > 0 && step_queue[0].due <= lane_cycle) begin
       srsp_valid <= 1'b1;
       srsp_kind <= step_queue[0].kind;
       srsp_slot <= step_queue[0].slot;
       srsp_mant <= step_queue[0].mantissa;
+      srsp_exp <= step_queue[0].exponent;
       void'(step_queue.pop_front());
     end
   end
 
   // Snapshots
   logic [63:0] beam_word [PULSE_GATES];
-  logic [63:0] timing_words [TIMING_GATES][4];
+  logic [63:0] timing_data [TIMING_WORDS + TIMING_GATES / 4];
   bit          credits_held = 1'b1;
   int          results = 0;
 
   task automatic send_snapshot(bit next_pulse, int gate, bit replay = 1'b0);
     logic [63:0] word;
     for (int index = 0; index < 4; index++) begin
-      word = replay ? timing_words[gate][index] : {$urandom, $urandom};
+      word = replay ? timing_data[4 * gate + index] : {$urandom, $urandom};
       if (index == 0 && !next_pulse)
         beam_word[gate] = word;
       @(posedge lane_clk);
@@ -204,21 +230,19 @@ module lane_hold_bench (
     return {real_part, imag_part};
   endfunction
 
-  // Results of the timing phases, by gate
-  logic [63:0] prompt_result [TIMING_GATES];
-  int          timing_results = 0;
-  int          late_phase = 0;
+  // Results of the timing phases against the model's samples, by gate
+  int timing_results = 0;
+  int late_phase = 0;
 
   always @(posedge lane_clk) begin
     if (run && timing_phase && res_valid && timing_results < TIMING_GATES / 4) begin
       if (res_gate != 9'(4 * timing_results))
         fail($sformatf("timing phase %0d: result of gate %0d where gate %0d was due", late_phase, res_gate,
                        4 * timing_results));
-      else if (!late_phase)
-        prompt_result[res_gate] = res_data;
-      else if (res_data !== prompt_result[res_gate])
-        fail($sformatf("gate %0d gave %h with scalar responses %0d cycles late, %h with prompt ones",
-                       res_gate, res_data, LATE_STEP_DELAY, prompt_result[res_gate]));
+      else if (res_data !== timing_data[TIMING_WORDS + timing_results])
+        fail($sformatf("gate %0d gave %h with scalar responses after %0d cycles, the model %h", res_gate,
+                       res_data, late_phase ? LATE_STEP_DELAY : STEP_DELAY,
+                       timing_data[TIMING_WORDS + timing_results]));
       timing_results <= timing_results + 1;
     end
   end
@@ -245,6 +269,8 @@ module lane_hold_bench (
       credits_owed <= credits_owed + int'(res_valid);
     end
   end
+
+  int timing_file;
 
   initial begin
     done = 1'b0;
@@ -286,9 +312,21 @@ module lane_hold_bench (
     // Timing phases: one adapting pulse, cold, first with prompt scalar
     // responses and then, after a reset, with late ones, under which a step
     // result often meets a request still waiting for its response.
-    for (int gate = 0; gate < TIMING_GATES; gate++)
-      for (int index = 0; index < 4; index++)
-        timing_words[gate][index] = {$urandom, $urandom};
+    // An entry the file does not reach stays all ones, which the generator
+    // never writes.
+    timing_file = $fopen(TIMING_DATA, "r");
+    if (timing_file == 0)
+      fail($sformatf("missing %s", TIMING_DATA));
+    else
+      $fclose(timing_file);
+    foreach (timing_data[index])
+      timing_data[index] = '1;
+    $readmemh(TIMING_DATA, timing_data);
+    foreach (timing_data[index])
+      if (timing_data[index] === '1 || $isunknown(timing_data[index])) begin
+        fail($sformatf("%s ends before entry %0d", TIMING_DATA, index));
+        break;
+      end
     for (late_phase = 0; late_phase < 2; late_phase++) begin
       @(negedge lane_clk);
       rst_n = 1'b0;
@@ -318,7 +356,7 @@ module lane_hold_bench (
       join_any
       disable fork;
     end
-    $display("lane hold: %0d results compared under prompt and late scalar responses", timing_results);
+    $display("lane hold: %0d results matched the model under prompt and late scalar responses", timing_results);
     done = 1'b1;
   end
 
