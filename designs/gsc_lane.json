@@ -65,7 +65,7 @@
       "+test=numeric",
       "+test=gaps +seed=2",
       "+test=weights",
-      "+test=lane_hold"
+      "+test=lane_hold +cases=tests/extra +case=stale_start"
     ],
     "instance": "dut.u_lane0"
   },

@@ -77,7 +77,7 @@
       "+test=numeric",
       "+test=gaps +seed=2",
       "+test=weights",
-      "+test=lane_hold"
+      "+test=lane_hold +cases=tests/extra +case=stale_start"
     ]
   },
   "spec": "doc/plan.rst",
