@@ -1304,3 +1304,16 @@ and 1.95 mW under the plan's aim. The register power of the gated banks
 fell by 0.380, 0.228 and 0.119 mW a lane for changes 1, 2 and 3 (estimated
 with their clock share at 0.45, 0.20 and 0.16), and the lane's clock
 network by 0.366 mW, about twice the share that the estimate gave it.
+
+Tests after the freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane hold run holds its adapting pulse to the model. The testbench
+answers each scalar request with the step that the scalar unit gives for
+it, as mantissa and exponent, and both timing phases must give the
+model's sample of every gate, so a lane that drops a response value or an
+operand fails at its first adapted gate. The same run then plays the case
+``stale_start``, in which the lanes look at the first gates of a pulse
+while the ring slot after its start still holds the start flag of the
+pulse 63 snapshots before. A slot's flag may be read only once its
+snapshot has arrived (run record Tests for release 3.2).

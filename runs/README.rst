@@ -109,3 +109,8 @@ register bank, the cause and fix of the top's hold-buffer growth, the
 checks of the new gates, the layouts, and each change against its
 estimate) and ``rebuild_3.0.rst``. Its sign-off rows come from the
 clean-checkout build of its release commit.
+
+Release 3.2 adds ``tests_3.2.rst``: the lane hold bench held to the
+model, the case ``stale_start``, and the survivors of the top's 3.1 mutant
+draw. It changes tests only, and its figures come from sign-off runs of
+the function groups, with no layout.

@@ -325,3 +325,12 @@ Mutant   Change                                        Why no port test sees it
 With 13, 16, 21 and 26 as in 1.0, the top's draw catches 25 of 30 against
 a bar of 26. The item stays open in ``signoff/pending``. The design and the
 draw were not changed, and no port test exists for any of the five.
+
+Release 3.1 draw
+----------------
+
+The top's default draw of release 3.1 left survivors 7, 12, 24 and 29 of
+the all draw (26 of 30). Mutant 29 is now caught by the case
+``stale_start`` in the ``lane_hold`` run, and 7, 12 and 24 are equivalent
+at the ports, with their reasons in the run record Tests for release 3.2.
+Mutants 12 and 24 are the changes of survivors 16 and 26 of 1.0 above.
