@@ -1324,7 +1324,7 @@ merging. Datapath fixes need an exclusive-or and a multiplexer, and the
 and-or-invert forms cover the synthesized control logic (a21o and o21ai
 are the most used cells of both levels).
 
-=====================  =====  =================================================
+=====================  =====  ==========================================
 Cell                   Count  Reason
 =====================  =====  =================================================
 ``sg13g2_sdfrbpq_1``   2      the scan flop of almost every register, with reset
@@ -1435,3 +1435,16 @@ the typical corner at most 73.98 mW (3.1's 72.98 mW and 1 mW); the 3.0
 outlines (1,232,080 and 6,127,460 um2); the 3.0 pin plan, held by the
 floorplan check; positive setup slack in both modes at both levels; and
 flat setup at func slow of at least +0.10 ns with positive hold.
+=======
+Tests
+~~~~~
+
+The lane hold run holds its adapting pulse to the model. The testbench
+answers each scalar request with the step that the scalar unit gives for
+it, as mantissa and exponent, and both timing phases must give the
+model's sample of every gate, so a lane that drops a response value or an
+operand fails at its first adapted gate. The same run then plays the case
+``stale_start``, in which the lanes look at the first gates of a pulse
+while the ring slot after its start still holds the start flag of the
+pulse 63 snapshots before. A slot's flag may be read only once its
+snapshot has arrived (run record Tests for release 3.2).
