@@ -49,7 +49,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/extra"
     ],
     "seconds": 40,
     "plusargs": [
@@ -64,7 +65,7 @@
       "+test=numeric",
       "+test=gaps +seed=2",
       "+test=weights",
-      "+test=lane_hold"
+      "+test=lane_hold +cases=tests/extra +case=stale_start"
     ],
     "instance": "dut.u_lane0"
   },
