@@ -87,8 +87,9 @@ rebuild-3.0:
 		$(foreach config,$(RELEASE_3_0_CONFIGS),--report $(config)=$(RELEASE_3_0_DIR)/src/build/signoff/$(config)/report.json)
 
 # Commit 3641fdf is release 3.1, the power recovery at 144 MHz. It is rebuilt
-# the same way against its rows, kept in runs/signoff_3.1.csv. CI does not
-# run this: it takes about two hours.
+# against its rows, kept in runs/signoff_3.1.csv, from a clone rather than an
+# export, since its gate-hold check takes the 3.0 RTL from git history. CI
+# does not run this: it takes about three hours.
 
 RELEASE_3_1 := 3641fdf
 RELEASE_3_1_DIR := $(BUILD)/release-3.1
@@ -99,7 +100,8 @@ RELEASE_3_1_CONFIGS := $(LANE) $(TOP)
 rebuild-3.1:
 	rm -rf $(RELEASE_3_1_DIR)
 	mkdir -p $(RELEASE_3_1_DIR)/src
-	git archive $(RELEASE_3_1) | tar -x -C $(RELEASE_3_1_DIR)/src
+	git clone -q --no-checkout $(CURDIR) $(RELEASE_3_1_DIR)/src
+	git -C $(RELEASE_3_1_DIR)/src checkout -q $(RELEASE_3_1)
 	cd $(RELEASE_3_1_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
 		make -k signoff SIGNOFF_FLAGS="--record -j $(THREADS)" > ../signoff.log 2>&1; echo "make signoff exit $$?" > ../exit.txt
 	grep "^SIGNOFF " $(RELEASE_3_1_DIR)/signoff.log | tee $(RELEASE_3_1_DIR)/verdicts.txt

@@ -720,3 +720,98 @@ The findings and what covers each:
      - The ports went with Z1. The comment fix is listed in the commit
        message.
      - None needed.
+
+Review of the release 3.2 change
+--------------------------------
+
+The spare cells, the metal-only ECO stage, the drill and the base-layer
+check (plan, Spare cells and metal-only ECOs (release 3.2)) were reviewed
+from the requirements, the plan and the patch alone, before the top's
+clock-balance change existed. Nothing was run in the review. Its 26
+findings and their state at the end of the 3.2 work:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - Id
+     - Finding
+     - State
+   * - S1
+     - The stage checks the reach on island centres before siting them.
+     - Open in the stage. ``make spares-lane spares-top`` measures the sited islands on the final DEF and failed once at the top (155.6 um), which led to the lane-pin reach points.
+   * - S2
+     - Siting ignores fixed cells other than islands and fence regions.
+     - Open. No fixed standard cells lie in the rows at that stage in either level, and ``check_placement`` in the placed stage passed at both levels.
+   * - S3
+     - Island x is snapped from x = 0, not from the row origin.
+     - Open. Both cores start on a site multiple (4.80 um), so every island lies on sites. Sign-off's placement check passed.
+   * - S4
+     - The 4.8 um keep-out between islands holds only along x.
+     - Open. The plan's wording is wider than the code.
+   * - S5
+     - The tile rule counts the whole island height, not half.
+     - Plan corrected to say what the code does.
+   * - S6
+     - The lane sits at the edge between reach and share, and the tile loop has no cap.
+     - Open. The lane's target was 35 and the reach tiles gave 36.
+   * - S7
+     - The stage and the check reach different sets of cells.
+     - Partly closed: the top's stage now counts the lane pins, where the later diodes and buffers go. The check counts every core cell of the final DEF, which is the stricter side.
+   * - S8
+     - The check takes the mix from the DEF, so a type removed everywhere passes.
+     - Open.
+   * - S9
+     - Nothing shows that the router changed only the touched nets.
+     - Open. The base-layer check reported 14 nets rerouted on the drill, all among the 19 touched ones, but does not fail on others.
+   * - S10
+     - No check of drivers and loads on the touched nets.
+     - Open. LVS passed on the drill.
+   * - S11
+     - The ECO stage saves before its verdict, and slack does not fail it.
+     - Open.
+   * - S12
+     - ECO timing scope and parasitics are not shown.
+     - Open. Sign-off's parasitics and slack checks passed on the drill's layout from its own extraction.
+   * - S13
+     - The spare flop is chosen by the centroid of all its nets, not by its clock leaf.
+     - Open. On the drill the flop lies 19 um from its nets and hold is +0.309 ns.
+   * - S14
+     - Metal fill of the whole lane is redone.
+     - Open. Most of the drill's metal difference is fill (run record Spare cells and the metal-only ECO drill).
+   * - S15
+     - The base-layer check does not hold the GDS to the DEF.
+     - Open. Sign-off's drc check confirms that the GDS is the database's.
+   * - S16
+     - The base GDS is streamed again from the current build.
+     - Open.
+   * - S17
+     - Pin and special-net changes are reported but never fail.
+     - Open. Sign-off's frozen check keeps the pins on the drill.
+   * - S18
+     - The drill test lacks a new direction without valid and consecutive framing beats, and accepts any failure on the release netlist.
+     - Fixed: both cases added, and the release netlist must fail by missing all five flags.
+   * - S19
+     - Exit code 1 alone is taken as a difference.
+     - Fixed: the verdict line is required as well.
+   * - S20
+     - A used spare keeps its name and stays outside the chains.
+     - Open. The drill's flop is not scanned.
+   * - S21
+     - Tied spare flops may read as unclocked registers.
+     - Closed by runs: sign-off's constrained check passed at both levels with the spares.
+   * - S22
+     - The cost of clocking the spares was off by about 37 times.
+     - Plan corrected to 0.35 mW a lane.
+   * - S23
+     - The text names a21o while the mix holds a21oi.
+     - Open (wording).
+   * - S24
+     - Spares against the starting utilization, and the top's island estimate.
+     - Open. The top's estimate was missed by 11 islands (run record Spare cells and the metal-only ECO drill).
+   * - S25
+     - The reach is Euclidean and counts one cell of a type.
+     - Open.
+   * - S26
+     - A metal-only change cannot add an antenna diode.
+     - Open. The drill's nets passed the antenna check.

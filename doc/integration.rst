@@ -113,6 +113,48 @@ workload power      135.9 mW (typical)              63.5 mW (typical)
 timing models       functional                      functional and shift mode
 ==================  ==============================  ==============================
 
+Metal-only ECOs
+---------------
+
+From release 3.2 both levels carry spare-cell islands, so that a late fix
+can go in on the metal and via masks alone. Each island holds two scan
+flops (``sg13g2_sdfrbpq_1``) and twelve gates (nand2 twice, inv, buf, nor2,
+and2, or2, xor2, xnor2, mux2, a21oi, o21ai), every input tied low by the
+island's own tie cells. Spare flops sit in reset with their clock tied,
+outside the scan chains and the clock trees. Every standard cell lies
+within 150 um of an island that offers every type. The spares are named
+``spare_NN_*`` and the hand-off lists them, with master, position and
+island, in ``spares.csv`` of each level. 3.2 is not yet released, so the
+released 3.1 views hold no spare.
+
+A fix is written as a change description in ``eco/`` and run by the
+metal-only ECO stage (``flow/metal_eco.tcl``) on the level's routed
+release database. Each line names a new cell by its master and its pins'
+nets, or moves an existing pin to another net:
+
+::
+
+    cell framing_error sg13g2_sdfrbpq_1 D=framing_next CLK=pin:stat_sat$_DFF_PN0_/CLK RESET_B=pin:stat_sat$_DFF_PN0_/RESET_B Q=new:framing_error
+    connect stat_sat$_DFF_PN0_/D stat_sat_next
+
+The stage maps each cell onto the nearest free spare of its master, frees
+the spare's tied inputs, connects the nets, removes the wires of every
+touched net and routes them again, redoes the metal fill, and extracts
+and times the result. It stops if any instance was added, removed, moved,
+flipped or resized, if a net goes over the fanout limit of 8 (a new flop
+needs a clock leaf with room), or if antenna, DRC or wiring faults remain.
+``make base-layers`` then compares the ECO's GDS with the release's on
+every base layer and the DEFs instance by instance, and names the metal
+and via layers that changed.
+
+The worked example is the drill, ``make drill``, which is practice and not
+part of any release. It flags a snapshot beat that carries
+``snap_new_dir`` without ``snap_start`` on ``stat_sat``, with one new flop
+and four gates on the lane's spares. The stage changed 19 nets and no
+instance, and the drill's netlist is equivalent to its RTL patch
+(``eco/drill/rtl.patch``). A fix of the lane also needs new lane views and
+the top's timing against them, which the drill does not run.
+
 Hand-off views
 --------------
 
