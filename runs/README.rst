@@ -39,7 +39,7 @@ e177f72     top        sign-off    +0.524   0.000    +0.086    0         0    44
 3641fdf     gsc_lane   sign-off    +0.434   0.000    +0.070    0         0    500,832     power_3.1.rst (3.1)
 3641fdf     top        sign-off    +0.207   0.000    +0.097    0         0    449,135     power_3.1.rst (3.1)
 12e71d4     gsc_lane   sign-off    +0.384   0.000    +0.063    0         0    512,470     spares_eco_3.2.rst (work)
-08e4b8a     top        sign-off    -0.024   -0.024   n/a       0         n/a  461,095     spares_eco_3.2.rst (work)
+08e4b8a     top        sign-off    -0.024   -0.024   +0.089    0         0    461,095     spares_eco_3.2.rst (work)
 ==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
 
 Sign-off rows come from the whole runs of ``make -k signoff

@@ -87,7 +87,19 @@ func   fast   all         +1.506    +0.077
 =====  =====  ==========  ========  =======
 
 The worst path runs from the top's ``scan_in[49]`` port into the first flop
-of lane 3's chain. The lanes land +0.030, +0.027, +0.093 and +0.048 ns late
+of lane 3's chain. The top's whole sign-off run on this build (``signoff
+run signoff/wragby_gsc.toml -j 8``, 08e4b8a, 60 minutes) passed 28 checks,
+drc, lvs, power and goals among them, and failed three::
+
+    FAIL  slack        44 of 45 items passed
+            fail setup/func/slow_1p08V_125C: -0.02414 ns (at least 0), scan_in[50] to u_lane3/scan_in[8]
+    FAIL  levels       0 of 1 items passed
+            fail gsc_lane: build/signoff/gsc_lane/report.json says FAIL
+    FAIL  record       14 of 16 items passed
+    SIGNOFF FAIL wragby_gsc (not signed off): 28 passed; failed: slack, levels, record
+
+The block draws 73.83 mW at the typical corner (goal 73.98 mW), hold is
++0.089 ns, and the cell area of 461,100 um2 meets its goal. The lanes land +0.030, +0.027, +0.093 and +0.048 ns late
 against the top registers after the tree stage (``cts_clock.txt``). The
 top's whole sign-off run was started on this build and its verdict is not
 part of this record.
@@ -143,6 +155,6 @@ What was not done
 -----------------
 
 The 3.2 goals of flat setup (+0.10 ns) and of the top's spare estimate
-are missed, and the top's sign-off, the block's power, the hand-off and
-model-vs-layout were not run on 3.2 before this record. The review's
+are missed, the top misses setup at sign-off, and no clean-checkout
+build, release run, hand-off or model-vs-layout of 3.2 was made. The review's
 findings are listed in the design review with their state.
