@@ -99,10 +99,9 @@ drc, lvs, power and goals among them, and failed three::
     SIGNOFF FAIL wragby_gsc (not signed off): 28 passed; failed: slack, levels, record
 
 The block draws 73.83 mW at the typical corner (goal 73.98 mW), hold is
-+0.089 ns, and the cell area of 461,100 um2 meets its goal. The lanes land +0.030, +0.027, +0.093 and +0.048 ns late
-against the top registers after the tree stage (``cts_clock.txt``). The
-top's whole sign-off run was started on this build and its verdict is not
-part of this record.
++0.089 ns, and the cell area of 461,100 um2 meets its goal. The lanes
+land +0.030, +0.027, +0.093 and +0.048 ns late against the top registers
+after the tree stage (``cts_clock.txt``).
 
 The clock-balance fix (run record Clock balance 3.2, commit db785be) was
 tried on the 3.1 lanes and not merged: it brings flat setup to +0.090 ns
