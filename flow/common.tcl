@@ -37,11 +37,41 @@ proc read_physical {} {
   }
 }
 
+# Via resistance of the technology LEF. The platform's wire values set every
+# via layer to a tenth of the LEF's 20 ohm a cut (TopVia1 and TopVia2 alike),
+# and the database keeps what they set, so extraction took 2 ohm a cut where
+# sign-off's extraction takes the LEF's 20. On a long net across the top, such
+# as a scan input into an east lane, that left out two thirds of the
+# resistance (786 against 2,136 ohm) and 0.1 ns of its delay at slow.
+proc set_cut_resistance {} {
+  global platform_dir
+  set file [open $platform_dir/lef/sg13g2_tech.lef]
+  set layer ""
+  set type ""
+  foreach line [split [read $file] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1]; set type "" }
+      TYPE { set type [lindex $words 1] }
+      RESISTANCE {
+        if {$type eq "CUT" && $layer ne "" && [string is double -strict [lindex $words 1]]} {
+          # Per cut, in ohm, as the database keeps it (set_layer_rc would
+          # take Liberty's units instead).
+          [[ord::get_db_tech] findLayer $layer] setResistance [lindex $words 1]
+        }
+      }
+      END { if {[lindex $words 1] eq $layer} { set layer "" } }
+    }
+  }
+  close $file
+}
+
 # Constraints, wire values and the approved cells
 proc read_constraints {} {
   global platform_dir
   read_sdc $::env(SDC_FILE)
   source $platform_dir/setRC.tcl
+  set_cut_resistance
 
   set file [open $::env(DONT_USE)]
   set barred [split [string trim [read $file]] \n]
