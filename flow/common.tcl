@@ -37,17 +37,18 @@ proc read_physical {} {
   }
 }
 
-# Via resistance of the technology LEF. The platform's wire values set every
-# via layer to a tenth of the LEF's 20 ohm a cut (TopVia1 and TopVia2 alike),
-# and the database keeps what they set, so extraction took 2 ohm a cut where
-# sign-off's extraction takes the LEF's 20. On a long net across the top, such
-# as a scan input into an east lane, that left out two thirds of the
-# resistance (786 against 2,136 ohm) and 0.1 ns of its delay at slow.
-proc set_cut_resistance {} {
+# Via resistance of the technology LEF (ohm a cut), which sign-off's
+# extraction takes. The platform's wire values, which the estimates use, set
+# a tenth of it as part of their fit, so the extraction swaps the LEF's in and
+# puts the fit back afterwards. Without this the extraction read two thirds
+# less resistance on long nets across the top (scan_in[50] into lane 3: 786
+# against 2,136 ohm, 0.1 ns at slow).
+proc cut_resistance {} {
   global platform_dir
   set file [open $platform_dir/lef/sg13g2_tech.lef]
   set layer ""
   set type ""
+  set cuts [dict create]
   foreach line [split [read $file] \n] {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
@@ -55,15 +56,28 @@ proc set_cut_resistance {} {
       TYPE { set type [lindex $words 1] }
       RESISTANCE {
         if {$type eq "CUT" && $layer ne "" && [string is double -strict [lindex $words 1]]} {
-          # Per cut, in ohm, as the database keeps it (set_layer_rc would
-          # take Liberty's units instead).
-          [[ord::get_db_tech] findLayer $layer] setResistance [lindex $words 1]
+          dict set cuts $layer [lindex $words 1]
         }
       }
       END { if {[lindex $words 1] eq $layer} { set layer "" } }
     }
   }
   close $file
+  if {[dict size $cuts] == 0} {
+    error "no via resistance in $platform_dir/lef/sg13g2_tech.lef"
+  }
+  return $cuts
+}
+
+# Sets each cut layer's resistance and returns the values it replaced
+proc set_cut_resistance {cuts} {
+  set replaced [dict create]
+  dict for {layer ohms} $cuts {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    dict set replaced $layer [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  return $replaced
 }
 
 # Constraints, wire values and the approved cells
@@ -71,7 +85,6 @@ proc read_constraints {} {
   global platform_dir
   read_sdc $::env(SDC_FILE)
   source $platform_dir/setRC.tcl
-  set_cut_resistance
 
   set file [open $::env(DONT_USE)]
   set barred [split [string trim [read $file]] \n]
@@ -110,7 +123,9 @@ proc extract_corners {prefix corners} {
     set settings [dict get $parasitic_corners $corner]
     set rules [dict get $settings rules]
     if {$rules ne $extracted} {
+      set fitted [set_cut_resistance [cut_resistance]]
       extract_parasitics -ext_model_file $rules
+      set_cut_resistance $fitted
       set raw $results/${prefix}_extracted.spef
       write_spef $raw
       set file [open $raw]
@@ -411,6 +426,86 @@ proc place_port_buffers {} {
     incr placed
   }
   return $placed
+}
+
+# Clock latency inside the lane, from one corner's timing view at the given slew
+proc lane_latency {slew {corner slow}} {
+  global block_views lane_clock_pin
+  set file [open [dict get $block_views $corner]]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$lane_clock_pin\")" $text]
+  set start [string first "max_clock_tree_path" $text $start]
+  if {$start < 0 || ![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+    error "no clock tree latency in the lane view"
+  }
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
+  regexp $pattern $text -> index
+  set slews [split $index ,]
+  set delays [split $values ,]
+  for {set point 1} {$point < [llength $slews] - 1 && $slew > [lindex $slews $point]} {incr point} {}
+  set x0 [lindex $slews [expr {$point - 1}]]
+  set x1 [lindex $slews $point]
+  set y0 [lindex $delays [expr {$point - 1}]]
+  set y1 [lindex $delays $point]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# Clock arrival at a pin, and the mean over the top's own registers, in each corner
+proc scene_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no clock arrival at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+
+proc scene_register_arrivals {} {
+  global repair_corners
+  set means {}
+  foreach scene $repair_corners {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+      set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set sum [expr {$sum + [scene_arrival $pin $scene]}]
+      incr count
+    }
+    dict set means $scene [expr {$sum / $count}]
+  }
+  return $means
+}
+
+proc lane_early {pin register_arrivals} {
+  set lane_pin [get_pins [$pin getName]]
+  set slew [get_property $lane_pin slew_max_rise]
+  set offsets {}
+  dict for {scene register_arrival} $register_arrivals {
+    lappend offsets [expr {$register_arrival - [scene_arrival $lane_pin $scene] - [lane_latency $slew $scene]}]
+  }
+  return $offsets
+}
+
+# A clock buffer ahead of a branch cell, at its place
+proc trim_ahead {load master name} {
+  set input [$load findITerm A]
+  set net [$input getNet]
+  set buffer [odb::dbInst_create [block] $master $name]
+  $buffer setLocation {*}[$load getLocation]
+  $buffer setPlacementStatus PLACED
+  $load setDoNotTouch 0
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create [block] ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  $input connect $output
+  $load setDoNotTouch 1
+  $buffer setDoNotTouch 1
+  return $buffer
 }
 
 # Area of the hold buffers that repair added, over all standard cell area

@@ -52,11 +52,73 @@ foreach net [signal_nets] {
   dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
+# Lane landing on the extracted routes
+# The tree stage balances the lanes on global routes, where the register
+# tree's trunk carries 15 to 40% less capacitance than routed, so the lanes
+# that hang on it landed 0.09 to 0.10 ns early at slow once extracted. Each
+# lane gets as many trims ahead of its branch as bring it nearest the top
+# registers at its worst corner, each trim timed on the lane's first one.
+proc branch_head {pin} {
+  set head ""
+  set net [$pin getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *_clock_* [[$driver getInst] getName]]} {
+      return $head
+    }
+    set head [$driver getInst]
+    set net [[$head findITerm A] getNet]
+  }
+}
+
+proc lane_offsets {} {
+  global lane_master lane_clock_pin
+  set register_arrivals [scene_register_arrivals]
+  set offsets [dict create]
+  foreach inst [insts_of [list $lane_master]] {
+    dict set offsets [$inst getName] [lane_early [$inst findITerm $lane_clock_pin] $register_arrivals]
+  }
+  return $offsets
+}
+
+set lane_trims {}
+if {[info exists lane_master]} {
+  set trim_master [[ord::get_db] findMaster $lane_trim_buffer]
+  set early_before [lane_offsets]
+  dict for {lane early} $early_before {
+    set pin [[[block] findInst $lane] findITerm $lane_clock_pin]
+    set head [branch_head $pin]
+    if {$head eq "" || [[$head getMaster] getName] ne $lane_trim_buffer} {
+      puts "lane $lane: no trim ahead of its branch, left as it is"
+      continue
+    }
+    set steps [lmap corner $repair_corners {
+      expr {[scene_arrival [get_pins [$head getName]/X] $corner] - [scene_arrival [get_pins [$head getName]/A] $corner]}
+    }]
+    set count 0
+    set best [tcl::mathfunc::max {*}[lmap offset $early {expr {abs($offset)}}]]
+    for {set trims 1} {$trims <= $lane_trim_limit} {incr trims} {
+      set worst [tcl::mathfunc::max {*}[lmap offset $early step $steps {expr {abs($offset - $trims * $step)}}]]
+      if {$worst < $best} {
+        set best $worst
+        set count $trims
+      }
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} $lane _]
+    for {set trim 0} {$trim < $count} {incr trim} {
+      set head [trim_ahead $head $trim_master ${name}_clock_eco_trim_$trim]
+      lappend lane_trims $head
+    }
+    puts "lane $lane: [join [lmap offset $early {format %.3f $offset}] /] ns early ([join $repair_corners /]),\
+      $count trims of [join [lmap step $steps {format %.3f $step}] /] ns"
+  }
+}
+
 set added {}
 set resized {}
 set moved {}
 set rerouted {}
-if {$repair_setup || $repair_hold || $repair_limits} {
+if {$repair_setup || $repair_hold || $repair_limits || [llength $lane_trims] > 0} {
   remove_fillers
   global_route -start_incremental
 
@@ -65,7 +127,7 @@ if {$repair_setup || $repair_hold || $repair_limits} {
     repair_design
   }
   if {$repair_setup} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
   }
   if {$repair_hold} {
     repair_timing -hold -hold_margin $eco_hold_margin
@@ -189,6 +251,14 @@ puts $out "nets_rerouted [llength $rerouted]"
 puts $out "antenna_violations $antennas"
 puts $out "drc_markers $markers"
 puts $out "wiring_faults $faults"
+if {[info exists lane_master]} {
+  puts $out "lane_trims_added [llength $lane_trims]"
+  dict for {lane early} [lane_offsets] {
+    foreach corner $repair_corners before [dict get $early_before $lane] after $early {
+      puts $out "lane_early_${lane}_${corner}_ns [format %.3f $before] -> [format %.3f $after]"
+    }
+  }
+}
 close $out
 puts [read [open $reports/eco.txt]]
 

@@ -33,7 +33,6 @@ foreach line [split $constraints \n] {
 close $file
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
-set_cut_resistance
 
 # A routed lane is timed on its extracted parasitics, with its own tree.
 if {$stage eq "final"} {

@@ -127,7 +127,10 @@ set spare_tie sg13g2_tielo
 set spare_reach 150.0
 set spare_island_size 46.0
 set spare_legal_margin 5.0
-set spare_reach_margin 25.0
+# The lane pins count for the reach, so the margin covers legalizing and
+# the port buffers. At 25 um it added 13 islands for cells that were already
+# within 150 um, 4,000 um2 over the plan's estimate.
+set spare_reach_margin 10.0
 set spare_pin_blocks {gsc_lane}
 
 # Repair
@@ -203,9 +206,10 @@ set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Post-route repair
-# Sign-off needs zero slack, and 20 ps of setup and 70 ps of hold are kept in
-# hand, the latter for the 40 to 60 ps by which flat timing moves port references.
-set eco_setup_margin 0.02
+# Flat timing must keep 0.10 ns of setup at func slow, and the top's own
+# register paths read the same there, so setup is repaired to that. Hold keeps
+# 70 ps in hand for the 40 to 60 ps by which flat timing moves port references.
+set eco_setup_margin 0.12
 set eco_hold_margin 0.07
 
 # Final views

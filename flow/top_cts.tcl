@@ -4,29 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage_corners placed $repair_corners
 
-# Clock latency inside the lane, from one corner's timing view at the given slew
-proc lane_latency {slew {corner slow}} {
-  global block_views lane_clock_pin
-  set file [open [dict get $block_views $corner]]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$lane_clock_pin\")" $text]
-  set start [string first "max_clock_tree_path" $text $start]
-  if {$start < 0 || ![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
-    error "no clock tree latency in the lane view"
-  }
-  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
-  regexp $pattern $text -> index
-  set slews [split $index ,]
-  set delays [split $values ,]
-  for {set point 1} {$point < [llength $slews] - 1 && $slew > [lindex $slews $point]} {incr point} {}
-  set x0 [lindex $slews [expr {$point - 1}]]
-  set x1 [lindex $slews $point]
-  set y0 [lindex $delays [expr {$point - 1}]]
-  set y1 [lindex $delays $point]
-  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-}
-
 # Lane clock pins stay off the register tree
 set lane_pins {}
 foreach inst [insts_of [list $lane_master]] {
@@ -53,6 +30,13 @@ proc estimate_routed {} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
 }
+
+# The balance reads the vias at the technology LEF's resistance, as the
+# extraction does. With the wire values' tenth of it, the register tree,
+# which has a via stack at every sink, came out 0.12 ns earlier than
+# extracted, where the lanes' buf_16 branches moved by less than 0.02 ns,
+# so every lane landed 0.11 to 0.19 ns early on the final routes.
+set fitted_cuts [set_cut_resistance [cut_resistance]]
 
 estimate_routed
 
@@ -136,63 +120,8 @@ estimate_routed
 # lands on the top registers at the slow corner can land 0.05 to 0.15 ns
 # early at the fast one. Each lane is therefore judged at every repair
 # corner, from that corner's view and arrivals, by its worst offset.
-proc scene_arrival {pin scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
-  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "no clock arrival at [get_full_name $pin] in $scene"
-  }
-  return $late
-}
-
-proc scene_register_arrivals {} {
-  global repair_corners
-  set means {}
-  foreach scene $repair_corners {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-      set inst [[block] findInst [get_full_name [get_property $pin instance]]]
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      set sum [expr {$sum + [scene_arrival $pin $scene]}]
-      incr count
-    }
-    dict set means $scene [expr {$sum / $count}]
-  }
-  return $means
-}
-
-proc lane_early {pin register_arrivals} {
-  set lane_pin [get_pins [$pin getName]]
-  set slew [get_property $lane_pin slew_max_rise]
-  set offsets {}
-  dict for {scene register_arrival} $register_arrivals {
-    lappend offsets [expr {$register_arrival - [scene_arrival $lane_pin $scene] - [lane_latency $slew $scene]}]
-  }
-  return $offsets
-}
-
 proc worst_offset {offsets} {
   return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
-}
-
-proc trim_ahead {load master name} {
-  set input [$load findITerm A]
-  set net [$input getNet]
-  set buffer [odb::dbInst_create [block] $master $name]
-  $buffer setLocation {*}[$load getLocation]
-  $buffer setPlacementStatus PLACED
-  $load setDoNotTouch 0
-  $input disconnect
-  [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create [block] ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm X] connect $output
-  $input connect $output
-  $load setDoNotTouch 1
-  $buffer setDoNotTouch 1
-  return $buffer
 }
 
 proc untrim {buffer load} {
@@ -229,6 +158,8 @@ foreach pin $lane_pins first $firsts {
   }
   puts "lane trim [[$pin getInst] getName]: $trim buffers, [join [lmap offset $early {format %.3f $offset}] /] ns early ([join $repair_corners /])"
 }
+
+set_cut_resistance $fitted_cuts
 
 # Clock arrivals after the tree
 proc clock_report {file} {
@@ -270,8 +201,10 @@ detailed_placement
 check_placement -verbose
 
 # Reports
+set fitted_cuts [set_cut_resistance [cut_resistance]]
 estimate_routed
 set offset [clock_report $reports/cts_clock.txt]
+set_cut_resistance $fitted_cuts
 if {$offset > $lane_clock_tolerance} {
   puts "WARNING: lane registers [format %.3f $offset] ns off the top registers"
 }
