@@ -522,6 +522,16 @@ def main():
                             f"({len(added)} added, {len(removed)} removed, {len(changes['moved'])} moved, "
                             f"{len(changes['flipped'])} flipped, {len(changes['resized'])} resized, "
                             f"{len(changes['swapped'])} swapped)")
+        # A layout whose GDS was not streamed from its DEF can hide its change in either.
+        routed_in_def = len(rerouted) + len(special[2]) + len([name for name in net_added + net_removed
+                                                              if segment_layers((eco_def["nets"].get(name) or
+                                                                                 base_def["nets"][name])[1])])
+        if routed_in_def and not changed_metal:
+            problems.append(f"GDS and DEF disagree: {routed_in_def} nets rerouted in the DEF, "
+                            "no metal or via layer differs in the GDS")
+        if changed_metal and not routed_in_def:
+            problems.append(f"GDS and DEF disagree: {' '.join(metal_layers)} differ in the GDS, "
+                            "no net rerouted in the DEF")
         metal_summary = (f"metal changes on {' '.join(metal_layers) or 'no layer'}, "
                          f"{len(rerouted)} nets rerouted, {len(reconnected)} reconnected")
         if problems:

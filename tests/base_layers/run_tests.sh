@@ -56,7 +56,6 @@ echo "layouts made in $((SECONDS - started)) s"
 # Metal-only changes pass
 expect 0 identical_copy check "$work/identical.def" "$work/identical.gds" "PASS base layers of eco_block: 6 base layers and 17 instances equal; metal changes on no layer"
 expect 0 metal2_wire_added check "$work/metal.def" "$work/metal.gds" "metal changes on Metal2, 1 nets rerouted"
-expect 0 metal2_shape_in_gds_only check "$work/base.def" "$work/metal2.gds" "changed: Metal2.drawing 10/0, 1 XOR shapes"
 
 # Base-layer and instance changes fail
 expect 1 cell_moved check "$work/moved.def" "$work/moved.gds" "moved: 1"
@@ -66,6 +65,10 @@ expect 1 fill_cell_removed check "$work/fill_removed.def" "$work/fill_removed.gd
 expect 1 gatpoly_shape_in_gds_only check "$work/base.def" "$work/poly.gds" "base layers differ: GatPoly.drawing;"
 expect 1 cell_moved_in_def_only check "$work/moved.def" "$work/base.gds" "1 instances differ in the DEF (0 added, 0 removed, 1 moved"
 expect 1 cell_moved_in_gds_only check "$work/base.def" "$work/moved.gds" "base layers differ: Activ.drawing"
+
+# GDS and DEF must agree on the metal change
+expect 1 metal2_shape_in_gds_only check "$work/base.def" "$work/metal2.gds" "Metal2 differ in the GDS, no net rerouted in the DEF"
+expect 1 metal2_wire_in_def_only check "$work/metal.def" "$work/base.gds" "1 nets rerouted in the DEF, no metal or via layer differs"
 
 # A check that cannot run fails
 expect 2 eco_gds_missing check "$work/base.def" "$work/none.gds" "could not run: ECO GDS"
