@@ -246,23 +246,26 @@ global-route-top: $(BUILD)/$(TOP)/pnr/routed.odb
 	$(PYTHON) scripts/route_overflow.py $(BUILD)/$(TOP)/pnr/logs/routed.log --level $(TOP) \
 		--out $(CHECKS)/$(TOP)/global_route.txt
 
-# Spare islands: reach, state and the hand-off table
+# Spare islands: mix and count against the settings and the placement
+# stage's report, tie fanout, reach, state and the hand-off table
 SPARE_REACH_UM := 150
+spare_report = $(BUILD)/$(1)/pnr/reports/spares.txt
 spares = $(PYTHON) scripts/spares.py $(1) $(2:%=--lef %) --reach $(SPARE_REACH_UM) --state \
+	--config flow/$(4).cfg.tcl --placement-report $(call spare_report,$(3)) \
 	--table $(CHECKS)/$(3)/spares.csv --out $(CHECKS)/$(3)/spares.txt
 
 spares-lane: $(LANE_CHECK_DEF)
 	@mkdir -p $(CHECKS)/$(LANE)
-	$(call spares,$(LANE_CHECK_DEF),$(STDCELL_LEF) $(SRAM_LEFS),$(LANE))
+	$(call spares,$(LANE_CHECK_DEF),$(STDCELL_LEF) $(SRAM_LEFS),$(LANE),lane)
 
 spares-top: $(TOP_CHECK_DEF) $(LANE_ABSTRACT)
 	@mkdir -p $(CHECKS)/$(TOP)
-	$(call spares,$(TOP_CHECK_DEF),$(STDCELL_LEF) $(LANE_ABSTRACT),$(TOP))
+	$(call spares,$(TOP_CHECK_DEF),$(STDCELL_LEF) $(LANE_ABSTRACT),$(TOP),top)
 
 # The spare check and the scan chain check on bad copies of the lane
 test-spares: $(LANE_CHECK_DEF) $(LANE_CHECK_NETLIST)
 	PYTHON=$(PYTHON) tests/spares/bad_copies.sh $(LANE_CHECK_DEF) $(LANE_CHECK_NETLIST) $(CHECKS)/test_spares \
-		"$(STDCELL_LEF) $(SRAM_LEFS)" "$(LIBERTY_typ)"
+		"$(STDCELL_LEF) $(SRAM_LEFS)" "$(LIBERTY_typ)" flow/lane.cfg.tcl $(call spare_report,$(LANE))
 # Base layers of a metal-only ECO against its base release layout: every GDS
 # layer that is not metal or via must XOR empty, and the DEF's instances must
 # keep their masters, places and orientations. Metal, via and net changes are

@@ -277,11 +277,13 @@ $(HANDOFF)/$(LANE)/census_layout.txt: $(HANDOFF_LANE_PNR)/final.def $(CELL_TABLE
 # spare checked fixed, tied and free, and every cell in reach
 $(HANDOFF)/$(TOP)/spares.csv: $(HANDOFF_TOP_PNR)/final.def $(HANDOFF)/$(LANE)/$(LANE).lef scripts/spares.py
 	$(PYTHON) scripts/spares.py $< --lef $(STDCELL_LEF) --lef $(HANDOFF)/$(LANE)/$(LANE).lef \
-		--reach $(SPARE_REACH_UM) --state --table $@ > /dev/null
+		--reach $(SPARE_REACH_UM) --state --config flow/top.cfg.tcl \
+		--placement-report $(HANDOFF_TOP_PNR)/reports/spares.txt --table $@ > /dev/null
 
 $(HANDOFF)/$(LANE)/spares.csv: $(HANDOFF_LANE_PNR)/final.def scripts/spares.py
 	$(PYTHON) scripts/spares.py $< --lef $(STDCELL_LEF) $(SRAM_LEFS:%=--lef %) \
-		--reach $(SPARE_REACH_UM) --state --table $@ > /dev/null
+		--reach $(SPARE_REACH_UM) --state --config flow/lane.cfg.tcl \
+		--placement-report $(HANDOFF_LANE_PNR)/reports/spares.txt --table $@ > /dev/null
 
 # The pin tables of the integration notes must match the abstract.
 $(HANDOFF)/$(TOP)/pins.rst: $(HANDOFF)/$(TOP)/$(TOP).lef doc/integration.rst scripts/pin_table.py

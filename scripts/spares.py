@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 import numpy
@@ -59,13 +60,48 @@ def read_def(path):
         raise SpareError(f"{path}: no NETS section")
     pins = {}
     for entry in nets.group(1).split(";"):
+        if not entry.strip():
+            continue
         head = re.match(r"\s*-\s+(\S+)", entry)
         if not head:
-            continue
+            raise SpareError(f"{path}: cannot read net '{entry.strip()[:60]}'")
         connections = entry.split("+")[0]
         for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
             pins[(instance, pin)] = head.group(1)
     return components, pins
+
+
+def read_config(path):
+    """Spare mix, tie master and fanout limit of a level's layout settings."""
+    text = Path(path).read_text()
+    gates = re.search(r"^\s*set\s+spare_gates\s+\{([^}]*)\}", text, flags=re.M)
+    tie = re.search(r"^\s*set\s+spare_tie\s+(\S+)\s*$", text, flags=re.M)
+    fanout = re.search(r"^\s*set\s+max_fanout\s+(\d+)\s*$", text, flags=re.M)
+    for value, name in ((gates, "spare_gates"), (tie, "spare_tie"), (fanout, "max_fanout")):
+        if not value:
+            raise SpareError(f"{path}: no {name}")
+    mix = gates.group(1).split()
+    if not mix:
+        raise SpareError(f"{path}: spare_gates is empty")
+    return Counter(mix), tie.group(1), int(fanout.group(1))
+
+
+def read_placement_report(path):
+    """Islands and spare cells (ties included) that the placement stage made."""
+    figures = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2:
+            raise SpareError(f"{path}, line {number}: cannot read '{line.strip()}'")
+        figures[words[0]] = words[1]
+    try:
+        return int(figures["spare_islands"]), int(figures["spare_cells"])
+    except KeyError as error:
+        raise SpareError(f"{path}: no {error.args[0]}")
+    except ValueError as error:
+        raise SpareError(f"{path}: {error}")
 
 
 def centre(component, sizes):
@@ -107,6 +143,24 @@ def check_state(components, pins, islands, tie_master, directions):
     return faults
 
 
+def tie_loads(pins, islands, tie_master, directions):
+    """Loads on the output of every spare tie, by tie."""
+    members_of = {}
+    for key, net in pins.items():
+        members_of.setdefault(net, []).append(key)
+    loads = {}
+    for members in islands.values():
+        for name, (master, *_rest) in members:
+            if master != tie_master:
+                continue
+            outputs = [pin for pin, direction in directions.get(master, {}).items() if direction == "OUTPUT"]
+            if not outputs:
+                raise SpareError(f"no output pin of {master} in the LEF files")
+            loads[name] = sum(len(members_of.get(pins.get((name, pin)), [])) - 1
+                              for pin in outputs if pins.get((name, pin)))
+    return loads
+
+
 def read_directions(paths):
     directions = {}
     for path in paths:
@@ -127,14 +181,18 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--reach", type=float, default=150.0, help="farthest cell from a whole island, um")
-    parser.add_argument("--tie", default="sg13g2_tielo")
+    parser.add_argument("--config", required=True, help="the level's layout settings, for the spare mix and ties")
+    parser.add_argument("--placement-report", required=True, help="the spare report of the placement stage")
     parser.add_argument("--state", action="store_true", help="also check that every spare is fixed, tied and free")
     parser.add_argument("--table", help="write the spare table here")
     parser.add_argument("--out", help="also write the report here")
     options = parser.parse_args()
 
     try:
+        mix_wanted, tie, fanout_limit = read_config(options.config)
+        islands_placed, cells_placed = read_placement_report(options.placement_report)
         sizes = read_lef_sizes(options.lef)
+        directions = read_directions(options.lef)
         components, pins = read_def(options.def_file)
         unknown = sorted({component[0] for component in components.values()} - set(sizes))
         if unknown:
@@ -142,26 +200,48 @@ def main():
         islands = islands_of(components)
         if not islands:
             raise SpareError("no spare cell in the layout")
-    except (SpareError, OSError) as error:
+        loads = tie_loads(pins, islands, tie, directions)
+    except (SpareError, OSError, UnicodeDecodeError) as error:
         print(f"spares: {error}")
         return 2
 
     lines = []
     failures = []
 
-    # Mix of each island
-    kinds = {island: sorted(component[0] for _, component in members if component[0] != options.tie)
+    # Mix of each island, against the settings and the placement stage
+    kinds = {island: Counter(component[0] for _, component in members if component[0] != tie)
              for island, members in islands.items()}
-    mix = sorted(set(master for masters in kinds.values() for master in masters))
-    whole = [island for island in islands if set(kinds[island]) == set(mix)]
-    spare_count = sum(len(masters) for masters in kinds.values())
+    mix = sorted(mix_wanted)
+    whole = [island for island in islands if kinds[island] == mix_wanted]
+    spare_count = sum(sum(masters.values()) for masters in kinds.values())
     tie_count = sum(len(members) for members in islands.values()) - spare_count
     area = sum(sizes[component[0]][0] * sizes[component[0]][1]
                for members in islands.values() for _, component in members)
-    lines.append(f"islands {len(islands)}, {len(whole)} with every spare type")
-    lines.append(f"spares {spare_count} of {len(mix)} types, ties {tie_count}, area {area:.1f} um2")
+    lines.append(f"islands {len(islands)}, {len(whole)} with the set mix, {islands_placed} placed")
+    lines.append(f"spares {spare_count}, ties {tie_count}, area {area:.1f} um2, "
+                 f"{spare_count + tie_count} cells against {cells_placed} placed")
+    lines.append(f"set mix {sum(mix_wanted.values())} spares of {len(mix)} types")
+    if len(islands) != islands_placed:
+        failures.append(f"{len(islands)} islands in the layout, {islands_placed} placed")
+    if spare_count + tie_count != cells_placed:
+        failures.append(f"{spare_count + tie_count} spare cells in the layout, {cells_placed} placed")
     for island in sorted(set(islands) - set(whole)):
-        failures.append(f"{island} lacks {', '.join(sorted(set(mix) - set(kinds[island])))}")
+        lacking = mix_wanted - kinds[island]
+        extra = kinds[island] - mix_wanted
+        failures.append(f"{island} differs from the set mix: " +
+                        ", ".join([f"lacks {count} {master}" for master, count in sorted(lacking.items())] +
+                                  [f"has {count} more {master}" for master, count in sorted(extra.items())]))
+    missing_types = sorted(set(mix_wanted) - {master for masters in kinds.values() for master in masters})
+    if missing_types:
+        failures.append(f"no island holds {', '.join(missing_types)}")
+
+    # Fanout of the ties
+    busiest = max(loads, key=loads.get) if loads else None
+    if busiest:
+        lines.append(f"tie loads at most {loads[busiest]} ({busiest}), limit {fanout_limit}")
+    for name, count in sorted(loads.items()):
+        if count > fanout_limit:
+            failures.append(f"{name} drives {count} inputs, over the limit of {fanout_limit}")
 
     # Reach
     cells = [name for name, component in components.items()
@@ -169,7 +249,9 @@ def main():
              and not SPARE.match(name)]
     if not cells:
         failures.append("no standard cell to reach")
-    elif whole:
+    elif not whole:
+        failures.append("no island with the set mix to measure the reach from")
+    else:
         points = numpy.array([centre(components[name], sizes) for name in cells])
         reach = numpy.full(len(cells), numpy.inf)
         for island in whole:
@@ -190,12 +272,7 @@ def main():
 
     # State
     if options.state:
-        try:
-            directions = read_directions(options.lef)
-        except OSError as error:
-            print(f"spares: {error}")
-            return 2
-        faults = check_state(components, pins, islands, options.tie, directions)
+        faults = check_state(components, pins, islands, tie, directions)
         lines.append(f"state: {len(faults)} faults")
         failures.extend(faults[:20])
         if len(faults) > 20:

@@ -7,9 +7,12 @@ netlist=$2
 work=$3
 lefs=$4
 liberty=$5
+config=$6
+placement=$7
 python=${PYTHON:-python3}
 mkdir -p "$work"
 lef_options=$(for lef in $lefs; do echo --lef "$lef"; done)
+settings="--config $config --placement-report $placement"
 liberty_options=$(for lib in $liberty; do echo --liberty "$lib"; done)
 failures=0
 
@@ -18,8 +21,9 @@ expect() {
   shift 2
   "$@" > "$work/$name.log" 2>&1
   local status=$?
-  if { [ "$want" = pass ] && [ $status -eq 0 ]; } || { [ "$want" = fail ] && [ $status -eq 1 ]; }; then
-    echo "ok   $name ($want): $(grep -m1 FAIL "$work/$name.log" || tail -1 "$work/$name.log")"
+  if { [ "$want" = pass ] && [ $status -eq 0 ]; } || { [ "$want" = fail ] && [ $status -eq 1 ]; } ||
+     { [ "$want" = error ] && [ $status -eq 2 ]; }; then
+    echo "ok   $name ($want): $(grep -m1 'FAIL\|^spares: ' "$work/$name.log" || tail -1 "$work/$name.log")"
   else
     echo "MISS $name: wanted $want, exit $status"
     tail -3 "$work/$name.log"
@@ -60,12 +64,50 @@ tie_net = re.search(r"^\s*-\s+(" + re.escape(island) + r"tielo_\S+_low)(.*?);", 
 freed = re.sub(r"\(\s*" + re.escape(island) + r"\S+\s+\w+\s*\)", "", tie_net.group(2).split("+")[0], count=2)
 cut = body[:tie_net.start(2)] + freed + body[tie_net.start(2) + len(tie_net.group(2).split("+")[0]):]
 open(f"{work}/untied.def", "w").write(text[:nets.end()] + cut)
+
+# Whole cells taken out, with their pins and the nets given
+def without(cells, dropped_nets=()):
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    entries = re.findall(r"^\s*-\s+\S+\s+\S+.*?;\n", section.group(2), re.M | re.S)
+    kept = [entry for entry in entries if entry.split()[1] not in cells]
+    out = (text[:section.start()] + f"COMPONENTS {len(kept)} ;\n" + "".join(kept) +
+           text[section.start(2) + len(section.group(2)):])
+    nets = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", out, re.M | re.S)
+    entries = re.findall(r"^\s*-\s+\S+.*?;\n", nets.group(2), re.M | re.S)
+    kept = [re.sub(r"\(\s*(\S+)\s+\S+\s*\)", lambda pin: "" if pin.group(1) in cells else pin.group(0), entry)
+            for entry in entries if entry.split()[1] not in dropped_nets]
+    return (out[:nets.start()] + f"NETS {len(kept)} ;\n" + "".join(kept) +
+            out[nets.start(2) + len(nets.group(2)):])
+
+spares = re.findall(r"^\s*-\s+(spare_\d+_\S+)\s+(\S+)", text, re.M)
+
+# Every buf_2 spare gone
+open(f"{work}/no_buffer.def", "w").write(without({name for name, master in spares if master == "sg13g2_buf_2"}))
+
+# A whole island gone, its ties and tie nets too
+island_cells = {name for name, _ in spares if name.startswith(island)}
+island_nets = set(re.findall(r"^\s*-\s+(" + re.escape(island) + r"tielo_\S+_low)", body, re.M))
+open(f"{work}/island_removed.def", "w").write(without(island_cells, island_nets))
+
+# One tie made to serve the inputs of two
+ties = re.findall(r"^\s*-\s+(" + re.escape(island) + r"tielo_\S+_low)(.*?);", body, re.M | re.S)
+(first, first_body), (second, second_body) = ties[:2]
+moved = re.findall(r"\(\s*" + re.escape(island) + r"(?!tielo)\S+\s+\w+\s*\)", second_body.split("+")[0])
+merged = body.replace(first_body.split("+")[0], first_body.split("+")[0].rstrip() + " " + " ".join(moved) + "\n", 1)
+merged = merged.replace(second_body.split("+")[0], re.sub(r"\(\s*" + re.escape(island) + r"(?!tielo)\S+\s+\w+\s*\)", "",
+                                                           second_body.split("+")[0]), 1)
+open(f"{work}/tie_overloaded.def", "w").write(text[:nets.end()] + merged)
 PYTHON
 
-expect pass good "$python" scripts/spares.py "$def" $lef_options --state
-for name in missing_type unfixed out_of_reach untied; do
-  expect fail "$name" "$python" scripts/spares.py "$work/$name.def" $lef_options --state
+expect pass good "$python" scripts/spares.py "$def" $lef_options --state $settings
+for name in missing_type unfixed out_of_reach untied no_buffer island_removed tie_overloaded; do
+  expect fail "$name" "$python" scripts/spares.py "$work/$name.def" $lef_options --state $settings
 done
+
+# A placement report without its island count can't be checked against
+grep -v spare_islands "$placement" > "$work/no_island_count.txt"
+expect error no_island_count "$python" scripts/spares.py "$def" $lef_options --state --config "$config" \
+  --placement-report "$work/no_island_count.txt"
 
 # A chained flop renamed as a spare
 flop=$(grep -o -m1 -E 'sg13g2_sdfrbpq_1 \\u_[A-Za-z_.]+\[[0-9]+\]\$_DFF_PN0_|sg13g2_sdfrbpq_1 u_[A-Za-z_]+_reg' "$netlist" | head -1 | cut -d' ' -f2)
