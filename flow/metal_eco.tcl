@@ -7,6 +7,14 @@ define_corners {*}$repair_corners
 foreach corner $repair_corners {
   read_libraries $corner $corner
 }
+
+# Outputs of an earlier run go first
+if {[file normalize $::env(START_DB)] eq [file normalize $results/final.odb]} {
+  error "the ECO would write over its starting database $::env(START_DB)"
+}
+file delete $results/final.odb $results/final.def $results/final.v \
+  {*}[lmap corner $repair_corners {file join $results final_$corner.spef}]
+
 read_db $::env(START_DB)
 read_constraints
 set_routing_layers -signal [join $route_layers -]
@@ -209,18 +217,44 @@ dict for {name net} $freed_ties {
   $net setDoNotTouch 1
 }
 
-# Fanout limit on every net that the change touched
+# Drivers, loads and fanout of every net that the change touched
+# The freed tie nets are left out of the driver rule, since they lose the
+# loads that the mapped spares took away.
 set touched [dict create]
+set net_faults {}
 foreach net [[block] getNets] {
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins} {
-    dict set touched $name $net
-    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$loads > $max_fanout && ![$net isSpecial]} {
-      error "net $name has $loads loads after the change, over the limit of $max_fanout"
+  if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq $pins} {
+    continue
+  }
+  dict set touched $name $net
+  if {[$net isSpecial]} {
+    continue
+  }
+  set drivers [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]]
+  set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  foreach bterm [$net getBTerms] {
+    switch -- [$bterm getIoType] {
+      INPUT {incr drivers}
+      OUTPUT {incr loads}
     }
   }
+  if {$loads > $max_fanout} {
+    lappend net_faults "net $name has $loads loads, over the limit of $max_fanout"
+  }
+  if {[dict exists $freed_ties $name]} {
+    continue
+  }
+  if {$drivers != 1} {
+    lappend net_faults "net $name has $drivers drivers"
+  }
+  if {$loads == 0} {
+    lappend net_faults "net $name has no load"
+  }
+}
+if {[llength $net_faults] > 0} {
+  error "the change leaves [llength $net_faults] faults on its nets: [join $net_faults {; }]"
 }
 puts "[llength $mapped] cells mapped onto spares, [llength $moved_pins] pins moved, [dict size $touched] nets touched"
 
@@ -269,7 +303,6 @@ set markers [regexp -all {violation type} [read $file]]
 close $file
 set wiring [check_wiring]
 
-save_stage final -def -verilog
 extract_corners final $repair_corners
 
 set out [open $reports/metal_eco_paths.rpt w]
@@ -306,9 +339,12 @@ foreach name [lsort [dict keys $touched]] {
 foreach fault $faults {
   puts $out "placement_fault $fault"
 }
+set slack [dict create]
 foreach corner $repair_corners {
-  puts $out "setup_wns_${corner}_ns [format %.3f [worst_slack -max -scene $corner]]"
-  puts $out "hold_wns_${corner}_ns [format %.3f [worst_slack -min -scene $corner]]"
+  dict set slack setup $corner [worst_slack -max -scene $corner]
+  dict set slack hold $corner [worst_slack -min -scene $corner]
+  puts $out "setup_wns_${corner}_ns [format %.3f [dict get $slack setup $corner]]"
+  puts $out "hold_wns_${corner}_ns [format %.3f [dict get $slack hold $corner]]"
 }
 puts $out "cells_mapped [llength $mapped]"
 puts $out "nets_touched [dict size $touched]"
@@ -319,7 +355,25 @@ puts $out "wiring_faults $wiring"
 close $out
 puts [read [open $reports/metal_eco.txt]]
 
+# Verdict, then the outputs
+# A failed run must leave no final database behind, or the next make would
+# take the stage as done, so the extracted parasitics go as well.
+set verdict {}
 if {[llength $faults] + $antennas + $markers + $wiring > 0} {
-  error "the metal-only ECO changed [llength $faults] instances and left $antennas antenna violations,\
-    $markers DRC markers and $wiring wiring faults"
+  lappend verdict "[llength $faults] instances changed, $antennas antenna violations, $markers DRC markers\
+    and $wiring wiring faults"
 }
+foreach check {setup hold} {
+  foreach corner $repair_corners {
+    if {[dict get $slack $check $corner] < 0} {
+      lappend verdict "$check slack [format %.3f [dict get $slack $check $corner]] ns at $corner"
+    }
+  }
+}
+if {[llength $verdict] > 0} {
+  foreach corner $repair_corners {
+    file delete $results/final_$corner.spef
+  }
+  error "the metal-only ECO failed: [join $verdict {; }]"
+}
+save_stage final -def -verilog
