@@ -9,7 +9,8 @@ DRILL_CHANGE := eco/drill/change.txt
 DRILL_PATCHES := eco/drill/rtl.patch
 DRILL_LANE_RTL := $(LANE_RTL:%=$(DRILL_SRC)/%)
 
-.PHONY: drill drill-sources drill-layout drill-gatesim drill-gatesim-release drill-base-layers drill-signoff
+.PHONY: drill drill-sources drill-layout drill-gatesim drill-gatesim-release drill-base-layers drill-signoff \
+	test-metal-eco
 
 drill: drill-layout drill-equivalence drill-gatesim drill-gatesim-release drill-base-layers drill-signoff
 
@@ -33,6 +34,27 @@ DRILL_ENV = $(LANE_ENV) RESULTS_DIR=$(DRILL_PNR) REPORTS_DIR=$(DRILL_PNR)/report
 
 $(eval $(call stage,$(DRILL_PNR),final,flow/metal_eco.tcl,$(DRILL_ENV),$(LANE_PNR)/final.odb $(DRILL_CHANGE) \
 	$(LANE_SETTINGS)))
+
+# The stage on bad changes: each must stop with the fault named in its file
+# and leave no database
+METAL_ECO_TESTS := $(wildcard tests/metal_eco/*.txt)
+
+test-metal-eco: $(LANE_PNR)/final.odb
+	@failed=0; for change in $(METAL_ECO_TESTS); do \
+		name=$$(basename $$change .txt); folder=$(DRILL)/test_metal_eco/$$name; \
+		wanted=$$(sed -n 's/^# expect: //p' $$change); \
+		rm -rf $$folder; mkdir -p $$folder/reports; \
+		if $(LANE_ENV) RESULTS_DIR=$$folder REPORTS_DIR=$$folder/reports START_DB=$(LANE_PNR)/final.odb \
+				ECO_CHANGE=$$change $(call run_pnr,flow/metal_eco.tcl,$$folder/stage.log) > /dev/null 2>&1; then \
+			echo "MISS $$name: the stage passed"; failed=1; \
+		elif [ -z "$$wanted" ] || ! grep -q -- "$$wanted" $$folder/stage.log; then \
+			echo "MISS $$name: no '$$wanted' in $$folder/stage.log"; failed=1; \
+		elif [ -e $$folder/final.odb ]; then \
+			echo "MISS $$name: a database was left"; failed=1; \
+		else \
+			echo "ok   $$name: $$(grep -m1 -o 'the change leaves.*' $$folder/stage.log | cut -c1-200)"; \
+		fi; \
+	done; exit $$failed
 
 DRILL_SPEF := $(foreach corner,slow typ fast,$(DRILL_PNR)/final_$(corner).spef)
 $(DRILL_PNR)/final.def $(DRILL_PNR)/final.v $(DRILL_SPEF): $(DRILL_PNR)/final.odb
