@@ -271,7 +271,7 @@ global_route -end_incremental -congestion_report_file $reports/metal_eco_congest
 foreach fill [[block] getFills] {
   odb::dbFill_destroy $fill
 }
-set_thread_count $route_threads
+set_thread_count [expr {min($route_threads, $::env(THREADS))}]
 detailed_route -output_drc $reports/metal_eco_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
 fill_metal
