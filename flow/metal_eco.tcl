@@ -254,7 +254,7 @@ foreach net [[block] getNets] {
   }
 }
 if {[llength $net_faults] > 0} {
-  error "the change leaves [llength $net_faults] faults on its nets: [join $net_faults {; }]"
+  error "the change leaves faults on its nets: [join $net_faults {; }]"
 }
 puts "[llength $mapped] cells mapped onto spares, [llength $moved_pins] pins moved, [dict size $touched] nets touched"
 
