@@ -35,26 +35,34 @@ DRILL_ENV = $(LANE_ENV) RESULTS_DIR=$(DRILL_PNR) REPORTS_DIR=$(DRILL_PNR)/report
 $(eval $(call stage,$(DRILL_PNR),final,flow/metal_eco.tcl,$(DRILL_ENV),$(LANE_PNR)/final.odb $(DRILL_CHANGE) \
 	$(LANE_SETTINGS)))
 
-# The stage on bad changes: each must stop with the fault named in its file
-# and leave no database
+# The stage on bad changes, each of which must stop with the fault named in
+# its file, and on the drill's change with the clock cut to 6.5 ns, which
+# must fail on setup at slow. A failed run must leave no outputs, so each
+# run starts with a stale database in its folder.
 METAL_ECO_TESTS := $(wildcard tests/metal_eco/*.txt)
 
 test-metal-eco: $(LANE_PNR)/final.odb
-	@failed=0; for change in $(METAL_ECO_TESTS); do \
-		name=$$(basename $$change .txt); folder=$(DRILL)/test_metal_eco/$$name; \
-		wanted=$$(sed -n 's/^# expect: //p' $$change); \
-		rm -rf $$folder; mkdir -p $$folder/reports; \
-		if $(LANE_ENV) RESULTS_DIR=$$folder REPORTS_DIR=$$folder/reports START_DB=$(LANE_PNR)/final.odb \
-				ECO_CHANGE=$$change $(call run_pnr,flow/metal_eco.tcl,$$folder/stage.log) > /dev/null 2>&1; then \
-			echo "MISS $$name: the stage passed"; failed=1; \
-		elif [ -z "$$wanted" ] || ! grep -q -- "$$wanted" $$folder/stage.log; then \
-			echo "MISS $$name: no '$$wanted' in $$folder/stage.log"; failed=1; \
-		elif [ -e $$folder/final.odb ]; then \
-			echo "MISS $$name: a database was left"; failed=1; \
+	@failed=0; \
+	check() { \
+		folder=$(DRILL)/test_metal_eco/$$1; \
+		rm -rf $$folder; mkdir -p $$folder/reports; touch $$folder/final.odb; \
+		if $(LANE_ENV) SDC_FILE=$$3 RESULTS_DIR=$$folder REPORTS_DIR=$$folder/reports START_DB=$(LANE_PNR)/final.odb \
+				ECO_CHANGE=$$2 $(call run_pnr,flow/metal_eco.tcl,$$folder/stage.log) > /dev/null 2>&1; then \
+			echo "MISS $$1: the stage passed"; failed=1; \
+		elif [ -z "$$4" ] || ! grep -q -- "$$4" $$folder/stage.log; then \
+			echo "MISS $$1: no '$$4' in $$folder/stage.log"; failed=1; \
+		elif ls $$folder/final.* > /dev/null 2>&1; then \
+			echo "MISS $$1: outputs left in $$folder"; failed=1; \
 		else \
-			echo "ok   $$name: $$(grep -m1 -o 'the change leaves.*' $$folder/stage.log | cut -c1-200)"; \
+			echo "ok   $$1: $$(grep -m1 -o 'the change leaves.*\|the metal-only ECO failed.*' $$folder/stage.log)"; \
 		fi; \
-	done; exit $$failed
+	}; \
+	for change in $(METAL_ECO_TESTS); do \
+		check $$(basename $$change .txt) $$change constraints/$(LANE).sdc "$$(sed -n 's/^# expect: //p' $$change)"; \
+	done; \
+	sed 's/^set clk_period .*/set clk_period 6.5/' constraints/$(LANE).sdc > $(DRILL)/test_metal_eco/tight_clock.sdc; \
+	check tight_clock $(DRILL_CHANGE) $(DRILL)/test_metal_eco/tight_clock.sdc "failed: setup slack -[0-9.]* ns at slow"; \
+	exit $$failed
 
 DRILL_SPEF := $(foreach corner,slow typ fast,$(DRILL_PNR)/final_$(corner).spef)
 $(DRILL_PNR)/final.def $(DRILL_PNR)/final.v $(DRILL_SPEF): $(DRILL_PNR)/final.odb
