@@ -760,16 +760,16 @@ findings and their state at the end of the 3.2 work:
      - Partly closed: the top's stage now counts the lane pins, where the later diodes and buffers go. The check counts every core cell of the final DEF, which is the stricter side.
    * - S8
      - The check takes the mix from the DEF, so a type removed everywhere passes.
-     - Open.
+     - Fixed. The check holds every island to the level's set mix and the layout to the island and cell counts of the placement stage's report, and holds every spare tie to the fanout limit of 8. ``make test-spares`` shows it failing on a copy of the lane without any buf_2 spare, one without a whole island and one with a tie serving 14 inputs, and ``make spares-lane spares-top`` pass on the working build (36 and 43 islands).
    * - S9
      - Nothing shows that the router changed only the touched nets.
      - Open. The base-layer check reported 14 nets rerouted on the drill, all among the 19 touched ones, but does not fail on others.
    * - S10
      - No check of drivers and loads on the touched nets.
-     - Open. LVS passed on the drill.
+     - Fixed. Before routing, the stage requires exactly one driver and at least one load on every touched net except the freed ties. ``make test-metal-eco`` shows it stopping on a change that gives a net a second driver and on one that leaves a new net without a load. The drill passes it (19 nets touched).
    * - S11
      - The ECO stage saves before its verdict, and slack does not fail it.
-     - Open.
+     - Fixed. The stage fails on negative setup or hold slack at any repair corner and writes its database, DEF, netlist and parasitics only after a passing verdict. ``make test-metal-eco`` runs the drill's change on a 6.5 ns clock, which fails at -0.159 ns setup at slow and leaves no output. The drill itself passes (setup +0.285 ns, hold +0.073 ns, worst corners).
    * - S12
      - ECO timing scope and parasitics are not shown.
      - Open. Sign-off's parasitics and slack checks passed on the drill's layout from its own extraction.
@@ -781,7 +781,7 @@ findings and their state at the end of the 3.2 work:
      - Open. Most of the drill's metal difference is fill (run record Spare cells and the metal-only ECO drill).
    * - S15
      - The base-layer check does not hold the GDS to the DEF.
-     - Open. Sign-off's drc check confirms that the GDS is the database's.
+     - Fixed. The check fails when the DEF shows rerouted nets and no metal or via layer differs in the GDS, or the reverse. ``make test-base-layers`` covers both cases, and ``make drill-base-layers`` still passes on the drill (14 nets rerouted, metal changes on Via1 to Metal5).
    * - S16
      - The base GDS is streamed again from the current build.
      - Open.
