@@ -12,7 +12,7 @@ DRILL_LANE_RTL := $(LANE_RTL:%=$(DRILL_SRC)/%)
 .PHONY: drill drill-sources drill-layout drill-gatesim drill-gatesim-release drill-base-layers drill-signoff \
 	test-metal-eco
 
-drill: drill-layout drill-equivalence drill-gatesim drill-gatesim-release drill-base-layers drill-signoff
+drill: drill-layout drill-equivalence drill-gatesim drill-gatesim-release drill-base-layers drill-signoff test-metal-eco
 
 # Lane RTL with the drill's patch, in the build folder
 drill-sources: $(DRILL_SRC)/patched
