@@ -169,6 +169,78 @@ What failed or went unchecked
   arrivals by some tens of ps between runs of the same stage.
 * The shift mode was not run in flat timing for 3.2.
 
+Via resistance and the landing on the routes
+---------------------------------------------
+
+The top's sign-off of the working build at 08e4b8a missed setup by
+0.024 ns on ``scan_in[50]`` into lane 3, where the flow's final report read
++0.063 ns. We timed the same netlist under the flow's SPEF and under
+sign-off's. The last net of the path (an inv_2 across the die to the lane
+pin) carries nearly the same capacitance in both (0.305 and 0.293 pF), but
+786 ohm in the flow's and 2,151 ohm in sign-off's. The platform's wire
+values set each via layer to a tenth of the technology LEF's resistance
+(2 ohm a cut on Via1 to Via4, where the LEF gives 20), the database keeps
+what they set, and the flow's extraction read them from there. Sign-off
+sets the LEF's values before it extracts. Extracted again with the LEF's
+values, the flow's net came to 2,136 ohm.
+
+Three builds of the working tree show what the fix needs:
+
+=======================================  ==========  ==========  ==============  ===========
+Build (working tree, lane and top)       top area    top hold    flat func slow  lane area
+                                         (um2)       buffers     setup (ns)      (um2)
+=======================================  ==========  ==========  ==============  ===========
+before (08e4b8a)                         461,095     498         -0.007          512,470
+LEF vias in estimates and extraction     468,950     1,362       not run         512,699
+LEF vias in extraction only              462,345     571         +0.088          512,472
+and balance, lane trims, repair 0.12     459,027     486         +0.127          512,472
+=======================================  ==========  ==========  ==============  ===========
+
+With the LEF's vias in the estimates too, the route stage's hold repair
+found 79 ends under its 0.1 ns margin and added 953 buffers, mostly on scan
+paths of the register file. The platform's values are a fit of wires and
+vias together against extraction, so the estimates keep them and only the
+extraction takes the LEF's vias (``cut_resistance`` in ``flow/common.tcl``).
+
+On the extracted routes the lanes then landed 0.11 to 0.19 ns early at
+slow, since the register tree has a via stack at every sink and the lane
+branches have few. The tree stage now balances with the LEF's vias, which
+took up about half of that. The rest lies in the trunk ahead of
+``clknet_1_0_0_clk``, which carries more capacitance routed than in the
+global routes. The post-route stage (``flow/eco.tcl``) therefore measures
+each lane against the top registers on the extracted routes at both repair
+corners and puts as many buf_8 trims ahead of its branch as bring the worst
+corner nearest, timing a trim on the lane's first one. It added one to
+lanes 1, 2 and 3, and the repair after it keeps 0.12 ns of setup, with pin
+swaps allowed, since the top's own multiplier paths read the same in flat
+timing. The top's spare reach margin also went from 25 to 10 um, which
+took 8 of the 14 islands that had been added for cells already within
+150 um.
+
+Landing in flat timing, lane register mean less top register mean, in ns
+(``make flat-timing`` on the working build at 8f2ac0b):
+
+======  ======  ======  ======  ======  ==============================
+Corner  lane 0  lane 1  lane 2  lane 3  build
+======  ======  ======  ======  ======  ==============================
+slow    +0.041  +0.031  -0.026  -0.138  3.1 (c8f37f9)
+fast    +0.024  +0.020  +0.030  -0.018  3.1 (c8f37f9)
+slow    -0.133  -0.179  -0.191  -0.114  LEF vias in extraction only
+slow    +0.044  +0.007  -0.005  -0.003  3.2 (8f2ac0b)
+fast    +0.023  +0.007  +0.036  +0.038  3.2 (8f2ac0b)
+======  ======  ======  ======  ======  ==============================
+
+Flat timing at func slow then reads +0.127 ns of setup on a
+``u_steering`` multiplier path and +0.215 ns on the crossings, with hold
+at +0.085 ns at fast. The top's sign-off timing and goals groups
+(``signoff run --only timing,goals``) gave setup +0.282 ns and hold
++0.082 ns on that build.
+
+The tree-stage repair still runs on placement estimates. Moving it onto
+global routes cost 249 hold buffers and 18,875 um2 in run 2 above, and the
+lanes' landing is now settled on the extracted routes after it, where the
+route stage's and the post-route repairs time the trims.
+
 State on main
 -------------
 
