@@ -805,10 +805,10 @@ findings and their state at the end of the 3.2 work:
      - Plan corrected to 0.35 mW a lane.
    * - S23
      - The text names a21o while the mix holds a21oi.
-     - Open (wording).
+     - Plan corrected: the island holds the inverting form, which serves both polarities with the island's inverter.
    * - S24
      - Spares against the starting utilization, and the top's island estimate.
-     - Open. The top's estimate was missed by 11 islands (run record Spare cells and the metal-only ECO drill).
+     - Partly closed. The top's reach margin at siting fell from 25 to 10 um, since 13 of the 14 islands added at 25 um served cells already within 150 um. The top now has 43 islands against the estimate of 40 and meets its area goal (run record Clock balance 3.2). Whether the spares count against the 52% starting utilization is still not stated in the plan.
    * - S25
      - The reach is Euclidean and counts one cell of a type.
      - Open.

@@ -1321,8 +1321,10 @@ Each island holds the same fourteen spares, chosen from the approved
 list by what late fixes in this design need. A fix at a pin or a status
 bit usually takes a register and a few gates of inversion, gating and
 merging. Datapath fixes need an exclusive-or and a multiplexer, and the
-and-or-invert forms cover the synthesized control logic (a21o and o21ai
-are the most used cells of both levels).
+and-or-invert forms cover the synthesized control logic (the a21o and
+o21ai forms are the most used cells of both levels, and the island holds
+the inverting a21oi, which serves both polarities with the island's
+inverter).
 
 =====================  =====  ==========================================
 Cell                   Count  Reason
@@ -1367,8 +1369,8 @@ the centroid of its tile's cells, or as far towards it from the tile's
 centre as keeps every cell of the tile in reach, so the islands follow
 the data flow and sit in the densest logic, the MAC array and vector
 unit in the lane and the ingress, broadcast and egress band at the top.
-A cell still farther than 125 um from an island centre gets an island of
-its own. Each island is two rows, about 46 by 7.6 um, on free rows at
+A cell still farther than 125 um from an island centre (140 um at the
+top, where the lane pins count as cells too) gets an island of its own. Each island is two rows, about 46 by 7.6 um, on free rows at
 least 4.8 um from another island.
 
 In a lane the reach sets the count. The logic spans about 1,713 by 583 um,
@@ -1435,7 +1437,7 @@ the typical corner at most 73.98 mW (3.1's 72.98 mW and 1 mW); the 3.0
 outlines (1,232,080 and 6,127,460 um2); the 3.0 pin plan, held by the
 floorplan check; positive setup slack in both modes at both levels; and
 flat setup at func slow of at least +0.10 ns with positive hold.
-=======
+
 Tests
 ~~~~~
 
