@@ -267,9 +267,10 @@ test-spares: $(LANE_CHECK_DEF) $(LANE_CHECK_NETLIST)
 	PYTHON=$(PYTHON) tests/spares/bad_copies.sh $(LANE_CHECK_DEF) $(LANE_CHECK_NETLIST) $(CHECKS)/test_spares \
 		"$(STDCELL_LEF) $(SRAM_LEFS)" "$(LIBERTY_typ)" flow/lane.cfg.tcl $(call spare_report,$(LANE))
 # Base layers of a metal-only ECO against its base release layout: every GDS
-# layer that is not metal or via must XOR empty, and the DEF's instances must
-# keep their masters, places and orientations. Metal, via and net changes are
-# listed. Both copies of the layer map are read, and must agree.
+# layer that is not metal or via must XOR empty, the DEF's instances must
+# keep their masters, places and orientations, and its pins their places and
+# layers. Metal, via and net changes are listed. Both copies of the layer map
+# are read, and must agree.
 # make base-layers BASE_DEF=... BASE_GDS=... ECO_DEF=... ECO_GDS=...
 BASE_LAYERS_REPORT ?= $(CHECKS)/base_layers.txt
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map

@@ -254,8 +254,30 @@ def parse_net(words):
     return connections, Counter(segments)
 
 
+def parse_pin(words):
+    """Shapes, places and other clauses of a PINS statement, each in the order given."""
+    entry = {"layers": [], "places": [], "rest": []}
+    position = 2
+    while words[position] != ";":
+        if words[position] != "+":
+            raise ValueError(f"'{words[position]}' where '+' was expected")
+        end = position + 2
+        while words[end] not in ("+", ";"):
+            end += 1
+        clause = " ".join(words[position + 1:end])
+        key = words[position + 1]
+        if key in ("LAYER", "POLYGON", "VIA"):
+            entry["layers"].append(clause)
+        elif key in ("PLACED", "FIXED", "COVER"):
+            entry["places"].append(clause)
+        else:
+            entry["rest"].append(clause)
+        position = end
+    return entry
+
+
 def read_def(path):
-    design = {"header": {}, "grid": Counter(), "components": {}, "nets": {}, "specialnets": {},
+    design = {"header": {}, "grid": Counter(), "components": {}, "nets": {}, "specialnets": {}, "pins": {},
               "other": {}}
     counts = {}
     for number, section, words in def_statements(path):
@@ -267,7 +289,7 @@ def read_def(path):
             continue
         if words[0] == "COUNT":
             counts[section] = int(words[1])
-            if section not in ("COMPONENTS", "NETS", "SPECIALNETS"):
+            if section not in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS"):
                 design["other"].setdefault(section, Counter())
             continue
         name = words[1] if len(words) > 1 else ""
@@ -281,13 +303,18 @@ def read_def(path):
                 if name in nets:
                     raise ValueError("net listed twice")
                 nets[name] = parse_net(words)
+            elif section == "PINS":
+                if name in design["pins"]:
+                    raise ValueError("pin listed twice")
+                design["pins"][name] = parse_pin(words)
             else:
                 design["other"].setdefault(section, Counter())[" ".join(words)] += 1
         except (ValueError, IndexError) as error:
             raise CheckError(f"DEF {path}, line {number}: unparsed {section} statement ({error}): "
                              f"{' '.join(words[:12])}")
     for section, count in counts.items():
-        parsed = {"COMPONENTS": design["components"], "NETS": design["nets"], "SPECIALNETS": design["specialnets"]}
+        parsed = {"COMPONENTS": design["components"], "NETS": design["nets"], "SPECIALNETS": design["specialnets"],
+                  "PINS": design["pins"]}
         found = len(parsed[section]) if section in parsed else sum(design["other"][section].values())
         if found != count:
             raise CheckError(f"DEF {path}: {section} declares {count} statements and holds {found}")
@@ -352,6 +379,21 @@ def compare_nets(base, eco):
     for name in removed:
         layers |= segment_layers(base[name][1])
     return added, removed, rerouted, reconnected, layers
+
+
+def compare_pins(base, eco):
+    added = sorted(set(eco) - set(base))
+    removed = sorted(set(base) - set(eco))
+    changes = {"moved": [], "layer changed": [], "otherwise changed": []}
+    for name in sorted(set(base) & set(eco)):
+        before, after = base[name], eco[name]
+        if before["places"] != after["places"]:
+            changes["moved"].append(f"{name} {' '.join(before['places'])} -> {' '.join(after['places'])}")
+        if before["layers"] != after["layers"]:
+            changes["layer changed"].append(name)
+        if before["rest"] != after["rest"]:
+            changes["otherwise changed"].append(name)
+    return added, removed, changes
 
 
 # Report
@@ -489,7 +531,7 @@ def main():
 
         # DEF routing
         say()
-        say("DEF routing (NETS and SPECIALNETS, by net name)")
+        say("DEF routing (NETS, by net name)")
         net_added, net_removed, rerouted, reconnected, layers = compare_nets(base_def["nets"], eco_def["nets"])
         say(f"{len(base_def['nets'])} nets in the base, {len(eco_def['nets'])} in the ECO")
         say(f"nets whose routing changed: {len(rerouted)}, on {' '.join(sorted(layers)) or 'no layer'}")
@@ -501,6 +543,22 @@ def main():
         say(f"nets added: {len(net_added)}, removed: {len(net_removed)}")
         for name in listed(net_added + net_removed, args.list):
             say(f"  {name}")
+
+        # DEF pins
+        say()
+        say("DEF pins (PINS, by pin name)")
+        pin_added, pin_removed, pin_changes = compare_pins(base_def["pins"], eco_def["pins"])
+        say(f"{len(base_def['pins'])} pins in the base, {len(eco_def['pins'])} in the ECO")
+        for kind, names_of_kind in [("added", pin_added), ("removed", pin_removed)] + list(pin_changes.items()):
+            say(f"{kind}: {len(names_of_kind)}")
+            for name in listed(names_of_kind, args.list):
+                say(f"  {name}")
+        pin_count = len(pin_added) + len(pin_removed) + len({entry.split()[0] for entries in pin_changes.values()
+                                                             for entry in entries})
+
+        # Sections that are listed only
+        say()
+        say("DEF sections listed and not judged, since a metal-only ECO may change some of them")
         special = compare_nets(base_def["specialnets"], eco_def["specialnets"])
         say(f"special nets changed: {len(special[2]) + len(special[3])}, added {len(special[0])}, "
             f"removed {len(special[1])}")
@@ -522,6 +580,10 @@ def main():
                             f"({len(added)} added, {len(removed)} removed, {len(changes['moved'])} moved, "
                             f"{len(changes['flipped'])} flipped, {len(changes['resized'])} resized, "
                             f"{len(changes['swapped'])} swapped)")
+        if pin_count:
+            problems.append(f"{pin_count} pins differ in the DEF ({len(pin_added)} added, {len(pin_removed)} removed, "
+                            f"{len(pin_changes['moved'])} moved, {len(pin_changes['layer changed'])} on other layers, "
+                            f"{len(pin_changes['otherwise changed'])} otherwise changed)")
         # A layout whose GDS was not streamed from its DEF can hide its change in either.
         routed_in_def = len(rerouted) + len(special[2]) + len([name for name in net_added + net_removed
                                                               if segment_layers((eco_def["nets"].get(name) or
@@ -537,8 +599,8 @@ def main():
         if problems:
             return finish(f"FAIL base layers of {design}: {'; '.join(problems)}; {metal_summary}", 1)
         base_count = sum(1 for result in results if result["layer"][0] not in metal_numbers)
-        return finish(f"PASS base layers of {design}: {base_count} base layers and "
-                      f"{len(base_def['components'])} instances equal; {metal_summary}", 0)
+        return finish(f"PASS base layers of {design}: {base_count} base layers, {len(base_def['components'])} "
+                      f"instances and {len(base_def['pins'])} pins equal; {metal_summary}", 0)
     except CheckError as error:
         return finish(f"FAIL base-layer check could not run: {error}", 2)
     except ImportError as error:

@@ -55,6 +55,11 @@ def layout():
 
     width = max(sum(WIDTHS[master] for master in masters) for masters in ROWS) * SITE + 2 * CORE_X
     height = len(ROWS) * ROW_HEIGHT + 2 * CORE_Y
+
+    # Ports on Metal2 at the bottom and top edges, left unrouted
+    first, last = logic[0], logic[-1]
+    pins = [("data_in", "INPUT", (first[0], "A"), first[2] + 480, 0, "N"),
+            ("data_out", "OUTPUT", (last[0], OUTPUT.get(last[1], "Y")), last[2] + 960, height, "S")]
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN eco_block ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {width} {height} ) ;"]
     for row in range(len(ROWS)):
@@ -66,6 +71,11 @@ def layout():
         source = " + SOURCE DIST" if name.startswith("FILLER") else ""
         lines.append(f"    - {name} {master}{source} + PLACED ( {x} {y} ) {orientation} ;")
     lines.append("END COMPONENTS")
+    lines.append(f"PINS {len(pins)} ;")
+    for name, direction, _, x, y, orientation in pins:
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
+        lines.append(f"      + LAYER Metal2 ( -100 0 ) ( 100 400 ) + PLACED ( {x} {y} ) {orientation} ;")
+    lines.append("END PINS")
     lines.append("SPECIALNETS 2 ;")
     for net, offset in (("VDD", ROW_HEIGHT), ("VSS", 0)):
         lines.append(f"    - {net} ( * {net} ) + USE {'POWER' if net == 'VDD' else 'GROUND'}")
@@ -74,7 +84,9 @@ def layout():
         segments = [f"Metal1 440 + SHAPE FOLLOWPIN ( {CORE_X} {y} ) ( {width - CORE_X} {y} )" for y in rails]
         lines.append("      + ROUTED " + "\n      NEW ".join(segments) + " ;")
     lines.append("END SPECIALNETS")
-    lines.append(f"NETS {len(nets)} ;")
+    lines.append(f"NETS {len(nets) + len(pins)} ;")
+    for name, _, (instance, pin), _, _, _ in pins:
+        lines.append(f"    - {name} ( PIN {name} ) ( {instance} {pin} ) + USE SIGNAL ;")
     for net, connections, wiring in nets:
         pins = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
         lines.append(f"    - {net} {pins} + USE SIGNAL")
@@ -91,7 +103,7 @@ def component(text, name):
 
 def copies(base):
     """One change each: a metal wire, a moved cell, a swapped master, a flipped cell, a removed fill
-    cell, and two that the check cannot read."""
+    cell, a moved pin, and two that the check cannot read."""
     result = {"base": base, "identical": base}
 
     # A Metal2 stub added to one net, away from the other wires
@@ -108,6 +120,10 @@ def copies(base):
     count = int(re.search(r"^COMPONENTS (\d+) ;", base, re.M).group(1))
     result["fill_removed"] = base.replace(fill.group(0) + "\n", "").replace(
         f"COMPONENTS {count} ;", f"COMPONENTS {count - 1} ;")
+
+    pin = re.search(r"^      \+ LAYER Metal2 .* \+ PLACED \( (\d+) 0 \) N ;$", base, re.M)
+    result["pin_moved"] = base.replace(pin.group(0), pin.group(0).replace(f"( {pin.group(1)} 0 )",
+                                                                          f"( {int(pin.group(1)) + 2 * SITE} 0 )"))
 
     result["unparsed"] = base.replace(cell.group(0), cell.group(0).replace("+ PLACED", "+ PLACD"))
     result["cut_short"] = base[:base.index("END NETS")]

@@ -43,7 +43,7 @@ check() {
 
 # Layouts, each DEF streamed as the flow streams its own
 $python tests/base_layers/make_layouts.py defs "$work" || exit 1
-for copy in base identical metal moved swapped flipped fill_removed; do
+for copy in base identical metal moved swapped flipped fill_removed pin_moved; do
     $klayout -zz -r flow/gds.py -rd def_file="$work/$copy.def" \
         -rd lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef" \
         -rd layouts="$platform/gds/sg13g2_stdcell.gds" -rd map="$platform/sg13g2.map" \
@@ -54,7 +54,7 @@ $python tests/base_layers/make_layouts.py add-shape "$work/base.gds" "$work/meta
 echo "layouts made in $((SECONDS - started)) s"
 
 # Metal-only changes pass
-expect 0 identical_copy check "$work/identical.def" "$work/identical.gds" "PASS base layers of eco_block: 6 base layers and 17 instances equal; metal changes on no layer"
+expect 0 identical_copy check "$work/identical.def" "$work/identical.gds" "PASS base layers of eco_block: 6 base layers, 17 instances and 2 pins equal; metal changes on no layer"
 expect 0 metal2_wire_added check "$work/metal.def" "$work/metal.gds" "metal changes on Metal2, 1 nets rerouted"
 
 # Base-layer and instance changes fail
@@ -65,6 +65,7 @@ expect 1 fill_cell_removed check "$work/fill_removed.def" "$work/fill_removed.gd
 expect 1 gatpoly_shape_in_gds_only check "$work/base.def" "$work/poly.gds" "base layers differ: GatPoly.drawing;"
 expect 1 cell_moved_in_def_only check "$work/moved.def" "$work/base.gds" "1 instances differ in the DEF (0 added, 0 removed, 1 moved"
 expect 1 cell_moved_in_gds_only check "$work/base.def" "$work/moved.gds" "base layers differ: Activ.drawing"
+expect 1 pin_moved check "$work/pin_moved.def" "$work/pin_moved.gds" "1 pins differ in the DEF (0 added, 0 removed, 1 moved"
 
 # GDS and DEF must agree on the metal change
 expect 1 metal2_shape_in_gds_only check "$work/base.def" "$work/metal2.gds" "Metal2 differ in the GDS, no net rerouted in the DEF"
