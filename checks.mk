@@ -269,10 +269,12 @@ test-spares: $(LANE_CHECK_DEF) $(LANE_CHECK_NETLIST)
 # Base layers of a metal-only ECO against its base release layout: every GDS
 # layer that is not metal or via must XOR empty, the DEF's instances must
 # keep their masters, places and orientations, and its pins their places and
-# layers. Metal, via and net changes are listed. Both copies of the layer map
-# are read, and must agree.
-# make base-layers BASE_DEF=... BASE_GDS=... ECO_DEF=... ECO_GDS=...
+# layers. Metal, via and net changes are listed. Given the ECO stage's report
+# as TOUCHED_NETS, a net that it does not name must keep its wires and
+# connections. Both copies of the layer map are read, and must agree.
+# make base-layers BASE_DEF=... BASE_GDS=... ECO_DEF=... ECO_GDS=... [TOUCHED_NETS=...]
 BASE_LAYERS_REPORT ?= $(CHECKS)/base_layers.txt
+TOUCHED_NETS ?=
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 base-layers:
@@ -281,7 +283,8 @@ base-layers:
 	rm -f $(BASE_LAYERS_REPORT)
 	$(PYTHON) scripts/base_layers.py --base-def $(BASE_DEF) --base-gds $(BASE_GDS) \
 		--eco-def $(ECO_DEF) --eco-gds $(ECO_GDS) --map $(PLATFORM_DIR)/sg13g2.map --map $(KIT_LAYER_MAP) \
-		--layer-names $(PLATFORM_DIR)/sg13g2.lyp --threads $(THREADS) --out $(BASE_LAYERS_REPORT)
+		--layer-names $(PLATFORM_DIR)/sg13g2.lyp $(if $(TOUCHED_NETS),--touched-nets $(TOUCHED_NETS)) \
+		--threads $(THREADS) --out $(BASE_LAYERS_REPORT)
 
 # The base-layer check on a small layout of kit cells and on copies with one change each
 test-base-layers:

@@ -91,10 +91,12 @@ drill-gatesim-release: $(LANE_PNR)/final.v
 	grep -q "DRILL FAIL: 1 errors, 0 of 5 expected flags seen" $(DRILL_CHECKS)/gatesim_release.log
 	@echo "the release netlist fails the drill's test, as it must"
 
-# Base layers of the ECO against the release
+# Base layers of the ECO against the release, with the router held to the
+# nets that the stage touched
 drill-base-layers: $(DRILL_PNR)/final.gds $(LANE_PNR)/final.gds
 	$(MAKE) base-layers BASE_DEF=$(LANE_PNR)/final.def BASE_GDS=$(LANE_PNR)/final.gds \
-		ECO_DEF=$(DRILL_PNR)/final.def ECO_GDS=$(DRILL_PNR)/final.gds BASE_LAYERS_REPORT=$(DRILL_CHECKS)/base_layers.txt
+		ECO_DEF=$(DRILL_PNR)/final.def ECO_GDS=$(DRILL_PNR)/final.gds BASE_LAYERS_REPORT=$(DRILL_CHECKS)/base_layers.txt \
+		TOUCHED_NETS=$(DRILL_PNR)/reports/metal_eco.txt
 
 # Sign-off of the layout groups, in a folder of its own
 drill-signoff: drill-sources $(DRILL_PNR)/final.gds

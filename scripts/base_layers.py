@@ -396,6 +396,28 @@ def compare_pins(base, eco):
     return added, removed, changes
 
 
+def read_touched(path):
+    """Nets that the ECO stage's report names as touched, freed spare ties included."""
+    try:
+        lines = open(path).read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise CheckError(f"touched nets {path}: {error}")
+    names = set()
+    declared = None
+    for line in lines:
+        words = line.split()
+        if len(words) == 2 and words[0] == "rerouted":
+            names.add(words[1])
+        elif len(words) == 2 and words[0] == "nets_touched" and words[1].isdigit():
+            declared = int(words[1])
+    # A report cut short would pass nets off as untouched.
+    if declared is None:
+        raise CheckError(f"touched nets {path}: no nets_touched line")
+    if declared != len(names):
+        raise CheckError(f"touched nets {path}: nets_touched {declared}, and {len(names)} nets listed")
+    return names
+
+
 # Report
 
 def listed(names, limit):
@@ -414,6 +436,8 @@ def main():
     parser.add_argument("--map", action="append", required=True,
                         help="DEF-to-GDS layer map; every copy given must give the same metal layers")
     parser.add_argument("--layer-names", required=True, help="the kit's KLayout layer properties (.lyp)")
+    parser.add_argument("--touched-nets", help="report of the ECO stage; a net that it does not list as rerouted "
+                        "must keep its routing and connections")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--list", type=int, default=20, help="names listed for each kind of change")
     parser.add_argument("--out")
@@ -454,6 +478,7 @@ def main():
         # The DEFs are read first, so that a bad DEF fails before the slower GDS reads.
         base_def = read_def(args.base_def)
         eco_def = read_def(args.eco_def)
+        touched = read_touched(args.touched_nets) if args.touched_nets else None
         base_gds = read_gds(args.base_gds, "base")
         eco_gds = read_gds(args.eco_gds, "ECO")
         problems = []
@@ -543,6 +568,18 @@ def main():
         say(f"nets added: {len(net_added)}, removed: {len(net_removed)}")
         for name in listed(net_added + net_removed, args.list):
             say(f"  {name}")
+        changed_nets = set(rerouted) | set(reconnected) | set(net_added) | set(net_removed)
+        untouched = []
+        if touched is None:
+            say("touched nets of the ECO stage not given, so any net may change")
+        else:
+            ties = len([name for name in touched if name.startswith("spare_")])
+            untouched = sorted(changed_nets - touched)
+            say(f"nets that the ECO stage touched: {len(touched)} ({ties} spare ties), "
+                f"{len(touched - changed_nets)} of them unchanged in the DEF")
+            say(f"nets changed and not touched by the ECO stage: {len(untouched)}")
+            for name in listed(untouched, args.list):
+                say(f"  {name}")
 
         # DEF pins
         say()
@@ -584,6 +621,9 @@ def main():
             problems.append(f"{pin_count} pins differ in the DEF ({len(pin_added)} added, {len(pin_removed)} removed, "
                             f"{len(pin_changes['moved'])} moved, {len(pin_changes['layer changed'])} on other layers, "
                             f"{len(pin_changes['otherwise changed'])} otherwise changed)")
+        if untouched:
+            problems.append(f"{len(untouched)} nets changed that the ECO stage did not touch: "
+                            f"{' '.join(untouched[:5])}{' ...' if len(untouched) > 5 else ''}")
         # A layout whose GDS was not streamed from its DEF can hide its change in either.
         routed_in_def = len(rerouted) + len(special[2]) + len([name for name in net_added + net_removed
                                                               if segment_layers((eco_def["nets"].get(name) or

@@ -29,12 +29,14 @@ expect() {
     fi
 }
 
-# Exit code of the check on an ECO copy, 3 if its output lacks the given text
+# Exit code of the check on an ECO copy, 3 if its output lacks the given text. Words after the
+# layer map go to the check as they are.
 check() {
     local eco_def=$1 eco_gds=$2 wanted=$3 map=${4:-$platform/sg13g2.map}
+    shift $(($# < 4 ? $# : 4))
     $python scripts/base_layers.py --base-def "$work/base.def" --base-gds "$work/base.gds" \
         --eco-def "$eco_def" --eco-gds "$eco_gds" --map "$map" --map "$kit_map" \
-        --layer-names "$platform/sg13g2.lyp" --threads 1 > "$work/check.log" 2>&1
+        --layer-names "$platform/sg13g2.lyp" --threads 1 "$@" > "$work/check.log" 2>&1
     local code=$?
     cat "$work/check.log"
     grep -q -- "$wanted" "$work/check.log" || return 3
@@ -51,11 +53,20 @@ for copy in base identical metal moved swapped flipped fill_removed pin_moved; d
 done
 $python tests/base_layers/make_layouts.py add-shape "$work/base.gds" "$work/poly.gds" 5 0 || exit 1
 $python tests/base_layers/make_layouts.py add-shape "$work/base.gds" "$work/metal2.gds" 10 0 || exit 1
+printf 'rerouted n1\nnets_touched 1\n' > "$work/touched_n1.txt"
+printf 'rerouted n0\nnets_touched 1\n' > "$work/touched_n0.txt"
+printf 'rerouted n0\nrerouted n1\n' > "$work/touched_cut_short.txt"
 echo "layouts made in $((SECONDS - started)) s"
 
 # Metal-only changes pass
 expect 0 identical_copy check "$work/identical.def" "$work/identical.gds" "PASS base layers of eco_block: 6 base layers, 17 instances and 2 pins equal; metal changes on no layer"
 expect 0 metal2_wire_added check "$work/metal.def" "$work/metal.gds" "metal changes on Metal2, 1 nets rerouted"
+
+# The router may change only the nets that the ECO stage touched
+expect 0 touched_net_rerouted check "$work/metal.def" "$work/metal.gds" "nets changed and not touched by the ECO stage: 0" \
+    "$platform/sg13g2.map" --touched-nets "$work/touched_n1.txt"
+expect 1 untouched_net_rerouted check "$work/metal.def" "$work/metal.gds" "1 nets changed that the ECO stage did not touch: n1" \
+    "$platform/sg13g2.map" --touched-nets "$work/touched_n0.txt"
 
 # Base-layer and instance changes fail
 expect 1 cell_moved check "$work/moved.def" "$work/moved.gds" "moved: 1"
@@ -77,6 +88,8 @@ expect 2 def_line_unparsed check "$work/unparsed.def" "$work/base.gds" "unparsed
 expect 2 def_cut_short check "$work/cut_short.def" "$work/base.gds" "no END DESIGN"
 grep -vw Metal3 "$platform/sg13g2.map" > "$work/no_metal3.map"
 expect 2 map_without_metal3 check "$work/base.def" "$work/base.gds" "names no GDS layer for Metal3" "$work/no_metal3.map"
+expect 2 touched_nets_cut_short check "$work/metal.def" "$work/metal.gds" "no nets_touched line" \
+    "$platform/sg13g2.map" --touched-nets "$work/touched_cut_short.txt"
 expect 2 map_missing check "$work/base.def" "$work/base.gds" "layer map $work/none.map" "$work/none.map"
 
 echo "$passed passed, $failed failed in $((SECONDS - started)) s"
