@@ -39,8 +39,8 @@ CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
 .PHONY: checks scan-chains-lane scan-chains-top scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data \
 	meetings \
 	hold-buffers-lane hold-buffers-top flat-timing clock-report-lane clock-report-top \
-	floorplan-final-lane floorplan-final-top global-route-lane global-route-top spares-lane spares-top test-spares \
-	base-layers test-base-layers
+	floorplan-final-lane floorplan-final-top global-route-lane global-route-top spares-lane spares-lane-placed spares-top \
+	test-spares base-layers test-base-layers
 
 checks: scan-shift-lane scan-shift-top control-x reset-start roundtrip bound-bench gate-hold pin-data meetings hold-buffers-lane \
 	hold-buffers-top \
@@ -252,11 +252,17 @@ SPARE_REACH_UM := 150
 spare_report = $(BUILD)/$(1)/pnr/reports/spares.txt
 spares = $(PYTHON) scripts/spares.py $(1) $(2:%=--lef %) --reach $(SPARE_REACH_UM) --state \
 	--config flow/$(4).cfg.tcl --placement-report $(call spare_report,$(3)) \
-	--table $(CHECKS)/$(3)/spares.csv --out $(CHECKS)/$(3)/spares.txt
+	--table $(CHECKS)/$(3)/spares$(5).csv --out $(CHECKS)/$(3)/spares$(5).txt
 
 spares-lane: $(LANE_CHECK_DEF)
 	@mkdir -p $(CHECKS)/$(LANE)
 	$(call spares,$(LANE_CHECK_DEF),$(STDCELL_LEF) $(SRAM_LEFS),$(LANE),lane)
+
+# The same on the lane's placed layout, where it costs seconds, so that CI
+# sees the reach of the sited islands
+spares-lane-placed: $(LANE_PLACED_DEF)
+	@mkdir -p $(CHECKS)/$(LANE)
+	$(call spares,$(LANE_PLACED_DEF),$(STDCELL_LEF) $(SRAM_LEFS),$(LANE),lane,_placed)
 
 spares-top: $(TOP_CHECK_DEF) $(LANE_ABSTRACT)
 	@mkdir -p $(CHECKS)/$(TOP)
