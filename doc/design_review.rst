@@ -739,7 +739,7 @@ findings and their state at the end of the 3.2 work:
      - State
    * - S1
      - The stage checks the reach on island centres before siting them.
-     - Open in the stage. ``make spares-lane spares-top`` measures the sited islands on the final DEF and failed once at the top (155.6 um), which led to the lane-pin reach points.
+     - Partly closed. The stage still measures island centres, and ``make spares-lane spares-top`` measures the sited islands on the final DEF, which failed once at the top (155.6 um) and led to the lane-pin reach points. CI now runs the same check on the lane's placed DEF after ``make place-lane`` (``make spares-lane-placed``, a few seconds). It passed on the working build (36 islands, farthest cell 137.7 um) and failed with the reach cut to 100 um (2,567 cells beyond). The top is not placed in CI, so its placed reach is still seen only in the full build.
    * - S2
      - Siting ignores fixed cells other than islands and fence regions.
      - Open. No fixed standard cells lie in the rows at that stage in either level, and ``check_placement`` in the placed stage passed at both levels.
@@ -763,7 +763,7 @@ findings and their state at the end of the 3.2 work:
      - Fixed. The check holds every island to the level's set mix and the layout to the island and cell counts of the placement stage's report, and holds every spare tie to the fanout limit of 8. ``make test-spares`` shows it failing on a copy of the lane without any buf_2 spare, one without a whole island and one with a tie serving 14 inputs, and ``make spares-lane spares-top`` pass on the working build (36 and 43 islands).
    * - S9
      - Nothing shows that the router changed only the touched nets.
-     - Open. The base-layer check reported 14 nets rerouted on the drill, all among the 19 touched ones, but does not fail on others.
+     - Fixed. Given the ECO stage's report, the base-layer check fails on every net rerouted, reconnected, added or removed that the stage did not touch. The freed spare ties are among the touched nets. ``make test-base-layers`` shows it failing on a copy with an untouched net rerouted and passing when that net is listed, and a report without its net count cannot be read. ``make drill-base-layers`` passes the stage's report. Run with those arguments on the working build's drill layout, the check passed (19 nets touched, 8 of them spare ties, none changed outside them).
    * - S10
      - No check of drivers and loads on the touched nets.
      - Fixed. Before routing, the stage requires exactly one driver and at least one load on every touched net except the freed ties. ``make test-metal-eco`` shows it stopping on a change that gives a net a second driver and on one that leaves a new net without a load. The drill passes it (19 nets touched).
@@ -787,7 +787,7 @@ findings and their state at the end of the 3.2 work:
      - Open.
    * - S17
      - Pin and special-net changes are reported but never fail.
-     - Open. Sign-off's frozen check keeps the pins on the drill.
+     - Fixed for pins. A moved, added or removed pin, or one on another layer, fails the check, and ``make test-base-layers`` shows it failing on a moved pin. Special nets, fill, blockages, regions, rows and tracks are still listed only, under a heading that says they are not judged. The drill keeps all 260 pins.
    * - S18
      - The drill test lacks a new direction without valid and consecutive framing beats, and accepts any failure on the release netlist.
      - Fixed: both cases added, and the release netlist must fail by missing all five flags.
