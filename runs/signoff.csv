@@ -1,19 +1,19 @@
 name,figure,value
 gsc_lane,bench_gate_cycles,120
-gsc_lane,cell_area_um2,500832
+gsc_lane,cell_area_um2,512472
 gsc_lane,core_area_um2,1.21222e+06
 gsc_lane,die_area_um2,1.23208e+06
 gsc_lane,excepted_endpoints,684
 gsc_lane,exceptions,9
-gsc_lane,hold_slack_ns,0.069629
+gsc_lane,hold_slack_ns,0.063371
 gsc_lane,max_delays_ns,13.888
 gsc_lane,multicycles,3
 gsc_lane,period_ns,6.944
-gsc_lane,power_mw,17.0316
-gsc_lane,setup_slack_ns,0.433842
+gsc_lane,power_mw,17.2605
+gsc_lane,setup_slack_ns,0.384376
 gsc_lane,synth_cells,22243
 gsc_lane,timed_endpoints,16873
-gsc_lane,wire_length_um,1.44705e+06
+gsc_lane,wire_length_um,1.4545e+06
 gsc_lane_eco,bench_gate_cycles,120
 gsc_lane_eco,cell_area_um2,601038
 gsc_lane_eco,core_area_um2,1.39119e+06
@@ -29,19 +29,19 @@ gsc_lane_eco,synth_cells,27459
 gsc_lane_eco,timed_endpoints,20248
 gsc_lane_eco,wire_length_um,1.70978e+06
 wragby_gsc,bench_gate_cycles,120
-wragby_gsc,cell_area_um2,449135
+wragby_gsc,cell_area_um2,459027
 wragby_gsc,core_area_um2,1.09543e+06
 wragby_gsc,die_area_um2,6.12745e+06
 wragby_gsc,excepted_endpoints,3338
 wragby_gsc,exceptions,15
-wragby_gsc,hold_slack_ns,0.096952
+wragby_gsc,hold_slack_ns,0.082425
 wragby_gsc,max_delays_ns,6.944
 wragby_gsc,period_ns,6.944
-wragby_gsc,power_mw,72.9795
-wragby_gsc,setup_slack_ns,0.206888
+wragby_gsc,power_mw,73.8535
+wragby_gsc,setup_slack_ns,0.281625
 wragby_gsc,synth_cells,13954
 wragby_gsc,timed_endpoints,19654
-wragby_gsc,wire_length_um,2.16026e+06
+wragby_gsc,wire_length_um,2.16656e+06
 wragby_gsc_eco,bench_gate_cycles,120
 wragby_gsc_eco,cell_area_um2,576444
 wragby_gsc_eco,core_area_um2,1.27306e+06
