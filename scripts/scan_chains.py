@@ -102,7 +102,7 @@ def main():
               + ("  inverted" if inverted else "") + "".join(f"  FAIL {note}" for note in notes))
 
     def is_spare(index):
-        return design.instances[index][1].split(".")[-1].lstrip("\\").startswith(args.spare_prefix)
+        return design.instances[index][1].replace("/", ".").split(".")[-1].lstrip("\\").startswith(args.spare_prefix)
 
     scan_flops = {index for index, (cell, _, pins) in enumerate(design.instances) if "SCD" in pins}
     spares = {index for index in scan_flops if is_spare(index)}
