@@ -14,6 +14,19 @@ gsc_lane,setup_slack_ns,0.384376
 gsc_lane,synth_cells,22243
 gsc_lane,timed_endpoints,16873
 gsc_lane,wire_length_um,1.4545e+06
+gsc_lane_drill,cell_area_um2,512472
+gsc_lane_drill,core_area_um2,1.21222e+06
+gsc_lane_drill,die_area_um2,1.23208e+06
+gsc_lane_drill,excepted_endpoints,684
+gsc_lane_drill,exceptions,9
+gsc_lane_drill,hold_slack_ns,0.063399
+gsc_lane_drill,max_delays_ns,13.888
+gsc_lane_drill,multicycles,3
+gsc_lane_drill,period_ns,6.944
+gsc_lane_drill,power_mw,17.2693
+gsc_lane_drill,setup_slack_ns,0.379043
+gsc_lane_drill,timed_endpoints,16877
+gsc_lane_drill,wire_length_um,1.45621e+06
 gsc_lane_eco,bench_gate_cycles,120
 gsc_lane_eco,cell_area_um2,601038
 gsc_lane_eco,core_area_um2,1.39119e+06
