@@ -2,12 +2,38 @@ Wragby-GSC integration notes
 ============================
 
 Wragby-GSC is delivered as a hard macro, ``wragby_gsc``, for the receiver
-ASIC, which carries two of them, one per polarization. Release 3.1 runs at
+ASIC, which carries two of them, one per polarization. Release 3.2 runs at
 144 MHz and release 2.1 at 120 MHz, so each serves the receiver whose ADC
-samples at that clock. The 3.1 block is 3,501.12 x 1,750.14 um and holds its own clock trees, four ``gsc_lane``
+samples at that clock. The 3.2 block is 3,501.12 x 1,750.14 um and holds its own clock trees, four ``gsc_lane``
 partitions, their twelve SRAMs and metal fill on every layer. These notes
 are for the chip team that places it, powers it, times its ports and writes
 the software that drives it.
+
+Changes in release 3.2
+----------------------
+
+Release 3.2 replaces 3.1 for receivers with a 144 MHz ADC. Function at the
+ports, register map, modes, outline, pins, port budgets and supply stripes
+are those of 3.1. Both levels now carry spare-cell islands for metal-only
+fixes (section Metal-only ECOs below), and the lanes' clocks are balanced
+against the top's registers on the extracted routes. The block draws
+73.85 mW on the workload at the typical corner (3.1: 72.98 mW). The clock
+latency that the timing models carry changed, so a chip tree balanced to
+the 3.1 views must be balanced again:
+
+============================================  ==============  ==============
+Mean ``clk`` arrival at the registers         3.1             3.2
+============================================  ==============  ==============
+top registers, slow / fast corner             2.409 / 0.954   2.649 / 1.081
+lane registers (inside a lane), slow / fast   1.289 / 0.514   1.349 / 0.545
+``reg_clk`` registers, slow / fast            0.952 / 0.377   0.952 / 0.381
+============================================  ==============  ==============
+
+The 3.2 figures come from the clock report of the clean build of commit
+d85c3c3. Part of the rise is not new delay: the flow's extraction now takes
+the technology LEF's via resistance, as sign-off does, where 3.1's took a
+tenth of it, and the top's delay line holds its registers back to the
+lanes that this made later.
 
 Changes in release 3.1
 ----------------------
@@ -124,8 +150,9 @@ island's own tie cells. Spare flops sit in reset with their clock tied,
 outside the scan chains and the clock trees. Every standard cell lies
 within 150 um of an island that offers every type. The spares are named
 ``spare_NN_*`` and the hand-off lists them, with master, position and
-island, in ``spares.csv`` of each level. 3.2 is not yet released, so the
-released 3.1 views hold no spare.
+island, in ``spares.csv`` of each level: 36 islands (504 spares) in each
+lane and 43 islands (602 spares) at the top, 2,618 spares in the block.
+The 3.1 views hold no spare.
 
 A fix is written as a change description in ``eco/`` and run by the
 metal-only ECO stage (``flow/metal_eco.tcl``) on the level's routed
@@ -386,7 +413,7 @@ took 63.5 mW at the typical corner in the sign-off workload in 2.0, about 53 mA
 Clocks and resets
 -----------------
 
-``clk`` is the receiver's ADC clock at 144 MHz (6.944 ns) in release 3.1
+``clk`` is the receiver's ADC clock at 144 MHz (6.944 ns) in release 3.2
 and at 120 MHz (8.333 ns) in release 2.1, and must be the same clock as the
 channelizer's, because the snapshot port is synchronous
 and has 65% of the cycle outside the block. ``reg_clk`` at 40 MHz (25 ns)
@@ -395,10 +422,10 @@ asserted at any time and are released inside through two-flop
 synchronizers on their own clock. Hold ``test_mode`` and ``scan_en`` at 0 in
 normal operation.
 
-The block's own trees put ``clk`` at its registers 2.409 ns after the pin at
-the slow corner and 0.954 ns after it at the fast corner (mean arrival), and
-``reg_clk`` 0.952 and 0.377 ns after its pin (clock report of the 3.1
-working build; 3.0 had 2.533, 1.012, 0.933 and 0.370 ns). The timing models carry these
+The block's own trees put ``clk`` at its registers 2.649 ns after the pin at
+the slow corner and 1.081 ns after it at the fast corner (mean arrival), and
+``reg_clk`` 0.952 and 0.381 ns after its pin (clock report of the clean
+build of 3.2 at d85c3c3; 3.1 had 2.409, 0.954, 0.952 and 0.377 ns). The timing models carry these
 delays as their clock tree paths, so the chip's tree must treat the clock
 pins as sinks with that insertion delay, or the port paths will miss hold.
 

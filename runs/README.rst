@@ -40,6 +40,8 @@ e177f72     top        sign-off    +0.524   0.000    +0.086    0         0    44
 3641fdf     top        sign-off    +0.207   0.000    +0.097    0         0    449,135     power_3.1.rst (3.1)
 12e71d4     gsc_lane   sign-off    +0.384   0.000    +0.063    0         0    512,470     spares_eco_3.2.rst (work)
 08e4b8a     top        sign-off    -0.024   -0.024   +0.089    0         0    461,095     spares_eco_3.2.rst (work)
+d85c3c3     gsc_lane   sign-off    +0.384   0.000    +0.063    0         0    512,472     spares_eco_3.2.rst (3.2)
+d85c3c3     top        sign-off    +0.282   0.000    +0.082    0         0    459,027     clock_balance_3.2.rst (3.2)
 ==========  =========  ==========  =======  =======  ========  ========  ===  ==========  ===========================
 
 Sign-off rows come from the whole runs of ``make -k signoff
@@ -112,12 +114,12 @@ checks of the new gates, the layouts, and each change against its
 estimate) and ``rebuild_3.0.rst``. Its sign-off rows come from the
 clean-checkout build of its release commit.
 
-Release 3.2, still in progress, adds ``tests_3.2.rst`` (the lane hold
-bench held to the model, the case ``stale_start``, and the survivors of
-the top's 3.1 mutant draw, from sign-off runs of the function groups),
-``spares_eco_3.2.rst`` (the spare islands against the plan, the lane's
-and top's working layouts and the ECO drill), ``clock_balance_3.2.rst``
-(the lanes' landing in 3.1, its causes and a fix on the 3.1 lanes that
-was not merged, with the trace of the 3.1 clock-network rise) and
-``rebuild_3.1.rst``. Its rows come from the working build, not from a
-clean checkout.
+Release 3.2 adds ``tests_3.2.rst`` (the lane hold bench held to the model,
+the case ``stale_start``, and the survivors of the top's 3.1 mutant draw,
+from sign-off runs of the function groups), ``spares_eco_3.2.rst`` (the
+spare islands against the plan, both levels against 3.1 and the ECO
+drill), ``clock_balance_3.2.rst`` (the lanes' landing in 3.1 and 3.2, the
+via-resistance cause, the fix and the trace of the 3.1 clock-network
+rise) and ``rebuild_3.1.rst``. Its sign-off rows come from the
+clean-checkout build of d85c3c3; the rows marked work are from the working
+build before the fix.

@@ -244,11 +244,15 @@ route stage's and the post-route repairs time the trims.
 State on main
 -------------
 
-The fix is not merged. Main keeps the 3.1 tree, with which the 3.2 top
-(spares, run record Spare cells and the metal-only ECO drill) came out at
-461,095 um2 with 498 hold buffers, but with flat setup at -0.007 ns and
-a sign-off setup miss of 0.024 ns on a scan input to lane 3. The fix's
-commit is kept as ``runs/clock_balance_3.2.patch``, written by ``git
-format-patch -1 db785be``, and applies to ``flow/top_cts.tcl`` and
-``flow/top.cfg.tcl`` of main with ``git am``. Its area and hold-buffer
-cost must be traced before it goes in.
+Release 3.2 (README, Status) carries the via-resistance fix, the balance
+with the LEF's vias and the post-route lane trims; the fix of run 2 above
+is not merged, and its commit is kept as ``runs/clock_balance_3.2.patch``
+(``git format-patch -1 db785be``). The clean build of d85c3c3 repeated the
+working build's layouts exactly (final DEFs equal) and gave the same flat
+figures: setup +0.127 ns at func slow and hold +0.085 ns at func fast.
+Sign-off on that build reads top setup +0.282 ns and hold +0.082 ns,
+486 hold buffers and 459,027 um2.
+
+The top's clock network power was not broken down again for 3.2. The
+block draws 73.85 mW against 3.1's 72.98 mW, of which the lanes' placement
+around the spares takes 0.23 mW each.

@@ -1,29 +1,35 @@
-Spare cells and the metal-only ECO drill (release 3.2, in progress)
-==================================================================
+Spare cells and the metal-only ECO drill (release 3.2)
+======================================================
 
 Release 3.2 adds spare-cell islands to both levels, a metal-only ECO stage
 and a drill of it on the lane (plan, Spare cells and metal-only ECOs
-(release 3.2)). Every figure here comes from the working build of main
-(``build`` on ``/var/cache/wragby/b32``) at the commits named. No clean
-checkout of 3.2 was built, and 3.2 is not released: release 3.1 (3641fdf)
-stays the signed-off block.
+(release 3.2)). The release figures come from the clean-checkout build of
+d85c3c3 (``make -k signoff THREADS=8 SIGNOFF_FLAGS="--record -j 12"``,
+134 minutes) and the ``--release`` runs on it, as the README's Status
+gives them. The sections on the working build below record how the top
+got there.
 
 Spares against the plan
 -----------------------
 
 The islands were sited by ``flow/spares.tcl`` after global placement, and
-``make spares-lane spares-top`` measured them on the final DEFs (lane at
-12e71d4, top at 08e4b8a).
+``make spares-lane spares-top`` measured them on the final DEFs of the
+clean build.
 
 =======================  =============  ==============  =============  ==============
 Figure                   Lane, plan     Lane, layout    Top, plan      Top, layout
 =======================  =============  ==============  =============  ==============
-islands                  38             36              40             51
-spares (ties)            532            504 (180)       560            714 (255)
-area, um2                11,651         11,039          12,264         15,638
-farthest cell, um        150 at most    145.2           150 at most    146.0
+islands                  38             36              40             43
+spares (ties)            532            504 (180)       560            602 (215)
+area, um2                11,651         11,039          12,264         13,185
+farthest cell, um        150 at most    145.2           150 at most    147.0
 spare state faults       0              0               0              0
 =======================  =============  ==============  =============  ==============
+
+The block holds 2,618 spares in 187 islands, 57,341 um2. They are tied
+and draw leakage only, about 3 nW an island at typical. ``make
+spares-lane-placed``, which CI runs, measures the lane's islands on the
+placed DEF as well (farthest cell 137.7 um).
 
 In the lane the tiles of the logic's extent (1,713 by 583 um) came out
 12 by 3, of which 36 hold logic, and no island had to be added for the
@@ -34,78 +40,53 @@ Tiles sized by the reach then gave 37 and one more for a lone cell at the
 east end (38 islands, 11,652 um2), but a diode that the lane-edge stage
 places beside a lane pin after the islands lay 155.6 um from the nearest
 island, so ``spares-top`` failed. The stage now counts the lane pins'
-places in the reach, which added 13 islands along the band's edges (51).
-The top's spare area is therefore 3,374 um2 over the plan's estimate.
+places in the reach, which added 13 islands along the band's edges (51),
+3,374 um2 over the plan's estimate. Most of those served cells that were
+already within 150 um, because the siting held the centres to 125 um for
+legalizing and the island's extent. With the lane pins counted, 10 um of
+margin is enough, and the top came out at 43 islands (the third attempt);
+its farthest cell after layout is a lane-edge diode at 147.0 um.
 The placement of the islands, with their reach, the state of every spare
 and the hand-off table, is checked by ``scripts/spares.py``.
 ``make test-spares`` shows it failing on four bad copies of the lane
 (an island without its xor2, an unfixed spare, a cell out of reach and an
 untied input) and the scan chain check failing on a spare flop in a chain.
 
-Lane 3.2 against 3.1
---------------------
+Both levels against 3.1
+-----------------------
 
-The lane's sign-off run on the working build (``signoff run
-signoff/gsc_lane.toml -j 6``, 12e71d4, 42 minutes) passed 29 checks and
-failed only ``record``, since ``runs/signoff.csv`` still holds the 3.1
-release's figures and the cell area moved by more than 2%::
+=========================  ==============  ==============  ==============  ==============
+Figure                     Lane 3.1        Lane 3.2        Top 3.1         Top 3.2
+=========================  ==============  ==============  ==============  ==============
+cell area, um2 (goal)      500,832         512,472         449,135         459,027
+                                           (512,483)                       (461,399)
+setup, ns                  +0.434          +0.384          +0.207          +0.282
+hold, ns                   +0.070          +0.063          +0.097          +0.082
+hold buffers               468             474             493             486
+workload power, mW         17.032          17.261          block 72.98     block 73.85
+                                                                           (goal 73.98)
+=========================  ==============  ==============  ==============  ==============
 
-    FAIL  record       16 of 17 items passed
-            fail cell_area_um2: 5.1247e+05, recorded as 5.0083e+05 (within 1e+04)
-    SIGNOFF FAIL gsc_lane (not signed off): 29 passed; failed: record
+The lane's 0.23 mW rise is not traced. The spares draw only leakage, so
+it comes from the placement around the islands, which also cost 601 um2
+of cells beyond the islands themselves.
 
-=====================  ===========  ===========
-Figure                 3.1          3.2 (work)
-=====================  ===========  ===========
-cell area, um2         500,832      512,470 (goal 512,483)
-setup, ns              +0.434       +0.384
-hold, ns               +0.070       +0.063
-workload power, mW     17.032       17.261
-hold buffers           468          474
-=====================  ===========  ===========
+Top on the working build
+------------------------
 
-The 0.23 mW rise is not traced. The spares are tied and draw only leakage,
-so it comes from the placement around the islands, which also cost 601
-um2 of cells beyond the islands themselves.
-
-Top 3.2 layout
---------------
-
-The top at 08e4b8a, still on the 3.1 clock tree, came out at 461,095 um2
-(goal 461,399) with 498 hold buffers (3.1: 493), +0.037 ns setup in the
-flow's final report and no global-route edge over capacity. An earlier run
-of the same tree with 38 islands had 1,144 hold buffers and 462,639 um2,
-so the lanes' landing still swings the hold repair by hundreds of buffers
-from one placement to the next. Flat timing on this build fails:
-
-=====  =====  ==========  ========  =======
-Mode   Corner Paths       Setup ns  Hold ns
-=====  =====  ==========  ========  =======
-func   slow   registers   +0.072    +0.247
-func   slow   crossing    -0.007    +0.401
-func   fast   all         +1.506    +0.077
-=====  =====  ==========  ========  =======
-
-The worst path runs from the top's ``scan_in[49]`` port into the first flop
-of lane 3's chain. The top's whole sign-off run on this build (``signoff
-run signoff/wragby_gsc.toml -j 8``, 08e4b8a, 60 minutes) passed 28 checks,
-drc, lvs, power and goals among them, and failed three::
+The first 3.2 top (08e4b8a), on the 3.1 clock tree and with 51 islands,
+came out at 461,095 um2 with 498 hold buffers and failed its sign-off on
+one path::
 
     FAIL  slack        44 of 45 items passed
             fail setup/func/slow_1p08V_125C: -0.02414 ns (at least 0), scan_in[50] to u_lane3/scan_in[8]
-    FAIL  levels       0 of 1 items passed
-            fail gsc_lane: build/signoff/gsc_lane/report.json says FAIL
-    FAIL  record       14 of 16 items passed
-    SIGNOFF FAIL wragby_gsc (not signed off): 28 passed; failed: slack, levels, record
 
-The block draws 73.83 mW at the typical corner (goal 73.98 mW), hold is
-+0.089 ns, and the cell area of 461,100 um2 meets its goal. The lanes
-land +0.030, +0.027, +0.093 and +0.048 ns late against the top registers
-after the tree stage (``cts_clock.txt``).
-
-The clock-balance fix (run record Clock balance 3.2, commit db785be) was
-tried on the 3.1 lanes and not merged: it brings flat setup to +0.090 ns
-but costs 18,875 um2 and 249 hold buffers at the top.
+The flow's final report had read +0.063 ns on the same path. The cause
+was the via resistance of the flow's extraction, and the fix, with the
+lane trims on the extracted routes that followed from it, is in the run
+record Clock balance 3.2. With those and the 10 um reach margin the top
+came out at 459,027 um2 with 486 hold buffers, and flat setup at func
+slow at +0.127 ns (-0.007 ns before).
 
 ECO stage and drill
 -------------------
@@ -127,9 +108,11 @@ framing_merge       spare_21_or2_2_b1          sg13g2_or2_2      30.7 um
 It touched 19 nets (the five new ones, the three pin-register outputs, the
 old ``stat_sat`` next state, the clock leaf and reset net of ``stat_sat``
 and eight tie nets), changed no instance, and left no antenna, DRC or
-wiring fault. The new paths meet timing with room: setup +4.65 ns and hold
-+0.409 ns into the new flop at fast, hold +0.309 ns from it into
-``stat_sat``. The lane's worst slack stayed at +0.292 / +0.076 ns.
+wiring fault. Before routing, every touched net but the freed ties had
+exactly one driver and a load. The new paths meet timing with room: setup
++4.65 ns at slow and hold +0.400 ns at fast into the new flop, hold
++0.310 ns from it into ``stat_sat``. The lane's worst slack stayed at
++0.285 / +0.073 ns (clean build).
 
 ==========================================  =========================================
 Drill check                                 Result
@@ -138,9 +121,13 @@ equivalence, ECO netlist to drill RTL       EQUIVALENT (exit 0)
 equivalence, ECO netlist to 3.2 RTL         NOT-EQUIVALENT (exit 1)
 directed test, ECO netlist                  DRILL PASS, 5 flags at the cycles wanted
 directed test, 3.2 netlist                  fails, 0 of 5 flags
-base-layer check                            PASS, 9 base layers and 67,147 instances
-sign-off layout, decks, timing, frozen      18 passed (drc, lvs, antenna, routing,
-                                            slack, frozen base_layers among them)
+base-layer check                            PASS, 9 base layers, 67,147 instances and
+                                            260 pins equal, no net changed outside the
+                                            19 touched
+sign-off layout, decks, timing, frozen,     19 passed (drc, lvs, antenna, routing,
+goals                                       slack, frozen base_layers among them)
+ECO stage on bad changes                    fails on a second driver, a net without
+(``make test-metal-eco``)                   load and the change on a 6.5 ns clock
 ==========================================  =========================================
 
 The base-layer check found Via1 to Via4 and Metal2 to Metal5 changed,
@@ -153,7 +140,9 @@ for the drill, since the drill was not merged into a top.
 What was not done
 -----------------
 
-The 3.2 goals of flat setup (+0.10 ns) and of the top's spare estimate
-are missed, the top misses setup at sign-off, and no clean-checkout
-build, release run, hand-off or model-vs-layout of 3.2 was made. The review's
-findings are listed in the design review with their state.
+The drill's layout is not merged into a top, so density and the top's
+decks did not run on it. The base-layer check compares against a GDS
+streamed again from the same build, not against a handed-off one (design
+review, S16), and the stage redoes the fill of the whole lane (S14). The
+review's other open findings are listed in the design review with their
+state. The lane's 0.23 mW rise over 3.1 is not traced.
