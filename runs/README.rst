@@ -122,4 +122,5 @@ drill), ``clock_balance_3.2.rst`` (the lanes' landing in 3.1 and 3.2, the
 via-resistance cause, the fix and the trace of the 3.1 clock-network
 rise) and ``rebuild_3.1.rst``. Its sign-off rows come from the
 clean-checkout build of d85c3c3; the rows marked work are from the working
-build before the fix.
+build before the fix. ``release_3.2.txt`` holds the group lines and verdicts of
+those runs, cut from their logs.
