@@ -1177,18 +1177,18 @@ in the MAC pipeline, whose registers take every advance (82% of cycles)
 and carry new data on most of them. The rest is in banks that are clocked
 on every cycle, or every advance, while their value holds:
 
-=====================================  =====  ======  ======  ==========
-Bank (lane)                            Flops  Edges   Change  Idle edges
-                                              a cycle a cycle (mW)
-=====================================  =====  ======  ======  ==========
-snapshot data pin register             64     1.000   0.008   0.308
-scalar response pin registers          18     1.000   0.005   0.087
-sequencer slot phases, iterations,     38     1.000   0.002   0.170
+=====================================  =====  ========  ========  ==========
+Bank (lane)                            Flops  Edges     Change    Idle edges
+                                              a cycle   a cycle   (mW)
+=====================================  =====  ========  ========  ==========
+snapshot data pin register             64     1.000     0.008     0.308
+scalar response pin registers          18     1.000     0.005     0.087
+sequencer slot phases, iterations,     38     1.000     0.002     0.170
 head, count, strobes
-snapshot arrival count                 7      1.000   0.001   0.034
-s12 operand registers of the second    37     0.818   0.022   0.142
+snapshot arrival count                 7      1.000     0.001     0.034
+s12 operand registers of the second    37     0.818     0.022     0.142
 MAC
-=====================================  =====  ======  ======  ==========
+=====================================  =====  ========  ========  ==========
 
 The accumulator banks and the delay ring of the MAC array take their
 shared data bus at every flop (0.71 mW of input changes a lane), but
@@ -1326,7 +1326,7 @@ o21ai forms are the most used cells of both levels, and the island holds
 the inverting a21oi, which serves both polarities with the island's
 inverter).
 
-=====================  =====  ==========================================
+=====================  =====  =================================================
 Cell                   Count  Reason
 =====================  =====  =================================================
 ``sg13g2_sdfrbpq_1``   2      the scan flop of almost every register, with reset
