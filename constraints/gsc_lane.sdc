@@ -37,8 +37,8 @@ set_load 0.020 [all_outputs]
 # Both ends of every lane crossing are registers: the lane registers each input at its pin and drives
 # each output from a register, and the top does the same on its side with only wire and buffers in
 # between. The top's side holds its clock to output, the repeated wire along the spine to the far
-# lane and the skew between the two clock trees, and gets 60% of the period (5.0 ns). The lane keeps
-# 40% (3.33 ns) for its pin buffer, setup and the 0.25 ns uncertainty. The same split holds for rst_n,
+# lane and the skew between the two clock trees, and gets 60% of the period (4.17 ns). The lane keeps
+# 40% (2.78 ns) for its pin buffer, setup and the 0.25 ns uncertainty. The same split holds for rst_n,
 # the top's registered copy of the core reset, and for the test pins, which come from the top's ports.
 set clk_edge [at_mean_arrival clk]
 set lane_inputs [delete_from_list [all_inputs] [get_ports {clk lane_id[*]}]]
