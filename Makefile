@@ -59,6 +59,7 @@ include flow/handoff.mk
 include releases.mk
 include breakdown.mk
 include eco/drill.mk
+include eco/saturation.mk
 include tools/eco_tools.mk
 
 # Cell list
