@@ -102,8 +102,7 @@ $(SATURATION_TOP_PNR)/gds.sha: $(TOP_PNR)/final.def $(SATURATION_LANE_PNR)/final
 
 $(SATURATION_TOP_PNR)/final.gds: $(SATURATION_TOP_PNR)/gds.sha
 	@mkdir -p $(@D)/logs $(@D)/reports
-	$(call stream,$(TOP_PNR)/final.def,$(SATURATION_LANE_ABSTRACT),$(SATURATION_LANE_PNR)/final.gds,\
-		$(SATURATION_TOP_PNR)/merged.gds,$(SATURATION_TOP_PNR)/logs/gds.log)
+	$(call stream,$(TOP_PNR)/final.def,$(SATURATION_LANE_ABSTRACT),$(SATURATION_LANE_PNR)/final.gds,$(@D)/merged.gds,$(@D)/logs/gds.log)
 	$(KLAYOUT) -zz -r flow/activ_fill.py -rd filler=$(ACTIV_FILLER) -rd out=$@ \
 		-rd summary=$(SATURATION_TOP_PNR)/reports/activ_fill.txt $(SATURATION_TOP_PNR)/merged.gds \
 		> $(SATURATION_TOP_PNR)/logs/activ_fill.log 2>&1 || { tail -5 $(SATURATION_TOP_PNR)/logs/activ_fill.log; exit 1; }

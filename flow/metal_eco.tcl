@@ -3,8 +3,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-define_corners {*}$repair_corners
-foreach corner $repair_corners {
+# Every parasitic corner is extracted, since the views of a changed lane need
+# the typical one too. Timing is judged at the repair corners.
+set corners [dict keys $parasitic_corners]
+define_corners {*}$corners
+foreach corner $corners {
   read_libraries $corner $corner
 }
 
@@ -13,7 +16,7 @@ if {[file normalize $::env(START_DB)] eq [file normalize $results/final.odb]} {
   error "the ECO would write over its starting database $::env(START_DB)"
 }
 file delete $results/final.odb $results/final.def $results/final.v \
-  {*}[lmap corner $repair_corners {file join $results final_$corner.spef}]
+  {*}[lmap corner $corners {file join $results final_$corner.spef}]
 
 read_db $::env(START_DB)
 read_constraints
@@ -303,7 +306,7 @@ set markers [regexp -all {violation type} [read $file]]
 close $file
 set wiring [check_wiring]
 
-extract_corners final $repair_corners
+extract_corners final $corners
 
 set out [open $reports/metal_eco_paths.rpt w]
 foreach entry $mapped {
@@ -371,7 +374,7 @@ foreach check {setup hold} {
   }
 }
 if {[llength $verdict] > 0} {
-  foreach corner $repair_corners {
+  foreach corner $corners {
     file delete $results/final_$corner.spef
   }
   error "the metal-only ECO failed: [join $verdict {; }]"
