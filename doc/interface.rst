@@ -16,7 +16,7 @@ Clocks and resets
 =============  ==========  ==================================================
 Clock          Period      Use
 =============  ==========  ==================================================
-``clk``        8.333 ns    core clock, the receiver's ADC clock (120 MHz)
+``clk``        6.944 ns    core clock, the receiver's ADC clock (144 MHz)
 ``reg_clk``    25 ns       register port (40 MHz), asynchronous to ``clk``
 both, shift    40 ns       scan shift (25 MHz), mode ``shift``
 =============  ==========  ==================================================
@@ -24,8 +24,9 @@ both, shift    40 ns       scan shift (25 MHz), mode ``shift``
 ``rst_n`` resets the core (``clk`` domain) and ``reg_rst_n`` the register
 port's own logic (``reg_clk`` domain). Both are active low, asserted
 asynchronously and released through a two-flop synchronizer on their clock,
-so the logic leaves reset two clock edges after the pin rises. A reset of
-one domain alone does the following.
+so the logic leaves reset two clock edges after the pin rises. Hold each
+reset low for at least one period of its own clock. A reset of one domain
+alone does the following.
 
 * ``rst_n`` alone: every core register returns to its reset value (table
   below), the lanes lose their snapshots, gates in flight and stored weights,
@@ -37,7 +38,9 @@ one domain alone does the following.
   the reset; its effect may have been cleared by the reset.
 * ``reg_rst_n`` alone: ``reg_ack`` is low and requests are ignored while the
   reset lasts. A request that the core has already served is dropped
-  without an acknowledge. Core registers and traffic are not affected.
+  without an acknowledge. A request still raised when the reset ends is
+  taken as a new one, served and acknowledged, so a write that was already
+  served is served again. Core registers and traffic are not affected.
 
 ``reg_ack`` changes only on a ``reg_clk`` edge, apart from the asynchronous
 clear by ``reg_rst_n``. ``test_mode`` bypasses both reset synchronizers,
@@ -90,9 +93,13 @@ sits at bits 32(c mod 4)+31 down to 32(c mod 4) of its beat, I in the upper
 A beat is transferred in every cycle in which ``in_valid`` and ``in_ready``
 are both high. ``in_valid`` may be high in any cycle and ``in_data`` may
 change freely while it is low. ``in_ready`` is low while the core is in
-reset. Otherwise it lets the source send one snapshot per 120 cycles on
-average, with bursts of up to two snapshots, and it drops when 32 snapshots
-have been accepted whose samples have not been emitted yet. Once beat 0 of a
+reset. Otherwise ``in_ready`` admits a beat 0 only against a credit. The
+ingress holds two credits after reset, each beat 0 takes one, and one comes
+back every 120 cycles while fewer than two are held. So any t cycles admit
+at most 2 + t/120 snapshots. A beat that a strobe makes beat 0 in a cycle
+held open for beat 1 takes the next credit in advance. ``in_ready`` also
+drops when 32 snapshots have been accepted whose samples have not been
+emitted yet. Once beat 0 of a
 snapshot has been transferred, ``in_ready`` stays high until beat 1 has been
 transferred.
 
@@ -101,8 +108,9 @@ transferred in the strobe cycle is beat 0 of gate 0 of the new pulse. The
 previous snapshot must be complete before that cycle: a snapshot of which
 only beat 0 has been transferred when the strobe comes is discarded, and
 STATUS.BEAT_DROPPED is set. Gates are numbered from 0 in arrival order. A
-pulse holds at most 512 gates: a snapshot arriving after gate 511 and before
-the next strobe is discarded, and STATUS.GATE_OVERFLOW is set. A pulse ends
+pulse holds at most 512 gates. A snapshot whose beat 1 is transferred after
+gate 511 and before the next strobe is discarded, and STATUS.GATE_OVERFLOW
+is set. A beat 0 there that a strobe cuts off sets BEAT_DROPPED only. A pulse ends
 at the next strobe, or after gate 511, whichever comes first. A strobe with
 no snapshot before the next strobe starts an empty pulse, which produces no
 sample.
@@ -118,9 +126,11 @@ Cancelled output
 0 up to the last gate of each pulse, and pulses in order. Every accepted
 snapshot of a pulse produces exactly one sample. There is no back-pressure on
 the east port. A sample can leave only when the pulse's later snapshots that
-its training set needs have arrived, or when the pulse has ended, so the
-last samples of a pulse shorter than 512 gates leave after the first
-snapshot of the next pulse has arrived.
+its training set needs have arrived, or when the pulse has ended. A strobe
+alone releases nothing. The lanes learn that a pulse of fewer than 512 gates
+has ended from the first snapshot of the next pulse. So a dwell whose last
+pulse is shorter is drained by a further 512-gate pulse, or by one more
+snapshot, whose own sample then waits in turn.
 
 The sample is the 32-bit I and 32-bit Q of the cancelled output y, in two's
 complement, as defined in the plan under Gate processing. It carries 8
@@ -210,8 +220,12 @@ It then lowers ``reg_req`` and may start the next request once ``reg_ack`` is
 low again. ``reg_rdata`` is valid while ``reg_ack`` is high after a read. The
 port serves one request at a time, so two requests never meet. A request is
 served in the ``clk`` domain, so its order against snapshots is the order of
-the cycles in which each is seen there. An access takes about 8 ``reg_clk``
-cycles from the rise of ``reg_req`` to the fall of ``reg_ack``.
+the cycles in which each is seen there. ``reg_ack`` rises at most 6
+``reg_clk`` cycles after ``reg_req`` is first high at a ``reg_clk`` edge, and
+falls at the second ``reg_clk`` edge after ``reg_req`` falls. The bound holds
+at both ``clk`` grades (6.944 and 8.333 ns) and allows one extra cycle at
+each of the two synchronizers, which a simulation does not take (it gives
+at most 4).
 
 A request that is held across a core reset is served once the reset ends.
 A CONTROL write held in this way is therefore served after the reset, and
@@ -237,7 +251,8 @@ Address    Name          Type  Reset        Content
 0x00C      STATUS        W1C   0x00000000   [0] BEAT_DROPPED, [1] GATE_OVERFLOW,
                                             [2] SATURATED
 0x010      PULSE_COUNT   RO    0x00000000   [15:0] pulses started since reset
-0x014      LAST_GATE     RO    0x000001FF   [8:0] last gate of the previous pulse
+0x014      LAST_GATE     RO    0x000001FF   [8:0] last gate of the pulse that ended
+                                            most recently
 0x040+4c   COEF_SHADOW   RW    0x40000000   channel c (0 to 7): [31:16] I, [15:0] Q
 0x080+4c   COEF_ACTIVE   RO    0x40000000   coefficient in use for channel c
 =========  ============  ====  ===========  ===========================================
@@ -267,6 +282,9 @@ is set when any lane saturates a step of its arithmetic (see the plan).
 
 PULSE_COUNT counts pulse starts and wraps at 65,535. LAST_GATE holds the
 last gate of the pulse that ended most recently, and 511 after reset.
+LAST_GATE takes a pulse's last gate at the second rising ``clk`` edge after
+the edge at which the pins take the strobe, or beat 1 of gate 511, that
+ends it. An empty pulse leaves it unchanged.
 
 Meeting requests
 ----------------
@@ -277,7 +295,7 @@ can meet in a cycle. The table gives the outcome wherever requests can meet
 on one register, resource or reset, and says where the order is free. The
 cycle of service cannot be seen at the ports, so software that needs a
 definite order waits for ``reg_ack`` before the strobe, or 64 ``clk``
-cycles after the last beat before the request.
+cycles after the last beat or strobe before the request.
 
 ============================  ================================================  ==============
 Meeting                       Outcome                                           Case
@@ -373,7 +391,9 @@ Port                Dir   Width  Function
 ==================  ====  =====  ===================================================
 
 A snapshot reaches the lanes as four words on consecutive cycles, word 0
-first, each carrying the same flags. Lanes number the gates of a pulse by
+first, each carrying the same flags. Words of successive snapshots may
+follow on consecutive cycles, at the rate and with the 32 snapshots in
+flight that the top's ingress allows (Snapshot ingress). Lanes number the gates of a pulse by
 arrival, so the gate itself is not sent. Word 0 holds d and u0, word 1
 u1 and u2, word 2 u3 and u4, and word 3 u5 and u6. Each complex value is 32
 bits, I in the upper 16. Every lane receives every snapshot and stores it.
@@ -381,7 +401,8 @@ bits, I in the upper 16. Every lane receives every snapshot and stores it.
 A lane has at most one scalar request outstanding. It sends the next request
 only after the response to the previous one, so the top's request slot for
 the lane is always free when a request arrives, and no ready signal is
-needed. Responses return the slot and kind of the request.
+needed. Responses return the slot and kind of the request. A response may
+come any number of cycles after its request, one at the least.
 
 A lane emits its results in gate order. It starts with four result credits
 after reset, spends one for each ``res_valid`` and regains one for each

@@ -150,8 +150,8 @@ CONTROL).
 5. The final W is written to the weight store as the gate's weights, valid,
    with the direction epoch of the gate's pulse.
 
-Saturation of s12, of any sat16 above or of an apply clamp sets
-STATUS.SATURATED. The diagonal loading adds lambda*I to the training Gram
+Saturation of s12, of any sat16 in steps 2 and 3 or of an apply clamp sets
+STATUS.SATURATED. The clamps of steering and blocking do not. The diagonal loading adds lambda*I to the training Gram
 matrix, with lambda = 2^(23 - Ld) in the units above. The warm-start
 pass is b - (R + lambda I) w in the same units, hence the ``diag`` term.
 
