@@ -139,7 +139,7 @@ signoff-lane: gds-lane views-lane
 signoff-top: signoff-lane gds-top
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-lane census-lane-final signoff-top census-top-final checks drill
+signoff: signoff-lane census-lane-final signoff-top census-top-final checks drill saturation
 
 # Continuous integration, in the order of its cost
 ci: check-tools cells

@@ -17,10 +17,10 @@ SATURATION_LANE_RTL := $(LANE_RTL:%=$(SATURATION_SRC)/%)
 SATURATION_TOP_RTL := $(TOP_RTL:%=$(SATURATION_SRC)/%)
 
 .PHONY: saturation saturation-sources saturation-layout saturation-views saturation-top saturation-signoff-lane \
-	saturation-signoff-top saturation-checks saturation-rtl-checks saturation-base-layers saturation-test-release
+	saturation-signoff-top saturation-checks saturation-rtl-checks saturation-base-layers saturation-spares saturation-test-release
 
 saturation: saturation-signoff-top saturation-checks saturation-rtl-checks saturation-base-layers \
-	saturation-equivalence saturation-test-release
+	saturation-spares saturation-equivalence saturation-test-release
 
 # Sources with the ECO's patches, in the build folder
 saturation-sources: $(SATURATION_SRC)/patched
@@ -107,7 +107,16 @@ $(SATURATION_TOP_PNR)/final.gds: $(SATURATION_TOP_PNR)/gds.sha
 		-rd summary=$(SATURATION_TOP_PNR)/reports/activ_fill.txt $(SATURATION_TOP_PNR)/merged.gds \
 		> $(SATURATION_TOP_PNR)/logs/activ_fill.log 2>&1 || { tail -5 $(SATURATION_TOP_PNR)/logs/activ_fill.log; exit 1; }
 
-saturation-top: $(SATURATION_TOP_PNR)/final.gds $(SATURATION_TOP_COPIES:%=$(SATURATION_TOP_PNR)/%)
+# The placement stages' spare reports, which the spare check reads
+$(SATURATION_TOP_PNR)/reports/spares.txt: $(TOP_PNR)/reports/spares.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SATURATION_LANE_PNR)/reports/spares.txt: $(LANE_PNR)/reports/spares.txt $(SATURATION_LANE_PNR)/final.odb
+	cp $< $@
+
+saturation-top: $(SATURATION_TOP_PNR)/final.gds $(SATURATION_TOP_COPIES:%=$(SATURATION_TOP_PNR)/%) \
+	$(SATURATION_TOP_PNR)/reports/spares.txt $(SATURATION_LANE_PNR)/reports/spares.txt
 
 # Sign-off of both levels, the lane first, since the top's levels check
 # reads the lane's report
@@ -145,3 +154,33 @@ saturation-base-layers: $(SATURATION_LANE_PNR)/final.gds $(LANE_PNR)/final.gds
 	$(MAKE) base-layers BASE_DEF=$(LANE_PNR)/final.def BASE_GDS=$(LANE_PNR)/final.gds \
 		ECO_DEF=$(SATURATION_LANE_PNR)/final.def ECO_GDS=$(SATURATION_LANE_PNR)/final.gds \
 		BASE_LAYERS_REPORT=$(SATURATION_CHECKS)/base_layers.txt TOUCHED_NETS=$(SATURATION_LANE_PNR)/reports/metal_eco.txt
+
+# Spares of the changed lane: the three that the ECO took are in use and
+# every other one is still fixed, tied and free. The same check without the
+# stage's report, or with a report that names a spare the layout lacks, must
+# fail.
+SATURATION_SPARES = $(PYTHON) scripts/spares.py $(SATURATION_LANE_PNR)/final.def $(STDCELL_LEF:%=--lef %) \
+	$(SRAM_LEFS:%=--lef %) --reach $(SPARE_REACH_UM) --state --config flow/lane.cfg.tcl \
+	--placement-report $(SATURATION_LANE_PNR)/reports/spares.txt
+
+saturation-spares: $(SATURATION_LANE_PNR)/final.def $(SATURATION_LANE_PNR)/reports/spares.txt
+	@mkdir -p $(SATURATION_CHECKS)
+	$(SATURATION_SPARES) --used $(SATURATION_LANE_PNR)/reports/metal_eco.txt --table $(SATURATION_CHECKS)/spares.csv \
+		--out $(SATURATION_CHECKS)/spares.txt
+	@$(SATURATION_SPARES) > $(SATURATION_CHECKS)/spares_unlisted.txt; test $$? = 1 || \
+		{ echo "the spare check passed the ECO lane without the stage's report"; exit 1; }
+	@sed '/^cell /s/ spare_/ missing_spare_/' $(SATURATION_LANE_PNR)/reports/metal_eco.txt \
+		> $(SATURATION_CHECKS)/metal_eco_bad.txt
+	@$(SATURATION_SPARES) --used $(SATURATION_CHECKS)/metal_eco_bad.txt > $(SATURATION_CHECKS)/spares_bad.txt; \
+		test $$? = 2 || { echo "the spare check took a used spare that the layout lacks"; exit 1; }
+	@echo "spares: the ECO lane passes with its stage report, and fails without it ($$(grep -c FAIL \
+		$(SATURATION_CHECKS)/spares_unlisted.txt) faults) and with a bad one"
+
+# Hand-off of release 3.3: the changed lane and the 3.2 top around it, with
+# the ECO's sign-off records and its spares in use
+.PHONY: saturation-handoff
+
+saturation-handoff: saturation-top saturation-views
+	$(MAKE) handoff model-vs-layout HANDOFF=$(SATURATION)/handoff HANDOFF_SOURCE=$(SATURATION) \
+		HANDOFF_SIGNOFF_SUFFIX=_saturation HANDOFF_CHECK_SUFFIX=_saturation \
+		HANDOFF_LANE_USED=$(SATURATION_LANE_PNR)/reports/metal_eco.txt

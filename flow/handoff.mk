@@ -280,10 +280,13 @@ $(HANDOFF)/$(TOP)/spares.csv: $(HANDOFF_TOP_PNR)/final.def $(HANDOFF)/$(LANE)/$(
 		--reach $(SPARE_REACH_UM) --state --config flow/top.cfg.tcl \
 		--placement-report $(HANDOFF_TOP_PNR)/reports/spares.txt --table $@ > /dev/null
 
+# HANDOFF_LANE_USED names the report of a metal-only ECO whose spares are in use.
+HANDOFF_LANE_USED ?=
+
 $(HANDOFF)/$(LANE)/spares.csv: $(HANDOFF_LANE_PNR)/final.def scripts/spares.py
 	$(PYTHON) scripts/spares.py $< --lef $(STDCELL_LEF) $(SRAM_LEFS:%=--lef %) \
 		--reach $(SPARE_REACH_UM) --state --config flow/lane.cfg.tcl \
-		--placement-report $(HANDOFF_LANE_PNR)/reports/spares.txt --table $@ > /dev/null
+		--placement-report $(HANDOFF_LANE_PNR)/reports/spares.txt $(HANDOFF_LANE_USED:%=--used %) --table $@ > /dev/null
 
 # The pin tables of the integration notes must match the abstract.
 $(HANDOFF)/$(TOP)/pins.rst: $(HANDOFF)/$(TOP)/$(TOP).lef doc/integration.rst scripts/pin_table.py

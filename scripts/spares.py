@@ -121,8 +121,8 @@ def islands_of(components):
     return islands
 
 
-def check_state(components, pins, islands, tie_master, directions):
-    """Every spare fixed, its inputs on an island tie and its outputs free."""
+def check_state(components, pins, islands, tie_master, directions, used):
+    """Every spare fixed, and its inputs on an island tie and its outputs free unless an ECO uses it."""
     members_of = {}
     for key, net in pins.items():
         members_of.setdefault(net, []).append(key)
@@ -131,6 +131,8 @@ def check_state(components, pins, islands, tie_master, directions):
         for name, (master, status, *_rest) in members:
             if status != "FIXED":
                 faults.append(f"{name} is {status}, not FIXED")
+            if name in used:
+                continue
             for pin, direction in directions.get(master, {}).items():
                 net = pins.get((name, pin))
                 others = [key for key in members_of.get(net, []) if key != (name, pin)] if net else []
@@ -161,6 +163,24 @@ def tie_loads(pins, islands, tie_master, directions):
     return loads
 
 
+def read_used(path, components):
+    """Spares that a metal-only ECO took, from its stage report: {spare: ECO cell}."""
+    used = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[:1] != ["cell"]:
+            continue
+        if len(words) < 4:
+            raise SpareError(f"cannot read '{line}' in {path}")
+        cell, spare, master = words[1:4]
+        if components.get(spare, ("",))[0] != master:
+            raise SpareError(f"{path} maps {cell} onto {spare} ({master}), which the layout does not hold")
+        used[spare] = cell
+    if not used:
+        raise SpareError(f"no mapped cell in {path}")
+    return used
+
+
 def read_directions(paths):
     directions = {}
     for path in paths:
@@ -184,6 +204,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's layout settings, for the spare mix and ties")
     parser.add_argument("--placement-report", required=True, help="the spare report of the placement stage")
     parser.add_argument("--state", action="store_true", help="also check that every spare is fixed, tied and free")
+    parser.add_argument("--used", help="the metal-only ECO stage's report, whose mapped spares are in use")
     parser.add_argument("--table", help="write the spare table here")
     parser.add_argument("--out", help="also write the report here")
     options = parser.parse_args()
@@ -201,6 +222,7 @@ def main():
         if not islands:
             raise SpareError("no spare cell in the layout")
         loads = tie_loads(pins, islands, tie, directions)
+        used = read_used(options.used, components) if options.used else {}
     except (SpareError, OSError, UnicodeDecodeError) as error:
         print(f"spares: {error}")
         return 2
@@ -243,7 +265,7 @@ def main():
         if count > fanout_limit:
             failures.append(f"{name} drives {count} inputs, over the limit of {fanout_limit}")
 
-    # Reach
+    # Reach of the islands as placed
     cells = [name for name, component in components.items()
              if sizes[component[0]][2] in ("CORE", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL")
              and not SPARE.match(name)]
@@ -270,19 +292,43 @@ def main():
         if beyond:
             failures.append(f"{beyond} cells lie over {options.reach:.0f} um from a whole island")
 
+    # What an ECO has left: the nearest free spare of each type, from any
+    # island, since a later fix can take its types from several. Reported,
+    # not judged, because the reach rule is one of the islands as placed.
+    if used and cells:
+        points = numpy.array([centre(components[name], sizes) for name in cells])
+        free = numpy.zeros(len(cells))
+        for master in mix:
+            members = numpy.array([centre(component, sizes) for island in islands.values()
+                                   for name, component in island if component[0] == master and name not in used])
+            if len(members) == 0:
+                failures.append(f"no free {master} left")
+                continue
+            distance = numpy.full(len(cells), numpy.inf)
+            for start in range(0, len(members), 64):
+                chunk = members[start:start + 64]
+                distance = numpy.minimum(distance, numpy.min(numpy.hypot(points[:, None, 0] - chunk[None, :, 0],
+                                                                         points[:, None, 1] - chunk[None, :, 1]),
+                                                             axis=1))
+            free = numpy.maximum(free, distance)
+        farthest = int(numpy.argmax(free))
+        lines.append(f"used {len(used)} spares in {len({SPARE.match(name).group(1) for name in used})} islands; "
+                     f"free spares of every type: farthest {free[farthest]:.1f} um ({cells[farthest]}), "
+                     f"{int(numpy.sum(free > options.reach))} cells over {options.reach:.0f} um")
+
     # State
     if options.state:
-        faults = check_state(components, pins, islands, tie, directions)
+        faults = check_state(components, pins, islands, tie, directions, used)
         lines.append(f"state: {len(faults)} faults")
         failures.extend(faults[:20])
         if len(faults) > 20:
             failures.append(f"and {len(faults) - 20} more faults")
 
     if options.table:
-        rows = ["instance,master,x_um,y_um,orientation,island"]
+        rows = ["instance,master,x_um,y_um,orientation,island,use"]
         for island in sorted(islands):
             for name, (master, _, x, y, orient) in sorted(islands[island]):
-                rows.append(f"{name},{master},{x:.2f},{y:.2f},{orient},{island}")
+                rows.append(f"{name},{master},{x:.2f},{y:.2f},{orient},{island},{used.get(name, 'free')}")
         Path(options.table).parent.mkdir(parents=True, exist_ok=True)
         Path(options.table).write_text("\n".join(rows) + "\n")
 
