@@ -145,7 +145,7 @@ signoff: signoff-lane census-lane-final signoff-top census-top-final checks dril
 ci: check-tools cells
 	$(MAKE) test-handoff test-floorplan test-base-layers
 	$(MAKE) synth-lane synth-top census-lane-synth census-top-synth
-	$(MAKE) bench bound-bench meetings
+	$(MAKE) bench saturation-bench saturation-test-release bound-bench meetings
 	$(MAKE) place-lane spares-lane-placed check-floorplan-lane census-lane-place
 	$(MAKE) early-lane early-top
 	$(MAKE) equivalence-lane

@@ -5,7 +5,7 @@
 
 SATURATION := $(BUILD)/eco/saturation
 SATURATION_SRC := $(SATURATION)/src
-SATURATION_PATCHES := eco/saturation/rtl.patch
+SATURATION_PATCHES := eco/saturation/rtl.patch eco/saturation/tests.patch
 SATURATION_CHANGE := eco/saturation/change.txt
 SATURATION_COPIED := rtl tb tests model
 SATURATION_LANE_SYNTH := $(SATURATION)/$(LANE)/synth/$(LANE).v
@@ -184,3 +184,22 @@ saturation-handoff: saturation-top saturation-views
 	$(MAKE) handoff model-vs-layout HANDOFF=$(SATURATION)/handoff HANDOFF_SOURCE=$(SATURATION) \
 		HANDOFF_SIGNOFF_SUFFIX=_saturation HANDOFF_CHECK_SUFFIX=_saturation \
 		HANDOFF_LANE_USED=$(SATURATION_LANE_PNR)/reports/metal_eco.txt
+
+# The ECO's test on the 3.2 RTL: the case that reads STATUS after every
+# pulse must fail there, at the three reads after pulses that saturate
+# nothing, which shows that the test sees the fault.
+saturation-test-release: $(SATURATION_SRC)/patched
+	@mkdir -p $(SATURATION_CHECKS)
+	-$(call simulate,$(TOP)_tb,$(TOP_RTL) $(CELL_MODELS) $(BENCH_FILES:%=$(SATURATION_SRC)/%),\
+		+test=numeric +cases=$(SATURATION_SRC)/tests/cases,$(SATURATION_CHECKS)/test_release.log) \
+		> /dev/null
+	grep -q "^BENCH FAIL: 3 error(s)" $(SATURATION_CHECKS)/test_release.log
+	test "$$(grep -c '^ERROR \[.*read 0x00c: expected 00000000 under mask ffffffff, got 00000004' \
+		$(SATURATION_CHECKS)/test_release.log)" = 3
+	@echo "the 3.2 RTL fails the ECO's test at its three STATUS reads, as it must"
+
+# Sign-off's bench alone on the ECO's sources, for CI
+.PHONY: saturation-bench
+
+saturation-bench: $(SATURATION_SRC)/patched
+	$(SIGNOFF) run signoff/$(TOP)_saturation.toml --only lock,design,bench --out $(SATURATION)/signoff_bench
