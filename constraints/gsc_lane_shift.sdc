@@ -15,8 +15,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
-# Shift: every flop takes its scan input and the clock gates are held open.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# test_mode stays at 1 through the test, which keeps the SRAMs idle. scan_en is a timed port below.
+set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

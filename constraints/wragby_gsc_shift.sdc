@@ -17,8 +17,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
-# Shift: every flop takes its scan input, the clock gates are held open and the reset synchronizers bypassed.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# test_mode stays at 1 through the test, which bypasses the reset synchronizers and keeps the SRAMs idle.
+# scan_en is a timed port below.
+set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -59,7 +60,12 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 6.944
 # As above, in the other direction.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 6.944
-# No chain mixes the two clocks, so no shift path crosses and hold across them has no meaning.
+# scan_en also reaches chain 11 and the register port's two clock gates on reg_clk. The tester changes it
+# within the shift cycle whose edge both clocks share, so it must reach them within one shift period of
+# that edge, its 20 ns budget included and the reg_clk tree given no credit.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] $shift_period
+# No chain mixes the two clocks, so no shift data path crosses and hold across them has no meaning.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# As above, in the other direction.
+# As above, in the other direction. This also cuts scan_en's hold at the reg_clk registers, which is
+# therefore not checked there.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -79,7 +79,8 @@ ingress and         5.416 ns (65%)                  4.514 ns (65%)
 ``pulse_strobe``,   3.3 ns and 3.8 ns               unchanged, in ns
 ``out_*``
 scan ports in the   4.167 ns (50%), ``scan_en``     3.472 ns (50%), ``scan_en``
-functional mode     timed for setup and hold        for hold only
+functional mode     timed for setup and hold        for hold only (timed in
+                                                    the shift mode)
 block outline       3,485.76 x 1,742.58 um          3,501.12 x 1,750.14 um
 lane outline        1,726.08 x 706.86 um            1,733.76 x 710.64 um
 top pins            placed from the netlist         placed from the pin plan
@@ -205,7 +206,7 @@ File in ``build/handoff/``                        Content
 ``wragby_gsc/wragby_gsc_model_typ.sdc``
 ``wragby_gsc/wragby_gsc_model_fast.sdc``
 ``wragby_gsc/wragby_gsc_shift_slow.lib``          timing model of the scan shift mode at each corner,
-                                                  with ``scan_en`` and ``test_mode`` held at 1
+                                                  with ``test_mode`` held at 1 and arcs on ``scan_en``
 ``wragby_gsc/wragby_gsc_shift_typ.lib``
 ``wragby_gsc/wragby_gsc_shift_fast.lib``
 ``wragby_gsc/wragby_gsc_shift_model_slow.sdc``    constraints of the shift-mode model at each corner
@@ -234,9 +235,9 @@ File in ``build/handoff/``                        Content
 ``gsc_lane/gsc_lane_typ.lib``
 ``gsc_lane/gsc_lane_fast.lib``
 ``gsc_lane/gsc_lane_shift_slow.lib``              lane timing models of the scan shift mode at each
-                                                  corner, ``scan_en`` and ``test_mode`` held at 1; both
-                                                  modes' lane models are compared with the lane's layout
-                                                  by ``make model-vs-layout-lane``
+                                                  corner, with ``test_mode`` held at 1 and arcs on
+                                                  ``scan_en``; both modes' lane models are compared with
+                                                  the lane's layout by ``make model-vs-layout-lane``
 ``gsc_lane/gsc_lane_shift_typ.lib``
 ``gsc_lane/gsc_lane_shift_fast.lib``
 ``gsc_lane/gsc_lane.v``                           lane final netlist with every instance
@@ -290,10 +291,11 @@ typ     1.622/1.468 ns       0.508/0.460 ns
 fast    1.084/0.981 ns       0.329/0.298 ns
 ======  ===================  =======================
 
-From release 3.0 the functional SDC times ``scan_en`` for hold only: it is
-0 in functional operation, and its setup is timed at 40 ns in the shift
-SDC. The other scan ports keep their half-cycle budgets at the functional
-clock.
+The functional hand-off SDCs time ``scan_en`` for hold only, because it is
+0 in functional operation, and the other scan ports keep their half-cycle
+budgets at the functional clock. The shift SDCs hold only ``test_mode`` at
+1 and time ``scan_en`` as a port like the others, for setup and hold at
+every scan flop's SE pin and every clock gate's test enable.
 ``make handoff`` times the top once with each written SDC alone, in a fresh
 session, and once with the project's SDC, and fails unless every port and
 every endpoint takes the same setup and hold slack within 1 ps.
@@ -436,9 +438,11 @@ The chip times the block with the Liberty model of each corner. The
 functional models (``wragby_gsc_<corner>.lib``) hold ``test_mode`` at 0 and
 time ``scan_en`` for hold only, and the other scan ports at the functional
 clock. The shift models (``wragby_gsc_shift_<corner>.lib``) hold
-``scan_en`` and ``test_mode`` at 1 and time the chains at the 40 ns shift
-clock, for the chip's scan timing. They have no arcs on ``scan_en`` and
-``test_mode``, so the chip holds both at 1 in its own shift constraints.
+``test_mode`` at 1 and time the chains and ``scan_en`` at the 40 ns shift
+clock, for the chip's scan timing. They carry setup and hold arcs from
+``scan_en`` to ``clk`` and to ``reg_clk``, so the chip times its own
+scan-enable tree into the block with them. They have no arcs on
+``test_mode``, and the chip holds it at 1 in its own shift constraints.
 Every model was written from the model constraints below without the
 ports' driving cells, so the chip's own drivers and loads count once.
 
@@ -468,7 +472,11 @@ Every input is driven by an ``sg13g2_buf_4`` and every output loads 20 fF
 reset pins have no clock in the block's SDCs. Each must reach its
 synchronizer within one core period (6.944 ns at 144 MHz) of the pin,
 clock latency left out. In the scan shift mode both clocks run at 40 ns and
-every port has half of that.
+every port has half of that, ``scan_en`` included on ``clk``. ``scan_en``
+also reaches chain 11 and the register port's two clock gates on
+``reg_clk``. Those paths must arrive within one shift period (40 ns) of the
+``clk`` edge at the pin, clock latency left out, and have no hold check.
+The shift models' constraints restate them on ``reg_clk``.
 
 Model constraints
 ~~~~~~~~~~~~~~~~~

@@ -78,15 +78,16 @@ $(HANDOFF_CHECKS)/sdc.pass: $(SDC_RUNS:%=$(HANDOFF_CHECKS)/handoff_%.txt) script
 # set_max_delay -ignore_clock_latency. A model can't carry such a bound, so
 # each model is written from, and timed with, its mode's hand-off SDC with
 # each bounded port path restated as a clocked arrival (PORT:CLOCK) that is
-# never looser than the bound (run record Model against layout). In shift,
-# scan_en and test_mode are held at 1 and have no paths, so only the resets
-# are restated. From 3.0 the functional SDC times scan_en for hold alone, so
-# its bounded path to the reg_clk registers is gone there too. The script
+# never looser than the bound (run record Model against layout). The
+# functional SDC times scan_en for hold alone, so there only the resets are
+# restated. In shift, test_mode is held at 1 and scan_en is timed on clk, and
+# its bounded paths into the reg_clk registers (chain 11 and the register
+# port's clock gates) are restated on reg_clk beside the resets. The script
 # fails on a bounded port path that the list leaves out, and on an entry
 # that matches no path.
 MODEL_MODES := func shift
 MODEL_BOUNDS_func := rst_n:clk reg_rst_n:reg_clk
-MODEL_BOUNDS_shift := rst_n:clk reg_rst_n:reg_clk
+MODEL_BOUNDS_shift := rst_n:clk reg_rst_n:reg_clk scan_en:reg_clk
 
 # Names of each mode's views: the functional model keeps the release names.
 MODEL_NAME_func := $(TOP)

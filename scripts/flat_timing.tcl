@@ -123,10 +123,20 @@ proc worst {kind args} {
 # lanes' registers, so port paths read differently from the levels' own runs.
 # The register-to-register line leaves them out.
 set figures [dict create]
+set groups {all registers crossing}
 foreach kind {max min} {
   dict set figures $kind all [worst $kind]
   dict set figures $kind registers [worst $kind -from [all_registers] -to [all_registers -data_pins]]
   dict set figures $kind crossing [worst $kind -through $boundary]
+}
+
+# In shift, scan_en reaches every SE pin and clock gate as a timed port, so
+# a run in which it has no path fails like any other empty group.
+if {$::env(MODE) eq "shift"} {
+  lappend groups scan_en
+  foreach kind {max min} {
+    dict set figures $kind scan_en [worst $kind -from [get_ports scan_en]]
+  }
 }
 
 set report [open $::env(REPORT) w]
@@ -147,6 +157,9 @@ close $report
 foreach kind {max min} {
   report_checks -path_delay $kind -sort_by_slack -group_path_count 1 -format full_clock_expanded -digits 3 >> $::env(REPORT)
   report_checks -path_delay $kind -through $boundary -format full_clock_expanded -digits 3 >> $::env(REPORT)
+  if {"scan_en" in $groups} {
+    report_checks -path_delay $kind -from [get_ports scan_en] -format full_clock_expanded -digits 3 >> $::env(REPORT)
+  }
 }
 
 # Mean clock arrival by level, midway between early and late, as the port
@@ -171,7 +184,7 @@ if {$parasitics} {
 # Setup is judged at the slow corner only, hold at every corner.
 set failed 0
 puts [format "%-6s %-5s %-9s %10s %10s" mode corner paths setup_ns hold_ns]
-foreach group {all registers crossing} {
+foreach group $groups {
   set setup [dict get $figures max $group]
   set hold [dict get $figures min $group]
   if {$setup eq "" || $hold eq ""} {
