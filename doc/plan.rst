@@ -1450,3 +1450,74 @@ operand fails at its first adapted gate. The same run then plays the case
 while the ring slot after its start still holds the start flag of the
 pulse 63 snapshots before. A slot's flag may be read only once its
 snapshot has arrived (run record Tests for release 3.2).
+
+Saturation flag ECO (release 3.3)
+---------------------------------
+
+Release 3.3 is the 3.2 block with a fault of STATUS.SATURATED mended by a
+metal-only ECO on the lanes' spare cells, and with ``scan_en`` timed at
+sign-off. Function, ports, clocks, modes, register map, sizing, outline
+and pins stay as in 3.2 (commit 8f72529, RTL 81580db). The 3.2 RTL and
+scripts stay as they are, so that make rebuilds the 3.2 databases, and
+the change goes in as patches in ``eco/saturation`` that make applies to a
+copy of the sources.
+
+Fault
+~~~~~
+
+The alpha update issues the second results (the Q products) of word k in
+phases 0 and 1 of period k + 1. It runs on to step 32 for its energy sum,
+into period 5, and the issue rule had no upper bound, so it also issued
+two entries for a fifth word, at steps 30 and 31. They were still in the
+tag pipeline behind the multipliers when the update finished and the
+vector unit's clock gate closed. The first two edges of the next update
+or direction program, of any slot, moved them into the last stage, where
+the saturation check judged an old Q element times the old mantissa,
+shifted by the new exponent, against the residual row of the previous
+program. That sum can overflow when no step of the arithmetic saturates,
+and it can repeat a clamp that the previous update already reported.
+Nothing is written from these entries, so samples and weights stayed
+exact, and only ``stat_sat`` and STATUS.SATURATED were wrong.
+
+Change
+~~~~~~
+
+The two issue slots of period 5 carry no valid bit, so the pipeline holds
+only invalid entries when the clock gate closes, and every check in it
+(the apply clamp, the sum's saturation and the enables of the result
+registers) reads the valid bit. The MAC array's pipelines advance only
+on a valid entry, a drain or a reduction, and their saturation checks
+are qualified by the advance, so they do not keep entries of this kind.
+
+In gates, the valid bit at the first tag register becomes the old one
+AND (phase[2] OR period <= 4), since the residual slots sit in phases 0
+and 1 and the first-result slots in phases 4 and 5. That is an o21ai for
+period <= 4, an or2 and an and2, all three from the spare mix, and the
+tag register's data pin moves to the and2. The equivalence proof of the
+ECO netlist against the patched RTL covers every register, and against
+the 3.2 RTL it fails at that one register only.
+
+Goals
+~~~~~
+
+The ECO adds no cell, so it keeps the 3.2 goals: cell area after layout
+at most 512,483 um2 a lane and 461,399 um2 at the top, block workload
+power at most 73.98 mW, the 3.0 outlines and pin plan, positive setup
+and hold in both modes at both levels, now with ``scan_en`` timed in
+shift mode, and flat setup at func slow of at least +0.10 ns with
+positive hold. The top keeps its 3.2 database cell for cell and wire for
+wire, and only its GDS is streamed again around the changed lane.
+
+Tests
+~~~~~
+
+The case ``saturation_reads``, generated from the model and played in the
+numeric run, sends seven pulses and reads STATUS after each one's samples
+have left, when no gate is in flight, so every read is exact. Noise with
+small final alpha exponents is followed by a plane wave whose first
+exponents are larger, two saturating pulses are cleared and followed by
+quiet ones, and the generator asserts which pulses saturate in the model.
+The 3.2 RTL fails it at the three reads after pulses that saturate
+nothing, which ``make saturation-test-release`` requires. The case is
+part of the ECO's test patch, with one line of the testbench's numeric
+list, because the tree's testbench is the locked one.
