@@ -2,12 +2,32 @@ Wragby-GSC integration notes
 ============================
 
 Wragby-GSC is delivered as a hard macro, ``wragby_gsc``, for the receiver
-ASIC, which carries two of them, one per polarization. Release 3.2 runs at
+ASIC, which carries two of them, one per polarization. Release 3.3 runs at
 144 MHz and release 2.1 at 120 MHz, so each serves the receiver whose ADC
-samples at that clock. The 3.2 block is 3,501.12 x 1,750.14 um and holds its own clock trees, four ``gsc_lane``
+samples at that clock. The 3.3 block is 3,501.12 x 1,750.14 um and holds its own clock trees, four ``gsc_lane``
 partitions, their twelve SRAMs and metal fill on every layer. These notes
 are for the chip team that places it, powers it, times its ports and writes
 the software that drives it.
+
+Changes in release 3.3
+----------------------
+
+Release 3.3 replaces 3.2. It mends STATUS.SATURATED, which 3.2 could set
+after a pulse in which no step saturated, or set again after a clear,
+because the lanes judged two stale entries of their update pipeline at the
+start of the next program (plan, Saturation flag ECO (release 3.3)).
+Samples and weights were exact in 3.2 and are unchanged. The fix is a
+metal-only ECO on three spare cells of each lane, so the base layers, cell
+placement, outline, pins, supply stripes and clock trees of both levels
+are those of 3.2, and only the metal and via masks of the lanes change.
+The top's own database is that of 3.2. The mean ``clk`` arrivals in the
+3.2 table below are unchanged, and the timing models differ from 3.2's
+only by the lanes' new wiring. Three spares of each lane are now in use,
+and the lane's ``spares.csv`` marks them (section Metal-only ECOs).
+
+The shift-mode SDCs and timing models now time ``scan_en`` for setup and
+hold like the other shift ports, so the chip's shift constraints time its
+scan-enable tree into the block (section Timing the block in the chip).
 
 Changes in release 3.2
 ----------------------
@@ -150,8 +170,8 @@ and2, or2, xor2, xnor2, mux2, a21oi, o21ai), every input tied low by the
 island's own tie cells. Spare flops sit in reset with their clock tied,
 outside the scan chains and the clock trees. Every standard cell lies
 within 150 um of an island that offers every type. The spares are named
-``spare_NN_*`` and the hand-off lists them, with master, position and
-island, in ``spares.csv`` of each level: 36 islands (504 spares) in each
+``spare_NN_*`` and the hand-off lists them, with master, position,
+island and use, in ``spares.csv`` of each level: 36 islands (504 spares) in each
 lane and 43 islands (602 spares) at the top, 2,618 spares in the block.
 The 3.1 views hold no spare.
 
@@ -175,13 +195,20 @@ needs a clock leaf with room), or if antenna, DRC or wiring faults remain.
 every base layer and the DEFs instance by instance, and names the metal
 and via layers that changed.
 
-The worked example is the drill, ``make drill``, which is practice and not
-part of any release. It flags a snapshot beat that carries
+Release 3.3 is the first fix made this way (``eco/saturation/change.txt``,
+``make saturation``). It takes an o21ai, an or2 and an and2 from islands
+26 and 28 of the lane, changes 11 nets and no instance, and the ECO
+netlist is proved equivalent to its RTL patch. The lane's views are
+written again from the changed lane, and the 3.2 top is streamed again
+around it and signed off with them. In the lane's ``spares.csv`` the
+column ``use`` names the ECO cell that took a spare, or reads ``free``.
+
+The drill, ``make drill``, is practice and not part of any release. It flags a snapshot beat that carries
 ``snap_new_dir`` without ``snap_start`` on ``stat_sat``, with one new flop
 and four gates on the lane's spares. The stage changed 19 nets and no
 instance, and the drill's netlist is equivalent to its RTL patch
-(``eco/drill/rtl.patch``). A fix of the lane also needs new lane views and
-the top's timing against them, which the drill does not run.
+(``eco/drill/rtl.patch``). The drill writes no lane views and does not
+time the top against them, which a real fix does.
 
 Hand-off views
 --------------
@@ -191,7 +218,10 @@ was signed off with into ``build/handoff/``, and rebuilds nothing that is
 up to date. The top's abstract, timing models and
 SDCs are written from the final layout, each corner in a session of its
 own. The lane's files are for reference and for flat timing of the whole
-block.
+block. The views of release 3.3 are made by ``make saturation-handoff``
+from the ECO's layouts and sign-off records, with the same file names, in
+``build/eco/saturation/handoff/``, while ``make handoff`` gives those of
+the 3.2 databases.
 
 ================================================  =======================================================
 File in ``build/handoff/``                        Content
