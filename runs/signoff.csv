@@ -41,6 +41,21 @@ gsc_lane_eco,setup_slack_ns,0.639681
 gsc_lane_eco,synth_cells,27459
 gsc_lane_eco,timed_endpoints,20248
 gsc_lane_eco,wire_length_um,1.70978e+06
+gsc_lane_saturation,bench_gate_cycles,120
+gsc_lane_saturation,cell_area_um2,512472
+gsc_lane_saturation,core_area_um2,1.21222e+06
+gsc_lane_saturation,die_area_um2,1.23208e+06
+gsc_lane_saturation,excepted_endpoints,684
+gsc_lane_saturation,exceptions,9
+gsc_lane_saturation,hold_slack_ns,0.063371
+gsc_lane_saturation,max_delays_ns,13.888
+gsc_lane_saturation,multicycles,3
+gsc_lane_saturation,period_ns,6.944
+gsc_lane_saturation,power_mw,17.2371
+gsc_lane_saturation,setup_slack_ns,0.384039
+gsc_lane_saturation,synth_cells,22370
+gsc_lane_saturation,timed_endpoints,20486
+gsc_lane_saturation,wire_length_um,1.45519e+06
 wragby_gsc,bench_gate_cycles,120
 wragby_gsc,cell_area_um2,459027
 wragby_gsc,core_area_um2,1.09543e+06
