@@ -84,3 +84,17 @@ wragby_gsc_eco,setup_slack_ns,0.61505
 wragby_gsc_eco,synth_cells,19301
 wragby_gsc_eco,timed_endpoints,22088
 wragby_gsc_eco,wire_length_um,2.66754e+06
+wragby_gsc_saturation,bench_gate_cycles,120
+wragby_gsc_saturation,cell_area_um2,459027
+wragby_gsc_saturation,core_area_um2,1.09543e+06
+wragby_gsc_saturation,die_area_um2,6.12745e+06
+wragby_gsc_saturation,excepted_endpoints,3584
+wragby_gsc_saturation,exceptions,16
+wragby_gsc_saturation,hold_slack_ns,0.08243
+wragby_gsc_saturation,max_delays_ns,46.944
+wragby_gsc_saturation,period_ns,6.944
+wragby_gsc_saturation,power_mw,73.7597
+wragby_gsc_saturation,setup_slack_ns,0.281625
+wragby_gsc_saturation,synth_cells,13954
+wragby_gsc_saturation,timed_endpoints,23821
+wragby_gsc_saturation,wire_length_um,2.16656e+06
