@@ -1493,9 +1493,9 @@ In gates, the valid bit at the first tag register becomes the old one
 AND (phase[2] OR period <= 4), since the residual slots sit in phases 0
 and 1 and the first-result slots in phases 4 and 5. That is an o21ai for
 period <= 4, an or2 and an and2, all three from the spare mix, and the
-tag register's data pin moves to the and2. The equivalence proof of the
-ECO netlist against the patched RTL covers every register, and against
-the 3.2 RTL it fails at that one register only.
+tag register's data pin moves to the and2. The ECO netlist is proved
+equivalent to the patched RTL, and the same proof against the 3.2 RTL
+fails and names that register.
 
 Goals
 ~~~~~
