@@ -141,8 +141,7 @@ before the gate closes at step 32, and the direction program's last issue
 is at step 23, six steps before its end. The MAC array and the serial MAC
 flush their pipelines before their gates close (plan, Change).
 
-Not run: a clean-checkout build of 3.3, whole sign-off runs of the 3.2
-levels with the new shift SDCs (their timing groups were run, run record
-Scan enable in the shift mode 3.2), the ECO at MACS_PER_LANE = 4 in
-sign-off (only the probe copy above), and the drill against the ECO's
-lane.
+The 3.2 levels were signed off again in whole in the same build with the
+new shift SDCs (``gsc_lane`` 29 and ``wragby_gsc`` 30 passed). Not run: a
+clean-checkout build of 3.3, the ECO at MACS_PER_LANE = 4 in sign-off
+(only the probe copy above), and the drill against the ECO's lane.

@@ -105,15 +105,18 @@ bounds of the hand-off, as it was in the functional ones up to 2.1::
 
     model_sdc: scan_en:reg_clk is a bounded port path that BOUNDS leaves out
 
-With it (``MODEL_BOUNDS_shift`` given on make's command line), the models
+With it (``MODEL_BOUNDS_shift`` given on make's command line, and since
+then set in ``flow/handoff.mk``), the models
 were written, and the hand-off SDC check of both levels and ``make
 model-vs-layout`` passed at all three corners. ``scan_en`` reads 9.839 ns
 of setup on the model at slow against 9.838 ns flat, and 14.898 against
 14.893 ns on the lane's model.
 
-Not run: the full hand-off with its manifest, which needs whole sign-off
-records, and flat timing at the typical corner, which the check does not
-run. The bound on the ``reg_clk`` paths stays in the model constraints
+Later runs in the main working build: whole sign-off of the 3.2 levels
+with these SDCs (``gsc_lane`` 29 passed, ``wragby_gsc`` 30 passed), and the
+full 3.3 hand-off with its manifest (run record Saturation flag ECO
+(release 3.3)). Not run: flat timing at the typical corner, which the
+check does not run. The bound on the ``reg_clk`` paths stays in the model constraints
 after the restatement, so a chip timing the model can read them better
 than the layout by up to the ``reg_clk`` tree's latency (0.88 ns at slow).
 This was not measured by endpoint. Flat they have 1.36 ns (slow) and

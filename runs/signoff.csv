@@ -12,7 +12,7 @@ gsc_lane,period_ns,6.944
 gsc_lane,power_mw,17.2605
 gsc_lane,setup_slack_ns,0.384376
 gsc_lane,synth_cells,22243
-gsc_lane,timed_endpoints,16873
+gsc_lane,timed_endpoints,20486
 gsc_lane,wire_length_um,1.4545e+06
 gsc_lane_drill,cell_area_um2,512472
 gsc_lane_drill,core_area_um2,1.21222e+06
@@ -25,7 +25,7 @@ gsc_lane_drill,multicycles,3
 gsc_lane_drill,period_ns,6.944
 gsc_lane_drill,power_mw,17.2693
 gsc_lane_drill,setup_slack_ns,0.379043
-gsc_lane_drill,timed_endpoints,16877
+gsc_lane_drill,timed_endpoints,20490
 gsc_lane_drill,wire_length_um,1.45621e+06
 gsc_lane_eco,bench_gate_cycles,120
 gsc_lane_eco,cell_area_um2,601038
@@ -60,15 +60,15 @@ wragby_gsc,bench_gate_cycles,120
 wragby_gsc,cell_area_um2,459027
 wragby_gsc,core_area_um2,1.09543e+06
 wragby_gsc,die_area_um2,6.12745e+06
-wragby_gsc,excepted_endpoints,3338
-wragby_gsc,exceptions,15
+wragby_gsc,excepted_endpoints,3584
+wragby_gsc,exceptions,16
 wragby_gsc,hold_slack_ns,0.082425
-wragby_gsc,max_delays_ns,6.944
+wragby_gsc,max_delays_ns,46.944
 wragby_gsc,period_ns,6.944
 wragby_gsc,power_mw,73.8535
 wragby_gsc,setup_slack_ns,0.281625
 wragby_gsc,synth_cells,13954
-wragby_gsc,timed_endpoints,19654
+wragby_gsc,timed_endpoints,23821
 wragby_gsc,wire_length_um,2.16656e+06
 wragby_gsc_eco,bench_gate_cycles,120
 wragby_gsc_eco,cell_area_um2,576444
