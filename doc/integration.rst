@@ -25,9 +25,11 @@ The top's own database is that of 3.2. The mean ``clk`` arrivals in the
 only by the lanes' new wiring. Three spares of each lane are now in use,
 and the lane's ``spares.csv`` marks them (section Metal-only ECOs).
 
-The shift-mode SDCs and timing models now time ``scan_en`` for setup and
-hold like the other shift ports, so the chip's shift constraints time its
-scan-enable tree into the block (section Timing the block in the chip).
+The shift-mode SDCs and timing models now time ``scan_en`` like the other
+shift ports, except for hold at the top's 82 ``reg_clk`` pins, so the
+chip's shift constraints time its scan-enable tree into the block's
+``clk`` registers for setup and hold and into its ``reg_clk`` registers
+for setup (section Timing the block in the chip).
 
 Changes in release 3.2
 ----------------------
@@ -325,7 +327,9 @@ The functional hand-off SDCs time ``scan_en`` for hold only, because it is
 0 in functional operation, and the other scan ports keep their half-cycle
 budgets at the functional clock. The shift SDCs hold only ``test_mode`` at
 1 and time ``scan_en`` as a port like the others, for setup and hold at
-every scan flop's SE pin and every clock gate's test enable.
+every SE pin and clock-gate test enable on ``clk``. Its 82 paths into the
+``reg_clk`` registers have a setup bound and no hold check (see the port
+budgets in section Timing the block in the chip).
 ``make handoff`` times the top once with each written SDC alone, in a fresh
 session, and once with the project's SDC, and fails unless every port and
 every endpoint takes the same setup and hold slack within 1 ps.
@@ -470,8 +474,16 @@ time ``scan_en`` for hold only, and the other scan ports at the functional
 clock. The shift models (``wragby_gsc_shift_<corner>.lib``) hold
 ``test_mode`` at 1 and time the chains and ``scan_en`` at the 40 ns shift
 clock, for the chip's scan timing. They carry setup and hold arcs from
-``scan_en`` to ``clk`` and to ``reg_clk``, so the chip times its own
-scan-enable tree into the block with them. They have no arcs on
+``scan_en`` to ``clk``, so the chip times its own scan-enable tree into
+the block's ``clk`` registers with them. The Liberty also carries a setup
+and a hold arc from ``scan_en`` to ``reg_clk``, but the shift model
+constraints restate ``scan_en`` on ``reg_clk`` with a maximum input delay
+alone and keep the crossings' hold exception, so with them only the setup
+bound of the port budgets below is timed there, and no hold path from
+``scan_en`` to ``reg_clk`` is. The chip therefore cannot time
+``scan_en``'s hold at the 82 ``reg_clk`` pins with these models and
+constraints, and the model check does not compare that hold arc with the
+layout, whose hold there is cut as well. They have no arcs on
 ``test_mode``, and the chip holds it at 1 in its own shift constraints.
 Every model was written from the model constraints below without the
 ports' driving cells, so the chip's own drivers and loads count once.

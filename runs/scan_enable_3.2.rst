@@ -122,3 +122,29 @@ than the layout by up to the ``reg_clk`` tree's latency (0.88 ns at slow).
 This was not measured by endpoint. Flat they have 1.36 ns (slow) and
 0.60 ns (fast) more slack than the ``clk`` paths, so they do not set the
 port's slack.
+
+Hold of ``scan_en`` on the top's shift model
+--------------------------------------------
+
+Probe on the 3.3 hand-off made in the working build of release 3.3
+(README, Status), run outside make in a scratch folder:
+the top's shift model at the slow and fast corners, in the model check's
+wrapper netlist with the shift model constraints of the same corner, timed
+by the router's timer with ``report_checks -from [get_ports scan_en] -to
+[get_clocks reg_clk] -path_delay min``.
+
+- As written, the model constraints give no such path at either corner:
+  ``scan_en``'s minimum input delay is on ``clk`` alone,
+  and the hold exception from ``clk`` to ``reg_clk`` cuts it. Its hold
+  on ``clk`` reads +0.14 ns (fast) and +0.44 ns (slow).
+- The Liberty still carries a hold arc from ``scan_en`` to ``reg_clk``
+  (library hold time -0.84 ns at fast, -2.31 ns at slow for the probe's
+  transitions). With a scratch minimum input delay of 0 on ``reg_clk``
+  added, the model reads that hold at +0.75 ns (fast) and +2.16 ns
+  (slow).
+
+No check compares that arc with the layout, whose hold at the 82 pins is
+cut by the same exception, so the second figure says nothing about the
+block and is not a hold check of it. The integration notes (Timing the
+block in the chip) say that the chip cannot time ``scan_en``'s hold at
+those pins with the hand-off's models and constraints.
