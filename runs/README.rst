@@ -132,4 +132,8 @@ metal-only ECO on the lane's spares, its sign-off and checks) and
 ``scan_enable_3.2.rst`` (``scan_en`` timed in the shift mode, measured on
 the 3.2 layout). Their rows come from the working build that rebuilt 3.2
 from scratch; the ECO's overflow column is that of the 3.2 routes, which
-it keeps.
+it keeps. A clean checkout of 04db021 then gave the same sign-off figures
+at all five levels (``--record`` left ``signoff.csv`` unchanged).
+``release_3.3.txt`` holds the group lines and verdicts of the working
+build's runs, and ``release_3.3_clean.txt`` those of the clean build and
+its ``--release`` runs, cut from their logs.

@@ -8,8 +8,9 @@ The cause and the change are in the plan (Saturation flag ECO (release
 on the lane's spares and signed off both levels. Every figure below comes
 from the working build ``/var/cache/wragby/b33``, which rebuilt 3.2 from
 scratch at commit 8c02f09 with the same figures as the 3.2 clean build
-(lane 512,472 um2 and 474 hold buffers, top 459,027 um2 and 486), and
-not from a clean checkout of 3.3.
+(lane 512,472 um2 and 474 hold buffers, top 459,027 um2 and 486). A
+clean checkout of 3.3 (commit 04db021, the same sign-off inputs) built
+later gave the same figures (section Clean build).
 
 Fault seen at the ports
 -----------------------
@@ -142,6 +143,31 @@ is at step 23, six steps before its end. The MAC array and the serial MAC
 flush their pipelines before their gates close (plan, Change).
 
 The 3.2 levels were signed off again in whole in the same build with the
-new shift SDCs (``gsc_lane`` 29 and ``wragby_gsc`` 30 passed). Not run: a
-clean-checkout build of 3.3, the ECO at MACS_PER_LANE = 4 in sign-off
-(only the probe copy above), and the drill against the ECO's lane.
+new shift SDCs (``gsc_lane`` 29 and ``wragby_gsc`` 30 passed). Not run:
+the ECO at MACS_PER_LANE = 4 in sign-off (only the probe copy above), and
+the drill against the ECO's lane.
+
+Clean build
+-----------
+
+A clean checkout of commit 04db021 (sign-off inputs those of 280cba1)
+was built in an empty build folder (``/var/cache/wragby/clean33``) with
+``make -k signoff THREADS=8 SIGNOFF_FLAGS="--record -j 12"``, which ran
+from 07:30 to 09:30 UTC on 2026-12-25 and exited 0, then ``make
+saturation-handoff THREADS=4`` and ``signoff run --release`` on each ECO
+level with its own output folder. Verdicts: ``gsc_lane`` 29 and
+``wragby_gsc`` 30 passed, the drill partial with 19 passed,
+``gsc_lane_saturation`` 30 and ``wragby_gsc_saturation`` 31 passed, and
+with ``--release`` 31 and 32 passed. The group lines are in
+``runs/release_3.3_clean.txt``.
+
+Compared with the working build: the figures that ``--record`` wrote left
+``runs/signoff.csv`` unchanged at all five levels, the flat timing
+reports of the ECO's checks are equal line for line, the model check's
+comparison table is equal, and the 45 hand-off files have the same
+SHA-256, the top's GDS included. The mutant survivors are those listed
+above.
+
+Outside make, the kit's antenna deck in the stricter form given in the
+sign-off command's notes was run with KLayout on the hand-off's top GDS
+(lanes merged): no marker in any of its 31 categories, 11 min 45 s.
